@@ -1,0 +1,455 @@
+Slot Synchronizer Interface
+===========================
+
+This note gives what an integrator and a testbench see of ``slot_sync``: its ports, the
+protocols on them, the register map and the outcome wherever two requests can meet on one
+address or resource. Internal structure and arithmetic are in the Slot Synchronizer
+Specification.
+
+Conventions
+-----------
+
+* Every port is registered at the block edge. An input is captured by a flop on its clock
+  before any logic uses it, and an output is driven by a flop.
+* A transfer on a valid/ready port takes place on a rising edge of the port's clock at which
+  both valid and ready are high. Valid must not wait for ready. Data must hold while valid is
+  high and ready is low.
+* Times are given in ticks where noted. A tick is 1/1024 of a tdc_clk period, 9.765625 ps at
+  100 MHz.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - tdc_valid[3:0]
+     - in
+     - tdc_clk
+     - Event valid, one bit a lane
+   * - tdc_ready[3:0]
+     - out
+     - tdc_clk
+     - Lane can take an event
+   * - tdc_data[127:0]
+     - in
+     - tdc_clk
+     - Event words, lane n in bits 32n+31 to 32n
+   * - dec_symbol_valid
+     - out
+     - clk_hi
+     - Symbol beat valid
+   * - dec_symbol_ready
+     - in
+     - clk_hi
+     - Decoder takes the beat
+   * - dec_symbol_data[63:0]
+     - out
+     - clk_hi
+     - Two symbols, the earlier in bits 31 to 0
+   * - dec_symbol_last
+     - out
+     - clk_hi
+     - Final (1,890th) beat of a codeword
+   * - dec_symbol_tag[3:0]
+     - out
+     - clk_hi
+     - Codeword tag, constant over a codeword
+   * - dec_extrinsic_valid
+     - in
+     - clk_hi
+     - Extrinsic word valid
+   * - dec_extrinsic_ready
+     - out
+     - clk_hi
+     - Block takes the word
+   * - dec_extrinsic_data[31:0]
+     - in
+     - clk_hi
+     - Four LLRs of one symbol, bit b of the symbol value in bits 8b+7 to 8b
+   * - dec_extrinsic_last
+     - in
+     - clk_hi
+     - Final (3,780th) word of a codeword
+   * - dec_extrinsic_tag[3:0]
+     - in
+     - clk_hi
+     - Tag of the codeword the word belongs to
+   * - hsel, haddr[15:0], htrans[1:0], hwrite, hsize[2:0], hburst[2:0], hprot[3:0], hmastlock, hwdata[31:0], hready
+     - in
+     - hclk
+     - AHB-Lite slave inputs
+   * - hreadyout, hresp, hrdata[31:0]
+     - out
+     - hclk
+     - AHB-Lite slave outputs
+   * - clk_hi, clk_lo, tdc_clk, hclk, scan_clk
+     - in
+     -
+     - Clocks, 111, 40, 100, 50 and 25 MHz
+   * - core_rst_n, tdc_rst_n, dec_rst_n, hresetn
+     - in
+     -
+     - Active-low resets, asserted asynchronously
+   * - scan_mode, scan_en
+     - in
+     -
+     - Test mode and scan shift enable, static in functional use
+   * - scan_in[15:0]
+     - in
+     - scan_clk
+     - Scan chain inputs
+   * - scan_out[15:0]
+     - out
+     - scan_clk
+     - Scan chain outputs, low when scan_mode is 0
+
+Port timing
+~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. An input may change up
+to the budget after its clock edge, and an output is valid within the budget after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - tdc_*
+     - tdc_clk
+     - 4.0 ns
+     - 4.0 ns
+   * - dec_*
+     - clk_hi
+     - 4.5 ns
+     - 4.5 ns
+   * - h* (AHB-Lite)
+     - hclk
+     - 8.0 ns
+     - 8.0 ns
+   * - scan_in, scan_en, scan_out
+     - scan_clk
+     - 16.0 ns
+     - 16.0 ns
+
+Every port is driven by the equivalent of an sg13g2_buf_4 and loads 20 fF. scan_mode and
+the resets are static in each sign-off mode.
+
+Ingress
+-------
+
+An event word holds the pixel in bits 31 to 28, the coarse time in tdc_clk cycles in bits 27
+to 10 and the fine time in ticks in bits 9 to 0. The front end's coarse time counts tdc_clk
+cycles and wraps at 2^18. Within a lane, event times must not decrease. The front end must
+present an event no later than 8 tdc_clk cycles after its coarse time (its latency); events
+later than that can be judged late.
+
+In high-rate mode every lane takes an event in every tdc_clk cycle, so tdc_ready stays high
+under full load. In low-rate mode the core reads each lane at 40 MHz, so a saturated lane
+fills its 16-entry FIFO and tdc_ready falls until an entry frees.
+
+tdc_ready is low while tdc_rst_n or core_rst_n is in effect on the lane's FIFO, and until the
+reset handshake of the FIFO has finished on both sides. During a link dropout tdc_ready is
+high, and every event offered is taken and discarded, and counted in DISCARD_COUNT.
+
+Symbol stream
+-------------
+
+The stream carries whole codewords of 3,780 symbols, 1,890 beats each, in the order in which
+the symbol ring completed them. dec_symbol_last is high on beat 1,890 alone. Every beat of a
+codeword carries the same dec_symbol_tag, and the tag steps by one (modulo 16) from codeword
+to codeword. A symbol is 32 bits, the 2-bit code of slot j in bits 2j+1 to 2j, for the sixteen
+data slots. The codes are 0 (no photon), 1 (one photon in the early half of the slot), 2 (one
+photon in the late half) and 3 (two or more photons).
+
+After core_rst_n alone, a codeword that was in flight on the port is completed with beats of
+all-zero data up to its 1,890th beat, which carries dec_symbol_last. The next codeword on the
+port is a whole one. After dec_rst_n, the stream resumes with the first beat of a whole
+codeword, and the tag restarts at 0.
+
+The decoder must take beats at an average of at least one beat for every two symbol periods
+(50 Mbeat/s in high-rate mode, 12.5 Mbeat/s in low-rate mode), so that a codeword has been
+streamed before the ring writer needs its buffer again. Where it falls behind by more than one
+codeword, the ring drops the next completed codeword and counts it in RING_OVERRUN.
+
+Extrinsics
+----------
+
+The decoder returns, for each codeword, 3,780 extrinsic words in codeword order with the tag
+of that codeword, and dec_extrinsic_last on the 3,780th word. dec_extrinsic_ready is high
+except during reset and its handshake, so the decoder is never held up. A word is used when
+its tag belongs to a codeword that is still held in the ring. Other words are dropped and
+counted in EXT_DROPPED, among them:
+
+* words whose tag was not issued since the last reset of the decoder interface, including
+  every word of a codeword streamed before core_rst_n or dec_rst_n,
+* words arriving after the ring writer has reused the codeword's buffer,
+* words arriving during a link dropout,
+* words beyond the 3,780th of a codeword.
+
+A codeword whose dec_extrinsic_last arrives on another word than the 3,780th is counted in
+EXT_LENGTH_ERRORS. Its words up to that point have already been used. The word after a
+dec_extrinsic_last starts a new codeword in any case.
+
+dec_rst_n resets both ends of the decoder interface. The decoder must not return extrinsic
+words, after dec_rst_n, for codewords that it received before it.
+
+Decoder latency
+~~~~~~~~~~~~~~~
+
+A codeword's buffer stays readable by the detector from the time its last beat has left the
+ring until the ring writer reuses the buffer. With the decoder at the minimum input rate and
+ring writing continuous, that is at least one codeword period less the stream time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Codeword period
+     - Latency from last symbol beat to last extrinsic word
+   * - High rate
+     - 37.8 us
+     - 0 to 24 us
+   * - Low rate
+     - 151.2 us
+     - 0 to 160 us, at a decoder that takes beats at 25 Mbeat/s or more
+
+Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted.
+
+Register port
+-------------
+
+The register port is an AHB-Lite slave. Registers are 32 bits at word addresses. Only word
+accesses (hsize 2, haddr[1:0] 0) are served; any other size or alignment, and any address
+that the map does not list, gives an ERROR response. hburst, hprot and hmastlock are accepted
+and have no effect. Writes to read-only registers are ignored with an OKAY response.
+
+Each access has one wait state at least, because the read data is registered. An access to a
+register in the hclk domain completes in its second data-phase cycle. An access to a register
+in the core domain is carried to the core clock by a request and acknowledge handshake and
+holds hreadyout low until it returns. If the core does not answer within 64 hclk cycles
+(1.28 us) of the address phase, the access ends with an ERROR response and has no effect on
+later accesses. The wait is longest during a rate switch (core clock stopped for at most
+92 ns) and at the core clock of 40 MHz, and stays under 0.6 us in both. During a core reset,
+or with the selected core clock absent, accesses to the core domain end with ERROR.
+
+A register access to the histograms, acquisition bank, ring or detector while their clocks are
+gated (link dropout) opens that unit's clock gate for the access, and completes normally.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 8 54
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - hclk
+     - 0x5353_5901
+   * - 0x0004
+     - RATE
+     - RW
+     - hclk
+     - Bit 0: 1 selects low-rate mode. Reset 0. A write that asks for a clock that is absent
+       is refused, leaves the bit unchanged and sets CLOCK_STATUS bit 8.
+   * - 0x0008
+     - CLOCK_STATUS
+     - RO, W1C
+     - hclk
+     - Bit 0 clk_hi present, bit 1 clk_lo present, bit 2 core clock on clk_hi, bit 3 core
+       clock on clk_lo, bit 4 switch in progress, bit 8 switch refused (write 1 to clear)
+   * - 0x0100
+     - CONTROL
+     - RW
+     - core
+     - Bit 0 link dropout, bit 1 loop enable, bit 2 apply the acquisition result to the NCO.
+       Reset 0.
+   * - 0x0104
+     - STATUS
+     - RO
+     - core
+     - Bit 0 dropout in effect (gates closed), bit 1 acquisition busy, bit 2 acquisition
+       result valid, bit 3 TDC time valid, bit 4 ring writing a codeword
+   * - 0x0108
+     - ACQ_START
+     - WO
+     - core
+     - Writing 1 to bit 0 clears the bank and starts a dwell
+   * - 0x010C
+     - ACQ_DWELL
+     - RW
+     - core
+     - Bits 15:0, dwell length in symbols. Reset 4096.
+   * - 0x0110
+     - ACQ_RATE_STEP
+     - RW
+     - core
+     - Bits 15:0, signed rate step between hypotheses, in 2^-16 slot per symbol. Reset 0x0010.
+   * - 0x0114
+     - ACQ_RESULT
+     - RO
+     - core
+     - Bits 3:0 hypothesis, bits 13:8 bin, bits 31:16 peak metric saturated to 16 bits
+   * - 0x0118
+     - ACQ_BIN_TICKS
+     - RW
+     - core
+     - Bits 15:0, phase of one bank bin in 2^-8 ticks, used to apply a result. Reset 205
+       (0.8 ticks, the high-rate bin). The low-rate bin is 819.
+   * - 0x0120
+     - PERIOD_HI
+     - RW
+     - core
+     - Bits 28:0, high-rate symbol period in 2^-16 ticks. Reset 1024 ticks.
+   * - 0x0124
+     - PERIOD_LO
+     - RW
+     - core
+     - Bits 28:0, low-rate symbol period in 2^-16 ticks. Reset 4096 ticks.
+   * - 0x0128
+     - RECIP_HI
+     - RW
+     - core
+     - Bits 17:0, 2^26 divided by the high-rate period in ticks. Reset 65536.
+   * - 0x012C
+     - RECIP_LO
+     - RW
+     - core
+     - Bits 17:0, 2^26 divided by the low-rate period in ticks. Reset 16384.
+   * - 0x0130
+     - NCO_ADJUST
+     - WO
+     - core
+     - Signed 16.16 ticks, added once to the NCO phase
+   * - 0x0134
+     - NCO_TIME
+     - RO
+     - core
+     - Bits 27:0, integer part of the NCO base time. A read captures NCO_SYMBOL and
+       NCO_POSITION of the same cycle.
+   * - 0x0138
+     - NCO_SYMBOL
+     - RO
+     - core
+     - Bits 15:0 base symbol number, bits 27:16 its codeword position, as captured
+   * - 0x013C
+     - NCO_PERIOD
+     - RO
+     - core
+     - Bits 28:0, period in use in 2^-16 ticks, with the loop's correction
+   * - 0x0140
+     - LOOP_GAINS
+     - RW
+     - core
+     - Bits 4:0 proportional shift KP, bits 12:8 integral shift KI. Reset KP 4, KI 10.
+   * - 0x0144
+     - WINDOW_GUARD
+     - RW
+     - core
+     - Bits 7:0, tdc_clk cycles that an empty lane may still deliver an event for. Reset 16.
+   * - 0x0148
+     - FRAME_SLIP
+     - WO
+     - core
+     - Bits 11:0, symbols added to the codeword position (modulo 3,780)
+   * - 0x0150 to 0x015C
+     - LATE_COUNT0 to 3
+     - RO
+     - core
+     - Events of lane n dropped by the mapper as out of range, 16 bits, saturating
+   * - 0x0160
+     - RING_LATE
+     - RO
+     - core
+     - Events dropped at the ring for a closed or out-of-window symbol, 16 bits, saturating
+   * - 0x0164
+     - RING_OVERRUN
+     - RO
+     - core
+     - Codewords dropped because the stream had not freed a buffer, 16 bits, saturating
+   * - 0x0168
+     - EXT_DROPPED
+     - RO
+     - core
+     - Extrinsic words dropped, 16 bits, saturating
+   * - 0x016C
+     - EXT_LENGTH_ERRORS
+     - RO
+     - core
+     - Extrinsic codewords of wrong length, 16 bits, saturating
+   * - 0x0170 to 0x017C
+     - DISCARD_COUNT0 to 3
+     - RO
+     - core
+     - Events of lane n discarded during dropouts, 16 bits, saturating. Stable and exact
+       outside a dropout; a read during a dropout returns an undefined value.
+   * - 0x0180 to 0x01CC
+     - SLOT_COUNT0 to 19
+     - RO
+     - core
+     - Mapped events in slot j during the last dwell, 24 bits, saturating
+   * - 0x0200 to 0x02FC
+     - PIXEL_OFFSET
+     - RW
+     - core
+     - Word 16n+p: delay of pixel p of lane n in ticks, bits 9:0. Reset 0.
+   * - 0x1000 to 0x1FFC
+     - HISTOGRAM
+     - RW
+     - core
+     - Word 256n+16p+b: count of lane n, pixel p, fine-phase bin b. A write sets the count.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Histogram counting and a register read of the same word
+     - The read takes one core cycle from counting and stalls that lane's FIFO read for that
+       cycle. It returns the count with every increment of events read from the FIFO before
+       it, and none after.
+   * - Histogram counting and a register write of the same word
+     - The write takes one cycle as a read does. Events read before it are counted into the
+       old value and lost with it. Events read after it count on from the written value.
+   * - Register access to a gated unit
+     - The access opens the unit's gate, completes, and the gate closes again after it.
+   * - Rate switch with traffic in flight
+     - No event is lost. Events wait in the FIFOs while the core clock is stopped. The NCO
+       keeps its phase and symbol count, and the loop holds its state until 64 core cycles
+       after the new clock runs.
+   * - RATE write while a switch is in progress
+     - The new value is taken when the running switch ends.
+   * - RATE write asking for an absent clock
+     - Refused, see RATE.
+   * - Extrinsic for a buffer that the writer has reused
+     - Dropped and counted in EXT_DROPPED.
+   * - Extrinsic before the codeword's last beat has left the ring
+     - Cannot occur with a decoder that keeps to the protocol; such a word has no buffer in
+       detector role and is dropped and counted.
+   * - Reset of one domain with traffic in the others
+     - See the Slot Synchronizer Specification, Resets. A port never accepts a transfer
+       while the logic behind it or across its crossing is in reset.
+   * - Register access during core_rst_n
+     - Ends with ERROR.
+   * - NCO_ADJUST or FRAME_SLIP write during loop updates
+     - Both take effect in the same cycle, the register write added after the loop's step.
+   * - ACQ_START while a dwell runs
+     - Restarts the dwell from a cleared bank.

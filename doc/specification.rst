@@ -1,0 +1,461 @@
+Slot Synchronizer Specification
+===============================
+
+``slot_sync`` sits between the time-to-digital front end of the optical receiver and its
+SCPPM decoder. It maps photon events from four lanes onto PPM symbols and slots, keeps the last
+three codewords in a symbol ring, streams them to the decoder, and closes a symbol-timing loop
+from the decoder's extrinsics. It is built in IHP SG13G2 as one flat level with ten kit SRAMs.
+Ports, registers and protocols are in the Slot Synchronizer Interface.
+
+Time base
+---------
+
+All event arithmetic is in ticks of 1/1024 tdc_clk period (9.765625 ps). An event's time is
+E = {coarse, fine}, 28 bits, modulo 2^28 (2.62 ms). At the nominal rates a symbol (16 data and
+4 guard slots) lasts exactly 1,024 ticks (10 ns, 0.5 ns slots) in high-rate mode and 4,096
+ticks (40 ns, 2 ns slots) in low-rate mode.
+
+TDC time
+~~~~~~~~
+
+The ingress keeps ``tdc_now``, an 18-bit count of tdc_clk cycles. After tdc_rst_n it waits
+for the first accepted event on any lane, loads that event's coarse time plus one, and from
+then counts up once a cycle. A flag ``tdc_time_valid`` rises the cycle after the load. The
+count crosses to the always-on core branch in Gray code through two-flop synchronizers. The
+core uses it only once the synchronized flag is high, which is at least two core cycles after
+the one multi-bit step of the load, so every sample it uses is a clean Gray value. The core's
+copy, ``now``, lags true TDC time by the crossing (one tdc_clk and two or three core cycles).
+
+The NCO runs from this count and not from core cycles, so neither a rate switch, which stops
+the core clock for up to 92 ns, nor a dropout, nor a difference between the clk_hi and tdc_clk
+crystals moves it against the photons.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - clk_hi
+     - 9.009 ns
+     - decoder interface always, core in high-rate mode
+   * - clk_lo
+     - 25.0 ns
+     - core in low-rate mode
+   * - core_clk
+     - its master's
+     - generated on the glitch-free mux output, clk_hi or clk_lo
+   * - tdc_clk
+     - 10.0 ns
+     - write side of the ingress FIFOs, TDC time
+   * - hclk
+     - 20.0 ns
+     - AHB-Lite slave, hclk registers, clock presence
+   * - scan_clk
+     - 40.0 ns
+     - every scan flop during shift
+
+The functional clocks are mutually asynchronous. The modes are ``high_rate`` (core on
+clk_hi), ``low_rate`` (core on clk_lo) and ``scan_shift`` (scan_mode and scan_en at 1).
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The core clock path is: clk_hi and clk_lo into the glitch-free mux ``u_clock_switch``, its
+output into the test mux ``u_core_test_mux`` (scan_clk when scan_mode is 1), then five root
+clock gates and the always-on branch. tdc_clk, clk_hi for the decoder interface and hclk each
+pass their own test mux (``u_tdc_test_mux``, ``u_dec_test_mux``, ``u_hclk_test_mux``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate
+     - Enabled when
+     - Contents
+   * - always-on
+     - none
+     - always
+     - NCO, loop filter state, register file core side, dropout and rate control, reset
+       synchronizers of the core side of every crossing
+   * - ingress
+     - u_gate_ingress
+     - not dropout, or an access pending
+     - FIFO read sides, slot mappers
+   * - ring
+     - u_gate_ring
+     - not dropout, or the stream busy, or an access pending
+     - symbol ring, ring SRAMs, decoder port core side
+   * - histogram
+     - u_gate_histogram
+     - not dropout, or a histogram access pending
+     - four histogram units and their SRAMs
+   * - acquisition
+     - u_gate_acquisition
+     - dwell or search running, or an access pending
+     - acquisition bank, slot counters
+   * - detector
+     - u_gate_detector
+     - not dropout, or an access pending
+     - error detector
+
+Each gate is a kit integrated clock gate (sg13g2_slgcp_1) behind the ``clock_gate`` wrapper,
+with scan_en on its test enable. The enable of each gate comes from a flop on the always-on
+branch. Gate enables stay high for 4 core cycles after their last reason ends, so that a
+pipeline in the branch finishes.
+
+Glitch-free mux
+~~~~~~~~~~~~~~~
+
+``clock_switch`` has one enable chain for each clock: a select synchronizer of two flops on the
+falling edge of its own clock, qualified by the other chain's enable, then a kit clock gate on
+the clock. The two gated clocks are combined by a kit OR cell. A chain enables its clock only
+after the other chain's enable has been seen low through its synchronizer, so the output
+never carries a runt pulse. Both chains are reset by core_rst_n, each through a reset
+synchronizer on its own clock, to clk_hi selected. The chain flops are not scanned.
+
+The switch also divides clk_hi and clk_lo by 16 in small counters, whose top bits cross to
+hclk. A clock counts as present while its divided toggle has changed within the last 64 hclk
+cycles.
+
+Rate switch
+~~~~~~~~~~~
+
+A write to RATE in the hclk domain asks for a switch. If the requested clock is absent, the
+request is refused. Otherwise the select crosses to both chains. The old chain stops its clock
+at its second falling edge after it sees the select, and the new chain starts its clock at its
+second falling edge after it sees the old enable low. The core clock is thus stopped for
+between 26 ns (low to high) and 92 ns (high to low).
+
+Across a switch the NCO keeps its base time and symbol count. Its period changes to the other
+rate's register on the first core cycle in which the core sees the new rate, and the loop's
+period correction is scaled by the ratio of the periods (shifted left by two from high to low,
+right by two from low to high). Loop updates are ignored from the first core cycle after the
+switch until 64 core cycles later. Events wait in the FIFOs while the clock is stopped, so none
+is lost.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released through a two-flop
+``reset_sync`` in its domain. In scan_mode each reset_sync output is replaced by its raw reset
+pin through a kit mux, so that shifting never resets a domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Effect alone
+   * - core_rst_n
+     - core_clk, both chains of the clock switch
+     - Clears the core. The core side of each FIFO clears. The tdc side of each ingress
+       FIFO and the clk_hi side of each decoder FIFO clear through the handshake below. The
+       decoder port completes any codeword in flight with padding beats. The clock switch
+       returns to clk_hi. hclk registers are kept.
+   * - tdc_rst_n
+     - tdc_clk side of the ingress FIFOs, TDC time
+     - Clears the tdc side. The core side of each ingress FIFO clears through the handshake.
+       TDC time becomes invalid until the next event, and the NCO then anchors anew.
+   * - dec_rst_n
+     - clk_hi side of the decoder FIFOs, tag counter
+     - Clears the decoder side. The core side of both decoder FIFOs clears through the
+       handshake. A codeword that the stream reader had started is abandoned, and streaming
+       resumes with the next complete codeword at its first beat.
+   * - hresetn
+     - AHB-Lite slave, hclk registers
+     - Clears RATE to high rate, which switches the core back to clk_hi. A core-domain access
+       in flight is abandoned, and its late acknowledge is ignored.
+
+Crossing reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dual-clock FIFO never clears a side asynchronously from the other side's reset, because that
+side's logic may be running. Instead:
+
+1. The reset side's own reset clears its logic asynchronously, except the register that
+   carries its pointer across, which holds its value.
+2. A reset request crosses to the far side through a two-flop synchronizer clocked by the far
+   side's always-running clock (the always-on core branch for the core side).
+3. On the request the far side blocks its handshake (valid or ready low) at a clock edge, and
+   clears its pointers and pointer synchronizers synchronously. It then returns a reset-done
+   flag through a synchronizer.
+4. When reset-done arrives and the reset side's own reset has been released, the reset side
+   clears its pointer register, and both sides restart from empty.
+
+A far side whose clock is stopped (core clock during a switch) takes the request when its clock
+runs again. Until then the reset side's pointer holds, so the far side sees a consistent FIFO
+and delivers at most entries that were accepted before the reset. No port accepts a transfer
+between the reset's assertion and the end of the handshake.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Every reset must be held low for at least 100 ns (four clk_lo periods). Assertion is
+asynchronous, so the length only needs to cover the reset synchronizer of the slowest clock
+that the reset drives. The handshake above stretches the request internally, so a reset of
+that length clears the far side of every crossing even when the far clock is stopped for a
+rate switch. The testbench applies each reset at exactly 100 ns.
+
+Ingress
+-------
+
+``event_fifo``, one a lane, holds 16 entries of 32 bits in flops with Gray pointers. The input
+register captures tdc_valid, tdc_data and the transfer condition. tdc_ready comes from a flop
+and is high when at least three entries are free, so that the two events already in the input
+pipeline always find room.
+
+During a dropout, the tdc side takes every event and discards it, counting it per lane in a
+16-bit saturating counter (DISCARD_COUNT). The counter changes only during a dropout, so the
+core reads it as a static value outside one.
+
+The core side offers its head entry with a valid flag, and its head coarse time to the ring's
+closure logic.
+
+Slot mapper
+-----------
+
+``slot_mapper`` maps one event a cycle. With pixel p, lane n and NCO base time B (integer
+part B_int, 28 bits) and base symbol S:
+
+1. ctime = (E + PIXEL_OFFSET[n][p]) mod 2^28.
+2. d = (ctime - B_int) mod 2^28, read as a signed 28-bit number. If d is negative, the event
+   is older than the NCO base and is dropped as late.
+3. product = d * R, where R is RECIP_HI or RECIP_LO for the mode in use (18 bits). The symbol
+   offset k = product >> 26. If k >= 32 (d at or above 2^17 included), the event is dropped
+   as out of range. Both drops count in LATE_COUNT of the lane.
+4. The symbol number is (S + k) mod 2^16.
+5. f = product[25:10] is the 16-bit position within the symbol, and t = f * 20 (21 bits).
+   The slot is t[20:16] (0 to 19) and the slot fraction is t[15:10] (6 bits, 1/64 slot). The
+   top bit of the fraction is the half-slot, 1 for the late half.
+
+B_int and S are registered copies taken from the NCO in the same cycle as the event enters
+the mapper. The mapper has five stages. At the nominal periods with the loop off, R is exact
+(2^16 or 2^14), and the NCO's advance by one period and one symbol leaves every event's symbol
+and slot unchanged, so the mapping is a fixed function of the event time and the NCO's
+anchor. Slots 16 to 19 are guard slots. Their events reach the histograms, the bank and the
+slot counters, and the ring ignores them.
+
+NCO
+---
+
+``symbol_nco`` holds the base time B (28 integer and 16 fraction bits of ticks), the base
+symbol S (16 bits), the codeword position Q of S (0 to 3,779) and the loop's period
+correction P_adj (signed, 24 bits, in 2^-16 ticks). The period in use is P = PERIOD_HI or
+PERIOD_LO plus P_adj.
+
+* Anchor. When the synchronized tdc_time_valid first rises, or when |now - B_int| exceeds 64
+  periods, B_int is set to (now * 1024 - 16 * P_int) with its low 12 bits cleared, its fraction
+  to 0, S to 0 and Q to 0. The anchor is thus on a 4,096-tick grid.
+* Advance. In each core cycle with valid TDC time, if now * 1024 - B_int (signed) is at least
+  16 periods, B advances by P, S by 1 and Q by 1 modulo 3,780. There is at most one advance a
+  cycle, which keeps up because a symbol lasts longer than a core cycle in both modes.
+* Phase update. In one cycle, B takes the sum of the advance, the loop's phase step and any
+  NCO_ADJUST or acquisition result, and P_adj takes the loop's period step. The register is
+  copied once for each mapper.
+* FRAME_SLIP adds its value to Q modulo 3,780.
+
+Because the base trails TDC time by 16 symbols, a current event maps to a symbol offset of
+about 16, and an event up to 16 symbols older than now still maps.
+
+Symbol ring
+-----------
+
+``symbol_ring`` assembles codes in an open-symbol window, writes closed symbols to three
+codeword buffers, streams complete buffers to the decoder port and serves the detector.
+
+Open-symbol window
+~~~~~~~~~~~~~~~~~~
+
+The window holds 16 symbols in flops, from the oldest open symbol O. A mapped event for a data
+slot updates its 2-bit code: a first photon gives early or late by its half-slot, and a second
+photon in the same slot, in the same cycle or later, gives "several". An event for a symbol
+before O (modulo 2^16, as a signed difference) or at O + 16 or later is dropped and counted in
+RING_LATE.
+
+Closure
+~~~~~~~
+
+A symbol may close once no lane can still deliver an event for it. The safe time is the least
+of, over the lanes, the head event's time (coarse time times 1,024) for a non-empty FIFO, or
+(now - WINDOW_GUARD) * 1,024 for an empty one. The safe symbol is the safe time mapped by the
+mapper's arithmetic without pixel offset. The safe symbol is delayed by 8 core cycles, longer
+than the path from a FIFO head to the window, so that any event still in flight was read when
+the delayed value was taken, and its time is no earlier.
+
+Symbol O closes when it is at least two symbols older than the delayed safe symbol. At most
+one symbol closes in a cycle. Pixel offsets only delay an event, so an event's corrected time
+is never earlier than its raw time, and the closure stays safe. Over-age events are dropped at
+the mapper or counted at the ring, never written back into a closed symbol.
+
+Codeword buffers
+~~~~~~~~~~~~~~~~
+
+The three buffers are each a pair of ring SRAMs (2,048 words of 64 bits, 1,890 used). Word w
+of a codeword holds positions 2w (bits 31 to 0) and 2w+1 (bits 63 to 32). It lies in the
+first SRAM of the pair at address w for w < 1,024 and in the second at w - 1,024 otherwise.
+
+A buffer is free, written, waiting to stream, streaming, or held for the detector. The writer
+starts a codeword at the first closing symbol whose codeword position is 0, in the buffer
+after the last one it wrote, if that buffer is free or held for the detector. A held buffer
+is thereby released. If the buffer is still waiting or streaming, the codeword is dropped
+(RING_OVERRUN) and the writer tries again at the next position 0. A codeword is abandoned,
+and its buffer freed, if a closing symbol's position is not the one expected (frame slip or
+NCO anchor), or when a dropout begins.
+
+The stream reader takes complete buffers in order, reads one word a cycle into the decoder
+port's symbol FIFO while it has room, and marks the last. When the last word has entered the
+FIFO the buffer is held for the detector. The SRAM read data goes into a register beside the
+SRAM pins, with no logic in between.
+
+Each SRAM pair serves one role at a time, so no pair sees two accesses in a cycle.
+
+Decoder port
+------------
+
+``decoder_port`` holds a symbol FIFO (core to clk_hi, 16 entries of 64 data bits, last and
+buffer number) and an extrinsic FIFO (clk_hi to core, 16 entries of 32 data bits, position
+and buffer number). On the clk_hi side it assigns the tag: a 4-bit count that steps after
+each last beat and restarts at 0 after dec_rst_n. A table of the last four tags sent holds
+each one's buffer number, and is cleared by either reset. An extrinsic word whose tag is in
+the table goes to the core with its buffer number and its position in the codeword, counted
+on the clk_hi side from the word after the last dec_extrinsic_last. Other words are dropped
+and counted. A word at position 3,780 or beyond is dropped, and a last at another position
+than 3,779 counts a length error.
+
+While the core reports a dropout, the clk_hi side drops extrinsic words and keeps
+dec_extrinsic_ready high.
+
+After core_rst_n the clk_hi side completes a codeword in flight with beats of zero data up to
+beat 1,890, and then waits for the reset handshake.
+
+Error detector and loop
+-----------------------
+
+``error_detector`` takes an extrinsic word for position q of a buffer held for the detector,
+reads word q >> 1 of that buffer and takes half q & 1. The LLR of symbol bit b is L_b (signed
+8 bits, positive for 1). For each data slot j (0 to 15):
+
+1. Slot metric m_j = sum of L_b over the bits b that are 1 in j (signed, 11 bits).
+2. M = max of m_j. d_j = M - m_j. q_j = d_j >> 4.
+3. Weight w_j = 128 >> q_j for q_j < 8, else 0.
+4. E = sum of w_j over slots coded early, L = sum of w_j over slots coded late, W = sum of
+   all w_j (at least 128).
+5. e = ((L - E) * 256) >>> floor(log2 W), signed, in 1/256 slot units of error scaled by the
+   weights. Positive e means the photons fall late in their slots.
+
+Words for buffers not held, or arriving during a flywheel, change nothing. The path from the
+extrinsic FIFO to the NCO takes 13 core cycles: FIFO and address (1), SRAM read (2), data
+register (3), buffer mux (4), metrics (5), maximum (6), weights (7), sums (8, 9),
+normalization (10), loop filter (11, 12), NCO update (13). The mappers see the new phase in
+cycle 14, inside the 16-cycle budget.
+
+``loop_filter`` forms, with e extended to 2^-16 ticks as e * 2^16, the phase step
+(e * 2^16) >>> KP and the period step (e * 2^16) >>> KI, both signed arithmetic shifts, and
+passes them to the NCO when CONTROL bit 1 is set. P_adj saturates at its 24-bit range.
+
+Histograms
+----------
+
+``phase_histogram``, one a lane, counts every mapped event (not dropped at the mapper) of its
+lane in a 2-port 256x32 SRAM at address {pixel, slot fraction bits 5 to 2}. Counts are 32
+bits and wrap. The update reads port A, registers the read data, adds one, and writes port B
+two cycles later. A count being written is forwarded to a later event of the same address,
+so the SRAM never sees a read and a write of one address in one cycle, and no increment is
+lost. A register access enters the same pipeline as an event: the register file stalls the
+lane's FIFO read for one cycle, and the access takes the freed slot. A read returns the
+forwarded count. A write replaces it.
+
+Acquisition bank
+----------------
+
+``acquisition_bank`` holds HYPOTHESES tiles of ``rate_hypothesis`` (2 to 14, 12 planned).
+Tile h has a drift step delta_h = (h - HYPOTHESES/2) * ACQ_RATE_STEP (16 bits, wrapping) and a
+phase accumulator a_h (16 bits, 2^-16 slot), which is cleared at the start of a dwell and
+advances by delta_h whenever the NCO advances its base symbol. The four mapped events are
+registered at the bank entry and again in each tile. An event of slot fraction g falls in bin
+(g - a_h[15:10]) mod 64 of tile h. Each of the 64 bins has a 16-bit saturating counter that
+adds the number of the cycle's events in it (0 to 4).
+
+ACQ_START clears the counters and the slot counters and starts a dwell of ACQ_DWELL base
+symbol advances. Events that reach the bank entry register during the dwell are counted.
+Then the search runs for 64 cycles. The metric of bin b in tile h is the sum of counts b and
+(b + 1) mod 64, which gives a peak two bins wide. This allows for bins that TDC quantization
+leaves empty in high-rate mode, where a bin (7.8 ps) is finer than a TDC step (9.77 ps). The
+result is the largest metric, the lowest tile and then the lowest bin winning a tie.
+
+If CONTROL bit 2 is set, the result is applied at the end of the search: the NCO adds
+bin * ACQ_BIN_TICKS * 2^8 (in 2^-16 ticks) to B. The slot counters (20, 24 bits,
+saturating) count mapped events by slot during the dwell. Software uses them to find the four
+guard slots and steps the NCO by whole slots with NCO_ADJUST, and sets codeword alignment
+with FRAME_SLIP.
+
+Link dropout
+------------
+
+CONTROL bit 0 starts a dropout. The always-on control first sends the discard request to the
+tdc side and waits for its acknowledge. The core then reads and discards every FIFO entry
+until all four FIFOs are empty, waits 16 cycles for the mapper, bank, histogram and ring
+pipelines to empty, abandons the codeword being written, and waits for the stream reader to
+finish any complete codewords. Only then do the gates of the ingress, ring, histogram,
+acquisition and detector branches close and STATUS bit 0 rise. No valid signal between
+branches is high when a gate closes, so a gate opened for a register access finds nothing to
+count.
+
+Clearing the dropout bit opens the gates, ends the discard on the tdc side, and the writer
+starts at the next codeword position 0. The NCO has followed TDC time throughout, and the
+FIFOs are empty, so no stale event is mapped.
+
+Scan
+----
+
+Every flop outside the clock switch is a scan flop, in 16 chains balanced within 5%. A chain
+changes clock domain only through a lockup latch, and no chain ends on a synchronizer's first
+stage. Clock gates take scan_en on their test enable. scan_out is forced low when scan_mode
+is 0. The scan_shift port budgets are 16 ns of scan_clk in and out (40% of the period).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Branch
+   * - Ingress
+     - event_fifo x4
+     - tdc_clk, ingress
+   * - Slot mappers
+     - slot_mapper x4
+     - ingress
+   * - NCO
+     - symbol_nco
+     - always-on
+   * - Symbol ring
+     - symbol_ring, ring_ram x6
+     - ring
+   * - Histograms
+     - phase_histogram x4, histogram_ram x4
+     - histogram
+   * - Acquisition bank
+     - acquisition_bank, rate_hypothesis x HYPOTHESES
+     - acquisition
+   * - Error detector
+     - error_detector
+     - detector
+   * - Loop filter
+     - loop_filter
+     - always-on
+   * - Decoder port
+     - decoder_port
+     - ring, clk_hi
+   * - Register port
+     - ahb_slave, register_file
+     - hclk, always-on
+   * - Clocks and resets
+     - clock_switch, clock_gate, clock_mux, sync_cell, reset_sync
+     - all
