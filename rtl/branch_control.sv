@@ -1,0 +1,176 @@
+// Link dropout sequence, clock gate enables of the core branches and the core's rate flag.
+module branch_control (
+    input  logic       clk,                  // always-on branch
+    input  logic       rst_n,
+
+    // DROPOUT
+    input  logic       dropout_request,      // CONTROL bit 0
+    input  logic [3:0] discard_acknowledge,
+    input  logic [3:0] fifo_empty,
+    input  logic [3:0] mapper_busy,
+    input  logic [3:0] histogram_busy,
+    input  logic       detector_busy,
+    input  logic       ring_busy,            // a codeword waits or streams
+    output logic       discard_request,      // to the tdc side of every lane
+    output logic       drain,                // mappers pop and drop
+    output logic       ring_abandon,
+    output logic       extrinsic_drop,
+    output logic       dropout_active,       // STATUS bit 0
+
+    // GATES
+    input  logic       acquisition_busy,
+    input  logic [3:0] access_pending,       // ingress, ring, histogram, acquisition
+    output logic       ingress_enable,
+    output logic       ring_enable,
+    output logic       histogram_enable,
+    output logic       acquisition_enable,
+    output logic       detector_enable,
+
+    // RATE
+    input  logic       clock_on_lo,          // clock switch, clk_lo chain enable
+    output logic       rate_low
+);
+
+    localparam logic [4:0] FLUSH_CYCLES = 5'd16;
+    localparam logic [1:0] HOLD_CYCLES = 2'd3;
+
+    typedef enum logic [2:0] {
+        RUN,
+        REQUEST,
+        DRAIN,
+        FLUSH,
+        ABANDON,
+        STREAM,
+        CLOSED
+    } state_t;
+
+    state_t     state;
+    logic [4:0] flush_count;
+
+    // DROPOUT SEQUENCE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= RUN;
+            flush_count <= 5'd0;
+            ring_abandon <= 1'b0;
+        end else begin
+            ring_abandon <= 1'b0;
+            case (state)
+                RUN: begin
+                    if (dropout_request) begin
+                        state <= REQUEST;
+                    end
+                end
+                REQUEST: begin
+                    if (!dropout_request) begin
+                        state <= ABANDON;
+                    end else if (discard_acknowledge == 4'hf) begin
+                        state <= DRAIN;
+                    end
+                end
+                DRAIN: begin
+                    flush_count <= FLUSH_CYCLES;
+                    if (!dropout_request) begin
+                        state <= ABANDON;
+                    end else if (fifo_empty == 4'hf) begin
+                        state <= FLUSH;
+                    end
+                end
+                FLUSH: begin
+                    if (flush_count != 5'd0) begin
+                        flush_count <= flush_count - 5'd1;
+                    end
+                    if (!dropout_request) begin
+                        state <= ABANDON;
+                    end else if ((flush_count == 5'd0) && (mapper_busy == 4'd0) && (histogram_busy == 4'd0) && !detector_busy) begin
+                        state <= ABANDON;
+                    end
+                end
+                ABANDON: begin
+                    ring_abandon <= 1'b1;
+                    if (dropout_request) begin
+                        state <= STREAM;
+                    end else begin
+                        state <= RUN;
+                    end
+                end
+                STREAM: begin
+                    if (!dropout_request) begin
+                        state <= RUN;
+                    end else if (!ring_busy) begin
+                        state <= CLOSED;
+                    end
+                end
+                CLOSED: begin
+                    if (!dropout_request) begin
+                        state <= RUN;
+                    end
+                end
+                default: begin
+                    state <= RUN;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discard_request <= 1'b0;
+            drain <= 1'b0;
+            extrinsic_drop <= 1'b0;
+            dropout_active <= 1'b0;
+        end else begin
+            discard_request <= dropout_request & (state != RUN);
+            drain <= (state == DRAIN) | (state == FLUSH);
+            extrinsic_drop <= dropout_request & (state != RUN);
+            dropout_active <= (state == CLOSED) & dropout_request;
+        end
+    end
+
+    // GATE ENABLES
+    // Each enable stays high for four cycles after its last reason ends, so that a pipeline in
+    // the branch can finish.
+    logic       closed;
+    logic [4:0] reason;
+    logic [4:0] enable;
+    logic [4:0][1:0] hold;
+
+    assign closed = (state == CLOSED);
+    assign reason[0] = ~closed | access_pending[0];
+    assign reason[1] = ~closed | ring_busy | access_pending[1];
+    assign reason[2] = ~closed | access_pending[2];
+    assign reason[3] = acquisition_busy | access_pending[3];
+    assign reason[4] = ~closed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable <= 5'b10111;
+            hold <= '0;
+        end else begin
+            for (int b = 0; b < 5; b++) begin
+                if (reason[b]) begin
+                    hold[b] <= HOLD_CYCLES;
+                end else if (hold[b] != 2'd0) begin
+                    hold[b] <= hold[b] - 2'd1;
+                end
+                enable[b] <= reason[b] | (hold[b] != 2'd0);
+            end
+        end
+    end
+
+    assign ingress_enable = enable[0];
+    assign ring_enable = enable[1];
+    assign histogram_enable = enable[2];
+    assign acquisition_enable = enable[3];
+    assign detector_enable = enable[4];
+
+    // RATE
+    sync_cell u_rate_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .clear (1'b0),
+        .d     (clock_on_lo),
+        .q     (rate_low)
+    );
+
+endmodule

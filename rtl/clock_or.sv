@@ -1,0 +1,14 @@
+// Clock OR on the kit cell, joining the two gated clocks of the switch.
+module clock_or (
+    input  logic clk0,
+    input  logic clk1,
+    output logic clk_out
+);
+
+    sg13g2_or2_1 u_cell (
+        .A (clk0),
+        .B (clk1),
+        .X (clk_out)
+    );
+
+endmodule

@@ -1,0 +1,63 @@
+// Second-order loop gains turning the timing error into phase and period steps.
+module loop_filter (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        error_valid,
+    input  logic [15:0] error_value,
+    input  logic        loop_enable,          // CONTROL bit 1
+    input  logic [4:0]  phase_shift,          // KP
+    input  logic [4:0]  period_shift,         // KI
+    output logic        step_valid,
+    output logic [31:0] phase_step,
+    output logic [23:0] period_step
+);
+
+    localparam logic signed [31:0] PERIOD_STEP_MAX = 32'sd8388607;
+    localparam logic signed [31:0] PERIOD_STEP_MIN = -32'sd8388608;
+
+    logic signed [31:0] scaled_error;
+    logic               shift_valid;
+    logic signed [31:0] shifted_phase;
+    logic signed [31:0] shifted_period;
+    logic [23:0]        limited_period;
+
+    // GAIN SHIFTS
+    assign scaled_error = {error_value, 16'd0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_valid <= 1'b0;
+            shifted_phase <= 32'sd0;
+            shifted_period <= 32'sd0;
+        end else begin
+            shift_valid <= error_valid;
+            shifted_phase <= scaled_error >>> phase_shift;
+            shifted_period <= scaled_error >>> period_shift;
+        end
+    end
+
+    // PERIOD STEP LIMIT
+    always_comb begin
+        if (shifted_period > PERIOD_STEP_MAX) begin
+            limited_period = PERIOD_STEP_MAX[23:0];
+        end else if (shifted_period < PERIOD_STEP_MIN) begin
+            limited_period = PERIOD_STEP_MIN[23:0];
+        end else begin
+            limited_period = shifted_period[23:0];
+        end
+    end
+
+    // OUTPUT
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_valid <= 1'b0;
+            phase_step <= 32'd0;
+            period_step <= 24'd0;
+        end else begin
+            step_valid <= shift_valid & loop_enable;
+            phase_step <= shifted_phase;
+            period_step <= limited_period;
+        end
+    end
+
+endmodule

@@ -1,0 +1,198 @@
+// Maps one event a cycle of one lane onto symbol, slot and slot fraction.
+module slot_mapper (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    // FIFO HEAD
+    input  logic             head_valid,
+    input  logic [31:0]      head_data,        // pixel 31:28, coarse 27:10, fine 9:0
+    output logic             pop,
+
+    // CONTROL
+    input  logic             lane_stall,       // no pop this cycle
+    input  logic             discard,          // pop and drop, uncounted
+    input  logic [15:0][9:0] pixel_offset,     // ticks, indexed by pixel
+
+    // NCO
+    input  logic [27:0]      base_time,        // this mapper's copy of B_int
+    input  logic [15:0]      base_symbol,
+    input  logic [17:0]      recip,
+    input  logic             base_valid,
+
+    // MAPPED EVENT
+    output logic             mapped_valid,
+    output logic [15:0]      mapped_symbol,
+    output logic [4:0]       mapped_slot,
+    output logic [5:0]       mapped_fraction,
+    output logic [3:0]       mapped_pixel,
+
+    output logic [15:0]      late_count,
+    output logic             busy
+);
+
+    logic        take;
+
+    logic        entry_valid;
+    logic        entry_base_valid;
+    logic [27:0] entry_time;
+    logic [3:0]  entry_pixel;
+    logic [9:0]  entry_offset;
+    logic [27:0] entry_base;
+    logic [15:0] entry_symbol;
+    logic [17:0] entry_recip;
+
+    logic [27:0] distance;
+    logic        distance_drop;
+    logic        distance_valid;
+    logic        distance_dropped;
+    logic [16:0] distance_ticks;
+    logic [3:0]  distance_pixel;
+    logic [15:0] distance_symbol;
+    logic [17:0] distance_recip;
+
+    logic        partial_valid;
+    logic        partial_dropped;
+    logic [22:0] partial_low;                  // distance times recip bits 5:0
+    logic [22:0] partial_middle;               // times bits 11:6
+    logic [22:0] partial_high;                 // times bits 17:12
+    logic [3:0]  partial_pixel;
+    logic [15:0] partial_symbol;
+
+    logic [34:0] product;
+    logic        product_valid;
+    logic        product_dropped;
+    logic [4:0]  product_offset;
+    logic [15:0] product_position;
+    logic [3:0]  product_pixel;
+    logic [15:0] product_symbol;
+
+    logic [18:0] slot_scaled;                  // position * 5, the slot position * 20 >> 2
+    logic [15:0] late_next;
+    logic [9:0]  unused_product_bits;
+    logic [7:0]  unused_slot_bits;
+
+    // ENTRY
+    assign pop = head_valid & ~lane_stall;
+    assign take = pop & ~discard;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid <= 1'b0;
+            entry_base_valid <= 1'b0;
+            entry_time <= 28'd0;
+            entry_pixel <= 4'd0;
+            entry_offset <= 10'd0;
+            entry_base <= 28'd0;
+            entry_symbol <= 16'd0;
+            entry_recip <= 18'd0;
+        end else begin
+            entry_valid <= take;
+            entry_base_valid <= base_valid;
+            entry_time <= head_data[27:0];
+            entry_pixel <= head_data[31:28];
+            entry_offset <= pixel_offset[head_data[31:28]];
+            entry_base <= base_time;
+            entry_symbol <= base_symbol;
+            entry_recip <= recip;
+        end
+    end
+
+    // DISTANCE FROM BASE
+    assign distance = entry_time + {18'd0, entry_offset} - entry_base;
+    assign distance_drop = distance[27] | (|distance[26:17]) | ~entry_base_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            distance_valid <= 1'b0;
+            distance_dropped <= 1'b0;
+            distance_ticks <= 17'd0;
+            distance_pixel <= 4'd0;
+            distance_symbol <= 16'd0;
+            distance_recip <= 18'd0;
+        end else begin
+            distance_valid <= entry_valid;
+            distance_dropped <= distance_drop;
+            distance_ticks <= distance[16:0];
+            distance_pixel <= entry_pixel;
+            distance_symbol <= entry_symbol;
+            distance_recip <= entry_recip;
+        end
+    end
+
+    // PARTIAL PRODUCTS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_valid <= 1'b0;
+            partial_dropped <= 1'b0;
+            partial_low <= 23'd0;
+            partial_middle <= 23'd0;
+            partial_high <= 23'd0;
+            partial_pixel <= 4'd0;
+            partial_symbol <= 16'd0;
+        end else begin
+            partial_valid <= distance_valid;
+            partial_dropped <= distance_dropped;
+            partial_low <= distance_ticks * distance_recip[5:0];
+            partial_middle <= distance_ticks * distance_recip[11:6];
+            partial_high <= distance_ticks * distance_recip[17:12];
+            partial_pixel <= distance_pixel;
+            partial_symbol <= distance_symbol;
+        end
+    end
+
+    // PRODUCT SUM
+    assign product = {12'd0, partial_low} + {6'd0, partial_middle, 6'd0} + {partial_high, 12'd0};
+    assign unused_product_bits = product[9:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+            product_dropped <= 1'b0;
+            product_offset <= 5'd0;
+            product_position <= 16'd0;
+            product_pixel <= 4'd0;
+            product_symbol <= 16'd0;
+        end else begin
+            product_valid <= partial_valid;
+            product_dropped <= partial_dropped | (|product[34:31]);
+            product_offset <= product[30:26];
+            product_position <= product[25:10];
+            product_pixel <= partial_pixel;
+            product_symbol <= partial_symbol;
+        end
+    end
+
+    // SYMBOL AND SLOT
+    assign slot_scaled = {1'b0, product_position, 2'd0} + {3'd0, product_position};
+    assign unused_slot_bits = slot_scaled[7:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mapped_valid <= 1'b0;
+            mapped_symbol <= 16'd0;
+            mapped_slot <= 5'd0;
+            mapped_fraction <= 6'd0;
+            mapped_pixel <= 4'd0;
+        end else begin
+            mapped_valid <= product_valid & ~product_dropped;
+            mapped_symbol <= product_symbol + {11'd0, product_offset};
+            mapped_slot <= slot_scaled[18:14];
+            mapped_fraction <= slot_scaled[13:8];
+            mapped_pixel <= product_pixel;
+        end
+    end
+
+    // LATE COUNT
+    assign late_next = late_count + {15'd0, product_valid & product_dropped};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_count <= 16'd0;
+        end else if (late_count != 16'hffff) begin
+            late_count <= late_next;
+        end
+    end
+
+    assign busy = entry_valid | distance_valid | partial_valid | product_valid | mapped_valid;
+
+endmodule

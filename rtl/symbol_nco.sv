@@ -1,0 +1,284 @@
+// Symbol-timing NCO on TDC time, with base time, base symbol and codeword position.
+module symbol_nco (
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // TDC TIME
+    input  logic [17:0]           now,
+    input  logic                  now_valid,
+
+    // SETTINGS
+    input  logic                  rate_low,
+    input  logic [28:0]           period_hi,
+    input  logic [28:0]           period_lo,
+    input  logic [17:0]           recip_hi,
+    input  logic [17:0]           recip_lo,
+
+    // LOOP
+    input  logic                  step_valid,
+    input  logic [31:0]           phase_step,      // signed, 2^-16 ticks
+    input  logic [23:0]           period_step,     // signed, 2^-16 ticks
+
+    // ONE-OFF STEPS
+    input  logic                  adjust_valid,
+    input  logic [31:0]           adjust_value,    // signed 16.16 ticks
+    input  logic                  apply_valid,
+    input  logic [21:0]           apply_offset,    // bin * ACQ_BIN_TICKS, 2^-8 ticks
+    input  logic                  slip_valid,
+    input  logic [11:0]           slip_value,
+
+    // REGISTER READ
+    input  logic                  capture,
+    output logic [27:0]           capture_time,
+    output logic [15:0]           capture_symbol,
+    output logic [11:0]           capture_position,
+    output logic [28:0]           period,          // NCO_PERIOD
+
+    // BASE
+    output logic [3:0][27:0]      base_time_copy,  // one per mapper
+    output logic [27:0]           base_time,
+    output logic [15:0]           base_symbol,
+    output logic [11:0]           base_position,
+    output logic [17:0]           recip,
+    output logic                  base_valid,
+    output logic                  symbol_advance,
+    output logic                  flywheel
+);
+
+    localparam logic [12:0] CODEWORD_SYMBOLS = 13'd3780;
+    localparam logic [6:0]  FLYWHEEL_CYCLES = 7'd64;
+    localparam logic signed [24:0] PERIOD_ADJUST_MAX = 25'sd8388607;
+    localparam logic signed [24:0] PERIOD_ADJUST_MIN = -25'sd8388608;
+
+    logic [43:0]        base;                  // 28 integer and 16 fraction bits of ticks
+    logic [43:0]        base_next;
+    logic [43:0]        loop_phase;
+    logic [33:0]        increment;             // signed advance and one-off steps for the next update
+    logic               advance;
+    logic               advance_next;
+    logic               anchor;
+    logic [15:0]        anchor_base;           // bits 27:12 of the anchor time
+
+    logic [12:0]        period_ticks;
+    logic [16:0]        threshold16;
+    logic [17:0]        threshold17;
+    logic [18:0]        threshold64;
+    logic [27:0]        lead;                  // now * 1024 - B_int
+    logic               reach16;               // lead at or beyond 16 periods
+    logic               reach17;
+    logic [27:0]        anchor_time;
+    logic [11:0]        unused_anchor_bits;
+
+    logic               now_valid_seen;
+    logic               lag_valid;
+    logic [27:0]        lag;
+    logic               far;
+    logic               far_hold;
+
+    logic               rate_low_seen;
+    logic               rate_change;
+    logic [6:0]         flywheel_count;
+    logic               step_apply;
+
+    logic [23:0]        period_adjust;
+    logic signed [24:0] period_adjust_sum;
+    logic [23:0]        period_adjust_next;
+    logic [28:0]        period_selected;
+
+    logic [31:0]        pending_adjust;
+    logic [21:0]        pending_apply;
+    logic [11:0]        pending_slip;
+    logic [12:0]        pending_slip_wrapped;  // pending_slip - 3780, two's complement
+    logic [33:0]        one_off_sum;
+    logic [33:0]        advance_sum;
+    logic [11:0]        position_sum;          // used only when below 3780
+    logic [12:0]        position_wrapped;
+
+    // PERIOD AND THRESHOLDS
+    assign period_ticks = period[28:16];
+    assign threshold16 = {period_ticks, 4'd0};
+    assign threshold64 = {period_ticks, 6'd0};
+    assign period_selected = rate_low ? period_lo : period_hi;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            period <= 29'd0;
+            threshold17 <= 18'd0;
+            recip <= 18'd0;
+        end else begin
+            period <= period_selected + {{5{period_adjust[23]}}, period_adjust};
+            threshold17 <= {1'b0, threshold16} + {5'd0, period_ticks};
+            recip <= rate_low ? recip_lo : recip_hi;
+        end
+    end
+
+    // RATE CHANGE AND FLYWHEEL
+    assign rate_change = rate_low ^ rate_low_seen;
+    assign flywheel = flywheel_count != 7'd0;
+    assign step_apply = step_valid & ~flywheel & ~rate_change & ~anchor;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rate_low_seen <= 1'b0;
+            flywheel_count <= 7'd0;
+        end else begin
+            rate_low_seen <= rate_low;
+            if (rate_change) begin
+                flywheel_count <= FLYWHEEL_CYCLES;
+            end else if (flywheel) begin
+                flywheel_count <= flywheel_count - 7'd1;
+            end
+        end
+    end
+
+    // PERIOD CORRECTION
+    assign period_adjust_sum = $signed({period_adjust[23], period_adjust})
+                             + $signed({period_step[23], period_step});
+
+    always_comb begin
+        if (period_adjust_sum > PERIOD_ADJUST_MAX) begin
+            period_adjust_next = PERIOD_ADJUST_MAX[23:0];
+        end else if (period_adjust_sum < PERIOD_ADJUST_MIN) begin
+            period_adjust_next = PERIOD_ADJUST_MIN[23:0];
+        end else begin
+            period_adjust_next = period_adjust_sum[23:0];
+        end
+    end
+
+    // The correction is kept in 2^-16 ticks, so a change of rate scales it by the ratio of the periods.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            period_adjust <= 24'd0;
+        end else if (rate_change & rate_low) begin
+            if (period_adjust[23:21] == 3'b000 || period_adjust[23:21] == 3'b111) begin
+                period_adjust <= {period_adjust[21:0], 2'd0};
+            end else begin
+                period_adjust <= {period_adjust[23], {23{~period_adjust[23]}}};
+            end
+        end else if (rate_change) begin
+            period_adjust <= {{2{period_adjust[23]}}, period_adjust[23:2]};
+        end else if (step_apply) begin
+            period_adjust <= period_adjust_next;
+        end
+    end
+
+    // ANCHOR
+    assign lead = {now, 10'd0} - base[43:16];
+    assign anchor_time = {now, 10'd0} - {11'd0, threshold16};
+    assign unused_anchor_bits = anchor_time[11:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            now_valid_seen <= 1'b0;
+            anchor <= 1'b0;
+            anchor_base <= 16'd0;
+            base_valid <= 1'b0;
+        end else begin
+            now_valid_seen <= now_valid;
+            anchor <= (now_valid & ~now_valid_seen) | (far & ~anchor);
+            anchor_base <= anchor_time[27:12];
+            base_valid <= now_valid & (base_valid | anchor);
+        end
+    end
+
+    // FAR TEST
+    // After a change from low to high rate the base trails by up to 68 high-rate periods and catches up
+    // by advancing every cycle, so the test waits for the end of the flywheel and for a cycle without
+    // an advance.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag_valid <= 1'b0;
+            lag <= 28'd0;
+            far <= 1'b0;
+            far_hold <= 1'b0;
+        end else begin
+            lag_valid <= now_valid & base_valid & ~anchor & ~far_hold & ~rate_change;
+            lag <= lead;
+            far <= lag_valid & ~anchor & ~far_hold & ~rate_change
+                 & (($signed(lag) > $signed({9'd0, threshold64}))
+                    | ($signed(lag) < -$signed({9'd0, threshold64})));
+            far_hold <= rate_change | (far_hold & (flywheel | advance));
+        end
+    end
+
+    // ADVANCE DECISION
+    // The decision for the next cycle allows for this cycle's advance, so the update itself stays one
+    // register-to-register cycle.
+    assign reach16 = $signed(lead) >= $signed({11'd0, threshold16});
+    assign reach17 = $signed(lead) >= $signed({10'd0, threshold17});
+    assign advance_next = now_valid & base_valid & ~anchor & (advance ? reach17 : reach16);
+
+    // ONE-OFF STEPS
+    assign one_off_sum = {{2{pending_adjust[31]}}, pending_adjust} + {4'd0, pending_apply, 8'd0};
+    assign advance_sum = one_off_sum + {5'd0, period};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_adjust <= 32'd0;
+            pending_apply <= 22'd0;
+            pending_slip <= 12'd0;
+            pending_slip_wrapped <= 13'd0;
+            advance <= 1'b0;
+            increment <= 34'd0;
+        end else begin
+            pending_adjust <= adjust_valid ? adjust_value : 32'd0;
+            pending_apply <= apply_valid ? apply_offset : 22'd0;
+            if (!slip_valid) begin
+                pending_slip <= 12'd0;
+                pending_slip_wrapped <= -CODEWORD_SYMBOLS;
+            end else if ({1'b0, slip_value} >= CODEWORD_SYMBOLS) begin
+                pending_slip <= slip_value - CODEWORD_SYMBOLS[11:0];
+                pending_slip_wrapped <= {1'b0, slip_value} - {CODEWORD_SYMBOLS[11:0], 1'b0};
+            end else begin
+                pending_slip <= slip_value;
+                pending_slip_wrapped <= {1'b0, slip_value} - CODEWORD_SYMBOLS;
+            end
+            advance <= advance_next;
+            increment <= advance_next ? advance_sum : one_off_sum;
+        end
+    end
+
+    // PHASE UPDATE
+    assign loop_phase = step_apply ? {{12{phase_step[31]}}, phase_step} : 44'd0;
+    assign base_next = base + {{10{increment[33]}}, increment} + loop_phase;
+    assign position_sum = base_position + pending_slip + {11'd0, advance};
+    assign position_wrapped = {1'b0, base_position} + pending_slip_wrapped + {12'd0, advance};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base <= 44'd0;
+            base_time_copy <= '0;
+            base_symbol <= 16'd0;
+            base_position <= 12'd0;
+            symbol_advance <= 1'b0;
+        end else if (anchor) begin
+            base <= {anchor_base, 28'd0};
+            base_time_copy <= {4{anchor_base, 12'd0}};
+            base_symbol <= 16'd0;
+            base_position <= 12'd0;
+            symbol_advance <= 1'b0;
+        end else begin
+            base <= base_next;
+            base_time_copy <= {4{base_next[43:16]}};
+            base_symbol <= base_symbol + {15'd0, advance};
+            base_position <= position_wrapped[12] ? position_sum : position_wrapped[11:0];
+            symbol_advance <= advance;
+        end
+    end
+
+    assign base_time = base[43:16];
+
+    // CAPTURE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_time <= 28'd0;
+            capture_symbol <= 16'd0;
+            capture_position <= 12'd0;
+        end else if (capture) begin
+            capture_time <= base[43:16];
+            capture_symbol <= base_symbol;
+            capture_position <= base_position;
+        end
+    end
+
+endmodule
