@@ -1,0 +1,7 @@
+# SYNTHESIS
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_TOOL_FILES = tools/synth.tcl tools/tools.mk
+export SDC_HELPER_DIR = /opt/signoff
+
+# LAYOUT
+LAYOUT = laypnr -exit
