@@ -1,0 +1,107 @@
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD ?= build
+HYPOTHESES ?= 5
+DESIGN ?= design.json
+SDC ?= constraints/high_rate.sdc
+
+export DESIGN_TOP := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])'))
+export DESIGN_FILES := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
+export SYNTH_PARAMETERS = HYPOTHESES=$(HYPOTHESES)
+export SYNTH_SDC = $(SDC)
+export SYNTH_DIR = $(BUILD)/synth
+export SYNTH_NETLIST = $(SYNTH_DIR)/slot_sync.v
+export SYNTH_STAGES = $(SYNTH_DIR)/stages
+export SYNTH_REPORTS = $(SYNTH_DIR)/reports
+export FLOW_DIR = $(BUILD)/flow
+export SDC_FILE = $(SDC)
+SDC_INPUTS = $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
+
+STAMPS = $(BUILD)/stamps
+
+.PHONY: synth floorplan place timing check_floorplan ci clean FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+timing: $(FLOW_DIR)/timing.done
+
+# The bad case must fail, or the check has gone blind.
+check_floorplan: $(FLOW_DIR)/place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FLOW_DIR)/place.def --chains
+	@if python3 scripts/check_floorplan.py --settings flow/settings.mk --def tests/cases/bad_floorplan.def > $(FLOW_DIR)/reports/bad_floorplan.txt; then \
+	  echo "the floorplan check passed tests/cases/bad_floorplan.def"; exit 1; fi
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksums of its inputs change, so a stage reruns on new content and
+# never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(DESIGN) $(DESIGN_FILES) $(SDC_INPUTS) $(SYNTHESIS_TOOL_FILES) flow/settings.mk,HYPOTHESES=$(HYPOTHESES))
+
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SDC_INPUTS) flow/floorplan.tcl flow/settings.mk tools/tools.mk)
+
+$(STAMPS)/macros.sum: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,$(STAMPS)/floorplan.sum flow/macros.tcl)
+
+$(STAMPS)/pins.sum: $(FLOW_DIR)/macros.odb FORCE
+	$(call stamp,$(STAMPS)/macros.sum flow/pins.tcl)
+
+$(STAMPS)/scan.sum: $(FLOW_DIR)/pins.odb FORCE
+	$(call stamp,$(STAMPS)/pins.sum flow/scan.tcl)
+
+$(STAMPS)/pdn.sum: $(FLOW_DIR)/scan.odb FORCE
+	$(call stamp,$(STAMPS)/scan.sum flow/pdn.tcl)
+
+$(STAMPS)/place.sum: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stamp,$(STAMPS)/pdn.sum flow/place.tcl)
+
+$(STAMPS)/timing.sum: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$(STAMPS)/place.sum flow/timing.tcl)
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@test -n "$(DESIGN_FILES)" || { echo "no design files: $(DESIGN) is missing"; exit 1; }
+	@rm -rf $(SYNTH_STAGES) && mkdir -p $(SYNTH_STAGES) $(SYNTH_REPORTS)
+	@echo "synthesis, HYPOTHESES=$(HYPOTHESES)"
+	@start=$$(date +%s); $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/synth.log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(SYNTH_DIR)/synth.log; exit $$status; fi
+	@cat $(SYNTH_REPORTS)/results.rpt
+
+# LAYOUT
+define run_layout
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "layout stage $(1)"
+	@start=$$(date +%s); $(LAYOUT) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit $$status; fi
+endef
+
+$(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
+	$(call run_layout,$*)
+
+$(FLOW_DIR)/timing.done: $(STAMPS)/timing.sum
+	$(call run_layout,timing)
+	@cat $(FLOW_DIR)/reports/timing.txt
+	@touch $@
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_CONFIG = signoff/slot_sync.toml
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	$(MAKE) timing check_floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS)
+
+FORCE:

@@ -1,0 +1,65 @@
+# KIT
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export RING_MACRO = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export HISTOGRAM_MACRO = RM_IHPSG13_2P_256x32_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+# The platform's copy of the ring macro's Liberty limits A_DOUT to 6.4e-14 pF, which no load meets, so
+# both macros come from the kit's own folder.
+export MACRO_LEFS = $(SRAM_DIR)/lef/$(RING_MACRO).lef $(SRAM_DIR)/lef/$(HISTOGRAM_MACRO).lef
+export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/$(RING_MACRO)_slow_1p08V_125C.lib \
+                   $(SRAM_DIR)/lib/$(HISTOGRAM_MACRO)_slow_1p08V_125C.lib
+export THREADS = 4
+
+# SYNTHESIS
+export DONT_USE_CELLS = sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_IOPad* sg13g2_Filler*
+
+# FLOORPLAN
+export CORE_UTILIZATION = 62
+export ASPECT_RATIO = 1.5
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+export SITE = CoreSite
+export TRACK_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+
+# MACROS
+export MACRO_HALO = 40
+export MACRO_ORIENTATIONS = R0 MX
+
+# PINS
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export CLOCK_PORTS = clk_hi clk_lo tdc_clk hclk scan_clk
+
+# SCAN
+export SCAN_CHAINS = 16
+export SCAN_EXCLUDE = u_clock_switch.*
+export SCAN_NO_TAIL = *first_stage*
+export SCAN_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                    sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
+export SCAN_BAND_HEIGHT = 40
+
+# GRID
+export GRID_RAIL_WIDTH = 0.44
+export GRID_TOPMETAL1_WIDTH = 2.2
+export GRID_TOPMETAL1_PITCH = 75.6
+export GRID_MACRO_METAL5_WIDTH = 2.2
+export GRID_MACRO_METAL5_PITCH = 37.8
+
+# PLACEMENT
+export CLOCK_ROOT_CELLS = u_clock_switch.* u_core_test_mux.* u_gate_* u_tdc_test_mux.* u_dec_test_mux.* u_hclk_test_mux.*
+export CLOCK_ROOT_WIDTH = 60
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.65
+export REGION_DENSITY_LIMIT = 0.65
+export TIMING_DRIVEN = 1
+
+# TIMING
+export DERATE = 0.05
