@@ -10,7 +10,11 @@ Conventions
 -----------
 
 * Every port is registered at the block edge. An input is captured by a flop on its clock
-  before any logic uses it, and an output is driven by a flop.
+  before any logic uses it, and an output is driven by a flop. Two inputs are the exception,
+  because a valid/ready or AHB-Lite slave must act on them in the same cycle: dec_symbol_ready
+  drives the load enable of the symbol output register and its skid flag, and the AHB-Lite
+  address-phase decode (hsel, htrans[1], hready) drives the load enable of the address
+  registers. Each passes one gate before a flop.
 * A transfer on a valid/ready port takes place on a rising edge of the port's clock at which
   both valid and ready are high. Valid must not wait for ready. Data must hold while valid is
   high and ready is low.
@@ -194,6 +198,11 @@ counted in EXT_DROPPED, among them:
 * words arriving during a link dropout,
 * words beyond the 3,780th of a codeword.
 
+The core reads at most one extrinsic word per core cycle. In low-rate mode (40 MHz core) the
+decoder must therefore leave at least two idle clk_hi cycles between words on average (at most
+37 Mword/s). A burst that overfills the 16-entry extrinsic FIFO loses words, which are counted
+in EXT_DROPPED.
+
 A codeword whose dec_extrinsic_last arrives on another word than the 3,780th is counted in
 EXT_LENGTH_ERRORS. Its words up to that point have already been used. The word after a
 dec_extrinsic_last starts a new codeword in any case.
@@ -235,8 +244,9 @@ Each access has one wait state at least, because the read data is registered. An
 register in the hclk domain completes in its second data-phase cycle. An access to a register
 in the core domain is carried to the core clock by a request and acknowledge handshake and
 holds hreadyout low until it returns. If the core does not answer within 64 hclk cycles
-(1.28 us) of the address phase, the access ends with an ERROR response and has no effect on
-later accesses. The wait is longest during a rate switch (core clock stopped for at most
+(1.28 us) of the address phase, the access ends with an ERROR response. A later access waits
+for the late acknowledge of the abandoned one, within its own bound. A write that timed out
+while the core clock was stopped still takes effect when the clock runs again. The wait is longest during a rate switch (core clock stopped for at most
 92 ns) and at the core clock of 40 MHz, and stays under 0.6 us in both. During a core reset,
 or with the selected core clock absent, accesses to the core domain end with ERROR.
 

@@ -261,6 +261,12 @@ PERIOD_LO plus P_adj.
 Because the base trails TDC time by 16 symbols, a current event maps to a symbol offset of
 about 16, and an event up to 16 symbols older than now still maps.
 
+Across a rate switch from low to high, the base trails by up to 68 high-rate periods, which
+would trip the re-anchor test. The test is therefore held from the rate change until the
+flywheel has ended and a cycle has passed without an advance. Loop steps are ignored in the
+rate-change cycle, during the flywheel and in an anchor cycle. NCO_ADJUST and an acquisition
+result take effect two cycles after their register write or result.
+
 Symbol ring
 -----------
 
@@ -270,11 +276,16 @@ codeword buffers, streams complete buffers to the decoder port and serves the de
 Open-symbol window
 ~~~~~~~~~~~~~~~~~~
 
-The window holds 16 symbols in flops, from the oldest open symbol O. A mapped event for a data
+The window holds 32 symbols in flops, from the oldest open symbol O. A mapped event for a data
 slot updates its 2-bit code: a first photon gives early or late by its half-slot, and a second
 photon in the same slot, in the same cycle or later, gives "several". An event for a symbol
-before O (modulo 2^16, as a signed difference) or at O + 16 or later is dropped and counted in
+before O (modulo 2^16, as a signed difference) or at O + 32 or later is dropped and counted in
 RING_LATE.
+
+The window size follows from the closure rule. In high-rate mode a symbol lasts about one
+tdc_clk cycle, so O trails TDC time by the guard (16 symbols), the closure delay (about 7) and
+the closure margin (2), about 25 symbols, while a fresh event is at most a few symbols old. A
+saturated low-rate lane lags by about 17 symbols. Both fit in 32 symbols, and 16 did not.
 
 Closure
 ~~~~~~~
@@ -367,7 +378,8 @@ two cycles later. A count being written is forwarded to a later event of the sam
 so the SRAM never sees a read and a write of one address in one cycle, and no increment is
 lost. A register access enters the same pipeline as an event: the register file stalls the
 lane's FIFO read for one cycle, and the access takes the freed slot. A read returns the
-forwarded count. A write replaces it.
+forwarded count. A write replaces it. One access is in the pipeline at a time. Reset does not
+clear the SRAM, so software writes every count before it uses a histogram.
 
 Acquisition bank
 ----------------
@@ -386,6 +398,14 @@ Then the search runs for 64 cycles. The metric of bin b in tile h is the sum of 
 (b + 1) mod 64, which gives a peak two bins wide. This allows for bins that TDC quantization
 leaves empty in high-rate mode, where a bin (7.8 ps) is finer than a TDC step (9.77 ps). The
 result is the largest metric, the lowest tile and then the lowest bin winning a tie.
+
+Events count from the cycle after ACQ_START through the cycle of the dwell's last base symbol
+advance. Each event is binned with the rate-step advances seen before its own cycle. ACQ_DWELL
+and ACQ_RATE_STEP are captured at the start. A dwell of 0 runs the search at once on cleared
+counters. The search takes 64 + HYPOTHESES + 12 cycles after the dwell's last advance. The
+result registers hold the previous result until the new one is final, and ACQ_START during a
+dwell or search restarts it and applies nothing. Tile h uses the drift factor
+h - floor(HYPOTHESES / 2).
 
 If CONTROL bit 2 is set, the result is applied at the end of the search: the NCO adds
 bin * ACQ_BIN_TICKS * 2^8 (in 2^-16 ticks) to B. The slot counters (20, 24 bits,

@@ -1,0 +1,170 @@
+Design Review
+=============
+
+The plan was reviewed against the requirements before design work started, by working
+concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
+plan. Each row gives the failing case, its severity, the fix now in the Slot Synchronizer
+Specification or the reason for none, and the bench run (``+test=NAME``) or flow run that
+covers it. The Status column says whether that run has been made and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 31 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The symbol rate over whole codewords straddles any bar at exactly 100 Msymbol/s, and an
+       event window from reset loses the cycles before tdc_ready rises.
+     - high
+     - The locked goal is the event rate alone, counted from the first cycle with every
+       tdc_ready high. The bench fails on a lost codeword and prints the symbol rate as a
+       project figure.
+     - workload, RTL and netlists
+     - open
+   * - R2
+     - A saturated low-rate lane lags a sparse lane by about ten symbols, beyond a window sized
+       for high rate, so its photons would be written into closed symbols.
+     - medium
+     - 16-symbol window, closure against the oldest head time of non-empty lanes, over-age
+       events dropped and counted.
+     - low_rate
+     - open
+   * - R3
+     - A saturated lane keeps both histogram SRAM ports busy, so a register access never
+       gets a port.
+     - medium
+     - A register access takes one cycle from counting by stalling the lane's FIFO read, and
+       reads through the forwarding pipeline.
+     - low_rate, workload
+     - open
+   * - R4
+     - Fixed buffer rotation made the two modes' decoder latency windows disjoint.
+     - medium
+     - Detector role from the last beat leaving the ring until the writer reuses the buffer.
+       Bounds and the decoder's minimum input rate in the interface.
+     - latency
+     - open
+   * - R5
+     - Symbol, slot and half-slot reach only two of the histogram and bank bins.
+     - medium
+     - The mapped event carries a 6-bit slot fraction. The bank's metric sums two adjacent
+       bins for bins that TDC quantization leaves empty.
+     - phase_sweep
+     - open
+   * - R6
+     - A single reset breaks codeword framing at the decoder.
+     - high
+     - Padding to beat 1,890 after core_rst_n, stream restart on a codeword boundary after
+       dec_rst_n, codeword tags (see S2).
+     - resets
+     - open
+   * - R7
+     - The far side of a dual-clock FIFO misses a reset while its clock is gated or stopped.
+     - high
+     - Reset handshake across each FIFO on the far side's always-running clock, pointer held
+       until the far side has cleared (see S4).
+     - resets
+     - open
+   * - R8
+     - Scanned reset synchronizers clear their domains during shift.
+     - high
+     - Each reset_sync output is bypassed by its raw pin in scan_mode.
+     - scan shift simulation
+     - open
+   * - R9
+     - scan_shift left the clock switch flops unclocked.
+     - high
+     - clk_hi, clk_lo, tdc_clk and hclk are defined in scan_shift, select paths bounded.
+     - early sign-off on the placed design, scan_shift
+     - open
+   * - R10
+     - The register port could wait forever on a stopped clock.
+     - medium
+     - Accesses open gates, rate control and clock presence in the hclk domain, refusal of an
+       absent clock, 64-cycle bound with ERROR.
+     - dropout, refusal
+     - open
+   * - R11
+     - Core clock insertion from a south pin through the mux chain exceeds 3.0 ns at slow.
+     - high
+     - Clock pins at the east end of the south group, muxes and root gates beside them,
+       spines to the branches. Measured at every corner, held at slow.
+     - trial clock tree on the placed design
+     - open
+   * - R12
+     - The stage budget assumed ideal clocks.
+     - medium
+     - RTL pipelined for 6.8 ns a stage. No SRAM clock pin later than its capture register.
+     - placed timing at slow, then paths between branches after the tree
+     - open
+   * - R13
+     - The bank region was crowded while the ring channels were sparse.
+     - medium
+     - Histogram macros in the ring channels, bank in the west and centre, density per region
+       reported by the floorplan check.
+     - floorplan check on the first placement
+     - open
+   * - R14
+     - The locked setup uncertainty was above 3% of the period.
+     - medium
+     - The limits give 0.27027 ns.
+     - sdc check in the early sign-off run
+     - open
+   * - R15
+     - The cell ceiling is twice the estimate.
+     - none
+     - Not changed. The ceiling guards against a runaway netlist. The size is held by the
+       sizing rule for HYPOTHESES.
+     - first synthesis, recorded in runs/
+     - open
+   * - S1
+     - The NCO counted core cycles, so it lost TDC time at every rate switch and drifted by
+       the crystal difference during a dropout.
+     - high
+     - TDC time crosses to the always-on branch in Gray code. The NCO advances by elapsed TDC
+       time.
+     - rate_change, dropout
+     - open
+   * - S2
+     - After core_rst_n with two codewords outstanding, the second codeword's extrinsics were
+       applied to the next codeword.
+     - high
+     - Codeword tags on the symbol and extrinsic ports, a tag table on the clk_hi side cleared
+       by either reset.
+     - resets
+     - open
+   * - S3
+     - Acquisition found the phase within a slot but not the symbol or codeword boundary.
+     - high
+     - Slot counters over the dwell, whole-slot steps by NCO_ADJUST, codeword alignment by
+       FRAME_SLIP, driven by software.
+     - phase_sweep, registers
+     - open
+   * - S4
+     - An asynchronous clear of a FIFO's far side corrupts running logic there, and
+       core_rst_n cleared tdc_ready in mid-cycle.
+     - high
+     - The far side clears synchronously on its own clock after a synchronized request, and
+       the near side holds its pointer until then.
+     - resets
+     - open
+   * - S5
+     - Events frozen by dropout gating were counted again during a register access, and FIFO
+       entries from before a long dropout were mapped as new.
+     - medium
+     - Discard on the tdc side first, then drain the FIFOs and pipelines, and close the gates
+       only with every valid between branches low.
+     - dropout
+     - open
+   * - S6
+     - A symbol could close while an empty lane still had an event in flight for it.
+     - medium
+     - For an empty lane the safe time is TDC time less WINDOW_GUARD, which covers the front
+       end's latency and the crossing.
+     - low_rate, workload
+     - open
