@@ -187,8 +187,11 @@ Extrinsics
 ----------
 
 The decoder returns, for each codeword, 3,780 extrinsic words in codeword order with the tag
-of that codeword, and dec_extrinsic_last on the 3,780th word. dec_extrinsic_ready is high
-except during reset and its handshake, so the decoder is never held up. A word is used when
+of that codeword, and dec_extrinsic_last on the 3,780th word. dec_extrinsic_ready falls
+during reset and its handshake, and while the extrinsic FIFO (16 entries) has fewer than four
+free entries. The core reads one word a cycle, so in high-rate mode ready stays high for a
+decoder at one word a clk_hi cycle, and in low-rate mode (40 MHz core) it holds a faster decoder
+back. During a link dropout ready is high and words are dropped. A word is used when
 its tag belongs to a codeword that is still held in the ring. Other words are dropped and
 counted in EXT_DROPPED, among them:
 
@@ -197,11 +200,6 @@ counted in EXT_DROPPED, among them:
 * words arriving after the ring writer has reused the codeword's buffer,
 * words arriving during a link dropout,
 * words beyond the 3,780th of a codeword.
-
-The core reads at most one extrinsic word per core cycle. In low-rate mode (40 MHz core) the
-decoder must therefore leave at least two idle clk_hi cycles between words on average (at most
-37 Mword/s). A burst that overfills the 16-entry extrinsic FIFO loses words, which are counted
-in EXT_DROPPED.
 
 A codeword whose dec_extrinsic_last arrives on another word than the 3,780th is counted in
 EXT_LENGTH_ERRORS. Its words up to that point have already been used. The word after a
@@ -222,7 +220,7 @@ ring writing continuous, that is at least one codeword period less the stream ti
 
    * - Mode
      - Codeword period
-     - Latency from last symbol beat to last extrinsic word
+     - Latency from last symbol beat to first extrinsic word
    * - High rate
      - 37.8 us
      - 0 to 24 us
@@ -365,7 +363,7 @@ Register map
      - LOOP_GAINS
      - RW
      - core
-     - Bits 4:0 proportional shift KP, bits 12:8 integral shift KI. Reset KP 4, KI 10.
+     - Bits 4:0 proportional shift KP, bits 12:8 integral shift KI. Reset KP 20, KI 31.
    * - 0x0144
      - WINDOW_GUARD
      - RW
@@ -443,8 +441,18 @@ Outcomes where requests meet
      - The access opens the unit's gate, completes, and the gate closes again after it.
    * - Rate switch with traffic in flight
      - No event is lost. Events wait in the FIFOs while the core clock is stopped. The NCO
-       keeps its phase and symbol count, and the loop holds its state until 64 core cycles
-       after the new clock runs.
+       keeps the symbol number of the current TDC time and its codeword position, and the
+       loop holds its state until 64 core cycles after the new clock runs. Symbols that were
+       open at the switch may hold photons of both rates.
+   * - core_rst_n with RATE at 1
+     - The switch returns to clk_hi during the reset and switches to clk_lo again after it.
+   * - Core-domain access just after core_rst_n
+     - Ends with ERROR until the hclk side has seen the reset released (a few hclk cycles).
+   * - Event before the NCO has anchored
+     - Dropped by the mapper and counted in LATE_COUNT (a few events a lane after each reset
+       of the tdc or core domain).
+   * - Read of a write-only register
+     - Returns 0.
    * - RATE write while a switch is in progress
      - The new value is taken when the running switch ends.
    * - RATE write asking for an absent clock

@@ -130,7 +130,12 @@ at its second falling edge after it sees the select, and the new chain starts it
 second falling edge after it sees the old enable low. The core clock is thus stopped for
 between 26 ns (low to high) and 92 ns (high to low).
 
-Across a switch the NCO keeps its base time and symbol count. Its period changes to the other
+Across a switch the NCO keeps the symbol number of the current TDC time. The base trails TDC
+time by 16 symbols of the rate in use, so in the cycle after the core sees the new rate it moves
+by 49,152 ticks (48 high-rate or 12 low-rate symbols), later for high to low and earlier for low
+to high, with the symbol count and codeword position unchanged. Without that move, a switch to
+high rate left the base 64 high-rate symbols behind, and every current event fell outside the
+mapper's range for about 4 us. Its period changes to the other
 rate's register on the first core cycle in which the core sees the new rate, and the loop's
 period correction is scaled by the ratio of the periods (shifted left by two from high to low,
 right by two from low to high). Loop updates are ignored from the first core cycle after the
@@ -222,15 +227,22 @@ Slot mapper
 part B_int, 28 bits) and base symbol S:
 
 1. ctime = (E + PIXEL_OFFSET[n][p]) mod 2^28.
-2. d = (ctime - B_int) mod 2^28, read as a signed 28-bit number. If d is negative, the event
-   is older than the NCO base and is dropped as late.
-3. product = d * R, where R is RECIP_HI or RECIP_LO for the mode in use (18 bits). The symbol
-   offset k = product >> 26. If k >= 32 (d at or above 2^17 included), the event is dropped
-   as out of range. Both drops count in LATE_COUNT of the lane.
+2. d = (ctime - B_int) mod 2^28, read as a signed 28-bit number. If d is below -65,536 ticks
+   (64 high-rate or 16 low-rate symbols before the base), the event is dropped as late. If d is
+   196,608 or more, it is dropped as out of range.
+3. product = d * R (signed), where R is RECIP_HI or RECIP_LO for the mode in use (18 bits).
+   The symbol offset is k = floor(product / 2^26). If k is below -64 or above 63, the event is
+   dropped as out of range. Both drops count in LATE_COUNT of the lane.
 4. The symbol number is (S + k) mod 2^16.
-5. f = product[25:10] is the 16-bit position within the symbol, and t = f * 20 (21 bits).
+5. f = product[25:10] (two's complement, so that it is the position after the floor) is the
+   16-bit position within the symbol, and t = f * 20 (21 bits).
    The slot is t[20:16] (0 to 19) and the slot fraction is t[15:10] (6 bits, 1/64 slot). The
    top bit of the fraction is the half-slot, 1 for the late half.
+
+A negative offset keeps the FIFO backlog of a saturated low-rate lane, up to about 500 ns
+old, when a switch to high rate moves the base 49,152 ticks later. Such events reach the
+histograms and the bank, and the ring counts them as late. The mapper computes the product
+of d + 65,536 and R, and subtracts 65,536 R, so that its multiplier stays unsigned.
 
 B_int and S are registered copies taken from the NCO in the same cycle as the event enters
 the mapper. The mapper has five stages. At the nominal periods with the loop off, R is exact
@@ -366,7 +378,11 @@ cycle 14, inside the 16-cycle budget.
 
 ``loop_filter`` forms, with e extended to 2^-16 ticks as e * 2^16, the phase step
 (e * 2^16) >>> KP and the period step (e * 2^16) >>> KI, both signed arithmetic shifts, and
-passes them to the NCO when CONTROL bit 1 is set. P_adj saturates at its 24-bit range.
+passes them to the NCO when CONTROL bit 1 is set. Where a shift exceeds 16, a negative error
+is first biased by one less than the weight that the shift drops, so both steps round toward
+zero. A plain arithmetic shift rounds negative errors away from zero, and at an integral shift
+near 31 every negative error then took one unit off the period. P_adj saturates at its 24-bit
+range.
 
 Histograms
 ----------

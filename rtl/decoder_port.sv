@@ -430,7 +430,9 @@ module decoder_port (
             position <= 12'd0;
             dec_extrinsic_ready <= 1'b0;
         end else begin
-            dec_extrinsic_ready <= ~extrinsic_dec_busy;
+            // Ready falls with three entries still free: the word in the input register, the one
+            // that may be taken at the next edge and one for the synchronized read pointer's lag.
+            dec_extrinsic_ready <= ~extrinsic_dec_busy & (drop_seen | (extrinsic_occupancy < 5'(DEPTH - 3)));
             if (extrinsic_transfer && extrinsic_input_last) begin
                 position <= 12'd0;
             end else if (extrinsic_transfer && (position != 12'hfff)) begin

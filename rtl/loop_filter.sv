@@ -15,14 +15,30 @@ module loop_filter (
     localparam logic signed [31:0] PERIOD_STEP_MAX = 32'sd8388607;
     localparam logic signed [31:0] PERIOD_STEP_MIN = -32'sd8388608;
 
-    logic signed [31:0] scaled_error;
     logic               shift_valid;
     logic signed [31:0] shifted_phase;
     logic signed [31:0] shifted_period;
     logic [23:0]        limited_period;
 
+    logic [4:0]         phase_extra;
+    logic [4:0]         period_extra;
+    logic [15:0]        phase_bias;
+    logic [15:0]        period_bias;
+    logic signed [31:0] phase_scaled;
+    logic signed [31:0] period_scaled;
+
+    // ROUNDING TOWARD ZERO
+    // A shift beyond 16 drops bits of the error itself, and a plain arithmetic shift then rounds a
+    // negative error away from zero, so that an integral gain near its limit drifts the period.
+    // Negative errors get a bias of one less than the dropped weight first.
+    assign phase_extra = (phase_shift > 5'd16) ? phase_shift - 5'd16 : 5'd0;
+    assign period_extra = (period_shift > 5'd16) ? period_shift - 5'd16 : 5'd0;
+    assign phase_bias = error_value[15] ? (16'd1 << phase_extra) - 16'd1 : 16'd0;
+    assign period_bias = error_value[15] ? (16'd1 << period_extra) - 16'd1 : 16'd0;
+    assign phase_scaled = {error_value + phase_bias, 16'd0};
+    assign period_scaled = {error_value + period_bias, 16'd0};
+
     // GAIN SHIFTS
-    assign scaled_error = {error_value, 16'd0};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -31,8 +47,8 @@ module loop_filter (
             shifted_period <= 32'sd0;
         end else begin
             shift_valid <= error_valid;
-            shifted_phase <= scaled_error >>> phase_shift;
-            shifted_period <= scaled_error >>> period_shift;
+            shifted_phase <= phase_scaled >>> phase_shift;
+            shifted_period <= period_scaled >>> period_shift;
         end
     end
 

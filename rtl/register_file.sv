@@ -266,8 +266,8 @@ module register_file (
             adjust_value <= 32'd0;
             slip_valid <= 1'b0;
             slip_value <= 12'd0;
-            phase_shift <= 5'd4;
-            period_shift <= 5'd10;
+            phase_shift <= 5'd20;
+            period_shift <= 5'd31;
             window_guard <= 8'd16;
             pixel_offset <= '0;
             nco_capture <= 1'b0;

@@ -42,26 +42,28 @@ module slot_mapper (
     logic [17:0] entry_recip;
 
     logic [27:0] distance;
+    logic [27:0] distance_shifted;             // distance + 65,536, so that the multiply is unsigned
     logic        distance_drop;
     logic        distance_valid;
     logic        distance_dropped;
-    logic [16:0] distance_ticks;
+    logic [17:0] distance_ticks;
     logic [3:0]  distance_pixel;
     logic [15:0] distance_symbol;
     logic [17:0] distance_recip;
 
     logic        partial_valid;
     logic        partial_dropped;
-    logic [22:0] partial_low;                  // distance times recip bits 5:0
-    logic [22:0] partial_middle;               // times bits 11:6
-    logic [22:0] partial_high;                 // times bits 17:12
+    logic [23:0] partial_low;                  // shifted distance times recip bits 5:0
+    logic [23:0] partial_middle;               // times bits 11:6
+    logic [23:0] partial_high;                 // times bits 17:12
+    logic [17:0] partial_recip;
     logic [3:0]  partial_pixel;
     logic [15:0] partial_symbol;
 
-    logic [34:0] product;
+    logic [36:0] product;                      // signed, distance times recip
     logic        product_valid;
     logic        product_dropped;
-    logic [4:0]  product_offset;
+    logic [6:0]  product_offset;               // signed symbol offset
     logic [15:0] product_position;
     logic [3:0]  product_pixel;
     logic [15:0] product_symbol;
@@ -98,21 +100,25 @@ module slot_mapper (
     end
 
     // DISTANCE FROM BASE
+    // Events up to 65,536 ticks before the base still map, to a negative symbol offset. That
+    // keeps the FIFO backlog of a low-rate lane through a switch to high rate, when the base
+    // moves 49,152 ticks later.
     assign distance = entry_time + {18'd0, entry_offset} - entry_base;
-    assign distance_drop = distance[27] | (|distance[26:17]) | ~entry_base_valid;
+    assign distance_shifted = distance + 28'd65536;
+    assign distance_drop = (|distance_shifted[27:18]) | ~entry_base_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             distance_valid <= 1'b0;
             distance_dropped <= 1'b0;
-            distance_ticks <= 17'd0;
+            distance_ticks <= 18'd0;
             distance_pixel <= 4'd0;
             distance_symbol <= 16'd0;
             distance_recip <= 18'd0;
         end else begin
             distance_valid <= entry_valid;
             distance_dropped <= distance_drop;
-            distance_ticks <= distance[16:0];
+            distance_ticks <= distance_shifted[17:0];
             distance_pixel <= entry_pixel;
             distance_symbol <= entry_symbol;
             distance_recip <= entry_recip;
@@ -124,9 +130,10 @@ module slot_mapper (
         if (!rst_n) begin
             partial_valid <= 1'b0;
             partial_dropped <= 1'b0;
-            partial_low <= 23'd0;
-            partial_middle <= 23'd0;
-            partial_high <= 23'd0;
+            partial_low <= 24'd0;
+            partial_middle <= 24'd0;
+            partial_high <= 24'd0;
+            partial_recip <= 18'd0;
             partial_pixel <= 4'd0;
             partial_symbol <= 16'd0;
         end else begin
@@ -135,27 +142,28 @@ module slot_mapper (
             partial_low <= distance_ticks * distance_recip[5:0];
             partial_middle <= distance_ticks * distance_recip[11:6];
             partial_high <= distance_ticks * distance_recip[17:12];
+            partial_recip <= distance_recip;
             partial_pixel <= distance_pixel;
             partial_symbol <= distance_symbol;
         end
     end
 
     // PRODUCT SUM
-    assign product = {12'd0, partial_low} + {6'd0, partial_middle, 6'd0} + {partial_high, 12'd0};
+    assign product = {13'd0, partial_low} + {7'd0, partial_middle, 6'd0} + {1'd0, partial_high, 12'd0} - {3'd0, partial_recip, 16'd0};
     assign unused_product_bits = product[9:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
             product_dropped <= 1'b0;
-            product_offset <= 5'd0;
+            product_offset <= 7'd0;
             product_position <= 16'd0;
             product_pixel <= 4'd0;
             product_symbol <= 16'd0;
         end else begin
             product_valid <= partial_valid;
-            product_dropped <= partial_dropped | (|product[34:31]);
-            product_offset <= product[30:26];
+            product_dropped <= partial_dropped | ~((&product[36:32]) | ~(|product[36:32]));
+            product_offset <= product[32:26];
             product_position <= product[25:10];
             product_pixel <= partial_pixel;
             product_symbol <= partial_symbol;
@@ -175,7 +183,7 @@ module slot_mapper (
             mapped_pixel <= 4'd0;
         end else begin
             mapped_valid <= product_valid & ~product_dropped;
-            mapped_symbol <= product_symbol + {11'd0, product_offset};
+            mapped_symbol <= product_symbol + {{9{product_offset[6]}}, product_offset};
             mapped_slot <= slot_scaled[18:14];
             mapped_fraction <= slot_scaled[13:8];
             mapped_pixel <= product_pixel;

@@ -49,6 +49,7 @@ module symbol_nco (
     localparam logic [6:0]  FLYWHEEL_CYCLES = 7'd64;
     localparam logic signed [24:0] PERIOD_ADJUST_MAX = 25'sd8388607;
     localparam logic signed [24:0] PERIOD_ADJUST_MIN = -25'sd8388608;
+    localparam logic [33:0] REBASE_TICKS = 34'h0_C000_0000;  // 49,152 ticks in 2^-16 ticks
 
     logic [43:0]        base;                  // 28 integer and 16 fraction bits of ticks
     logic [43:0]        base_next;
@@ -90,6 +91,7 @@ module symbol_nco (
     logic [11:0]        pending_slip;
     logic [12:0]        pending_slip_wrapped;  // pending_slip - 3780, two's complement
     logic [33:0]        one_off_sum;
+    logic [33:0]        pending_rebase;        // signed, moves the base across a rate change
     logic [33:0]        advance_sum;
     logic [11:0]        position_sum;          // used only when below 3780
     logic [12:0]        position_wrapped;
@@ -209,13 +211,14 @@ module symbol_nco (
     assign advance_next = now_valid & base_valid & ~anchor & (advance ? reach17 : reach16);
 
     // ONE-OFF STEPS
-    assign one_off_sum = {{2{pending_adjust[31]}}, pending_adjust} + {4'd0, pending_apply, 8'd0};
+    assign one_off_sum = {{2{pending_adjust[31]}}, pending_adjust} + {4'd0, pending_apply, 8'd0} + pending_rebase;
     assign advance_sum = one_off_sum + {5'd0, period};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_adjust <= 32'd0;
             pending_apply <= 22'd0;
+            pending_rebase <= 34'd0;
             pending_slip <= 12'd0;
             pending_slip_wrapped <= 13'd0;
             advance <= 1'b0;
@@ -223,6 +226,16 @@ module symbol_nco (
         end else begin
             pending_adjust <= adjust_valid ? adjust_value : 32'd0;
             pending_apply <= apply_valid ? apply_offset : 22'd0;
+
+            // The base trails TDC time by 16 symbols of either rate, so a rate change moves it by
+            // 48 high-rate (12 low-rate) symbols and the symbol number of the current time stays.
+            if (!rate_change) begin
+                pending_rebase <= 34'd0;
+            end else if (rate_low) begin
+                pending_rebase <= -REBASE_TICKS;
+            end else begin
+                pending_rebase <= REBASE_TICKS;
+            end
             if (!slip_valid) begin
                 pending_slip <= 12'd0;
                 pending_slip_wrapped <= -CODEWORD_SYMBOLS;
