@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -87,7 +87,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=low_rate +seed=1",
+      "+test=rate_switch +seed=1",
+      "+test=resets_stream +seed=1",
+      "+test=resets_domains +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=dropout +seed=1",
+      "+test=latency +seed=1",
+      "+test=overrun +seed=1",
+      "+test=phase_sweep +seed=1",
+      "+test=clocks +seed=1",
+      "+test=registers +seed=1",
+      "+test=loop +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
