@@ -239,9 +239,13 @@ part B_int, 28 bits) and base symbol S:
    The slot is t[20:16] (0 to 19) and the slot fraction is t[15:10] (6 bits, 1/64 slot). The
    top bit of the fraction is the half-slot, 1 for the late half.
 
-A negative offset keeps the FIFO backlog of a saturated low-rate lane, up to about 500 ns
-old, when a switch to high rate moves the base 49,152 ticks later. Such events reach the
-histograms and the bank, and the ring counts them as late. The mapper computes the product
+Events sent before a rate switch belong to symbols of the old rate. At the switch the NCO
+keeps a copy of its base time, base symbol and reciprocal, with the TDC time of the switch,
+for 1,024 core cycles. An event whose time is before the switch is mapped with that copy, and
+so is the ring's safe time, so the FIFO backlog of a saturated low-rate lane (up to about
+500 ns old) lands in the symbols that are still open for it. Without the copy, 21 events of
+the bench's high-to-low-to-high run fell before the oldest open symbol and were counted late
+at the ring. The mapper computes the product
 of d + 65,536 and R, and subtracts 65,536 R, so that its multiplier stays unsigned.
 
 B_int and S are registered copies taken from the NCO in the same cycle as the event enters

@@ -132,7 +132,6 @@ set flops [lsort -index 0 $flops]
 
 set chains $::env(SCAN_CHAINS)
 set count [llength $flops]
-set scan_mode [[$block findBTerm scan_mode] getNet]
 set lockups 0
 set report [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
 set first 0
@@ -176,12 +175,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$driver eq "NULL"} {
         error "scan_out\[$chain\] has no driving cell to take the chain's end"
     }
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne $scan_mode} {
-            $iterm disconnect
-            $iterm connect $source
-        }
+    # Only pin B takes the chain's end. Pin A carries scan_mode, often through a buffer that
+    # synthesis added, so a test on the port's net alone would rewire it too.
+    set tail_pin [[$driver getInst] findITerm B]
+    if {$tail_pin eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_and2_1"} {
+        error "scan_out\[$chain\] is not driven by the scan output AND cell"
     }
+    $tail_pin disconnect
+    $tail_pin connect $source
     puts $report "chain $chain length $length trees [llength [lsort -unique [lmap member $members { lindex $member 0 }]]] first [[lindex $members 0 3] getName] last [[lindex $members end 3] getName]"
 }
 puts $report "lockup_latches $lockups"

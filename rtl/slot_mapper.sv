@@ -18,6 +18,11 @@ module slot_mapper (
     input  logic [15:0]      base_symbol,
     input  logic [17:0]      recip,
     input  logic             base_valid,
+    input  logic             prior_valid,      // old-rate mapping for events before a switch
+    input  logic [27:0]      prior_until,
+    input  logic [27:0]      prior_base,
+    input  logic [15:0]      prior_symbol,
+    input  logic [17:0]      prior_recip,
 
     // MAPPED EVENT
     output logic             mapped_valid,
@@ -31,6 +36,8 @@ module slot_mapper (
 );
 
     logic        take;
+    logic [27:0] prior_lead;                   // event time less the switch time
+    logic        use_prior;
 
     logic        entry_valid;
     logic        entry_base_valid;
@@ -76,6 +83,8 @@ module slot_mapper (
     // ENTRY
     assign pop = head_valid & ~lane_stall;
     assign take = pop & ~discard;
+    assign prior_lead = head_data[27:0] - prior_until;
+    assign use_prior = prior_valid & prior_lead[27];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -93,9 +102,9 @@ module slot_mapper (
             entry_time <= head_data[27:0];
             entry_pixel <= head_data[31:28];
             entry_offset <= pixel_offset[head_data[31:28]];
-            entry_base <= base_time;
-            entry_symbol <= base_symbol;
-            entry_recip <= recip;
+            entry_base <= use_prior ? prior_base : base_time;
+            entry_symbol <= use_prior ? prior_symbol : base_symbol;
+            entry_recip <= use_prior ? prior_recip : recip;
         end
     end
 

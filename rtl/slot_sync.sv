@@ -325,6 +325,11 @@ module slot_sync #(
     logic [11:0]       base_position;
     logic [17:0]       recip;
     logic              base_valid;
+    logic              prior_valid;
+    logic [27:0]       prior_until;
+    logic [27:0]       prior_base;
+    logic [15:0]       prior_symbol;
+    logic [17:0]       prior_recip;
     logic              symbol_advance;
     logic              flywheel;
     logic              error_valid;
@@ -364,7 +369,12 @@ module slot_sync #(
         .recip            (recip),
         .base_valid       (base_valid),
         .symbol_advance   (symbol_advance),
-        .flywheel         (flywheel)
+        .flywheel         (flywheel),
+        .prior_valid      (prior_valid),
+        .prior_until      (prior_until),
+        .prior_base       (prior_base),
+        .prior_symbol     (prior_symbol),
+        .prior_recip      (prior_recip)
     );
 
     loop_filter u_loop_filter (
@@ -406,6 +416,11 @@ module slot_sync #(
         .base_symbol     (base_symbol),
         .recip           (recip),
         .base_valid      (base_valid),
+        .prior_valid     (prior_valid),
+        .prior_until     (prior_until),
+        .prior_base      (prior_base),
+        .prior_symbol    (prior_symbol),
+        .prior_recip     (prior_recip),
         .mapped_valid    (mapped_valid[0]),
         .mapped_symbol   (mapped_symbol[0]),
         .mapped_slot     (mapped_slot[0]),
@@ -428,6 +443,11 @@ module slot_sync #(
         .base_symbol     (base_symbol),
         .recip           (recip),
         .base_valid      (base_valid),
+        .prior_valid     (prior_valid),
+        .prior_until     (prior_until),
+        .prior_base      (prior_base),
+        .prior_symbol    (prior_symbol),
+        .prior_recip     (prior_recip),
         .mapped_valid    (mapped_valid[1]),
         .mapped_symbol   (mapped_symbol[1]),
         .mapped_slot     (mapped_slot[1]),
@@ -450,6 +470,11 @@ module slot_sync #(
         .base_symbol     (base_symbol),
         .recip           (recip),
         .base_valid      (base_valid),
+        .prior_valid     (prior_valid),
+        .prior_until     (prior_until),
+        .prior_base      (prior_base),
+        .prior_symbol    (prior_symbol),
+        .prior_recip     (prior_recip),
         .mapped_valid    (mapped_valid[2]),
         .mapped_symbol   (mapped_symbol[2]),
         .mapped_slot     (mapped_slot[2]),
@@ -472,6 +497,11 @@ module slot_sync #(
         .base_symbol     (base_symbol),
         .recip           (recip),
         .base_valid      (base_valid),
+        .prior_valid     (prior_valid),
+        .prior_until     (prior_until),
+        .prior_base      (prior_base),
+        .prior_symbol    (prior_symbol),
+        .prior_recip     (prior_recip),
         .mapped_valid    (mapped_valid[3]),
         .mapped_symbol   (mapped_symbol[3]),
         .mapped_slot     (mapped_slot[3]),
@@ -526,6 +556,11 @@ module slot_sync #(
         .base_position         (base_position),
         .recip                 (recip),
         .base_valid            (base_valid),
+        .prior_valid           (prior_valid),
+        .prior_until           (prior_until),
+        .prior_base            (prior_base),
+        .prior_symbol          (prior_symbol),
+        .prior_recip           (prior_recip),
         .abandon               (ring_abandon),
         .stream_valid          (stream_valid),
         .stream_ready          (stream_ready),

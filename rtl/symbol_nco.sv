@@ -42,7 +42,14 @@ module symbol_nco (
     output logic [17:0]           recip,
     output logic                  base_valid,
     output logic                  symbol_advance,
-    output logic                  flywheel
+    output logic                  flywheel,
+
+    // MAPPING OF THE RATE BEFORE A SWITCH
+    output logic                  prior_valid,
+    output logic [27:0]           prior_until,     // TDC time of the switch, ticks
+    output logic [27:0]           prior_base,
+    output logic [15:0]           prior_symbol,
+    output logic [17:0]           prior_recip
 );
 
     localparam logic [12:0] CODEWORD_SYMBOLS = 13'd3780;
@@ -280,6 +287,38 @@ module symbol_nco (
     end
 
     assign base_time = base[43:16];
+
+    // PRIOR MAPPING
+    // Events older than the switch were sent at the old rate. They keep the base, symbol and
+    // reciprocal of the old rate for 1,024 cycles, far longer than a full FIFO takes to drain,
+    // so that the backlog of a saturated low-rate lane lands in its open symbols.
+    logic [9:0] prior_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prior_count <= 10'd0;
+            prior_valid <= 1'b0;
+            prior_until <= 28'd0;
+            prior_base <= 28'd0;
+            prior_symbol <= 16'd0;
+            prior_recip <= 18'd0;
+        end else if (anchor) begin
+            prior_count <= 10'd0;
+            prior_valid <= 1'b0;
+        end else if (rate_change) begin
+            prior_count <= 10'h3ff;
+            prior_valid <= base_valid;
+            prior_until <= {now, 10'd0};
+            prior_base <= base[43:16];
+            prior_symbol <= base_symbol;
+            prior_recip <= recip;
+        end else begin
+            if (prior_count != 10'd0) begin
+                prior_count <= prior_count - 10'd1;
+            end
+            prior_valid <= prior_valid & (prior_count != 10'd1);
+        end
+    end
 
     // CAPTURE
     always_ff @(posedge clk or negedge rst_n) begin

@@ -20,6 +20,11 @@ module symbol_ring (
     input  logic [11:0]           base_position,
     input  logic [17:0]           recip,
     input  logic                  base_valid,
+    input  logic                  prior_valid,      // old-rate mapping for times before a switch
+    input  logic [27:0]           prior_until,
+    input  logic [27:0]           prior_base,
+    input  logic [15:0]           prior_symbol,
+    input  logic [17:0]           prior_recip,
     input  logic                  abandon,
 
     // STREAM
@@ -132,6 +137,15 @@ module symbol_ring (
         end
     end
 
+    // A safe time before a rate switch is mapped as its events are, at the old rate.
+    logic [17:0] safe_earliest;
+    logic [17:0] safe_prior_lead;
+    logic        safe_use_prior;
+
+    assign safe_earliest = earlier(pair_earliest[0], pair_earliest[1]);
+    assign safe_prior_lead = safe_earliest - prior_until[27:10];
+    assign safe_use_prior = prior_valid & safe_prior_lead[17];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             safe_valid <= 1'b0;
@@ -141,10 +155,10 @@ module symbol_ring (
             safe_recip <= 18'd0;
         end else begin
             safe_valid <= pair_valid & base_valid;
-            safe_time <= earlier(pair_earliest[0], pair_earliest[1]);
-            safe_base <= base_time;
-            safe_base_symbol <= base_symbol;
-            safe_recip <= recip;
+            safe_time <= safe_earliest;
+            safe_base <= safe_use_prior ? prior_base : base_time;
+            safe_base_symbol <= safe_use_prior ? prior_symbol : base_symbol;
+            safe_recip <= safe_use_prior ? prior_recip : recip;
         end
     end
 
