@@ -1,0 +1,124 @@
+include tools/verify.mk
+
+# VERIFICATION
+VERIFY_DIR = $(BUILD)/verify
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(SRAM_DIR)/verilog/$(RING_MACRO).v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(SRAM_DIR)/verilog/$(HISTOGRAM_MACRO).v
+export DESIGN_CLOCKS := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN)"))["clocks"]))'))
+
+# The last database of the layout flow, written as Verilog with and without the scan outputs.
+FINAL_DB ?= $(FLOW_DIR)/final.odb
+FINAL_NETLIST = $(VERIFY_DIR)/final/slot_sync.v
+FINAL_FUNCTIONAL = $(VERIFY_DIR)/final/slot_sync_functional.v
+SCAN_HOLD = scan_en=0 scan_mode=0
+SCAN_OUTPUTS = scan_out
+CLOCK_SWITCH_SEEDS = 1 2 3
+
+.PHONY: verify verify_bad_cases equivalence equivalence_synth equivalence_final equivalence_bad \
+        xprop xprop_rtl xprop_synth xprop_final xprop_bad clock_switch clock_switch_rtl clock_switch_synth \
+        clock_switch_bad scan_shift scan_shift_bad
+
+verify: equivalence xprop clock_switch scan_shift
+verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad
+
+$(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$(FINAL_DB) NETLIST_SCAN=$@ NETLIST_FUNCTIONAL=$(FINAL_FUNCTIONAL) \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+
+# EQUIVALENCE
+equivalence: equivalence_synth equivalence_final
+
+equivalence_synth: $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $(VERIFY_DIR)/equivalence/synth $(SYNTH_NETLIST)
+
+equivalence_final: $(FINAL_NETLIST)
+	$(EQUIVALENCE) $(VERIFY_DIR)/equivalence/final $(FINAL_FUNCTIONAL) "$(SCAN_HOLD)" "$(SCAN_OUTPUTS)"
+
+# Each bad case must fail, or its check has gone blind.
+equivalence_bad: $(SYNTH_NETLIST)
+	@mkdir -p $(VERIFY_DIR)/bad
+	python3 tests/cases/swap_gate.py $(SYNTH_NETLIST) $(VERIFY_DIR)/bad/swap_gate.v u_ahb_slave.hresp
+	$(EQUIVALENCE) $(VERIFY_DIR)/equivalence/bad_swap_gate $(VERIFY_DIR)/bad/swap_gate.v; \
+	  test $$? -eq 1 || { echo "the equivalence check did not find the swapped gate"; exit 1; }
+
+# SIMULATION
+# $(call simulate,LOG,LINE,ARGUMENTS) passes on exit 0 with LINE in the log; simulate_bad wants the
+# opposite.
+define simulate
+	@mkdir -p $(dir $(1))
+	@start=$$(date +%s); $(SIMULATE) $(3) > $(1) 2>&1; status=$$?; \
+	  echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] || ! grep -q "$(2)" $(1); then tail -n 30 $(1); exit 1; fi
+
+endef
+
+define simulate_bad
+	@mkdir -p $(dir $(1))
+	@start=$$(date +%s); $(SIMULATE) $(3) > $(1) 2>&1; status=$$?; \
+	  echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -eq 0 ] || ! grep -q "$(2)" $(1); then echo "the check passed its bad case"; exit 1; fi
+
+endef
+
+RTL_SIMULATION = $(SIMULATE_PARAMETER) HYPOTHESES=$(HYPOTHESES) $(KIT_MODELS) $(DESIGN_FILES)
+NETLIST_SIMULATION = +define+NETLIST $(KIT_MODELS)
+
+# FOUR-STATE CONTROL OUTPUTS
+xprop: xprop_rtl xprop_synth xprop_final
+
+xprop_rtl:
+	$(call simulate,$(VERIFY_DIR)/xprop/rtl.log,XPROP PASS,$(RTL_SIMULATION) tests/xprop_tb.sv --top xprop_tb)
+
+xprop_synth: $(SYNTH_NETLIST)
+	$(call simulate,$(VERIFY_DIR)/xprop/synth.log,XPROP PASS,$(NETLIST_SIMULATION) $(SYNTH_NETLIST) tests/xprop_tb.sv --top xprop_tb)
+
+xprop_final: $(FINAL_NETLIST)
+	$(call simulate,$(VERIFY_DIR)/xprop/final.log,XPROP PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) tests/xprop_tb.sv --top xprop_tb)
+
+xprop_bad:
+	@mkdir -p $(VERIFY_DIR)/bad
+	sed -f tests/cases/unreset_ready.sed rtl/ahb_slave.sv > $(VERIFY_DIR)/bad/ahb_slave.sv
+	@! cmp -s rtl/ahb_slave.sv $(VERIFY_DIR)/bad/ahb_slave.sv || { echo "tests/cases/unreset_ready.sed changed nothing"; exit 1; }
+	$(call simulate_bad,$(VERIFY_DIR)/xprop/bad_unreset_ready.log,XPROP FAIL,$(subst rtl/ahb_slave.sv,$(VERIFY_DIR)/bad/ahb_slave.sv,$(RTL_SIMULATION)) tests/xprop_tb.sv --top xprop_tb)
+	@grep -q "hreadyout=x" $(VERIFY_DIR)/xprop/bad_unreset_ready.log || { echo "hreadyout was not seen unknown"; exit 1; }
+
+# CLOCK SWITCH
+clock_switch: clock_switch_rtl clock_switch_synth
+
+clock_switch_rtl:
+	$(foreach seed,$(CLOCK_SWITCH_SEEDS),$(call simulate,$(VERIFY_DIR)/clock_switch/rtl_$(seed).log,CLOCK SWITCH PASS,$(RTL_SIMULATION) tests/clock_switch_tb.sv --top clock_switch_tb +seed=$(seed)))
+
+clock_switch_synth: $(SYNTH_NETLIST)
+	$(foreach seed,$(CLOCK_SWITCH_SEEDS),$(call simulate,$(VERIFY_DIR)/clock_switch/synth_$(seed).log,CLOCK SWITCH PASS,$(NETLIST_SIMULATION) $(SYNTH_NETLIST) tests/clock_switch_tb.sv --top clock_switch_tb +seed=$(seed)))
+
+clock_switch_bad:
+	$(call simulate_bad,$(VERIFY_DIR)/clock_switch/bad_runt.log,CLOCK SWITCH FAIL,$(subst rtl/clock_switch.sv,tests/cases/clock_switch_runt.sv,$(RTL_SIMULATION)) tests/clock_switch_tb.sv --top clock_switch_tb +seed=1)
+	@grep -q "pulse of" $(VERIFY_DIR)/clock_switch/bad_runt.log || { echo "no runt reported for the bad switch"; exit 1; }
+	@grep -q "core clock stopped" $(VERIFY_DIR)/clock_switch/bad_runt.log || { echo "no short stop reported for the bad switch"; exit 1; }
+
+# SCAN SHIFT
+SCAN_DIR = $(VERIFY_DIR)/scan
+
+scan_shift: $(FINAL_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --report $(SCAN_DIR)/chains.txt \
+	  --include $(SCAN_DIR)/scan_chains.svh
+	$(call simulate,$(SCAN_DIR)/shift.log,SCAN SHIFT PASS,+incdir+$(SCAN_DIR) $(KIT_MODELS) $(FINAL_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb)
+
+scan_shift_bad: $(FINAL_NETLIST)
+	@mkdir -p $(SCAN_DIR)/bad_enable $(SCAN_DIR)/bad_chain
+	NETLIST_DB=$(FINAL_DB) NETLIST_SCAN=$(SCAN_DIR)/bad_enable/slot_sync.v SCAN_FAULT=enable \
+	  $(LAYOUT) tests/cases/scan_fault.tcl > $(SCAN_DIR)/bad_enable/patch.log 2>&1
+	python3 scripts/scan_chains.py $(SCAN_DIR)/bad_enable/slot_sync.v --chains $(SCAN_CHAINS) \
+	  --report $(SCAN_DIR)/bad_enable/chains.txt --include $(SCAN_DIR)/bad_enable/scan_chains.svh > /dev/null
+	$(call simulate_bad,$(SCAN_DIR)/bad_enable/shift.log,SCAN SHIFT FAIL,+incdir+$(SCAN_DIR)/bad_enable $(KIT_MODELS) $(SCAN_DIR)/bad_enable/slot_sync.v tests/scan_shift_tb.sv --top scan_shift_tb)
+	@grep -q "chain 5 FAIL: [1-9][0-9]* mismatches" $(SCAN_DIR)/bad_enable/shift.log || { echo "the shift passed chain 5 with an open scan enable"; exit 1; }
+	NETLIST_DB=$(FINAL_DB) NETLIST_SCAN=$(SCAN_DIR)/bad_chain/slot_sync.v SCAN_FAULT=chain \
+	  $(LAYOUT) tests/cases/scan_fault.tcl > $(SCAN_DIR)/bad_chain/patch.log 2>&1
+	! python3 scripts/scan_chains.py $(SCAN_DIR)/bad_chain/slot_sync.v --chains $(SCAN_CHAINS) \
+	  --report $(SCAN_DIR)/bad_chain/chains.txt --include $(SCAN_DIR)/bad_chain/scan_chains.svh
