@@ -16,16 +16,24 @@ export SYNTH_STAGES = $(SYNTH_DIR)/stages
 export SYNTH_REPORTS = $(SYNTH_DIR)/reports
 export FLOW_DIR = $(BUILD)/flow
 export SDC_FILE = $(SDC)
+export FINAL_DIR = $(FLOW_DIR)/final
 SDC_INPUTS = $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 
 STAMPS = $(BUILD)/stamps
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place timing check_floorplan ci clean FORCE
+.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan ci clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 timing: $(FLOW_DIR)/timing.done
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FINAL_DIR)/slot_sync.gds
+picture: $(FLOW_DIR)/final.png
+layout: gds picture
 
 # The bad case must fail, or the check has gone blind.
 check_floorplan: $(FLOW_DIR)/place.odb
@@ -66,6 +74,21 @@ $(STAMPS)/place.sum: $(FLOW_DIR)/pdn.odb FORCE
 $(STAMPS)/timing.sum: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(STAMPS)/place.sum flow/timing.tcl)
 
+$(STAMPS)/cts.sum: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$(STAMPS)/place.sum flow/cts.tcl flow/scenes.tcl)
+
+$(STAMPS)/route.sum: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$(STAMPS)/cts.sum flow/route.tcl flow/scenes.tcl)
+
+$(STAMPS)/final.sum: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(STAMPS)/route.sum flow/final.tcl flow/scenes.tcl)
+
+$(STAMPS)/gds.sum: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(STAMPS)/final.sum flow/gds.py)
+
+$(STAMPS)/picture.sum: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(STAMPS)/final.sum flow/picture.tcl)
+
 # SYNTHESIS
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@test -n "$(DESIGN_FILES)" || { echo "no design files: $(DESIGN) is missing"; exit 1; }
@@ -88,10 +111,37 @@ endef
 $(FLOW_DIR)/%.odb: $(STAMPS)/%.sum
 	$(call run_layout,$*)
 
+$(FINAL_DIR)/slot_sync.gds: $(STAMPS)/gds.sum
+	@echo "layout stage gds"
+	@start=$$(date +%s); $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1; status=$$?; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/gds.log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(FLOW_DIR)/logs/gds.log; exit $$status; fi
+
+$(FLOW_DIR)/final.png: $(STAMPS)/picture.sum
+	@echo "layout stage picture"
+	@$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
 $(FLOW_DIR)/timing.done: $(STAMPS)/timing.sum
 	$(call run_layout,timing)
 	@cat $(FLOW_DIR)/reports/timing.txt
 	@touch $@
+
+# CLOCK REPORT
+# Insertion and skew at every corner, held in both rate modes at the slow one, on the final layout
+# unless CLOCK_LAYOUT names another (the tree's cts.odb, say).
+CLOCK_LAYOUT ?= $(FLOW_DIR)/final.odb
+CLOCK_MODES = high_rate low_rate scan_shift
+CLOCK_CORNERS = slow typ fast
+
+clock_report: $(CLOCK_LAYOUT)
+	@mkdir -p $(FLOW_DIR)/reports/clock
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MODE=$$mode CLOCK_SDC=constraints/$$mode.sdc CLOCK_CORNER=$$corner \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock/$${mode}_$$corner.txt \
+	  $(LAYOUT) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	  sed -n '3,/^$$/p' $(FLOW_DIR)/reports/clock/$${mode}_$$corner.txt | sed "s/^/$$mode $$corner  /"; \
+	  grep -h '^FAIL' $(FLOW_DIR)/reports/clock/$${mode}_$$corner.txt || true; \
+	done; done; exit $$status
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG = signoff/slot_sync.toml
@@ -105,3 +155,5 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS)
 
 FORCE:
+
+include tests/verify.mk

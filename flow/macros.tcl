@@ -51,8 +51,11 @@ set channel [expr {($core_top - $core_bottom - $stack_height) / 3.0}]
 if {$channel < 2 * $halo + 10 * $row_height} {
     error [format "core is %.1f um high, too low for the ring stack (channels of %.1f um)" [expr {$core_top - $core_bottom}] $channel]
 }
-set east_column [snap [expr {$core_right - $ring_width}] 0 0.01]
-set west_column [snap [expr {$east_column - $halo - $ring_width}] 0 0.01]
+# The macros block Metal2 and Metal4, so the read data of the lower ring rows reaches the decoder
+# port and the detector through the passage between the columns and the one along the east edge.
+# Both lie wholly within the macros' halos, so no cell stands in them.
+set east_column [snap [expr {$core_right - $::env(MACRO_EDGE_GAP) - $ring_width}] 0 0.01]
+set west_column [snap [expr {$east_column - $::env(MACRO_COLUMN_GAP) - $ring_width}] 0 0.01]
 if {$west_column - $halo < $core_left + 0.4 * ($core_right - $core_left)} {
     error "core is too narrow for two ring columns beside the bank"
 }

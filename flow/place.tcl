@@ -190,6 +190,19 @@ close $report
 global_connect
 
 # REPAIR AND LEGALIZATION
+# Every port that switches gets a buffer of its own, after stitching has given the scan outputs their
+# last drivers.
+buffer_ports
+# The scan outputs are held low outside test, so buffer_ports leaves them out; they get theirs here.
+foreach port [get_ports {scan_out[*]}] {
+    set name [get_name $port]
+    set net [[$block findBTerm $name] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
+            -buffer_name ${name}_buffer -net_name ${name}_buffered
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -11,7 +11,13 @@ export MACRO_LEFS = $(SRAM_DIR)/lef/$(RING_MACRO).lef $(SRAM_DIR)/lef/$(HISTOGRA
 export SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(SRAM_DIR)/lib/$(RING_MACRO)_slow_1p08V_125C.lib \
                    $(SRAM_DIR)/lib/$(HISTOGRAM_MACRO)_slow_1p08V_125C.lib
-export THREADS = 4
+export TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(SRAM_DIR)/lib/$(RING_MACRO)_typ_1p20V_25C.lib \
+                  $(SRAM_DIR)/lib/$(HISTOGRAM_MACRO)_typ_1p20V_25C.lib
+export FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(SRAM_DIR)/lib/$(RING_MACRO)_fast_1p32V_m55C.lib \
+                   $(SRAM_DIR)/lib/$(HISTOGRAM_MACRO)_fast_1p32V_m55C.lib
+export THREADS = 8
 
 # SYNTHESIS
 export DONT_USE_CELLS = sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_IOPad* sg13g2_Filler*
@@ -29,6 +35,8 @@ export TRACK_PITCH_Y = 0.42
 # MACROS
 export MACRO_HALO = 40
 export MACRO_ORIENTATIONS = R0 MX
+export MACRO_COLUMN_GAP = 80
+export MACRO_EDGE_GAP = 40
 
 # PINS
 export PIN_LAYER_HORIZONTAL = Metal3
@@ -60,6 +68,41 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.65
 export REGION_DENSITY_LIMIT = 0.65
 export TIMING_DRIVEN = 1
+export PORT_BUFFER = sg13g2_buf_4
 
 # TIMING
 export DERATE = 0.05
+export CONSTRAINTS_DIR = constraints
+export TIMING_MODES = high_rate low_rate scan_shift
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.3
+export CTS_MACRO_LEAD = 0.25
+export SCAN_PERIOD = 40.0
+export SETUP_MARGIN = 0.1
+export HOLD_MARGIN = 0.1
+
+# CLOCK REPORT
+export CLOCK_INSERTION_LIMIT = 3.0
+export CLOCK_SKEW_LIMIT = 0.6
+export CLOCK_LIMIT_CORNER = slow
+export CLOCK_LIMIT_MODES = high_rate low_rate
+export CLOCK_BRANCH_PATHS = 1
+
+# ROUTING
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_SETUP_MARGIN = 0.05
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export MACRO_GDS = $(SRAM_DIR)/gds/$(RING_MACRO).gds $(SRAM_DIR)/gds/$(HISTOGRAM_MACRO).gds
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# PICTURE
+export PICTURE_WIDTH = 1200

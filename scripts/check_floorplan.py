@@ -201,9 +201,18 @@ class Netlist:
                 master = self.master[inst]
                 if inst == target:
                     return True
-                if re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
-                    queue.append(self.net_of.get((inst, "X" if "buf" in master else "Y")))
+                if re.match(r"sg13g2_(buf|inv|dly)", master) and pin == "A":
+                    queue.append(self.net_of.get((inst, "Y" if "inv" in master else "X")))
         return False
+
+    def source(self, net):
+        """The first cell ahead of a net that is not a buffer or inverter (a port's buffer, say)."""
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None or not re.match(r"sg13g2_(buf|inv|dly)", self.master[driver[0]]):
+                return driver
+            net = self.net_of.get((driver[0], "A"))
+        return None
 
     def next_element(self, net, lockup):
         queue = [net]
@@ -218,8 +227,8 @@ class Netlist:
                     return inst
             for inst, pin in self.sinks.get(current, []):
                 master = self.master[inst]
-                if re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
-                    queue.append(self.net_of.get((inst, "X" if "buf" in master else "Y")))
+                if re.match(r"sg13g2_(buf|inv|dly)", master) and pin == "A":
+                    queue.append(self.net_of.get((inst, "Y" if "inv" in master else "X")))
         return None
 
     def trace(self, start, lockup):
@@ -252,7 +261,7 @@ def check_chains(report, layout, masters, settings):
         seen.update(flops)
         lengths.append(len(flops))
         out = netlist.net_of.get(("PIN", f"scan_out[{chain}]"))
-        driver = netlist.driver.get(out)
+        driver = netlist.source(out)
         if end is None or driver is None or not netlist.reaches(end, driver[0]):
             faults.append(f"chain {chain} does not reach scan_out[{chain}]")
         if flops and not netlist.may_end_chain(flops[-1], settings["SCAN_NO_TAIL"]):
