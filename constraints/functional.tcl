@@ -45,7 +45,6 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_outputs
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock tdc_clk [get_ports tdc_rst_n]
 set_input_delay 0.0 -clock clk_hi [get_ports dec_rst_n]
-set_input_delay 0.0 -clock hclk [get_ports hresetn]
 # core_rst_n reaches the switch chains' synchronizers on clk_hi and clk_lo, the core's reset
 # synchronizer and, as data, the register port's reset monitor on hclk.
 set_max_delay 9.009 -ignore_clock_latency -from [get_ports core_rst_n]
@@ -59,10 +58,12 @@ set_false_path -hold -from [get_ports tdc_rst_n]
 set_max_delay 9.009 -ignore_clock_latency -from [get_ports dec_rst_n]
 # Release is resynchronized, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports dec_rst_n]
-# hresetn reaches the hclk reset synchronizer and, directly, the bus phase and ready registers.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
-# Release is resynchronized, so the pin has no hold requirement.
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is released synchronously to hclk, as the AHB-Lite protocol requires of the bus's reset
+# controller, so it is an hclk input with the bus's budget. Besides the hclk reset synchronizer
+# it clears the bus phase and ready registers directly, whose release is timed by recovery and
+# removal checks against that budget.
+set_input_delay {*}[at_mean_arrival hclk] -max 8.0 [get_ports hresetn]
+set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]
 
 # SCAN CHAINS
 # The layout flow stitches the chains after global placement. Until then scan_in drives nothing

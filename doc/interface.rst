@@ -96,10 +96,14 @@ Ports
      - in
      -
      - Clocks, 111, 40, 100, 50 and 25 MHz
-   * - core_rst_n, tdc_rst_n, dec_rst_n, hresetn
+   * - core_rst_n, tdc_rst_n, dec_rst_n
      - in
      -
-     - Active-low resets, asserted asynchronously
+     - Active-low resets, asserted and released asynchronously
+   * - hresetn
+     - in
+     - hclk
+     - Active-low AHB-Lite reset, asserted asynchronously and released synchronously to hclk
    * - scan_mode, scan_en
      - in
      -

@@ -146,7 +146,11 @@ Resets
 ------
 
 Each domain has an active-low reset, asserted asynchronously and released through a two-flop
-``reset_sync`` in its domain. In scan_mode each reset_sync output is replaced by its raw reset
+``reset_sync`` in its domain. hresetn is the exception in part: the AHB-Lite protocol has the
+bus's reset controller release it synchronously to hclk, so it is timed as an hclk input with the
+bus's budget, and besides its reset_sync it clears the bus phase and ready registers directly.
+HREADYOUT is therefore high throughout reset, as the protocol asks, and an address phase in the
+first hclk cycle after release is held until the synchronized logic takes it. In scan_mode each reset_sync output is replaced by its raw reset
 pin through a kit mux, so that shifting never resets a domain.
 
 .. list-table::
