@@ -65,6 +65,13 @@ def trace(chain, cells, loads, drivers):
     if output is None:
         return None, f"scan_out[{chain}] has no driver"
     tail = output[0]
+
+    # Placement buffers the scan outputs, so the chain ends at the gate ahead of those buffers.
+    while cells[tail][0].startswith(("sg13g2_buf", "sg13g2_dlygate")):
+        output = drivers.get(cells[tail][1].get("A"))
+        if output is None:
+            return None, f"scan_out[{chain}] is driven by a buffer with an open input"
+        tail = output[0]
     net = f"scan_in[{chain}]"
     inverted = False
     flops = []

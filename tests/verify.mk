@@ -19,7 +19,7 @@ SCAN_OUTPUTS = scan_out
 CLOCK_SWITCH_SEEDS = 1 2 3
 
 .PHONY: verify verify_bad_cases equivalence equivalence_synth equivalence_final equivalence_bad \
-        xprop xprop_rtl xprop_synth xprop_final xprop_bad clock_switch clock_switch_rtl clock_switch_synth \
+        xprop xprop_rtl xprop_synth xprop_final xprop_bad clock_switch clock_switch_rtl clock_switch_synth clock_switch_final \
         clock_switch_bad scan_shift scan_shift_bad
 
 verify: equivalence xprop clock_switch scan_shift
@@ -88,13 +88,16 @@ xprop_bad:
 	@grep -q "hreadyout=x" $(VERIFY_DIR)/xprop/bad_unreset_ready.log || { echo "hreadyout was not seen unknown"; exit 1; }
 
 # CLOCK SWITCH
-clock_switch: clock_switch_rtl clock_switch_synth
+clock_switch: clock_switch_rtl clock_switch_synth clock_switch_final
 
 clock_switch_rtl:
 	$(foreach seed,$(CLOCK_SWITCH_SEEDS),$(call simulate,$(VERIFY_DIR)/clock_switch/rtl_$(seed).log,CLOCK SWITCH PASS,$(RTL_SIMULATION) tests/clock_switch_tb.sv --top clock_switch_tb +seed=$(seed)))
 
 clock_switch_synth: $(SYNTH_NETLIST)
 	$(foreach seed,$(CLOCK_SWITCH_SEEDS),$(call simulate,$(VERIFY_DIR)/clock_switch/synth_$(seed).log,CLOCK SWITCH PASS,$(NETLIST_SIMULATION) $(SYNTH_NETLIST) tests/clock_switch_tb.sv --top clock_switch_tb +seed=$(seed)))
+
+clock_switch_final: $(FINAL_NETLIST)
+	$(foreach seed,$(CLOCK_SWITCH_SEEDS),$(call simulate,$(VERIFY_DIR)/clock_switch/final_$(seed).log,CLOCK SWITCH PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) tests/clock_switch_tb.sv --top clock_switch_tb +seed=$(seed)))
 
 clock_switch_bad:
 	$(call simulate_bad,$(VERIFY_DIR)/clock_switch/bad_runt.log,CLOCK SWITCH FAIL,$(subst rtl/clock_switch.sv,tests/cases/clock_switch_runt.sv,$(RTL_SIMULATION)) tests/clock_switch_tb.sv --top clock_switch_tb +seed=1)
