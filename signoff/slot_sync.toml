@@ -101,12 +101,14 @@ from = ["u_core_reset_sync.second_stage", "u_tdc_reset_sync.second_stage", "u_de
 reason = "a FIFO pointer register is cleared asynchronously only while the resets of both sides are asserted; when the far side's reset releases first, its own side is still held in reset, so the register's input equals its output"
 
 # CROSSINGS: RESET PINS
+# hresetn is left out: it is released synchronously to hclk, as AHB-Lite has it, and is timed as an
+# hclk input.
 [[crossing]]
 scheme = "reset"
 modes = ["high_rate", "low_rate"]
-from = ["core_rst_n", "tdc_rst_n", "dec_rst_n", "hresetn"]
+from = ["core_rst_n", "tdc_rst_n", "dec_rst_n"]
 to = ["u_core_reset_sync.*", "u_clock_switch.u_hi_reset_sync.*", "u_clock_switch.u_lo_reset_sync.*",
-      "u_tdc_reset_sync.*", "u_dec_reset_sync.*", "u_hclk_reset_sync.*"]
+      "u_tdc_reset_sync.*", "u_dec_reset_sync.*"]
 reason = "each reset pin asserts asynchronously and is released through a two-flop reset synchronizer in each domain"
 
 [[crossing]]
@@ -118,7 +120,7 @@ reason = "the register port watches the core reset pin through a two-flop synchr
 [[crossing]]
 scheme = "other"
 modes = ["scan_shift"]
-from = ["core_rst_n", "tdc_rst_n", "dec_rst_n", "hresetn"]
+from = ["core_rst_n", "tdc_rst_n", "dec_rst_n"]
 reason = "in scan mode each reset synchronizer is bypassed by its raw pin, so that shifting never resets a domain; the resets are held inactive during shift"
 
 # ALLOWED STRUCTURE
