@@ -198,9 +198,12 @@ foreach port [get_ports {scan_out[*]}] {
     set name [get_name $port]
     set net [[$block findBTerm $name] getNet]
     set driver [[$net getFirstOutput] getInst]
+    # Brackets in a cell's name come out escaped in SPEF but not in Verilog, so the extracted
+    # parasitics would miss these nets. The names take the bit number with an underscore.
+    regsub {\[([0-9]+)\]} $name {_\1} plain
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
-            -buffer_name ${name}_buffer -net_name ${name}_buffered
+            -buffer_name ${plain}_buffer -net_name ${plain}_buffered
     }
 }
 estimate_parasitics -placement
