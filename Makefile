@@ -22,7 +22,7 @@ SDC_INPUTS = $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 STAMPS = $(BUILD)/stamps
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan ci clean FORCE
+.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan check_final own_checks ci signoff clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/pdn.odb
@@ -144,12 +144,30 @@ clock_report: $(CLOCK_LAYOUT)
 	done; done; exit $$status
 
 # CONTINUOUS INTEGRATION
+# CI runs the function checks, the whole flow to GDS, the project's own checks with their bad cases,
+# the early sign-off on the placed design and the layout checks of the sign-off. A sign-off failure
+# that signoff/pending lists leaves the run open and passing; any other fails it.
 SIGNOFF_CONFIG = signoff/slot_sync.toml
+SIGNOFF_CORES = 8
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
-	$(MAKE) timing check_floorplan
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	$(MAKE) layout check_floorplan check_final clock_report
+	$(MAKE) own_checks
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
+
+check_final: $(FINAL_DIR)/slot_sync.gds
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FINAL_DIR)/slot_sync.def --chains
+
+own_checks: verify verify_bad_cases
+
+# SIGN-OFF
+# Every result from the committed files, the project's own checks, then the whole sign-off.
+signoff:
+	$(MAKE) layout check_floorplan check_final clock_report own_checks
+	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS)
@@ -157,3 +175,4 @@ clean:
 FORCE:
 
 include tests/verify.mk
+include power.mk

@@ -1,4 +1,4 @@
-include = "signoff/slot_sync.limits.toml"
+include = ["signoff/slot_sync.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

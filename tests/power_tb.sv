@@ -1,0 +1,107 @@
+module power_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  slot_sync_tb bench ();
+
+  localparam logic [15:0] REG_CONTROL = 16'h0100;
+  localparam logic [15:0] REG_STATUS = 16'h0104;
+
+  string window;
+  string dump_file;
+  real   from_ns;
+  real   to_ns;
+  bit    in_window = 0;
+  int    errors = 0;
+
+  // WINDOW COUNTS
+  longint tdc_cycles = 0;
+  longint events = 0;
+  longint beats = 0;
+  longint words = 0;
+  longint gate_accesses = 0;
+  bit     dropout_seen = 0;                 // the last STATUS read showed the gates closed
+
+  always @(posedge bench.tdc_clk)
+    if (in_window) begin
+      tdc_cycles++;
+      events += $countones(bench.tdc_valid & bench.tdc_ready);
+    end
+
+  always @(posedge bench.clk_hi)
+    if (in_window) begin
+      if (bench.dec_symbol_valid === 1'b1 && bench.dec_symbol_ready === 1'b1) beats++;
+      if (bench.dec_extrinsic_valid === 1'b1 && bench.dec_extrinsic_ready === 1'b1) words++;
+    end
+
+  // REGISTER PORT
+  // Accesses that open a gated branch: histograms, LATE_COUNT, RING_LATE, RING_OVERRUN, ACQ_START,
+  // ACQ_RESULT and SLOT_COUNT.
+  function automatic bit opens_gate(logic [15:0] address);
+    return address[15:12] == 4'h1
+           || (address >= 16'h0150 && address <= 16'h0164)
+           || address == 16'h0108 || address == 16'h0114
+           || (address >= 16'h0180 && address <= 16'h01CC);
+  endfunction
+
+  logic [15:0] data_address;
+  logic        data_write;
+  bit          data_phase = 0;
+
+  always @(posedge bench.hclk) begin
+    if (data_phase && bench.hreadyout === 1'b1) begin
+      if (!data_write && data_address == REG_STATUS) dropout_seen = bench.hrdata[0];
+      if (data_write && data_address == REG_CONTROL) dropout_seen = 0;
+      data_phase = 0;
+    end
+    if (bench.hsel === 1'b1 && bench.htrans[1] === 1'b1 && bench.hready === 1'b1) begin
+      data_address = bench.haddr;
+      data_write = bench.hwrite;
+      data_phase = 1;
+      if (in_window && opens_gate(bench.haddr)) gate_accesses++;
+    end
+  end
+
+  task automatic fail(string message);
+    errors++;
+    $display("POWER WINDOW ERROR %s", message);
+  endtask
+
+  // WINDOW
+  initial begin
+    if (!$value$plusargs("power_window=%s", window) || !$value$plusargs("power_dump=%s", dump_file)
+        || !$value$plusargs("power_from_ns=%f", from_ns) || !$value$plusargs("power_to_ns=%f", to_ns))
+      $fatal(1, "power_tb needs +power_window, +power_dump, +power_from_ns and +power_to_ns");
+    if (window != "workload" && window != "idle") $fatal(1, "no power window named %s", window);
+    if (to_ns <= from_ns) $fatal(1, "power window ends before it starts");
+
+    #(from_ns);
+    if (window == "idle" && !dropout_seen) fail("the dropout was not in effect at the window's start");
+    if (window == "workload" && dropout_seen) fail("a dropout was in effect at the window's start");
+    in_window = 1;
+    $dumpfile(dump_file);
+    $dumpvars(1, bench.dut);
+
+    #(to_ns - from_ns);
+    in_window = 0;
+    $dumpflush;
+    $display("POWER WINDOW %s from %0.1f ns to %0.1f ns: %0d events in %0d tdc_clk cycles, %0d symbol beats, %0d extrinsic words, %0d accesses to gated branches",
+             window, from_ns, to_ns, events, tdc_cycles, beats, words, gate_accesses);
+
+    // Full load takes an event on every lane in every tdc_clk cycle while the stream and the extrinsics
+    // both run. Idle keeps every gate shut for the whole window.
+    if (window == "workload") begin
+      if (events != 4 * tdc_cycles) fail("the lanes were not taking an event in every cycle");
+      if (beats == 0) fail("no symbol beat in the window");
+      if (words == 0) fail("no extrinsic word in the window");
+    end else begin
+      if (!dropout_seen) fail("the dropout ended inside the window");
+      if (gate_accesses != 0) fail("a register access opened a gated branch inside the window");
+      if (beats != 0) fail("symbol beats inside the window");
+    end
+    if (errors != 0) $fatal(1, "POWER WINDOW FAIL");
+    $display("POWER WINDOW PASS");
+    $finish;
+  end
+
+endmodule
