@@ -24,7 +24,7 @@ covers it. The Status column says whether that run has been made and passed.
      - The locked goal is the event rate alone, counted from the first cycle with every
        tdc_ready high. The bench fails on a lost codeword and prints the symbol rate as a
        project figure.
-     - workload, RTL and netlists
+     - workload, on RTL (bench) and on both netlists (gate simulation)
      - open
    * - R2
      - A saturated low-rate lane lags a sparse lane by about ten symbols, beyond a window sized
@@ -47,7 +47,7 @@ covers it. The Status column says whether that run has been made and passed.
      - medium
      - Detector role from the last beat leaving the ring until the writer reuses the buffer.
        Bounds and the decoder's minimum input rate in the interface.
-     - latency
+     - latency, overrun
      - open
    * - R5
      - Symbol, slot and half-slot reach only two of the histogram and bank bins.
@@ -61,66 +61,66 @@ covers it. The Status column says whether that run has been made and passed.
      - high
      - Padding to beat 1,890 after core_rst_n, stream restart on a codeword boundary after
        dec_rst_n, codeword tags (see S2).
-     - resets
+     - resets_stream
      - open
    * - R7
      - The far side of a dual-clock FIFO misses a reset while its clock is gated or stopped.
      - high
      - Reset handshake across each FIFO on the far side's always-running clock, pointer held
        until the far side has cleared (see S4).
-     - resets
+     - resets_domains
      - open
    * - R8
      - Scanned reset synchronizers clear their domains during shift.
      - high
      - Each reset_sync output is bypassed by its raw pin in scan_mode.
-     - scan shift simulation
+     - scan shift simulation of the final netlist (make scan_shift)
      - open
    * - R9
      - scan_shift left the clock switch flops unclocked.
      - high
      - clk_hi, clk_lo, tdc_clk and hclk are defined in scan_shift, select paths bounded.
-     - early sign-off on the placed design, scan_shift
+     - sdc and slack checks of the sign-off in scan_shift
      - open
    * - R10
      - The register port could wait forever on a stopped clock.
      - medium
      - Accesses open gates, rate control and clock presence in the hclk domain, refusal of an
        absent clock, 64-cycle bound with ERROR.
-     - dropout, refusal
+     - dropout, clocks, registers
      - open
    * - R11
      - Core clock insertion from a south pin through the mux chain exceeds 3.0 ns at slow.
      - high
      - Clock pins at the east end of the south group, muxes and root gates beside them,
        spines to the branches. Measured at every corner, held at slow.
-     - trial clock tree on the placed design
+     - clock report on the final layout (make clock_report)
      - open
    * - R12
      - The stage budget assumed ideal clocks.
      - medium
      - RTL pipelined for 6.8 ns a stage. No SRAM clock pin later than its capture register.
-     - placed timing at slow, then paths between branches after the tree
+     - slack checks of the sign-off, clock report paths between branches
      - open
    * - R13
      - The bank region was crowded while the ring channels were sparse.
      - medium
      - Histogram macros in the ring channels, bank in the west and centre, density per region
        reported by the floorplan check.
-     - floorplan check on the first placement
+     - floorplan check on the placed and final layouts
      - open
    * - R14
      - The locked setup uncertainty was above 3% of the period.
      - medium
      - The limits give 0.27027 ns.
-     - sdc check in the early sign-off run
+     - sdc check of the sign-off
      - open
    * - R15
      - The cell ceiling is twice the estimate.
      - none
      - Not changed. The ceiling guards against a runaway netlist. The size is held by the
        sizing rule for HYPOTHESES.
-     - first synthesis, recorded in runs/
+     - first synthesis, sizing run record
      - open
    * - S1
      - The NCO counted core cycles, so it lost TDC time at every rate switch and drifted by
@@ -128,7 +128,7 @@ covers it. The Status column says whether that run has been made and passed.
      - high
      - TDC time crosses to the always-on branch in Gray code. The NCO advances by elapsed TDC
        time.
-     - rate_change, dropout
+     - rate_switch, dropout
      - open
    * - S2
      - After core_rst_n with two codewords outstanding, the second codeword's extrinsics were
@@ -136,7 +136,7 @@ covers it. The Status column says whether that run has been made and passed.
      - high
      - Codeword tags on the symbol and extrinsic ports, a tag table on the clk_hi side cleared
        by either reset.
-     - resets
+     - resets_stream
      - open
    * - S3
      - Acquisition found the phase within a slot but not the symbol or codeword boundary.
@@ -151,7 +151,7 @@ covers it. The Status column says whether that run has been made and passed.
      - high
      - The far side clears synchronously on its own clock after a synchronized request, and
        the near side holds its pointer until then.
-     - resets
+     - resets_domains
      - open
    * - S5
      - Events frozen by dropout gating were counted again during a register access, and FIFO

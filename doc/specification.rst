@@ -461,6 +461,66 @@ changes clock domain only through a lockup latch, and no chain ends on a synchro
 stage. Clock gates take scan_en on their test enable. scan_out is forced low when scan_mode
 is 0. The scan_shift port budgets are 16 ns of scan_clk in and out (40% of the period).
 
+Floorplan and budgets
+---------------------
+
+We size the die from the synthesized netlist. Cells and macros fill 62% of the core, and the
+outline is a 1.5:1 rectangle. With HYPOTHESES at 5, synthesis gives 106,054 cells (10 of them
+SRAMs) and 3.71 mm2 of cell and macro area. The die is then 3,131.0 by 2,086.6 um (6.53 mm2),
+below the 7 mm2 bound with about 0.47 mm2 to spare. The clock tree, hold buffers, port buffers,
+antenna diodes and timing repair add about 18,000 cells, which brings the routed block to 64%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West edge
+     - Ingress FIFOs, slot mappers and NCO beside the tdc_* pins
+   * - West and centre
+     - Acquisition bank, hypothesis tiles around the event spine
+   * - East half
+     - Six ring SRAMs at R0 in three rows of two, pins down, with the ring logic, detector and
+       decoder port in the channels between the rows
+   * - Ring channels
+     - Four histogram SRAMs at MX, one pair a channel, pins up into the channel's logic
+   * - South edge
+     - AHB-Lite, reset and scan pins, then the clock pins at the east end near the centre
+
+Each SRAM keeps a 40 um halo. The two ring columns stand 80 um apart and the east column 40 um
+from the core's edge, so that the read data of the lower rows can pass the macro rows, which block
+Metal2 and Metal4. The dec_* pins sit on the east edge between the ring rows. Placement density
+is held under 65% in the bank region and in the ring channels.
+
+Stage budget
+~~~~~~~~~~~~
+
+At the slow corner with 5% derates and the 0.27 ns setup uncertainty, a stage of the 9.009 ns
+core clock has about 7.6 ns of logic and wire with ideal clocks, after 0.41 ns of clock-to-output
+and 0.34 ns of setup. Skew and clock derating between branches take about 0.8 ns more, so the
+RTL is pipelined for 6.8 ns a stage. The ring SRAM's access time is 7.6 ns derated, so its data
+goes straight into a register, and each SRAM clock pin is built to arrive 0.25 ns ahead of the
+flops of its branch. The histogram SRAM (5.3 ns) leaves about 2 ns for its forwarding logic.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop and SRAM clock pin must see its clock within 3.0 ns of the clock pin, through the
+glitch-free mux, the test mux and the root gate, with at most 0.6 ns of skew per domain, in both
+rate modes. The budget is held at the slow corner and measured at every corner. The mux, test
+muxes and root gates are placed in a block of rows beside the clock pins, and the tree builder
+buffers each gate's branch from there. The farthest sinks are about 3.7 mm of route away.
+
+Phase correction
+~~~~~~~~~~~~~~~~
+
+An extrinsic word must correct the phase at the mappers within 16 core cycles of leaving its
+crossing. The path takes 13 cycles: the FIFO read and ring address, the SRAM read, its data
+register, the bank mux, the slot metrics, the maximum, the posterior weights, the early and late
+sums (two cycles), the normalization, the loop filter (two cycles) and the NCO update. The
+mappers see the new phase in the 14th cycle, which leaves 2 cycles of margin. The phase_sweep
+testbench run measures it as 126.3 ns, 14 core cycles.
+
 Units
 -----
 
