@@ -25,3 +25,39 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      -
      - 6.27 to 6.89 (die)
+   * - 02_first_pass, clock tree
+     - f52104f
+     - clock tree
+     - +0.684
+     - 0
+     - +0.100 (fast)
+     -
+     -
+     - 6.53 (die), 64% utilization
+   * - 02_first_pass, global route
+     - f52104f
+     - global route
+     - +0.687
+     - 0
+     - +0.101 (fast)
+     - 7 gcell edges over the reduced capacity, 0 over real tracks
+     -
+     - 6.53 (die)
+   * - 02_first_pass, final
+     - f52104f
+     - GDS
+     - +0.747
+     - 0
+     - +0.115 (fast)
+     - 0
+     - 0 router, 0 kit deck
+     - 6.53 (die), 2.167 cells, 64.4% utilization
+   * - 02_first_pass, full sign-off
+     - dc9bbcb
+     - sign-off
+     - +0.751
+     - 0
+     - +0.103
+     -
+     - 0
+     - SIGNOFF FAIL: mutants, crossings, parasitics, power, ir
