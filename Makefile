@@ -161,7 +161,21 @@ ci:
 check_final: $(FINAL_DIR)/slot_sync.gds
 	python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FINAL_DIR)/slot_sync.def --chains
 
-own_checks: verify verify_bad_cases
+# An own check that fails while signoff/pending lists it as own:NAME is a listed miss, and the build
+# goes on. A listed check that passes fails the build, so that its row is removed.
+PENDING = signoff/pending
+
+define listed_check
+	@if $(MAKE) --no-print-directory $(1); then \
+	  if grep -q "^own:$(1) " $(PENDING) 2>/dev/null; then echo "own:$(1) passes, but $(PENDING) lists it"; exit 1; fi; \
+	elif grep -q "^own:$(1) " $(PENDING) 2>/dev/null; then \
+	  echo "LISTED MISS $$(grep "^own:$(1) " $(PENDING))"; \
+	else exit 1; fi
+
+endef
+
+own_checks: verify verify_bad_cases check_top_metal check_top_metal_bad power_ratio_bad
+	$(call listed_check,power_ratio)
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off.
