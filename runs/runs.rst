@@ -51,7 +51,7 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - +0.115 (fast)
      - 0
      - 0 router, 0 kit deck
-     - 6.53 (die), 2.167 cells, 64.4% utilization
+     - 6.53 (die), 2.167 of cells, 64.4% utilization
    * - 02_first_pass, full sign-off
      - dc9bbcb
      - sign-off
