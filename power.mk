@@ -16,9 +16,10 @@ POWER_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 # Each window is a test of the testbench, then its start and end in ns. Full load is taken while the
 # symbol stream and the extrinsic return both run beside full ingress. Idle is taken inside the first
-# dropout, after its gates have closed and before the histogram reads that open one again.
+# dropout, after its gates have closed and before the histogram reads that open one again, with the
+# photons and the extrinsic return held off from 200 ns before it (a lost link).
 POWER_WINDOW_workload = workload 85000 89000
-POWER_WINDOW_idle = dropout 59800 60800
+POWER_WINDOW_idle = dropout 60000 60800
 
 $(POWER_DIR)/%/activity.vcd: $(FLOW_DIR)/final.odb tests/power_tb.sv $(DESIGN) $(wildcard tb/*.sv model/*.sv) \
                              power.mk $(POWER_TOOL_FILES)

@@ -6,6 +6,7 @@ module power_tb;
 
   localparam logic [15:0] REG_CONTROL = 16'h0100;
   localparam logic [15:0] REG_STATUS = 16'h0104;
+  localparam real QUIET_LEAD_NS = 200.0;
 
   string window;
   string dump_file;
@@ -75,7 +76,18 @@ module power_tb;
     if (window != "workload" && window != "idle") $fatal(1, "no power window named %s", window);
     if (to_ns <= from_ns) $fatal(1, "power window ends before it starts");
 
-    #(from_ns);
+    // A dropout means the link is lost, so the idle window has no photons and no extrinsic return.
+    // The testbench keeps offering both through its dropout run, so they are held off from 200 ns
+    // ahead of the window, once the dropout is in effect.
+    if (window == "idle") begin
+      #(from_ns - QUIET_LEAD_NS);
+      if (!dropout_seen) fail("the dropout was not in effect when the link went quiet");
+      force bench.tdc_valid = '0;
+      force bench.dec_extrinsic_valid = 1'b0;
+      #(QUIET_LEAD_NS);
+    end else begin
+      #(from_ns);
+    end
     if (window == "idle" && !dropout_seen) fail("the dropout was not in effect at the window's start");
     if (window == "workload" && dropout_seen) fail("a dropout was in effect at the window's start");
     in_window = 1;
@@ -98,6 +110,8 @@ module power_tb;
       if (!dropout_seen) fail("the dropout ended inside the window");
       if (gate_accesses != 0) fail("a register access opened a gated branch inside the window");
       if (beats != 0) fail("symbol beats inside the window");
+      if (events != 0) fail("events inside the window");
+      if (words != 0) fail("extrinsic words inside the window");
     end
     if (errors != 0) $fatal(1, "POWER WINDOW FAIL");
     $display("POWER WINDOW PASS");
