@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started, by wo
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
 plan. Each row gives the failing case, its severity, the fix now in the Slot Synchronizer
 Specification or the reason for none, and the bench run (``+test=NAME``) or flow run that
-covers it. The Status column says whether that run has been made and passed.
+covers it. The Status column gives the outcome of that run on the first full pass (the testbench
+and gate simulation in the full sign-off run, the own checks on the final layout).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ covers it. The Status column says whether that run has been made and passed.
        tdc_ready high. The bench fails on a lost codeword and prints the symbol rate as a
        project figure.
      - workload, on RTL (bench) and on both netlists (gate simulation)
-     - open
+     - passed
    * - R2
      - A saturated low-rate lane lags a sparse lane by about ten symbols, beyond a window sized
        for high rate, so its photons would be written into closed symbols.
@@ -33,7 +34,7 @@ covers it. The Status column says whether that run has been made and passed.
      - 16-symbol window, closure against the oldest head time of non-empty lanes, over-age
        events dropped and counted.
      - low_rate
-     - open
+     - passed
    * - R3
      - A saturated lane keeps both histogram SRAM ports busy, so a register access never
        gets a port.
@@ -41,87 +42,87 @@ covers it. The Status column says whether that run has been made and passed.
      - A register access takes one cycle from counting by stalling the lane's FIFO read, and
        reads through the forwarding pipeline.
      - low_rate, workload
-     - open
+     - passed
    * - R4
      - Fixed buffer rotation made the two modes' decoder latency windows disjoint.
      - medium
      - Detector role from the last beat leaving the ring until the writer reuses the buffer.
        Bounds and the decoder's minimum input rate in the interface.
      - latency, overrun
-     - open
+     - passed
    * - R5
      - Symbol, slot and half-slot reach only two of the histogram and bank bins.
      - medium
      - The mapped event carries a 6-bit slot fraction. The bank's metric sums two adjacent
        bins for bins that TDC quantization leaves empty.
      - phase_sweep
-     - open
+     - passed
    * - R6
      - A single reset breaks codeword framing at the decoder.
      - high
      - Padding to beat 1,890 after core_rst_n, stream restart on a codeword boundary after
        dec_rst_n, codeword tags (see S2).
      - resets_stream
-     - open
+     - passed
    * - R7
      - The far side of a dual-clock FIFO misses a reset while its clock is gated or stopped.
      - high
      - Reset handshake across each FIFO on the far side's always-running clock, pointer held
        until the far side has cleared (see S4).
      - resets_domains
-     - open
+     - passed
    * - R8
      - Scanned reset synchronizers clear their domains during shift.
      - high
      - Each reset_sync output is bypassed by its raw pin in scan_mode.
      - scan shift simulation of the final netlist (make scan_shift)
-     - open
+     - passed
    * - R9
      - scan_shift left the clock switch flops unclocked.
      - high
      - clk_hi, clk_lo, tdc_clk and hclk are defined in scan_shift, select paths bounded.
      - sdc and slack checks of the sign-off in scan_shift
-     - open
+     - passed
    * - R10
      - The register port could wait forever on a stopped clock.
      - medium
      - Accesses open gates, rate control and clock presence in the hclk domain, refusal of an
        absent clock, 64-cycle bound with ERROR.
      - dropout, clocks, registers
-     - open
+     - passed
    * - R11
      - Core clock insertion from a south pin through the mux chain exceeds 3.0 ns at slow.
      - high
      - Clock pins at the east end of the south group, muxes and root gates beside them,
        spines to the branches. Measured at every corner, held at slow.
      - clock report on the final layout (make clock_report)
-     - open
+     - passed, core_clk skew 0.565 ns of 0.6
    * - R12
      - The stage budget assumed ideal clocks.
      - medium
      - RTL pipelined for 6.8 ns a stage. No SRAM clock pin later than its capture register.
      - slack checks of the sign-off, clock report paths between branches
-     - open
+     - passed
    * - R13
      - The bank region was crowded while the ring channels were sparse.
      - medium
      - Histogram macros in the ring channels, bank in the west and centre, density per region
        reported by the floorplan check.
      - floorplan check on the placed and final layouts
-     - open
+     - passed
    * - R14
      - The locked setup uncertainty was above 3% of the period.
      - medium
      - The limits give 0.27027 ns.
      - sdc check of the sign-off
-     - open
+     - passed
    * - R15
      - The cell ceiling is twice the estimate.
      - none
      - Not changed. The ceiling guards against a runaway netlist. The size is held by the
        sizing rule for HYPOTHESES.
      - first synthesis, sizing run record
-     - open
+     - recorded
    * - S1
      - The NCO counted core cycles, so it lost TDC time at every rate switch and drifted by
        the crystal difference during a dropout.
@@ -129,7 +130,7 @@ covers it. The Status column says whether that run has been made and passed.
      - TDC time crosses to the always-on branch in Gray code. The NCO advances by elapsed TDC
        time.
      - rate_switch, dropout
-     - open
+     - passed
    * - S2
      - After core_rst_n with two codewords outstanding, the second codeword's extrinsics were
        applied to the next codeword.
@@ -137,14 +138,14 @@ covers it. The Status column says whether that run has been made and passed.
      - Codeword tags on the symbol and extrinsic ports, a tag table on the clk_hi side cleared
        by either reset.
      - resets_stream
-     - open
+     - passed
    * - S3
      - Acquisition found the phase within a slot but not the symbol or codeword boundary.
      - high
      - Slot counters over the dwell, whole-slot steps by NCO_ADJUST, codeword alignment by
        FRAME_SLIP, driven by software.
      - phase_sweep, registers
-     - open
+     - passed
    * - S4
      - An asynchronous clear of a FIFO's far side corrupts running logic there, and
        core_rst_n cleared tdc_ready in mid-cycle.
@@ -152,7 +153,7 @@ covers it. The Status column says whether that run has been made and passed.
      - The far side clears synchronously on its own clock after a synchronized request, and
        the near side holds its pointer until then.
      - resets_domains
-     - open
+     - passed
    * - S5
      - Events frozen by dropout gating were counted again during a register access, and FIFO
        entries from before a long dropout were mapped as new.
@@ -160,11 +161,50 @@ covers it. The Status column says whether that run has been made and passed.
      - Discard on the tdc side first, then drain the FIFOs and pipelines, and close the gates
        only with every valid between branches low.
      - dropout
-     - open
+     - passed
    * - S6
      - A symbol could close while an empty lane still had an event in flight for it.
      - medium
      - For an empty lane the safe time is TDC time less WINDOW_GUARD, which covers the front
        end's latency and the crossing.
      - low_rate, workload
+     - passed
+   * - L1
+     - hresetn cleared the bus phase and ready registers directly, so their release was an
+       asynchronous crossing that no synchronizer covered.
+     - medium
+     - hresetn is released synchronously to hclk, as AHB-Lite has it, and is timed as an hclk
+       input with the bus's 8 ns budget, so the release has recovery and removal checks.
+     - crossings and slack checks of the sign-off, resets_domains
+     - passed
+   * - L2
+     - The scan output buffers had brackets in their cell names, which extraction wrote
+       escaped, so 32 nets had no parasitics and power and IR could not run.
+     - medium
+     - The buffers take plain names.
+     - parasitics, power and ir checks of the sign-off
+     - passed
+   * - L3
+     - Idle standard-cell power in a dropout is 42% of full load, against 15%. FIFO storage,
+       the register file and the always-on clock trees keep their clocks.
+     - medium
+     - Clock gates on register enables, inferred in synthesis with scan-capable kit gates.
+     - make power_ratio
+     - open
+   * - L4
+     - An event presented about 7 us after its time on an empty lane holds back symbol closure
+       and restarts the window, so other lanes' events can be judged late and a codeword
+       dropped.
+     - low
+     - None. A front end this late is outside the specification, which counts such events as
+       late. The rate_switch run allows for the drops.
+     - rate_switch
+     - open
+   * - L5
+     - scan_en reaches about 19,000 scan flops through a buffer tree of about 11.7 ns, and its
+       change between shift and capture is timed in no mode.
+     - low
+     - None in the design. The tester must hold scan_en for at least one scan_clk period (40 ns)
+       before the capture edge.
+     - not covered
      - open

@@ -460,6 +460,9 @@ Every flop outside the clock switch is a scan flop, in 16 chains balanced within
 changes clock domain only through a lockup latch, and no chain ends on a synchronizer's first
 stage. Clock gates take scan_en on their test enable. scan_out is forced low when scan_mode
 is 0. The scan_shift port budgets are 16 ns of scan_clk in and out (40% of the period).
+scan_en reaches every scan flop through a buffer tree whose delay is not timed in any mode, so
+the tester must change it at least one scan_clk period (40 ns) before the next capture or shift
+edge.
 
 Floorplan and budgets
 ---------------------
