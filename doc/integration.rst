@@ -77,9 +77,9 @@ limit is on standard cells.
 * Full load is 4 us of the workload run, from 85 us, while all four lanes take an event every
   tdc_clk cycle and the symbol stream and the extrinsic return both run. The acquisition bank is
   gated in this window, since the workload starts no dwell.
-* Idle is 1 us of the dropout run, from 59.8 us, after the dropout has closed the branch gates and
-  before the testbench's histogram reads open one again. The front end keeps offering events,
-  which the ingress discards and counts.
+* Idle is 0.8 us of the dropout run, from 60.0 us, after the dropout has closed the branch gates
+  and before the testbench's histogram reads open one again. A dropout means a lost link, so the
+  photons and the extrinsic return are held off from 200 ns before the window.
 
 Each window is checked as it is dumped (events, beats, extrinsic words and register accesses at
 the ports), and the report checks that every branch clock gate was shut through the idle window.
@@ -100,25 +100,25 @@ the ports), and the report checks that every branch clock gate was shut through 
      - 25.91
      - 44.90
    * - Idle
-     - 30.85
-     - 16.41
-     - 0.74
-     - 13.70
+     - 29.94
+     - 16.03
+     - 0.19
+     - 13.72
      - 0.01
 
-The dumps annotate every pin of the netlist (451,672 pins). Idle standard-cell power is 43.4% of
+The dumps annotate every pin of the netlist (451,672 pins). Idle standard-cell power is 42.1% of
 full load, against the specification's limit of 15%, so this target is not met. The idle figure
-comes mostly from logic that keeps its clock in a dropout: the clock trees of the always-on core
-branch, tdc_clk, the decoder side of clk_hi and hclk (13.4 mW together), the decoder port's FIFOs
-(5.9 mW), the tdc side of the ingress FIFOs (5.8 mW), the register file (2.2 mW) and the NCO
-(1.6 mW).
+comes mostly from registers and clock tree leaves that keep their clock in a dropout, because
+they hold their value through a multiplexer and not behind a clock gate: the clock trees of the
+always-on core branch, tdc_clk, the decoder side of clk_hi and hclk, the decoder port's FIFOs, the
+tdc side of the ingress FIFOs, the register file and the NCO.
 
 IR drop
 -------
 
-The sign-off command's power and ir checks were run on the final layout with the feed points
-above as the only sources (``signoff run`` with ``--only power,ir`` and
-``signoff/power_sources.toml`` included). Its power comes from the whole workload run (140 us)
+The sign-off command's power and ir checks were run on the final layout of commit f52104f with the
+feed points above as the only sources (``signoff run`` with ``--only power,ir``, which reads
+``signoff/power_sources.toml`` through the configuration). Its power comes from the whole workload run (140 us)
 rather than a window, so it differs from the table above.
 
 .. list-table::
@@ -142,8 +142,3 @@ rather than a window, so it differs from the table above.
 
 The 3% per rail is the block's share of the chip's budget. The drop in the chip's grid and
 package adds to it.
-
-These checks stop on the layout as written, because the parasitics name the 16 scan_out port
-buffers (``scan_out[N]_buffer...``) in a form that the command cannot match to the layout. The
-figures above come from a copy of the final DEF in which only those names were changed. They
-stand for the final layout until the flow gives the buffers plain names.
