@@ -408,7 +408,8 @@ clear the SRAM, so software writes every count before it uses a histogram.
 Acquisition bank
 ----------------
 
-``acquisition_bank`` holds HYPOTHESES tiles of ``rate_hypothesis`` (2 to 14, 12 planned).
+``acquisition_bank`` holds HYPOTHESES tiles of ``rate_hypothesis``, from 2 to 14. The sizing
+rule under Floorplan and budgets sets 5.
 Tile h has a drift step delta_h = (h - HYPOTHESES/2) * ACQ_RATE_STEP (16 bits, wrapping) and a
 phase accumulator a_h (16 bits, 2^-16 slot), which is cleared at the start of a dwell and
 advances by delta_h whenever the NCO advances its base symbol. The four mapped events are
