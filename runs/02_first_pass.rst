@@ -127,3 +127,37 @@ Own checks
 * Scan shift on the final netlist: 16 chains of 1,183 to 1,184 flops, zeros, ones and a walking
   one unloaded as loaded.
 * Idle-to-full-load power: 43.4% (limit 15%), not met; see the Slot Synchronizer Integration note.
+
+Testbench after the first pass
+------------------------------
+
+The first run's mutants caught 17 of 30 over all modules. New checks in the testbench, each
+worked out from the specification, took that to 26 of 30 (20 of 20 in control logic): loop
+rounding at the reset gains, late events at the ring, acquisition dwells on one lane, on a still
+tile and up to counter saturation, a fractional high-rate reciprocal on two lanes, the old-rate
+mapping after a second pair of rate switches, a register read clocked by scan_clk in test mode,
+scan_out held low outside scan mode in every run, FRAME_SLIP, write-only registers, the loop's
+period correction at its limit, and dropouts withdrawn at several points of their entry. No check
+found the RTL wrong. The 12 runs take about 5 seconds together.
+
+Four mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - First stage of the decoder side's reset synchronizer never reset
+     - The decoder side still waits for the reset handshake, so only the cycle in which
+       dec_extrinsic_ready rises moves, and the specification does not fix that cycle.
+   * - Ingress clock gate's test enable inverted
+     - The mappers are then never gated. While the gate would be shut they hold no valid event,
+       so only power changes.
+   * - scan_mode stuck at 1 on a scan output gate
+     - The gate's other input is tied low in the RTL and joins its chain only in the layout.
+   * - A mapper's symbol product never reset
+     - It reaches only mapped_symbol, which every consumer ignores until mapped_valid, whose
+       path is reset.
+
+Whether the last one is proved to change no output varies from run to run. When it is, it is
+redrawn and the replacement is caught (27 of 30).
