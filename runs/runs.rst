@@ -61,3 +61,12 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0
      - SIGNOFF FAIL: mutants, crossings, parasitics, power, ir
+   * - 03_clock_gating (not merged)
+     - from c025a28
+     - GDS
+     - +0.227
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0 router
+     - 2.139 of cells; insertion over 3.0 ns, idle power 31.2%
