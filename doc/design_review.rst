@@ -188,8 +188,10 @@ and gate simulation in the full sign-off run, the own checks on the final layout
      - Idle standard-cell power in a dropout is 42% of full load, against 15%. FIFO storage,
        the register file and the always-on clock trees keep their clocks.
      - medium
-     - Clock gates on register enables, inferred in synthesis with scan-capable kit gates.
-     - make power_ratio
+     - None yet. Clock gates inferred on register enables brought it to 31% and broke the
+       insertion budget. Gates high in the trees that close in a dropout, and gating of the
+       register file, are needed.
+     - make power_ratio, clock gating trial record
      - open
    * - L4
      - An event presented about 7 us after its time on an empty lane holds back symbol closure
