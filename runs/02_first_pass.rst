@@ -117,6 +117,17 @@ Everything else passed: lock, design, size, bench, coverage, gatesim (24 runs on
 structure, equiv, rtl, placement, macros, grid, routing, antenna, lvs, corners, electrical,
 slack (60 items, all three modes), clocks, sdc, constrained and exceptions.
 
+Second sign-off run
+~~~~~~~~~~~~~~~~~~~
+
+After those fixes and the testbench's new checks, the whole sign-off ran again on commit 05ac08e,
+on the layout that ``make layout`` built at commit f52104f (the flow, constraints and RTL are the
+same at both). It ended SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and
+record had nothing to judge. Setup slack was +0.751 ns, hold +0.103 ns, static drop 0.12% (VDD)
+and 0.07% (VSS) at 125.8 mW, mutants 26 of 30 and 20 of 20, coverage 98.9% of lines and 98.0% of
+branches. The kit's DRC deck took 85 minutes. runs/excerpts/signoff_full_05ac08e.txt has its
+summary.
+
 Own checks
 ----------
 
@@ -126,7 +137,8 @@ Own checks
   26 to 92 ns.
 * Scan shift on the final netlist: 16 chains of 1,183 to 1,184 flops, zeros, ones and a walking
   one unloaded as loaded.
-* Idle-to-full-load power: 43.4% (limit 15%), not met; see the Slot Synchronizer Integration note.
+* Idle-to-full-load power: 42.1% (limit 15%) with the link quiet in the idle window, not met; see
+  the Slot Synchronizer Integration note.
 
 Testbench after the first pass
 ------------------------------

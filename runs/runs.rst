@@ -70,3 +70,12 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router
      - 2.139 of cells; insertion over 3.0 ns, idle power 31.2%
+   * - 02_first_pass, second full sign-off
+     - 05ac08e
+     - sign-off
+     - +0.751
+     - 0
+     - +0.103
+     -
+     - 0
+     - SIGNOFF PASS

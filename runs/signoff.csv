@@ -10,6 +10,7 @@ slot_sync,exceptions,67
 slot_sync,hold_slack_ns,0.102962
 slot_sync,max_delays_ns,104.009
 slot_sync,period_ns,9.009
+slot_sync,power_mw,125.798
 slot_sync,setup_slack_ns,0.751372
 slot_sync,synth_cells,106044
 slot_sync,timed_endpoints,159376
