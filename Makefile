@@ -22,7 +22,7 @@ SDC_INPUTS = $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 STAMPS = $(BUILD)/stamps
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan check_final own_checks ci signoff clean FORCE
+.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan check_final own_checks ci ci_layout check_route check_route_bad signoff clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/pdn.odb
@@ -144,19 +144,45 @@ clock_report: $(CLOCK_LAYOUT)
 	done; done; exit $$status
 
 # CONTINUOUS INTEGRATION
-# CI runs the function checks, the whole flow to GDS, the project's own checks with their bad cases,
-# the early sign-off on the placed design and the layout checks of the sign-off. A sign-off failure
-# that signoff/pending lists leaves the run open and passing; any other fails it.
+# CI runs the function checks beside the flow to detailed routing. The early sign-off reads the
+# placed design while the tree and routing are built, and the sign-off's macro, grid, routing and
+# slack checks read the routed one. A sign-off failure that signoff/pending lists leaves the run
+# open and passing; any other fails it. The project's own checks run in make signoff.
 SIGNOFF_CONFIG = signoff/slot_sync.toml
 SIGNOFF_CORES = 8
+FUNCTION_CORES = 5
+CI_LOGS = $(BUILD)/ci
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
-	$(MAKE) layout check_floorplan check_final clock_report
-	$(MAKE) own_checks
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early
-	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,antenna,slack \
-	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
+	@mkdir -p $(CI_LOGS)
+	@echo "function checks, log in $(CI_LOGS)/function.log"
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_CORES) \
+	  --out $(BUILD)/signoff/function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory ci_layout; layout=$$?; \
+	  wait $$function; status=$$?; cat $(CI_LOGS)/function.log; \
+	  test $$layout -eq 0 && test $$status -eq 0
+
+ci_layout:
+	$(MAKE) place check_floorplan
+	@echo "early sign-off on the placed design, log in $(CI_LOGS)/early.log"
+	@signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early \
+	  > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	  $(MAKE) --no-print-directory gds check_final; layout=$$?; \
+	  wait $$early; status=$$?; cat $(CI_LOGS)/early.log; \
+	  test $$layout -eq 0 && test $$status -eq 0
+	$(call listed_check,check_route)
+	$(MAKE) equivalence_final
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
+
+# The router's own markers and wiring faults on the final layout.
+ROUTE_COUNTS = awk '$$1 == "router_markers" || $$1 == "wiring_faults" { print; if ($$2 != 0) bad = 1; found++ } \
+  END { if (found != 2) { print "no router counts"; exit 1 } exit bad }'
+
+check_route: $(FINAL_DIR)/slot_sync.gds
+	@$(ROUTE_COUNTS) $(FLOW_DIR)/reports/final.txt
+
+check_route_bad:
+	@if $(ROUTE_COUNTS) tests/cases/bad_final.txt; then echo "the route check passed tests/cases/bad_final.txt"; exit 1; fi
 
 check_final: $(FINAL_DIR)/slot_sync.gds
 	python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FINAL_DIR)/slot_sync.def --chains
@@ -174,13 +200,13 @@ define listed_check
 
 endef
 
-own_checks: verify verify_bad_cases check_top_metal check_top_metal_bad power_ratio_bad
+own_checks: verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad
 	$(call listed_check,power_ratio)
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off.
 signoff:
-	$(MAKE) layout check_floorplan check_final clock_report own_checks
+	$(MAKE) layout check_floorplan check_final check_route clock_report own_checks
 	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(BUILD)/signoff/full
 
 clean:
