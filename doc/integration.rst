@@ -6,6 +6,79 @@ pins on Metal2 and Metal3 at the die edge (ingress west, decoder east, AHB-Lite,
 south) and its supply on TopMetal1. The chip feeds it from a TopMetal2 grid, which the block leaves
 free. Ports and protocols are in the Slot Synchronizer Interface.
 
+Clocks
+------
+
+The chip provides five clocks. They are mutually asynchronous, and the block makes no
+assumption about their phase. The clock pins sit at the east end of the south edge, near the
+die centre, and the block's trees start there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Source on the chip
+     - Used for
+   * - clk_hi
+     - 111 MHz
+     - chip clock generator
+     - decoder interface always, core in high-rate mode
+   * - clk_lo
+     - 40 MHz
+     - station's disciplined reference
+     - core in low-rate mode
+   * - tdc_clk
+     - 100 MHz
+     - TDC front end
+     - ingress write side and TDC time
+   * - hclk
+     - 50 MHz
+     - fabric clock
+     - AHB-Lite slave
+   * - scan_clk
+     - 25 MHz
+     - tester
+     - every scan flop during shift and capture
+
+clk_hi must run whenever the decoder interface is in use, whatever the rate. clk_lo may be
+absent in high-rate mode: the block watches both core clocks from hclk and refuses a switch to a
+clock that is absent. The port budgets of the Slot Synchronizer Interface count from the mean
+clock arrival at the port registers, which the timing models give as each clock pin's latency.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - How it is entered
+     - Pins held
+   * - high_rate
+     - after core_rst_n, or a write of 0 to RATE
+     - scan_mode = 0, scan_en = 0
+   * - low_rate
+     - a write of 1 to RATE while clk_lo is present
+     - scan_mode = 0, scan_en = 0
+   * - scan_shift
+     - scan_mode = 1, with scan_en = 1 to shift and 0 to capture
+     - scan_mode = 1
+
+A rate switch stops the core clock for 26 to 92 ns while the loop flywheels. No event is lost
+across it. A link dropout is a register setting within either rate mode, not a mode of its own.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously. The resets may be
+asserted and released in any order, alone or together. Each must be held low for at least
+100 ns, four clk_lo periods, so that the slowest clock captures it. core_rst_n, tdc_rst_n and
+dec_rst_n are released through synchronizers inside the block and need no timing from the chip.
+hresetn must be released synchronously to hclk, as the AHB-Lite protocol has it, because it is
+timed as an hclk input with the bus's 8 ns budget. After a release, each port accepts its first
+transfer only after the number of cycles that the Slot Synchronizer Interface gives.
+
 Supply pins
 -----------
 
@@ -64,6 +137,25 @@ the merged GDS and counts the shapes on TopMetal2's GDS layer, every datatype an
 the hierarchy, taking the layer number from the kit's layer properties. It fails on any shape. The
 final layout has none. ``make check_top_metal_bad`` writes a small GDS with one TopMetal2 shape
 and passes only if the check fails on it.
+
+Metal fill and density
+----------------------
+
+The block's GDS holds the router's filler cells but no metal or active fill, and the kit's
+density rules are not checked on the block alone. Density is judged over windows that cross the
+block's edge, and the chip's TopMetal2 and its own fill change it, so fill is left to the chip,
+which must fill over the block as over any other area.
+
+Scan
+----
+
+Every functional flop outside the glitch-free mux is a scan flop, in 16 chains of near equal
+length. scan_in[15:0] and scan_out[15:0] are on the south edge. scan_out is held low while
+scan_mode is 0, so the chip may leave it unconnected or share the pins. Chains cross clock
+domains only through lockup latches, so a single scan_clk shifts every chain. scan_en is a
+scan_clk input with the mode's 16 ns budget, like scan_in, and its buffer tree inside the block
+is timed from the pin to every scan enable and clock gate test enable in scan_shift, so the
+tester needs no extra setup time for the change between shift and capture.
 
 Power
 -----
