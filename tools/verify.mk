@@ -5,6 +5,29 @@ SIMULATE = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecif
 SIMULATE_PARAMETER = -G
 SIMULATION_TOOL_FILES = tools/verify.mk
 
+# TIMED NETLIST SIMULATION
+# The cells' specify blocks take the SDF of one corner, slow at its maximum delays and fast at its
+# minimum. Timing checks only report, into a table of time (ps), instance, cell and check.
+SIMULATE_TIMED = $(filter-out -nospecify,$(SIMULATE))
+SDF_DELAY_slow = max
+SDF_DELAY_fast = min
+sdf_annotation = -sdf $(SDF_DELAY_$(1)):$(2)=$(3)
+timing_check_report = -tchk_report $(1)
+
+# Without it the SDF writer leaves the set and reset arcs that no timing path uses at zero delay.
+SDF_OPTIONS = -compute_unused_arcs
+
+# $(call timing_check_summary,REPORT,FROM_PS) counts the violations from FROM_PS on, by check and by
+# whether the flop is a synchronizer's first stage, and names the other flops.
+define timing_check_summary
+	@test -f $(1) || { echo "no timing check report $(1)"; exit 1; }
+	@awk -F'\t' 'NR > 1 && $$1 >= $(2) { kind = ($$2 ~ /first_stage/) ? "synchronizer first stage" : "other flop"; \
+	  count[$$4 " at a " kind]++; if (kind == "other flop") flops[$$2]++ } \
+	  END { for (key in count) printf "timing checks: %d %s\n", count[key], key; \
+	        for (flop in flops) printf "timing checks: %d at %s\n", flops[flop], flop }' $(1) | sort
+
+endef
+
 # EQUIVALENCE
 EQUIVALENCE = tools/equivalence.sh
 EQUIVALENCE_TOOL_FILES = tools/equivalence.sh tools/verify.mk
