@@ -20,10 +20,11 @@ CLOCK_SWITCH_SEEDS = 1 2 3
 
 .PHONY: verify verify_bad_cases equivalence equivalence_synth equivalence_final equivalence_bad \
         xprop xprop_rtl xprop_synth xprop_final xprop_bad clock_switch clock_switch_rtl clock_switch_synth clock_switch_final \
-        clock_switch_bad scan_shift scan_shift_bad
+        clock_switch_bad scan_shift scan_shift_bad rate_change rate_change_rtl rate_change_netlist rate_change_final \
+        rate_change_timed rate_change_bad
 
-verify: equivalence xprop clock_switch scan_shift
-verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad
+verify: equivalence xprop clock_switch scan_shift rate_change
+verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -47,11 +48,11 @@ equivalence_bad: $(SYNTH_NETLIST)
 	  test $$? -eq 1 || { echo "the equivalence check did not find the swapped gate"; exit 1; }
 
 # SIMULATION
-# $(call simulate,LOG,LINE,ARGUMENTS) passes on exit 0 with LINE in the log; simulate_bad wants the
-# opposite.
+# $(call simulate,LOG,LINE,ARGUMENTS[,COMMAND]) passes on exit 0 with LINE in the log; simulate_bad
+# wants the opposite. COMMAND replaces the zero-delay simulator, for a timed netlist.
 define simulate
 	@mkdir -p $(dir $(1))
-	@start=$$(date +%s); $(SIMULATE) $(3) > $(1) 2>&1; status=$$?; \
+	@start=$$(date +%s); $(or $(4),$(SIMULATE)) $(3) > $(1) 2>&1; status=$$?; \
 	  echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne 0 ] || ! grep -q "$(2)" $(1); then tail -n 30 $(1); exit 1; fi
 
@@ -103,6 +104,73 @@ clock_switch_bad:
 	$(call simulate_bad,$(VERIFY_DIR)/clock_switch/bad_runt.log,CLOCK SWITCH FAIL,$(subst rtl/clock_switch.sv,tests/cases/clock_switch_runt.sv,$(RTL_SIMULATION)) tests/clock_switch_tb.sv --top clock_switch_tb +seed=1)
 	@grep -q "pulse of" $(VERIFY_DIR)/clock_switch/bad_runt.log || { echo "no runt reported for the bad switch"; exit 1; }
 	@grep -q "core clock stopped" $(VERIFY_DIR)/clock_switch/bad_runt.log || { echo "no short stop reported for the bad switch"; exit 1; }
+
+# RATE CHANGE UNDER TRAFFIC
+# The bench's rate_switch run, high to low to high with every lane offered an event in every tdc_clk
+# cycle, watched at the switch output and the core clock, with the events counted into and out of each
+# lane. The final netlist runs once without delays and once with the SDF of each corner.
+RATE_CHANGE_DIR = $(VERIFY_DIR)/rate_change
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+RATE_CHANGE_RUN = $(BENCH_FILES) tests/rate_change_tb.sv --top rate_change_tb +test=rate_switch +seed=1
+RATE_CHANGE_SCOPE = rate_change_tb.bench.dut
+SDF_DIR = $(VERIFY_DIR)/sdf
+SDF_CORNERS = slow fast
+SDF_THREADS = 3
+SDF_LIBS_slow = $(SLOW_LIBS)
+SDF_LIBS_fast = $(FAST_LIBS)
+
+# Each corner takes the sign-off's own extraction where a full sign-off run has left one, and the
+# flow's single extraction otherwise.
+SDF_SPEF_slow = $(firstword $(wildcard $(BUILD)/signoff/full/parasitics/slow_*.spef) $(FINAL_DIR)/$(DESIGN_TOP).spef)
+SDF_SPEF_fast = $(firstword $(wildcard $(BUILD)/signoff/full/parasitics/fast_*.spef) $(FINAL_DIR)/$(DESIGN_TOP).spef)
+
+# The bench releases its resets within the first 200 ns, so timing checks count from 1 us on.
+TIMING_CHECKS_FROM_PS = 1000000
+
+rate_change: rate_change_rtl rate_change_netlist
+rate_change_netlist: rate_change_final rate_change_timed
+
+rate_change_rtl:
+	$(call simulate,$(RATE_CHANGE_DIR)/rtl.log,RATE CHANGE PASS,$(KIT_MODELS) $(DESIGN_FILES) $(RATE_CHANGE_RUN))
+	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/rtl.log
+
+rate_change_final: $(FINAL_NETLIST)
+	$(call simulate,$(RATE_CHANGE_DIR)/final.log,RATE CHANGE PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) $(RATE_CHANGE_RUN))
+	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/final.log
+
+$(SDF_DIR)/%.sdf: $(FINAL_DB) scripts/write_sdf.tcl $(SIMULATION_TOOL_FILES)
+	@mkdir -p $(@D)
+	@echo "SDF $*: parasitics from $(SDF_SPEF_$*)"
+	SDF_THREADS=$(SDF_THREADS) SDF_LIBS="$(SDF_LIBS_$*)" SDF_DB=$(FINAL_DB) SDF_SPEF=$(SDF_SPEF_$*) \
+	  SDF_OPTIONS='$(SDF_OPTIONS)' SDF_FILE=$@.part $(LAYOUT) scripts/write_sdf.tcl > $(SDF_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(SDF_DIR)/$*.log; rm -f $@.part; exit 1; }
+	@grep -i "unannotated" $(SDF_DIR)/$*.log
+	@mv $@.part $@
+
+timed_arguments = $(NETLIST_SIMULATION) $(FINAL_NETLIST) $(RATE_CHANGE_RUN) \
+  $(call sdf_annotation,$(1),$(RATE_CHANGE_SCOPE),$(SDF_DIR)/$(1).sdf) \
+  $(call timing_check_report,$(RATE_CHANGE_DIR)/timing_checks_$(1).txt)
+
+define timed_summary
+	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/timed_$(1).log | sed "s/^/$(1) /"
+	$(call timing_check_summary,$(RATE_CHANGE_DIR)/timing_checks_$(1).txt,$(TIMING_CHECKS_FROM_PS))
+endef
+
+rate_change_timed: $(FINAL_NETLIST) $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).sdf)
+	$(foreach corner,$(SDF_CORNERS),$(call simulate,$(RATE_CHANGE_DIR)/timed_$(corner).log,RATE CHANGE PASS,$(call timed_arguments,$(corner)),$(SIMULATE_TIMED)))
+	$(foreach corner,$(SDF_CORNERS),$(call timed_summary,$(corner)))
+
+# Each bad case must fail: the switch that cuts its clock at any phase, and ingress FIFOs that take an
+# event when full.
+rate_change_bad:
+	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_runt.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/clock_switch.sv,tests/cases/clock_switch_runt.sv,$(DESIGN_FILES)) $(RATE_CHANGE_RUN))
+	@grep -q "RATE CHANGE ERROR .* pulse of" $(RATE_CHANGE_DIR)/bad_runt.log || { echo "no runt reported for the bad switch"; exit 1; }
+	@mkdir -p $(VERIFY_DIR)/bad
+	sed -f tests/cases/fifo_overrun.sed rtl/event_fifo.sv > $(VERIFY_DIR)/bad/event_fifo.sv
+	@! cmp -s rtl/event_fifo.sv $(VERIFY_DIR)/bad/event_fifo.sv || { echo "tests/cases/fifo_overrun.sed changed nothing"; exit 1; }
+	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_fifo_overrun.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/event_fifo.sv,$(VERIFY_DIR)/bad/event_fifo.sv,$(DESIGN_FILES)) $(RATE_CHANGE_RUN))
+	@grep -q "RATE CHANGE ERROR lane [0-3]: .* lost" $(RATE_CHANGE_DIR)/bad_fifo_overrun.log || { echo "no lost event reported for the bad FIFO"; exit 1; }
+	@echo "RATE CHANGE BAD CASES FAILED AS THEY MUST"
 
 # SCAN SHIFT
 SCAN_DIR = $(VERIFY_DIR)/scan

@@ -1,0 +1,1 @@
+s/tdc_ready <= (occupancy <= 5'(DEPTH - 3));/tdc_ready <= 1'b1;/
