@@ -36,11 +36,12 @@ $(POWER_DIR)/%/activity.vcd: $(FLOW_DIR)/final.odb tests/power_tb.sv $(DESIGN) $
 	@grep "^POWER WINDOW $*" $(@D)/simulation.log
 	@mv $@.part $@
 
-# $(call power_report,FOLDER,DUMP,SCOPE) writes the activity annotation, the power groups and the branch
-# gates' clock activity of one dump into FOLDER.
+# $(call power_report,FOLDER,DUMP,SCOPE) writes the activity annotation, the power groups, the branch
+# gates' clock activity, the clock branch of every register and tree cell, and each cell's power of one
+# dump into FOLDER.
 define power_report
 	@mkdir -p $(1)
-	@rm -f $(1)/annotation.txt $(1)/power.json $(1)/gates.txt
+	@rm -f $(1)/annotation.txt $(1)/power.json $(1)/gates.txt $(1)/branches.txt $(1)/instances.json
 	@start=$$(date +%s); POWER_THREADS=$(POWER_THREADS) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(3) \
 	  POWER_GATES='$(POWER_GATES)' POWER_VCD=$(2) POWER_REPORTS=$(1) \
 	  $(POWER_REPORT) scripts/power_ratio.tcl > $(1)/report.log 2>&1; status=$$?; \
@@ -56,8 +57,9 @@ power_ratio: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.vcd
 	$(call power_report,$(POWER_DIR)/idle,$(POWER_DIR)/idle/activity.vcd,$(POWER_SCOPE))
 	$(POWER_JUDGE) --workload $(POWER_DIR)/workload --idle $(POWER_DIR)/idle --report $(POWER_DIR)/power_ratio.txt
 
-# Each bad case must fail, or the ratio has gone blind: the full-load activity given as idle, and the
-# idle dump read under a scope that names none of the block's nets.
+# Each bad case must fail, or the ratio has gone blind: the full-load activity given as idle, the
+# idle dump read under a scope that names none of the block's nets, and a full-load report that lost the
+# cells of one branch.
 power_ratio_bad: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.vcd
 	$(call power_report,$(POWER_DIR)/workload,$(POWER_DIR)/workload/activity.vcd,$(POWER_SCOPE))
 	$(call power_report,$(POWER_DIR)/bad_load_as_idle,$(POWER_DIR)/workload/activity.vcd,$(POWER_SCOPE))
@@ -74,6 +76,15 @@ power_ratio_bad: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.v
 	  echo "the ratio passed a dump that annotated no pin"; exit 1; fi
 	@grep -q "^FAIL idle: the dump annotates 0.0% of the pins" $(POWER_DIR)/bad_scope/ratio.txt || \
 	  { echo "the unannotated pins were not found"; exit 1; }
+	@rm -rf $(POWER_DIR)/bad_branch && cp -r $(POWER_DIR)/workload $(POWER_DIR)/bad_branch
+	python3 tests/cases/drop_branch.py $(POWER_DIR)/bad_branch u_gate_ring
+	@if $(POWER_JUDGE) --workload $(POWER_DIR)/bad_branch --idle $(POWER_DIR)/idle \
+	    > $(POWER_DIR)/bad_branch/ratio.txt; then \
+	  echo "the ratio passed a report that lost a branch"; exit 1; fi
+	@grep -q "^FAIL workload: the cells' own power adds up to" $(POWER_DIR)/bad_branch/ratio.txt || \
+	  { echo "the missing cells were not found"; exit 1; }
+	@grep -q "^FAIL the two windows traced different clock branches" $(POWER_DIR)/bad_branch/ratio.txt || \
+	  { echo "the missing branch was not found"; exit 1; }
 	@echo "POWER RATIO BAD CASES FAILED AS THEY MUST"
 
 # TOPMETAL2
