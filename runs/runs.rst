@@ -79,3 +79,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0
      - SIGNOFF PASS
+   * - 04_rate_change, RTL and final netlist
+     - 9301678
+     - simulation, no delays and SDF at slow and fast
+     -
+     -
+     -
+     -
+     -
+     - no runt (shortest phase 4.428 ns), stops 28.1 to 64.4 ns, no event lost
+   * - 05_power_by_branch
+     - a9202e8
+     - power report on the final layout
+     -
+     -
+     -
+     -
+     -
+     - idle 29.94 mW, 29.75 mW of it in the always-on registers and trees
