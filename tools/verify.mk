@@ -21,8 +21,8 @@ SDF_OPTIONS = -compute_unused_arcs
 # whether the flop is a synchronizer's first stage, and names the other flops.
 define timing_check_summary
 	@test -f $(1) || { echo "no timing check report $(1)"; exit 1; }
-	@awk -F'\t' 'NR > 1 && $$1 >= $(2) { kind = ($$2 ~ /first_stage/) ? "synchronizer first stage" : "other flop"; \
-	  count[$$4 " at a " kind]++; if (kind == "other flop") flops[$$2]++ } \
+	@awk -F'\t' 'NR > 1 && $$1 >= $(2) { kind = ($$2 ~ /first_stage/) ? "synchronizer first stages" : "other flops"; \
+	  count[$$4 " at " kind]++; if (kind == "other flops") flops[$$2]++ } \
 	  END { for (key in count) printf "timing checks: %d %s\n", count[key], key; \
 	        for (flop in flops) printf "timing checks: %d at %s\n", flops[flop], flop }' $(1) | sort
 
