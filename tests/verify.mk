@@ -138,7 +138,9 @@ rate_change_final: $(FINAL_NETLIST)
 	$(call simulate,$(RATE_CHANGE_DIR)/final.log,RATE CHANGE PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) $(RATE_CHANGE_RUN))
 	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/final.log
 
-$(SDF_DIR)/%.sdf: $(FINAL_DB) scripts/write_sdf.tcl $(SIMULATION_TOOL_FILES)
+# A corner's SDF is rewritten when the parasitics that it takes change.
+.SECONDEXPANSION:
+$(SDF_DIR)/%.sdf: $(FINAL_DB) $$(SDF_SPEF_$$*) scripts/write_sdf.tcl $(SIMULATION_TOOL_FILES)
 	@mkdir -p $(@D)
 	@echo "SDF $*: parasitics from $(SDF_SPEF_$*)"
 	SDF_THREADS=$(SDF_THREADS) SDF_LIBS="$(SDF_LIBS_$*)" SDF_DB=$(FINAL_DB) SDF_SPEF=$(SDF_SPEF_$*) \
