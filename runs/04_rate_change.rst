@@ -127,7 +127,9 @@ Delay model and what is left unchecked
   one corner each, with the slow corner's maximum and the fast corner's minimum delays, from the
   sign-off's extraction at that corner. The simulator matched every cell and applied every path
   delay and timing check, and all but 125 of 326,535 interconnect delays. The SRAM models' timing
-  checks were annotated as well, and none of them fired.
+  checks were annotated as well, and none of them fired. The SDF writer found no parasitics for
+  138 drivers: 128 unused read outputs of the histogram SRAMs' write ports, 9 unused AHB-Lite inputs
+  and one buffer.
 * The SDF is written without constraints, so it holds the cells' and wires' delays with ideal
   slews at the clock ports. Clock jitter, on-chip variation and crosstalk are not in it.
 * The sources are ideal clocks with a fixed phase between clk_hi and clk_lo for the seed. The
