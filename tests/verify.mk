@@ -111,7 +111,8 @@ clock_switch_bad:
 # lane. The final netlist runs once without delays and once with the SDF of each corner.
 RATE_CHANGE_DIR = $(VERIFY_DIR)/rate_change
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
-RATE_CHANGE_RUN = $(BENCH_FILES) tests/rate_change_tb.sv --top rate_change_tb +test=rate_switch +seed=1
+RATE_CHANGE_SEEDS = 1 2 3
+rate_change_run = $(BENCH_FILES) tests/rate_change_tb.sv --top rate_change_tb +test=rate_switch +seed=$(1)
 RATE_CHANGE_SCOPE = rate_change_tb.bench.dut
 SDF_DIR = $(VERIFY_DIR)/sdf
 SDF_CORNERS = slow fast
@@ -130,13 +131,14 @@ TIMING_CHECKS_FROM_PS = 1000000
 rate_change: rate_change_rtl rate_change_netlist
 rate_change_netlist: rate_change_final rate_change_timed
 
+# Each seed shifts the clocks' phases. The timed runs and the bad cases take the first seed.
 rate_change_rtl:
-	$(call simulate,$(RATE_CHANGE_DIR)/rtl.log,RATE CHANGE PASS,$(KIT_MODELS) $(DESIGN_FILES) $(RATE_CHANGE_RUN))
-	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/rtl.log
+	$(foreach seed,$(RATE_CHANGE_SEEDS),$(call simulate,$(RATE_CHANGE_DIR)/rtl_$(seed).log,RATE CHANGE PASS,$(KIT_MODELS) $(DESIGN_FILES) $(call rate_change_run,$(seed))))
+	@grep -H "^RATE CHANGE" $(foreach seed,$(RATE_CHANGE_SEEDS),$(RATE_CHANGE_DIR)/rtl_$(seed).log)
 
 rate_change_final: $(FINAL_NETLIST)
-	$(call simulate,$(RATE_CHANGE_DIR)/final.log,RATE CHANGE PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) $(RATE_CHANGE_RUN))
-	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/final.log
+	$(foreach seed,$(RATE_CHANGE_SEEDS),$(call simulate,$(RATE_CHANGE_DIR)/final_$(seed).log,RATE CHANGE PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) $(call rate_change_run,$(seed))))
+	@grep -H "^RATE CHANGE" $(foreach seed,$(RATE_CHANGE_SEEDS),$(RATE_CHANGE_DIR)/final_$(seed).log)
 
 # A corner's SDF is rewritten when the parasitics that it takes change.
 .SECONDEXPANSION:
@@ -149,7 +151,7 @@ $(SDF_DIR)/%.sdf: $(FINAL_DB) $$(SDF_SPEF_$$*) scripts/write_sdf.tcl $(SIMULATIO
 	@grep -i "unannotated" $(SDF_DIR)/$*.log
 	@mv $@.part $@
 
-timed_arguments = $(NETLIST_SIMULATION) $(FINAL_NETLIST) $(RATE_CHANGE_RUN) \
+timed_arguments = $(NETLIST_SIMULATION) $(FINAL_NETLIST) $(call rate_change_run,$(firstword $(RATE_CHANGE_SEEDS))) \
   $(call sdf_annotation,$(1),$(RATE_CHANGE_SCOPE),$(SDF_DIR)/$(1).sdf) \
   $(call timing_check_report,$(RATE_CHANGE_DIR)/timing_checks_$(1).txt)
 
@@ -165,12 +167,12 @@ rate_change_timed: $(FINAL_NETLIST) $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$
 # Each bad case must fail: the switch that cuts its clock at any phase, and ingress FIFOs that take an
 # event when full.
 rate_change_bad:
-	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_runt.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/clock_switch.sv,tests/cases/clock_switch_runt.sv,$(DESIGN_FILES)) $(RATE_CHANGE_RUN))
+	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_runt.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/clock_switch.sv,tests/cases/clock_switch_runt.sv,$(DESIGN_FILES)) $(call rate_change_run,1))
 	@grep -q "RATE CHANGE ERROR .* pulse of" $(RATE_CHANGE_DIR)/bad_runt.log || { echo "no runt reported for the bad switch"; exit 1; }
 	@mkdir -p $(VERIFY_DIR)/bad
 	sed -f tests/cases/fifo_overrun.sed rtl/event_fifo.sv > $(VERIFY_DIR)/bad/event_fifo.sv
 	@! cmp -s rtl/event_fifo.sv $(VERIFY_DIR)/bad/event_fifo.sv || { echo "tests/cases/fifo_overrun.sed changed nothing"; exit 1; }
-	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_fifo_overrun.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/event_fifo.sv,$(VERIFY_DIR)/bad/event_fifo.sv,$(DESIGN_FILES)) $(RATE_CHANGE_RUN))
+	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_fifo_overrun.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/event_fifo.sv,$(VERIFY_DIR)/bad/event_fifo.sv,$(DESIGN_FILES)) $(call rate_change_run,1))
 	@grep -q "RATE CHANGE ERROR lane [0-3]: .* lost" $(RATE_CHANGE_DIR)/bad_fifo_overrun.log || { echo "no lost event reported for the bad FIFO"; exit 1; }
 	@echo "RATE CHANGE BAD CASES FAILED AS THEY MUST"
 
