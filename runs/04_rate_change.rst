@@ -1,7 +1,7 @@
 Rate change under traffic
 =========================
 
-Runs: ``make rate_change`` and ``make rate_change_bad`` at commit 9301678, on the RTL and on the
+Runs: ``make rate_change`` and ``make rate_change_bad`` at commit d9376b2, on the RTL and on the
 final layout that the second full sign-off passed (05ac08e). The netlist is written from that
 database by ``scripts/write_netlist.tcl``, and the SDF of each corner by ``scripts/write_sdf.tcl``
 from the same database with the sign-off's extraction of that corner.
@@ -91,6 +91,11 @@ Results
      - 0
      - 0
      - 0
+
+The table is seed 1, which the timed runs use. Seeds 2 and 3 of the RTL and of the netlist without
+delays passed as well, with 2,060 events in per lane (2,056 mapped, 4 dropped) and stops from
+26.575 to 64.417 ns over all seeds. By hand, seeds 2, 4 and 5 of the timed runs also passed at both
+corners, with stops from 27.689 to 66.631 ns and a shortest core clock phase of 4.428 ns.
 
 All four lanes gave the same counts in every run. The drops are the events mapped before the NCO
 anchored, which the bench already allows for. RING_LATE stayed 0. During the stop from high to

@@ -80,7 +80,7 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - SIGNOFF PASS
    * - 04_rate_change, RTL and final netlist
-     - 9301678
+     - d9376b2
      - simulation, no delays and SDF at slow and fast
      -
      -
