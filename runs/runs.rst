@@ -87,7 +87,7 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      -
      -
-     - no runt (shortest phase 4.428 ns), stops 28.1 to 64.4 ns, no event lost
+     - no runt (shortest phase 4.428 ns), stops 26.6 to 66.6 ns over all seeds, no event lost
    * - 05_power_by_branch
      - a9202e8
      - power report on the final layout
