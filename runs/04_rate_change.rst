@@ -128,7 +128,7 @@ Bad cases
 Delay model and what is left unchecked
 --------------------------------------
 
-* The RTL and the plain netlist run without delays (``-nospecify``). The timed runs use the SDF of
+* The RTL and the plain netlist run without delays or timing checks. The timed runs use the SDF of
   one corner each, with the slow corner's maximum and the fast corner's minimum delays, from the
   sign-off's extraction at that corner. The simulator matched every cell and applied every path
   delay and timing check, and all but 125 of 326,535 interconnect delays. The SRAM models' timing
