@@ -136,7 +136,7 @@ Delay model and what is left unchecked
   138 drivers: 128 unused read outputs of the histogram SRAMs' write ports, 9 unused AHB-Lite inputs
   and one buffer.
 * The SDF is written without constraints, so it holds the cells' and wires' delays with ideal
-  slews at the clock ports. Clock jitter, on-chip variation and crosstalk are not in it.
+  slews at the input ports. Clock jitter, on-chip variation and crosstalk are not in it.
 * The sources are ideal clocks with a fixed phase between clk_hi and clk_lo for the seed. The
   clock switch bench covers random phases with 20 switches a seed, on RTL and netlists without
   delays.
