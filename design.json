@@ -24,6 +24,8 @@
     "rtl/decoder_port.sv",
     "rtl/ahb_slave.sv",
     "rtl/register_file.sv",
+    "rtl/ingress_gate_control.sv",
+    "rtl/decoder_gate_control.sv",
     "rtl/branch_control.sv",
     "rtl/slot_sync.sv"
   ],

@@ -20,11 +20,21 @@ module branch_control (
     // GATES
     input  logic       acquisition_busy,
     input  logic [3:0] access_pending,       // ingress, ring, histogram, acquisition
-    output logic       ingress_enable,
-    output logic       ring_enable,
-    output logic       histogram_enable,
-    output logic       acquisition_enable,
-    output logic       detector_enable,
+    input  logic [3:0] ingress_busy,         // FIFO reset handshakes, core side
+    input  logic       symbol_busy,
+    input  logic       extrinsic_busy,
+    input  logic       loop_busy,
+    input  logic       flywheel,
+    input  logic       register_access,      // request seen or access running
+    input  logic       core_ready,
+    output logic       ingress_gate_enable,
+    output logic       ring_gate_enable,
+    output logic       histogram_gate_enable,
+    output logic       acquisition_gate_enable,
+    output logic       detector_gate_enable,
+    output logic       loop_gate_enable,
+    output logic       registers_gate_enable,
+    output logic       registers_ready,      // registers branch has run long enough to read
 
     // RATE
     input  logic       clock_on_lo,          // clock switch, clk_lo chain enable
@@ -127,50 +137,103 @@ module branch_control (
         end
     end
 
-    // GATE ENABLES
-    // Each enable stays high for four cycles after its last reason ends, so that a pipeline in
-    // the branch can finish.
-    logic       closed;
-    logic [4:0] reason;
-    logic [4:0] enable;
-    logic [4:0][1:0] hold;
-
-    assign closed = (state == CLOSED);
-    assign reason[0] = ~closed | access_pending[0];
-    assign reason[1] = ~closed | ring_busy | access_pending[1];
-    assign reason[2] = ~closed | access_pending[2];
-    assign reason[3] = acquisition_busy | access_pending[3];
-    assign reason[4] = ~closed;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            enable <= 5'b10111;
-            hold <= '0;
-        end else begin
-            for (int b = 0; b < 5; b++) begin
-                if (reason[b]) begin
-                    hold[b] <= HOLD_CYCLES;
-                end else if (hold[b] != 2'd0) begin
-                    hold[b] <= hold[b] - 2'd1;
-                end
-                enable[b] <= reason[b] | (hold[b] != 2'd0);
-            end
-        end
-    end
-
-    assign ingress_enable = enable[0];
-    assign ring_enable = enable[1];
-    assign histogram_enable = enable[2];
-    assign acquisition_enable = enable[3];
-    assign detector_enable = enable[4];
-
     // RATE
+    // The rate flag is taken one cycle after its synchronizer, so that the loop branch is open
+    // for the cycle in which the NCO rescales the period correction.
+    logic rate_seen;
+    logic rate_pending;
+
     sync_cell u_rate_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .clear (1'b0),
         .d     (clock_on_lo),
-        .q     (rate_low)
+        .q     (rate_seen)
     );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rate_low <= 1'b0;
+        end else begin
+            rate_low <= rate_seen;
+        end
+    end
+
+    assign rate_pending = rate_seen ^ rate_low;
+
+    // GATE ENABLES
+    // Each enable stays high for four cycles after its last reason ends, so that a pipeline in
+    // the branch can finish. A reset handshake of a FIFO whose core side lies in a branch keeps
+    // that branch open, so that its pointers clear with the clock running.
+    logic            closed;
+    logic [6:0]      reason;
+    logic [6:0]      open_next;
+    logic [6:0][1:0] hold;
+
+    assign closed = (state == CLOSED);
+    assign reason[0] = ~closed | access_pending[0] | (ingress_busy != 4'd0);
+    assign reason[1] = ~closed | ring_busy | access_pending[1] | symbol_busy;
+    assign reason[2] = ~closed | access_pending[2];
+    assign reason[3] = acquisition_busy | access_pending[3];
+    assign reason[4] = ~closed | extrinsic_busy;
+    assign reason[5] = ~closed | loop_busy | flywheel | rate_pending;
+    assign reason[6] = ~closed | register_access | ~core_ready;
+
+    always_comb begin
+        for (int b = 0; b < 7; b++) begin
+            open_next[b] = reason[b] | (hold[b] != 2'd0);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold <= '0;
+        end else begin
+            for (int b = 0; b < 7; b++) begin
+                if (reason[b]) begin
+                    hold[b] <= HOLD_CYCLES;
+                end else if (hold[b] != 2'd0) begin
+                    hold[b] <= hold[b] - 2'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ingress_gate_enable <= 1'b1;
+            ring_gate_enable <= 1'b1;
+            histogram_gate_enable <= 1'b1;
+            acquisition_gate_enable <= 1'b0;
+            detector_gate_enable <= 1'b1;
+            loop_gate_enable <= 1'b1;
+            registers_gate_enable <= 1'b1;
+        end else begin
+            ingress_gate_enable <= open_next[0];
+            ring_gate_enable <= open_next[1];
+            histogram_gate_enable <= open_next[2];
+            acquisition_gate_enable <= open_next[3];
+            detector_gate_enable <= open_next[4];
+            loop_gate_enable <= open_next[5];
+            registers_gate_enable <= open_next[6];
+        end
+    end
+
+    // REGISTERS BRANCH READY
+    // An access waits until the registers branch has had three edges, by when the decoder counts
+    // in it have passed their synchronizers again.
+    logic [1:0] registers_open_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            registers_open_count <= 2'd0;
+        end else if (!registers_gate_enable) begin
+            registers_open_count <= 2'd0;
+        end else if (registers_open_count != 2'd3) begin
+            registers_open_count <= registers_open_count + 2'd1;
+        end
+    end
+
+    assign registers_ready = registers_gate_enable & (registers_open_count == 2'd3);
 
 endmodule

@@ -1,7 +1,8 @@
 // Decoder interface: symbol FIFO from the core to clk_hi and extrinsic FIFO back, with codeword tags.
 module decoder_port (
     // DECODER SIDE
-    input  logic        dec_clk,
+    input  logic        dec_clk,              // decoder always-on
+    input  logic        decoder_clk,          // decoder branch
     input  logic        dec_rst_n,
     output logic        dec_symbol_valid,
     input  logic        dec_symbol_ready,
@@ -16,6 +17,9 @@ module decoder_port (
 
     // CORE SIDE
     input  logic        core_clk,             // always-on branch
+    input  logic        symbol_clk,           // ring branch
+    input  logic        extrinsic_clk,        // detector branch
+    input  logic        count_clk,            // registers branch
     input  logic        core_rst_n,
     input  logic        stream_valid,
     output logic        stream_ready,
@@ -27,9 +31,15 @@ module decoder_port (
     output logic [11:0] extrinsic_position,
     output logic [1:0]  extrinsic_buffer,
     input  logic        extrinsic_drop,       // link dropout
+    input  logic        stream_closed,        // dropout in effect, stream drained
     input  logic        detector_dropped,     // word for a buffer not held
     output logic [15:0] dropped_count,        // EXT_DROPPED
-    output logic [15:0] length_error_count    // EXT_LENGTH_ERRORS
+    output logic [15:0] length_error_count,   // EXT_LENGTH_ERRORS
+
+    // BRANCH GATES
+    output logic        decoder_quiet,        // decoder branch may stop
+    output logic        symbol_core_busy,     // reset handshakes in progress on the core side
+    output logic        extrinsic_core_busy
 );
 
     localparam int DEPTH = 16;
@@ -80,7 +90,6 @@ module decoder_port (
     logic symbol_core_done;
     logic symbol_core_clear_pointer;
     logic symbol_core_clear_synchronizer;
-    logic symbol_core_busy;
     logic extrinsic_dec_request;
     logic extrinsic_dec_done;
     logic extrinsic_dec_clear_pointer;
@@ -90,7 +99,6 @@ module decoder_port (
     logic extrinsic_core_done;
     logic extrinsic_core_clear_pointer;
     logic extrinsic_core_clear_synchronizer;
-    logic extrinsic_core_busy;
     logic [10:0] beat_count;
 
     reset_handshake u_symbol_dec_handshake (
@@ -168,7 +176,7 @@ module decoder_port (
     sync_cell #(
         .WIDTH (5)
     ) u_symbol_read_sync (
-        .clk   (core_clk),
+        .clk   (symbol_clk),
         .rst_n (core_rst_n),
         .clear (symbol_core_clear_synchronizer),
         .d     (symbol_read_gray),
@@ -179,7 +187,7 @@ module decoder_port (
     assign symbol_write = symbol_take & ~abandoning & ~symbol_core_clear_pointer;
     assign symbol_occupancy = symbol_write_binary + 5'(symbol_write) - from_gray(symbol_read_gray_seen);
 
-    always_ff @(posedge core_clk or negedge pointer_rst_n) begin
+    always_ff @(posedge symbol_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             symbol_write_binary <= 5'd0;
             symbol_write_gray <= 5'd0;
@@ -192,7 +200,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge symbol_clk) begin
         if (symbol_write) begin
             symbol_storage_data[symbol_write_binary[3:0]] <= stream_data;
             symbol_storage_last[symbol_write_binary[3:0]] <= stream_last;
@@ -200,7 +208,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge symbol_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             stream_ready <= 1'b0;
             at_boundary <= 1'b1;
@@ -245,7 +253,7 @@ module decoder_port (
     sync_cell #(
         .WIDTH (5)
     ) u_symbol_write_sync (
-        .clk   (dec_clk),
+        .clk   (decoder_clk),
         .rst_n (dec_rst_n),
         .clear (symbol_dec_clear_synchronizer),
         .d     (symbol_write_gray),
@@ -267,7 +275,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge dec_clk or negedge pointer_rst_n) begin
+    always_ff @(posedge decoder_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             symbol_read_binary <= 5'd0;
             symbol_read_gray <= 5'd0;
@@ -280,7 +288,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    always_ff @(posedge decoder_clk or negedge dec_rst_n) begin
         if (!dec_rst_n) begin
             beat_count <= 11'd0;
             tag <= 4'd0;
@@ -300,7 +308,7 @@ module decoder_port (
     logic [3:0][3:0] table_tag;
     logic [3:0][1:0] table_buffer;
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    always_ff @(posedge decoder_clk or negedge dec_rst_n) begin
         if (!dec_rst_n) begin
             table_valid <= 4'd0;
             table_tag <= '0;
@@ -320,7 +328,7 @@ module decoder_port (
     // register is stalled in that cycle.
     assign load_output = ~dec_symbol_valid | dec_symbol_ready;
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+    always_ff @(posedge decoder_clk or negedge dec_rst_n) begin
         if (!dec_rst_n) begin
             dec_symbol_valid <= 1'b0;
             dec_symbol_data <= 64'd0;
@@ -347,7 +355,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge dec_clk) begin
+    always_ff @(posedge decoder_clk) begin
         if (enter && !load_output) begin
             skid_data <= entry_data;
             skid_last <= entry_last;
@@ -363,21 +371,29 @@ module decoder_port (
     logic [3:0]  extrinsic_input_tag;
     logic        extrinsic_transfer;
 
+    // Valid, ready and last are taken on the always-on clock, so that words in a dropout are
+    // counted and the codeword position stays right. Tag and data stop with the branch.
     always_ff @(posedge dec_clk or negedge dec_rst_n) begin
         if (!dec_rst_n) begin
             extrinsic_input_valid <= 1'b0;
             extrinsic_input_ready <= 1'b0;
             extrinsic_input_last <= 1'b0;
-            extrinsic_input_tag <= 4'd0;
         end else begin
             extrinsic_input_valid <= dec_extrinsic_valid;
             extrinsic_input_ready <= dec_extrinsic_ready;
             extrinsic_input_last <= dec_extrinsic_last;
+        end
+    end
+
+    always_ff @(posedge decoder_clk or negedge dec_rst_n) begin
+        if (!dec_rst_n) begin
+            extrinsic_input_tag <= 4'd0;
+        end else begin
             extrinsic_input_tag <= dec_extrinsic_tag;
         end
     end
 
-    always_ff @(posedge dec_clk) begin
+    always_ff @(posedge decoder_clk) begin
         extrinsic_input_data <= dec_extrinsic_data;
     end
 
@@ -409,10 +425,27 @@ module decoder_port (
         .q     (drop_seen)
     );
 
+    // DROP WINDOW
+    // The drop starts with the synchronized request and ends two cycles after it, so that the
+    // decoder branch, which opens one cycle after the request falls, has taken the data and tag
+    // of the first word that is pushed again.
+    logic drop_delay;
+    logic drop_active;
+
+    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+        if (!dec_rst_n) begin
+            drop_delay <= 1'b0;
+            drop_active <= 1'b0;
+        end else begin
+            drop_delay <= drop_seen;
+            drop_active <= drop_seen | drop_delay;
+        end
+    end
+
     sync_cell #(
         .WIDTH (5)
     ) u_extrinsic_read_sync (
-        .clk   (dec_clk),
+        .clk   (decoder_clk),
         .rst_n (dec_rst_n),
         .clear (extrinsic_dec_clear_synchronizer),
         .d     (extrinsic_read_gray),
@@ -421,7 +454,7 @@ module decoder_port (
 
     assign extrinsic_occupancy = extrinsic_write_binary - from_gray(extrinsic_read_gray_seen);
     assign tag_known = table_valid[extrinsic_input_tag[1:0]] & (table_tag[extrinsic_input_tag[1:0]] == extrinsic_input_tag);
-    assign extrinsic_push = extrinsic_transfer & ~drop_seen & (position <= LAST_POSITION) & tag_known & (extrinsic_occupancy < 5'(DEPTH)) & ~extrinsic_dec_busy;
+    assign extrinsic_push = extrinsic_transfer & ~drop_active & (position <= LAST_POSITION) & tag_known & (extrinsic_occupancy < 5'(DEPTH)) & ~extrinsic_dec_busy;
     assign extrinsic_drop_word = extrinsic_transfer & ~extrinsic_push;
     assign length_error = extrinsic_transfer & extrinsic_input_last & (position != LAST_POSITION);
 
@@ -432,7 +465,7 @@ module decoder_port (
         end else begin
             // Ready falls with three entries still free: the word in the input register, the one
             // that may be taken at the next edge and one for the synchronized read pointer's lag.
-            dec_extrinsic_ready <= ~extrinsic_dec_busy & (drop_seen | (extrinsic_occupancy < 5'(DEPTH - 3)));
+            dec_extrinsic_ready <= ~extrinsic_dec_busy & (drop_active | (extrinsic_occupancy < 5'(DEPTH - 3)));
             if (extrinsic_transfer && extrinsic_input_last) begin
                 position <= 12'd0;
             end else if (extrinsic_transfer && (position != 12'hfff)) begin
@@ -441,7 +474,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge dec_clk or negedge pointer_rst_n) begin
+    always_ff @(posedge decoder_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             extrinsic_write_binary <= 5'd0;
             extrinsic_write_gray <= 5'd0;
@@ -454,7 +487,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge dec_clk) begin
+    always_ff @(posedge decoder_clk) begin
         if (extrinsic_push) begin
             extrinsic_storage_data[extrinsic_write_binary[3:0]] <= extrinsic_input_data;
             extrinsic_storage_position[extrinsic_write_binary[3:0]] <= position;
@@ -492,7 +525,7 @@ module decoder_port (
     sync_cell #(
         .WIDTH (5)
     ) u_extrinsic_write_sync (
-        .clk   (core_clk),
+        .clk   (extrinsic_clk),
         .rst_n (core_rst_n),
         .clear (extrinsic_core_clear_synchronizer),
         .d     (extrinsic_write_gray),
@@ -501,7 +534,7 @@ module decoder_port (
 
     assign extrinsic_pop = (extrinsic_read_gray != extrinsic_write_gray_seen) & ~extrinsic_core_busy;
 
-    always_ff @(posedge core_clk or negedge pointer_rst_n) begin
+    always_ff @(posedge extrinsic_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             extrinsic_read_binary <= 5'd0;
             extrinsic_read_gray <= 5'd0;
@@ -514,7 +547,7 @@ module decoder_port (
         end
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge extrinsic_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             extrinsic_valid <= 1'b0;
             extrinsic_data <= 32'd0;
@@ -539,7 +572,7 @@ module decoder_port (
     sync_cell #(
         .WIDTH (16)
     ) u_dropped_sync (
-        .clk   (core_clk),
+        .clk   (count_clk),
         .rst_n (core_rst_n),
         .clear (1'b0),
         .d     (dec_dropped_gray),
@@ -549,7 +582,7 @@ module decoder_port (
     sync_cell #(
         .WIDTH (16)
     ) u_length_error_sync (
-        .clk   (core_clk),
+        .clk   (count_clk),
         .rst_n (core_rst_n),
         .clear (1'b0),
         .d     (dec_length_errors_gray),
@@ -558,7 +591,7 @@ module decoder_port (
 
     assign dropped_sum = {1'b0, count_from_gray(dropped_seen)} + {1'b0, core_dropped};
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_dropped <= 16'd0;
             dropped_count <= 16'd0;
@@ -575,5 +608,25 @@ module decoder_port (
             length_error_count <= count_from_gray(length_errors_seen);
         end
     end
+
+    // DECODER BRANCH STOP
+    // The branch may stop once the core has closed its stream, every symbol beat has left the
+    // port, the extrinsic FIFO is empty as seen from its write side and no reset handshake runs.
+    // The port registers then hold dec_symbol_valid low.
+    logic closed_seen;
+
+    sync_cell u_closed_sync (
+        .clk   (dec_clk),
+        .rst_n (dec_rst_n),
+        .clear (1'b0),
+        .d     (stream_closed),
+        .q     (closed_seen)
+    );
+
+    assign decoder_quiet = closed_seen & drop_seen & drop_active
+                         & ~dec_symbol_valid & ~skid_valid & (beat_count == 11'd0)
+                         & (symbol_read_gray == symbol_write_gray_seen)
+                         & (extrinsic_write_gray == extrinsic_read_gray_seen)
+                         & ~symbol_dec_busy & ~extrinsic_dec_busy;
 
 endmodule

@@ -1,24 +1,27 @@
 // Ingress FIFO of one lane, tdc_clk to the core clock, 16 events in flops with Gray pointers.
 module event_fifo (
     // TDC SIDE
-    input  logic        tdc_clk,
+    input  logic        tdc_clk,             // tdc always-on
+    input  logic        write_clk,           // ingress write branch
     input  logic        tdc_rst_n,
     input  logic        tdc_valid,
     output logic        tdc_ready,
     input  logic [31:0] tdc_data,
     output logic        accepted,            // an event was taken at the port last cycle
-    output logic [17:0] accepted_coarse,
     output logic [15:0] discard_count,       // tdc_clk domain, static outside a dropout
+    output logic        write_quiet,         // write branch may stop
 
     // CORE SIDE
     input  logic        core_clk,            // always-on branch
+    input  logic        read_clk,            // ingress branch
     input  logic        core_rst_n,
     output logic        head_valid,
     output logic [31:0] head_data,
     input  logic        pop,
     output logic        empty,
     input  logic        discard_request,
-    output logic        discard_acknowledge
+    output logic        discard_acknowledge,
+    output logic        read_busy            // reset handshake in progress on the core side
 );
 
     localparam int DEPTH = 16;
@@ -102,13 +105,12 @@ module event_fifo (
         end
     end
 
-    always_ff @(posedge tdc_clk) begin
+    always_ff @(posedge write_clk) begin
         input_data <= tdc_data;
     end
 
     assign transfer = input_valid & input_ready;
     assign accepted = transfer;
-    assign accepted_coarse = input_data[27:10];
 
     // WRITE SIDE
     logic [4:0] write_binary;
@@ -123,7 +125,7 @@ module event_fifo (
     sync_cell #(
         .WIDTH (5)
     ) u_read_pointer_sync (
-        .clk   (tdc_clk),
+        .clk   (write_clk),
         .rst_n (tdc_rst_n),
         .clear (tdc_clear_synchronizer),
         .d     (read_gray),
@@ -133,7 +135,7 @@ module event_fifo (
     assign write_enable = transfer & ~input_discard & ~tdc_busy;
     assign occupancy = write_binary - from_gray(read_gray_seen);
 
-    always_ff @(posedge tdc_clk or negedge pointer_rst_n) begin
+    always_ff @(posedge write_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             write_binary <= 5'd0;
             write_gray <= 5'd0;
@@ -146,7 +148,7 @@ module event_fifo (
         end
     end
 
-    always_ff @(posedge tdc_clk) begin
+    always_ff @(posedge write_clk) begin
         if (write_enable) begin
             storage[write_binary[3:0]] <= input_data;
         end
@@ -189,22 +191,29 @@ module event_fifo (
         end
     end
 
+    // WRITE BRANCH STOP
+    // The write branch may stop once the discard is seen, every event in the input register is
+    // flagged for discard and the write side sees the FIFO empty. The data register then holds
+    // nothing that will be written, and the read pointer no longer moves.
+    assign write_quiet = discard_seen & discarding & input_discard & (write_gray == read_gray_seen) & ~tdc_busy;
+
     // READ SIDE
     sync_cell #(
         .WIDTH (5)
     ) u_write_pointer_sync (
-        .clk   (core_clk),
+        .clk   (read_clk),
         .rst_n (core_rst_n),
         .clear (core_clear_synchronizer),
         .d     (write_gray),
         .q     (write_gray_seen)
     );
 
+    assign read_busy = core_busy;
     assign empty = (read_gray == write_gray_seen);
     assign head_valid = ~empty & ~core_busy;
     assign head_data = storage[read_binary[3:0]];
 
-    always_ff @(posedge core_clk or negedge pointer_rst_n) begin
+    always_ff @(posedge read_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
             read_binary <= 5'd0;
             read_gray <= 5'd0;

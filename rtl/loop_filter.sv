@@ -9,7 +9,8 @@ module loop_filter (
     input  logic [4:0]  period_shift,         // KI
     output logic        step_valid,
     output logic [31:0] phase_step,
-    output logic [23:0] period_step
+    output logic [23:0] period_step,
+    output logic        busy
 );
 
     localparam logic signed [31:0] PERIOD_STEP_MAX = 32'sd8388607;
@@ -62,6 +63,8 @@ module loop_filter (
             limited_period = shifted_period[23:0];
         end
     end
+
+    assign busy = shift_valid | step_valid;
 
     // OUTPUT
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,7 @@
 // Core-domain registers, reached from the hclk side through a request and acknowledge toggle.
 module register_file (
     input  logic                   clk,                  // always-on branch
+    input  logic                   storage_clk,          // registers branch
     input  logic                   rst_n,
 
     // REQUEST FROM HCLK
@@ -67,7 +68,9 @@ module register_file (
 
     // BRANCH GATES
     output logic [3:0]             access_pending,       // ingress, ring, histogram, acquisition
-    input  logic [3:0]             branch_enable
+    input  logic [3:0]             branch_enable,
+    output logic                   register_access,      // opens the registers branch
+    input  logic                   registers_ready
 );
 
     localparam logic [10:0] CONTROL = 11'h040;
@@ -164,9 +167,12 @@ module register_file (
     logic        branch_open;
     logic        start_access;
 
-    assign branch_open = ((branch & branch_enable) == branch);
-    assign start_access = ((state == IDLE) && request_new && (branch_of_word == 4'd0)) || ((state == GATE) && branch_open && !branch[HISTOGRAM]);
+    // Every access also waits for the registers branch, which is open at once outside a
+    // dropout, so that a write lands in the storage and a read sees the decoder counts.
+    assign branch_open = ((branch & branch_enable) == branch) & registers_ready;
+    assign start_access = ((state == IDLE) && request_new && (branch_of_word == 4'd0) && registers_ready) || ((state == GATE) && branch_open && !branch[HISTOGRAM]);
     assign access_pending = branch;
+    assign register_access = (request_seen != acknowledge_toggle) | (state != IDLE);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -193,7 +199,7 @@ module register_file (
                     if (request_new) begin
                         branch <= branch_of_word;
                         lane <= request_address[9:8];
-                        if (branch_of_word != 4'd0) begin
+                        if ((branch_of_word != 4'd0) || !registers_ready) begin
                             state <= GATE;
                         end else begin
                             state <= ACCESS;
@@ -249,12 +255,30 @@ module register_file (
 
     assign write_strobe = start_access & request_write;
 
+    // STROBES AND DROPOUT BIT
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dropout <= 1'b0;
+            acquisition_start <= 1'b0;
+            adjust_valid <= 1'b0;
+            slip_valid <= 1'b0;
+            nco_capture <= 1'b0;
+        end else begin
+            acquisition_start <= write_strobe & (request_address == ACQ_START) & request_write_data[0];
+            adjust_valid <= write_strobe & (request_address == NCO_ADJUST);
+            slip_valid <= write_strobe & (request_address == FRAME_SLIP);
+            nco_capture <= start_access & ~request_write & (request_address == NCO_TIME);
+            if (write_strobe && (request_address == CONTROL)) begin
+                dropout <= request_write_data[0];
+            end
+        end
+    end
+
+    // STORAGE
+    always_ff @(posedge storage_clk or negedge rst_n) begin
+        if (!rst_n) begin
             loop_enable <= 1'b0;
             apply_enable <= 1'b0;
-            acquisition_start <= 1'b0;
             acquisition_dwell <= 16'd4096;
             acquisition_rate_step <= 16'h0010;
             acquisition_bin_ticks <= 16'd205;
@@ -262,68 +286,53 @@ module register_file (
             period_lo <= 29'h1000_0000;
             recip_hi <= 18'd65536;
             recip_lo <= 18'd16384;
-            adjust_valid <= 1'b0;
             adjust_value <= 32'd0;
-            slip_valid <= 1'b0;
             slip_value <= 12'd0;
             phase_shift <= 5'd20;
             period_shift <= 5'd31;
             window_guard <= 8'd16;
             pixel_offset <= '0;
-            nco_capture <= 1'b0;
-        end else begin
-            acquisition_start <= 1'b0;
-            adjust_valid <= 1'b0;
-            slip_valid <= 1'b0;
-            nco_capture <= start_access & ~request_write & (request_address == NCO_TIME);
-            if (write_strobe) begin
-                if (request_address == CONTROL) begin
-                    dropout <= request_write_data[0];
-                    loop_enable <= request_write_data[1];
-                    apply_enable <= request_write_data[2];
-                end
-                if (request_address == ACQ_START) begin
-                    acquisition_start <= request_write_data[0];
-                end
-                if (request_address == ACQ_DWELL) begin
-                    acquisition_dwell <= request_write_data[15:0];
-                end
-                if (request_address == ACQ_RATE_STEP) begin
-                    acquisition_rate_step <= request_write_data[15:0];
-                end
-                if (request_address == ACQ_BIN_TICKS) begin
-                    acquisition_bin_ticks <= request_write_data[15:0];
-                end
-                if (request_address == PERIOD_HI) begin
-                    period_hi <= request_write_data[28:0];
-                end
-                if (request_address == PERIOD_LO) begin
-                    period_lo <= request_write_data[28:0];
-                end
-                if (request_address == RECIP_HI) begin
-                    recip_hi <= request_write_data[17:0];
-                end
-                if (request_address == RECIP_LO) begin
-                    recip_lo <= request_write_data[17:0];
-                end
-                if (request_address == NCO_ADJUST) begin
-                    adjust_valid <= 1'b1;
-                    adjust_value <= request_write_data;
-                end
-                if (request_address == LOOP_GAINS) begin
-                    phase_shift <= request_write_data[4:0];
-                    period_shift <= request_write_data[12:8];
-                end
-                if (request_address == WINDOW_GUARD) begin
-                    window_guard <= request_write_data[7:0];
-                end
-                if (request_address == FRAME_SLIP) begin
-                    slip_valid <= 1'b1;
-                    slip_value <= request_write_data[11:0];
-                end
-                if (pixel_word) begin
-                    pixel_offset[request_address[5:4]][request_address[3:0]] <= request_write_data[9:0];
-                end
+        end else if (write_strobe) begin
+            if (request_address == CONTROL) begin
+                loop_enable <= request_write_data[1];
+                apply_enable <= request_write_data[2];
+            end
+            if (request_address == ACQ_DWELL) begin
+                acquisition_dwell <= request_write_data[15:0];
+            end
+            if (request_address == ACQ_RATE_STEP) begin
+                acquisition_rate_step <= request_write_data[15:0];
+            end
+            if (request_address == ACQ_BIN_TICKS) begin
+                acquisition_bin_ticks <= request_write_data[15:0];
+            end
+            if (request_address == PERIOD_HI) begin
+                period_hi <= request_write_data[28:0];
+            end
+            if (request_address == PERIOD_LO) begin
+                period_lo <= request_write_data[28:0];
+            end
+            if (request_address == RECIP_HI) begin
+                recip_hi <= request_write_data[17:0];
+            end
+            if (request_address == RECIP_LO) begin
+                recip_lo <= request_write_data[17:0];
+            end
+            if (request_address == NCO_ADJUST) begin
+                adjust_value <= request_write_data;
+            end
+            if (request_address == LOOP_GAINS) begin
+                phase_shift <= request_write_data[4:0];
+                period_shift <= request_write_data[12:8];
+            end
+            if (request_address == WINDOW_GUARD) begin
+                window_guard <= request_write_data[7:0];
+            end
+            if (request_address == FRAME_SLIP) begin
+                slip_value <= request_write_data[11:0];
+            end
+            if (pixel_word) begin
+                pixel_offset[request_address[5:4]][request_address[3:0]] <= request_write_data[9:0];
             end
         end
     end

@@ -66,19 +66,27 @@ module slot_sync #(
     logic histogram_clk;
     logic acquisition_clk;
     logic detector_clk;
+    logic loop_clk;
+    logic registers_clk;
     logic tdc_root_clk;
+    logic ingress_write_clk;
     logic dec_root_clk;
+    logic decoder_clk;
     logic hclk_root_clk;
     logic clock_enable_hi;
     logic clock_enable_lo;
     logic divided_hi;
     logic divided_lo;
     logic rate_select;
-    logic ingress_enable;
-    logic ring_enable;
-    logic histogram_enable;
-    logic acquisition_enable;
-    logic detector_enable;
+    logic ingress_gate_enable;
+    logic ring_gate_enable;
+    logic histogram_gate_enable;
+    logic acquisition_gate_enable;
+    logic detector_gate_enable;
+    logic loop_gate_enable;
+    logic registers_gate_enable;
+    logic ingress_write_gate_enable;
+    logic decoder_gate_enable;
 
     clock_switch u_clock_switch (
         .clk_hi     (clk_hi),
@@ -102,37 +110,51 @@ module slot_sync #(
 
     clock_gate u_gate_ingress (
         .clk         (core_clk),
-        .enable      (ingress_enable),
+        .enable      (ingress_gate_enable),
         .test_enable (scan_en),
         .gated_clk   (ingress_clk)
     );
 
     clock_gate u_gate_ring (
         .clk         (core_clk),
-        .enable      (ring_enable),
+        .enable      (ring_gate_enable),
         .test_enable (scan_en),
         .gated_clk   (ring_clk)
     );
 
     clock_gate u_gate_histogram (
         .clk         (core_clk),
-        .enable      (histogram_enable),
+        .enable      (histogram_gate_enable),
         .test_enable (scan_en),
         .gated_clk   (histogram_clk)
     );
 
     clock_gate u_gate_acquisition (
         .clk         (core_clk),
-        .enable      (acquisition_enable),
+        .enable      (acquisition_gate_enable),
         .test_enable (scan_en),
         .gated_clk   (acquisition_clk)
     );
 
     clock_gate u_gate_detector (
         .clk         (core_clk),
-        .enable      (detector_enable),
+        .enable      (detector_gate_enable),
         .test_enable (scan_en),
         .gated_clk   (detector_clk)
+    );
+
+    clock_gate u_gate_loop (
+        .clk         (core_clk),
+        .enable      (loop_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (loop_clk)
+    );
+
+    clock_gate u_gate_registers (
+        .clk         (core_clk),
+        .enable      (registers_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (registers_clk)
     );
 
     clock_mux u_tdc_test_mux (
@@ -142,11 +164,25 @@ module slot_sync #(
         .clk_out (tdc_root_clk)
     );
 
+    clock_gate u_gate_ingress_write (
+        .clk         (tdc_root_clk),
+        .enable      (ingress_write_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (ingress_write_clk)
+    );
+
     clock_mux u_dec_test_mux (
         .clk0    (clk_hi),
         .clk1    (scan_clk),
         .select  (scan_mode),
         .clk_out (dec_root_clk)
+    );
+
+    clock_gate u_gate_decoder (
+        .clk         (dec_root_clk),
+        .enable      (decoder_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (decoder_clk)
     );
 
     clock_mux u_hclk_test_mux (
@@ -197,98 +233,123 @@ module slot_sync #(
     logic [3:0]        pop;
     logic [3:0]        fifo_empty;
     logic [3:0]        accepted;
-    logic [3:0][17:0]  accepted_coarse;
     logic [3:0][15:0]  discard_count;
     logic [3:0]        discard_acknowledge;
+    logic [3:0]        write_quiet;
+    logic [3:0]        ingress_busy;
+    logic [3:0]        offered;
+    logic [3:0][17:0]  offered_coarse;
     logic              discard_request;
     logic [17:0]       now;
     logic              now_valid;
 
     event_fifo u_event_fifo0 (
         .tdc_clk             (tdc_root_clk),
+        .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
         .tdc_valid           (tdc_valid[0]),
         .tdc_ready           (tdc_ready[0]),
         .tdc_data            (tdc_data[31:0]),
         .accepted            (accepted[0]),
-        .accepted_coarse     (accepted_coarse[0]),
         .discard_count       (discard_count[0]),
+        .write_quiet         (write_quiet[0]),
         .core_clk            (core_clk),
+        .read_clk            (ingress_clk),
         .core_rst_n          (core_reset_n),
         .head_valid          (head_valid[0]),
         .head_data           (head_data[0]),
         .pop                 (pop[0]),
         .empty               (fifo_empty[0]),
         .discard_request     (discard_request),
-        .discard_acknowledge (discard_acknowledge[0])
+        .discard_acknowledge (discard_acknowledge[0]),
+        .read_busy           (ingress_busy[0])
     );
 
     event_fifo u_event_fifo1 (
         .tdc_clk             (tdc_root_clk),
+        .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
         .tdc_valid           (tdc_valid[1]),
         .tdc_ready           (tdc_ready[1]),
         .tdc_data            (tdc_data[63:32]),
         .accepted            (accepted[1]),
-        .accepted_coarse     (accepted_coarse[1]),
         .discard_count       (discard_count[1]),
+        .write_quiet         (write_quiet[1]),
         .core_clk            (core_clk),
+        .read_clk            (ingress_clk),
         .core_rst_n          (core_reset_n),
         .head_valid          (head_valid[1]),
         .head_data           (head_data[1]),
         .pop                 (pop[1]),
         .empty               (fifo_empty[1]),
         .discard_request     (discard_request),
-        .discard_acknowledge (discard_acknowledge[1])
+        .discard_acknowledge (discard_acknowledge[1]),
+        .read_busy           (ingress_busy[1])
     );
 
     event_fifo u_event_fifo2 (
         .tdc_clk             (tdc_root_clk),
+        .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
         .tdc_valid           (tdc_valid[2]),
         .tdc_ready           (tdc_ready[2]),
         .tdc_data            (tdc_data[95:64]),
         .accepted            (accepted[2]),
-        .accepted_coarse     (accepted_coarse[2]),
         .discard_count       (discard_count[2]),
+        .write_quiet         (write_quiet[2]),
         .core_clk            (core_clk),
+        .read_clk            (ingress_clk),
         .core_rst_n          (core_reset_n),
         .head_valid          (head_valid[2]),
         .head_data           (head_data[2]),
         .pop                 (pop[2]),
         .empty               (fifo_empty[2]),
         .discard_request     (discard_request),
-        .discard_acknowledge (discard_acknowledge[2])
+        .discard_acknowledge (discard_acknowledge[2]),
+        .read_busy           (ingress_busy[2])
     );
 
     event_fifo u_event_fifo3 (
         .tdc_clk             (tdc_root_clk),
+        .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
         .tdc_valid           (tdc_valid[3]),
         .tdc_ready           (tdc_ready[3]),
         .tdc_data            (tdc_data[127:96]),
         .accepted            (accepted[3]),
-        .accepted_coarse     (accepted_coarse[3]),
         .discard_count       (discard_count[3]),
+        .write_quiet         (write_quiet[3]),
         .core_clk            (core_clk),
+        .read_clk            (ingress_clk),
         .core_rst_n          (core_reset_n),
         .head_valid          (head_valid[3]),
         .head_data           (head_data[3]),
         .pop                 (pop[3]),
         .empty               (fifo_empty[3]),
         .discard_request     (discard_request),
-        .discard_acknowledge (discard_acknowledge[3])
+        .discard_acknowledge (discard_acknowledge[3]),
+        .read_busy           (ingress_busy[3])
     );
 
     for (genvar n = 0; n < 4; n++) begin : g_head_coarse
         assign head_coarse[n] = head_data[n][27:10];
+        assign offered[n] = tdc_valid[n] & tdc_ready[n];
+        assign offered_coarse[n] = tdc_data[32 * n + 27 -: 18];
     end
+
+    ingress_gate_control u_ingress_gate_control (
+        .clk                       (tdc_root_clk),
+        .rst_n                     (tdc_reset_n),
+        .write_quiet               (write_quiet),
+        .ingress_write_gate_enable (ingress_write_gate_enable)
+    );
 
     tdc_time u_tdc_time (
         .tdc_clk         (tdc_root_clk),
         .tdc_rst_n       (tdc_reset_n),
+        .offered         (offered),
+        .offered_coarse  (offered_coarse),
         .accepted        (accepted),
-        .accepted_coarse (accepted_coarse),
         .core_clk        (core_clk),
         .core_rst_n      (core_reset_n),
         .now             (now),
@@ -337,12 +398,15 @@ module slot_sync #(
     logic              loop_enable;
     logic [4:0]        phase_shift;
     logic [4:0]        period_shift;
+    logic              loop_busy;
 
     symbol_nco u_symbol_nco (
         .clk              (core_clk),
+        .loop_clk         (loop_clk),
         .rst_n            (core_reset_n),
         .now              (now),
         .now_valid        (now_valid),
+        .dropout          (discard_request),
         .rate_low         (rate_low),
         .period_hi        (period_hi),
         .period_lo        (period_lo),
@@ -378,7 +442,7 @@ module slot_sync #(
     );
 
     loop_filter u_loop_filter (
-        .clk          (core_clk),
+        .clk          (loop_clk),
         .rst_n        (core_reset_n),
         .error_valid  (error_valid),
         .error_value  (error_value),
@@ -387,7 +451,8 @@ module slot_sync #(
         .period_shift (period_shift),
         .step_valid   (step_valid),
         .phase_step   (phase_step),
-        .period_step  (period_step)
+        .period_step  (period_step),
+        .busy         (loop_busy)
     );
 
     // SLOT MAPPERS
@@ -712,9 +777,13 @@ module slot_sync #(
     logic        extrinsic_drop;
     logic [15:0] extrinsic_dropped;
     logic [15:0] extrinsic_length_errors;
+    logic        decoder_quiet;
+    logic        symbol_busy;
+    logic        extrinsic_busy;
 
     decoder_port u_decoder_port (
         .dec_clk             (dec_root_clk),
+        .decoder_clk         (decoder_clk),
         .dec_rst_n           (dec_reset_n),
         .dec_symbol_valid    (dec_symbol_valid),
         .dec_symbol_ready    (dec_symbol_ready),
@@ -727,6 +796,9 @@ module slot_sync #(
         .dec_extrinsic_last  (dec_extrinsic_last),
         .dec_extrinsic_tag   (dec_extrinsic_tag),
         .core_clk            (core_clk),
+        .symbol_clk          (ring_clk),
+        .extrinsic_clk       (detector_clk),
+        .count_clk           (registers_clk),
         .core_rst_n          (core_reset_n),
         .stream_valid        (stream_valid),
         .stream_ready        (stream_ready),
@@ -738,9 +810,20 @@ module slot_sync #(
         .extrinsic_position  (extrinsic_position),
         .extrinsic_buffer    (extrinsic_buffer),
         .extrinsic_drop      (extrinsic_drop),
+        .stream_closed       (dropout_active),
         .detector_dropped    (detector_dropped),
         .dropped_count       (extrinsic_dropped),
-        .length_error_count  (extrinsic_length_errors)
+        .length_error_count  (extrinsic_length_errors),
+        .decoder_quiet       (decoder_quiet),
+        .symbol_core_busy    (symbol_busy),
+        .extrinsic_core_busy (extrinsic_busy)
+    );
+
+    decoder_gate_control u_decoder_gate_control (
+        .clk                 (dec_root_clk),
+        .rst_n               (dec_reset_n),
+        .decoder_quiet       (decoder_quiet),
+        .decoder_gate_enable (decoder_gate_enable)
     );
 
     // REGISTER PORT
@@ -754,6 +837,8 @@ module slot_sync #(
     logic        dropout;
     logic        dropout_active;
     logic [3:0]  access_pending;
+    logic        register_access;
+    logic        registers_ready;
 
     ahb_slave u_ahb_slave (
         .hclk               (hclk_root_clk),
@@ -786,6 +871,7 @@ module slot_sync #(
 
     register_file u_register_file (
         .clk                      (core_clk),
+        .storage_clk              (registers_clk),
         .rst_n                    (core_reset_n),
         .request_toggle           (request_toggle),
         .request_address          (request_address),
@@ -842,34 +928,46 @@ module slot_sync #(
         .access_done              (access_done),
         .access_read_data         (access_read_data),
         .access_pending           (access_pending),
-        .branch_enable            ({acquisition_enable, histogram_enable, ring_enable, ingress_enable})
+        .branch_enable            ({acquisition_gate_enable, histogram_gate_enable, ring_gate_enable, ingress_gate_enable}),
+        .register_access          (register_access),
+        .registers_ready          (registers_ready)
     );
 
     // BRANCH CONTROL
     branch_control u_branch_control (
-        .clk                 (core_clk),
-        .rst_n               (core_reset_n),
-        .dropout_request     (dropout),
-        .discard_acknowledge (discard_acknowledge),
-        .fifo_empty          (fifo_empty),
-        .mapper_busy         (mapper_busy),
-        .histogram_busy      (histogram_busy),
-        .detector_busy       (detector_busy),
-        .ring_busy           (ring_busy),
-        .discard_request     (discard_request),
-        .drain               (drain),
-        .ring_abandon        (ring_abandon),
-        .extrinsic_drop      (extrinsic_drop),
-        .dropout_active      (dropout_active),
-        .acquisition_busy    (acquisition_busy),
-        .access_pending      (access_pending),
-        .ingress_enable      (ingress_enable),
-        .ring_enable         (ring_enable),
-        .histogram_enable    (histogram_enable),
-        .acquisition_enable  (acquisition_enable),
-        .detector_enable     (detector_enable),
-        .clock_on_lo         (clock_enable_lo),
-        .rate_low            (rate_low)
+        .clk                     (core_clk),
+        .rst_n                   (core_reset_n),
+        .dropout_request         (dropout),
+        .discard_acknowledge     (discard_acknowledge),
+        .fifo_empty              (fifo_empty),
+        .mapper_busy             (mapper_busy),
+        .histogram_busy          (histogram_busy),
+        .detector_busy           (detector_busy),
+        .ring_busy               (ring_busy),
+        .discard_request         (discard_request),
+        .drain                   (drain),
+        .ring_abandon            (ring_abandon),
+        .extrinsic_drop          (extrinsic_drop),
+        .dropout_active          (dropout_active),
+        .acquisition_busy        (acquisition_busy),
+        .access_pending          (access_pending),
+        .ingress_busy            (ingress_busy),
+        .symbol_busy             (symbol_busy),
+        .extrinsic_busy          (extrinsic_busy),
+        .loop_busy               (loop_busy),
+        .flywheel                (flywheel),
+        .register_access         (register_access),
+        .core_ready              (core_ready),
+        .ingress_gate_enable     (ingress_gate_enable),
+        .ring_gate_enable        (ring_gate_enable),
+        .histogram_gate_enable   (histogram_gate_enable),
+        .acquisition_gate_enable (acquisition_gate_enable),
+        .detector_gate_enable    (detector_gate_enable),
+        .loop_gate_enable        (loop_gate_enable),
+        .registers_gate_enable   (registers_gate_enable),
+        .registers_ready         (registers_ready),
+        .clock_on_lo             (clock_enable_lo),
+        .rate_low                (rate_low)
     );
 
     // SCAN

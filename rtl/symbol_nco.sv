@@ -1,11 +1,13 @@
 // Symbol-timing NCO on TDC time, with base time, base symbol and codeword position.
 module symbol_nco (
-    input  logic                  clk,
+    input  logic                  clk,             // always-on branch
+    input  logic                  loop_clk,        // loop branch, period correction
     input  logic                  rst_n,
 
     // TDC TIME
     input  logic [17:0]           now,
     input  logic                  now_valid,
+    input  logic                  dropout,         // dropout sequence running
 
     // SETTINGS
     input  logic                  rate_low,
@@ -57,6 +59,8 @@ module symbol_nco (
     localparam logic signed [24:0] PERIOD_ADJUST_MAX = 25'sd8388607;
     localparam logic signed [24:0] PERIOD_ADJUST_MIN = -25'sd8388608;
     localparam logic [33:0] REBASE_TICKS = 34'h0_C000_0000;  // 49,152 ticks in 2^-16 ticks
+    localparam logic [15:0] CORE_TICKS_HI = 16'd3690;        // 9.009 ns in 1/4 ticks
+    localparam logic [15:0] CORE_TICKS_LO = 16'd10240;       // 25 ns in 1/4 ticks
 
     logic [43:0]        base;                  // 28 integer and 16 fraction bits of ticks
     logic [43:0]        base_next;
@@ -155,7 +159,7 @@ module symbol_nco (
     end
 
     // The correction is kept in 2^-16 ticks, so a change of rate scales it by the ratio of the periods.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge loop_clk or negedge rst_n) begin
         if (!rst_n) begin
             period_adjust <= 24'd0;
         end else if (rate_change & rate_low) begin
@@ -171,8 +175,72 @@ module symbol_nco (
         end
     end
 
+    // CORE CYCLE RATE
+    // The TDC time advance over 4,096 core cycles gives the core period in 1/4 ticks. A rate
+    // change restarts the measurement from the nominal period of the new clock.
+    logic [11:0]        measure_count;
+    logic [17:0]        measure_start;
+    logic               measure_valid;
+    logic [15:0]        measure_advance;
+    logic [15:0]        core_ticks;
+
+    assign measure_advance = 16'(now - measure_start);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            measure_count <= 12'd0;
+            measure_start <= 18'd0;
+            measure_valid <= 1'b0;
+            core_ticks <= CORE_TICKS_HI;
+        end else if (rate_change) begin
+            measure_count <= 12'd0;
+            measure_valid <= 1'b0;
+            core_ticks <= rate_low ? CORE_TICKS_LO : CORE_TICKS_HI;
+        end else if (!now_valid) begin
+            measure_count <= 12'd0;
+            measure_valid <= 1'b0;
+        end else begin
+            measure_count <= measure_count + 12'd1;
+            if (measure_count == 12'd0) begin
+                measure_start <= now;
+                if (measure_valid) begin
+                    core_ticks <= measure_advance;
+                end
+                measure_valid <= 1'b1;
+            end
+        end
+    end
+
+    // FREE RUN
+    // When TDC time becomes invalid inside a dropout, a reset of the tdc side has restarted the
+    // count. The NCO then takes its time from core cycles at the measured rate, so that the base
+    // keeps its symbol count and phase, and goes back to TDC time when the count is valid again.
+    logic               free_start;
+    logic               free_run;
+    logic               time_held;
+    logic [29:0]        free_time;             // ticks with two fraction bits
+    logic [27:0]        time_ticks;
+
+    assign free_start = now_valid_seen & ~now_valid & base_valid & dropout;
+    assign time_held = free_run | free_start;
+    assign time_ticks = free_run ? free_time[29:2] : {now, 10'd0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_run <= 1'b0;
+            free_time <= 30'd0;
+        end else begin
+            free_run <= (free_run | free_start) & ~now_valid;
+            if (free_run) begin
+                free_time <= free_time + {14'd0, core_ticks};
+            end else begin
+                free_time <= {now, 12'd0};
+            end
+        end
+    end
+
     // ANCHOR
-    assign lead = {now, 10'd0} - base[43:16];
+    assign lead = time_ticks - base[43:16];
     assign anchor_time = {now, 10'd0} - {11'd0, threshold16};
     assign unused_anchor_bits = anchor_time[11:0];
 
@@ -184,9 +252,9 @@ module symbol_nco (
             base_valid <= 1'b0;
         end else begin
             now_valid_seen <= now_valid;
-            anchor <= (now_valid & ~now_valid_seen) | (far & ~anchor);
+            anchor <= (now_valid & ~now_valid_seen & ~free_run) | (far & ~anchor);
             anchor_base <= anchor_time[27:12];
-            base_valid <= now_valid & (base_valid | anchor);
+            base_valid <= (now_valid | time_held) & (base_valid | anchor);
         end
     end
 
@@ -215,7 +283,7 @@ module symbol_nco (
     // register-to-register cycle.
     assign reach16 = $signed(lead) >= $signed({11'd0, threshold16});
     assign reach17 = $signed(lead) >= $signed({10'd0, threshold17});
-    assign advance_next = now_valid & base_valid & ~anchor & (advance ? reach17 : reach16);
+    assign advance_next = (now_valid | free_run) & base_valid & ~anchor & (advance ? reach17 : reach16);
 
     // ONE-OFF STEPS
     assign one_off_sum = {{2{pending_adjust[31]}}, pending_adjust} + {4'd0, pending_apply, 8'd0} + pending_rebase;

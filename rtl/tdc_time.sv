@@ -2,8 +2,9 @@
 module tdc_time (
     input  logic            tdc_clk,
     input  logic            tdc_rst_n,
+    input  logic [3:0]      offered,           // tdc_valid and tdc_ready at the port
+    input  logic [3:0][17:0] offered_coarse,
     input  logic [3:0]      accepted,
-    input  logic [3:0][17:0] accepted_coarse,
 
     input  logic            core_clk,          // always-on branch
     input  logic            core_rst_n,
@@ -33,13 +34,23 @@ module tdc_time (
     logic        pointer_rst_n;
 
     // FIRST EVENT
-    // The lowest lane wins when several lanes take their first event in one cycle.
+    // The coarse time of the first event is taken at the port by a register of its own, because
+    // the lanes' data registers stop in a dropout while the count must still load. The lowest
+    // lane wins when several lanes take their first event in one cycle.
+    logic [17:0] port_coarse;
+
     always_comb begin
-        first_coarse = accepted_coarse[3];
+        port_coarse = offered_coarse[3];
         for (int n = 2; n >= 0; n--) begin
-            if (accepted[n]) begin
-                first_coarse = accepted_coarse[n];
+            if (offered[n]) begin
+                port_coarse = offered_coarse[n];
             end
+        end
+    end
+
+    always_ff @(posedge tdc_clk) begin
+        if (!loaded) begin
+            first_coarse <= port_coarse;
         end
     end
 
