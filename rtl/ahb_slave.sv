@@ -25,6 +25,7 @@ module ahb_slave (
 
     // CORE REQUEST
     input  logic        core_rst_n,           // raw pin
+    input  logic        core_reset_n,         // synchronized core_rst_n
     input  logic        core_ready,           // core domain
     output logic        request_toggle,
     output logic [10:0] request_address,      // word address, haddr[12:2]
@@ -269,7 +270,6 @@ module ahb_slave (
             hresp <= 1'b0;
             rate_write <= 1'b0;
             status_write <= 1'b0;
-            request_toggle <= 1'b0;
         end else begin
             alive <= 1'b1;
             hresp <= take_error | core_error | (state == ERROR_FIRST);
@@ -279,9 +279,6 @@ module ahb_slave (
                 wait_count <= 6'd0;
             end else begin
                 wait_count <= wait_count + 6'd1;
-            end
-            if (issue) begin
-                request_toggle <= ~request_toggle;
             end
             case (state)
                 IDLE: begin
@@ -309,6 +306,22 @@ module ahb_slave (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // REQUEST TOGGLE
+    // The toggle holds through hresetn alone and clears only while the core is in reset too. A
+    // toggle cleared by hresetn alone looked like a new request to the core, which then carried
+    // out the last access a second time.
+    logic toggle_rst_n;
+
+    assign toggle_rst_n = rst_n | core_reset_n;
+
+    always_ff @(posedge hclk or negedge toggle_rst_n) begin
+        if (!toggle_rst_n) begin
+            request_toggle <= 1'b0;
+        end else if (issue) begin
+            request_toggle <= ~request_toggle;
         end
     end
 

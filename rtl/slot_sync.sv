@@ -860,6 +860,7 @@ module slot_sync #(
         .enable_lo          (clock_enable_lo),
         .rate_select        (rate_select),
         .core_rst_n         (core_rst_n),
+        .core_reset_n       (core_reset_n),
         .core_ready         (core_ready),
         .request_toggle     (request_toggle),
         .request_address    (request_address),

@@ -215,26 +215,40 @@ module symbol_nco (
     // When TDC time becomes invalid inside a dropout, a reset of the tdc side has restarted the
     // count. The NCO then takes its time from core cycles at the measured rate, so that the base
     // keeps its symbol count and phase, and goes back to TDC time when the count is valid again.
+    // The estimate is split after its 16th bit, and the upper part keeps its successor ready,
+    // so that the sum stays within a cycle.
     logic               free_start;
     logic               free_run;
     logic               time_held;
-    logic [29:0]        free_time;             // ticks with two fraction bits
+    logic [15:0]        free_low;              // ticks 13:0 with two fraction bits
+    logic [13:0]        free_high;             // ticks 27:14
+    logic [13:0]        free_high_next;
+    logic [16:0]        free_sum;
     logic [27:0]        time_ticks;
 
     assign free_start = now_valid_seen & ~now_valid & base_valid & dropout;
     assign time_held = free_run | free_start;
-    assign time_ticks = free_run ? free_time[29:2] : {now, 10'd0};
+    assign free_sum = {1'b0, free_low} + {1'b0, core_ticks};
+    assign time_ticks = free_run ? {free_high, free_low[15:2]} : {now, 10'd0};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free_run <= 1'b0;
-            free_time <= 30'd0;
+            free_low <= 16'd0;
+            free_high <= 14'd0;
+            free_high_next <= 14'd1;
         end else begin
             free_run <= (free_run | free_start) & ~now_valid;
-            if (free_run) begin
-                free_time <= free_time + {14'd0, core_ticks};
+            if (!free_run) begin
+                free_low <= {now[3:0], 12'd0};
+                free_high <= now[17:4];
+                free_high_next <= now[17:4] + 14'd1;
             end else begin
-                free_time <= {now, 12'd0};
+                free_low <= free_sum[15:0];
+                if (free_sum[16]) begin
+                    free_high <= free_high_next;
+                    free_high_next <= free_high_next + 14'd1;
+                end
             end
         end
     end

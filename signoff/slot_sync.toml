@@ -58,11 +58,11 @@ reason = "Gray-coded FIFO pointers, TDC time and decoder error counts, each bit 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tdc_time.time_valid", "u_event_fifo*.discard_flagged", "u_branch_control.discard_request",
-        "u_branch_control.extrinsic_drop", "u_event_fifo*.u_*_handshake.request", "u_event_fifo*.u_*_handshake.done",
+        "u_branch_control.extrinsic_drop", "u_branch_control.dropout_active", "u_event_fifo*.u_*_handshake.request", "u_event_fifo*.u_*_handshake.done",
         "u_decoder_port.u_*_handshake.request", "u_decoder_port.u_*_handshake.done", "u_ahb_slave.request_toggle",
         "u_register_file.acknowledge_toggle", "u_register_file.core_ready", "u_clock_switch.count_hi[3]",
         "u_clock_switch.count_lo[3]"]
-reason = "single-bit levels and toggles into two-flop synchronizers: TDC time valid, discard request and acknowledge, extrinsic drop, FIFO reset requests and answers, register request and acknowledge toggles, core ready, and the divided switch clocks for presence"
+reason = "single-bit levels and toggles into two-flop synchronizers: TDC time valid, discard request and acknowledge, extrinsic drop, dropout in effect for the decoder branch gate, FIFO reset requests and answers, register request and acknowledge toggles, core ready, and the divided switch clocks for presence"
 
 # CROSSINGS: CLOCK SWITCH
 [[crossing]]
@@ -98,7 +98,7 @@ reason = "the discard counters change only during a dropout; a read then is unde
 [[crossing]]
 scheme = "other"
 from = ["u_core_reset_sync.second_stage", "u_tdc_reset_sync.second_stage", "u_dec_reset_sync.second_stage"]
-reason = "a FIFO pointer register is cleared asynchronously only while the resets of both sides are asserted; when the far side's reset releases first, its own side is still held in reset, so the register's input equals its output"
+reason = "a FIFO pointer register, and the register port's request toggle, is cleared asynchronously only while the resets of both sides are asserted; when the far side's reset releases first, its own side is still held in reset, so the register's input equals its output"
 
 # CROSSINGS: RESET PINS
 # hresetn is left out: it is released synchronously to hclk, as AHB-Lite has it, and is timed as an
