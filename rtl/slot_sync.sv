@@ -403,6 +403,8 @@ module slot_sync #(
     symbol_nco u_symbol_nco (
         .clk              (core_clk),
         .loop_clk         (loop_clk),
+        .mapper_clk       (ingress_clk),
+        .register_clk     (registers_clk),
         .rst_n            (core_reset_n),
         .now              (now),
         .now_valid        (now_valid),

@@ -2,6 +2,8 @@
 module symbol_nco (
     input  logic                  clk,             // always-on branch
     input  logic                  loop_clk,        // loop branch, period correction
+    input  logic                  mapper_clk,      // ingress branch, base copies
+    input  logic                  register_clk,    // registers branch, capture
     input  logic                  rst_n,
 
     // TDC TIME
@@ -349,22 +351,32 @@ module symbol_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             base <= 44'd0;
-            base_time_copy <= '0;
             base_symbol <= 16'd0;
             base_position <= 12'd0;
             symbol_advance <= 1'b0;
         end else if (anchor) begin
             base <= {anchor_base, 28'd0};
-            base_time_copy <= {4{anchor_base, 12'd0}};
             base_symbol <= 16'd0;
             base_position <= 12'd0;
             symbol_advance <= 1'b0;
         end else begin
             base <= base_next;
-            base_time_copy <= {4{base_next[43:16]}};
             base_symbol <= base_symbol + {15'd0, advance};
             base_position <= position_wrapped[12] ? position_sum : position_wrapped[11:0];
             symbol_advance <= advance;
+        end
+    end
+
+    // MAPPER COPIES
+    // The copies run with the mappers. They take the same next value as the base, so they equal
+    // it from the first edge after the ingress branch opens, before any event can reach a mapper.
+    always_ff @(posedge mapper_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            base_time_copy <= '0;
+        end else if (anchor) begin
+            base_time_copy <= {4{anchor_base, 12'd0}};
+        end else begin
+            base_time_copy <= {4{base_next[43:16]}};
         end
     end
 
@@ -403,7 +415,7 @@ module symbol_nco (
     end
 
     // CAPTURE
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_time <= 28'd0;
             capture_symbol <= 16'd0;
