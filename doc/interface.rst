@@ -164,8 +164,9 @@ under full load. In low-rate mode the core reads each lane at 40 MHz, so a satur
 fills its 16-entry FIFO and tdc_ready falls until an entry frees.
 
 tdc_ready is low while tdc_rst_n or core_rst_n is in effect on the lane's FIFO, and until the
-reset handshake of the FIFO has finished on both sides. During a link dropout tdc_ready is
-high, and every event offered is taken and discarded, and counted in DISCARD_COUNT.
+reset handshake of the FIFO has finished on both sides (see Reset to first transfer). During a
+link dropout tdc_ready is high, and every event offered is taken and discarded, and counted in
+DISCARD_COUNT.
 
 Symbol stream
 -------------
@@ -234,6 +235,41 @@ ring writing continuous, that is at least one codeword period less the stream ti
 
 Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted.
 
+Link dropout
+------------
+
+A dropout is started by CONTROL bit 0 and is in effect once STATUS bit 0 is high. From then
+until CONTROL bit 0 is cleared the ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - In a dropout
+   * - tdc_ready[3:0]
+     - High from a few cycles after the dropout starts, also after a tdc_rst_n inside it once its
+       handshake has ended. Every event offered is taken, dropped and counted in DISCARD_COUNT.
+   * - tdc_data[127:0]
+     - Ignored. Only the coarse time of the first event after a tdc_rst_n is used, to restart
+       the TDC time.
+   * - dec_symbol_valid
+     - Low. Codewords that were complete when the dropout started are streamed first, and
+       STATUS bit 0 rises only after the last of them has left the ring. A beat that the
+       decoder has not yet taken stays valid until it is taken.
+   * - dec_symbol_ready
+     - Ignored once the stream has drained.
+   * - dec_extrinsic_ready
+     - High. Every word offered is taken, dropped and counted in EXT_DROPPED, from a few
+       cycles after the dropout starts until two clk_hi cycles after the core's drop request
+       is seen to end after the dropout.
+   * - dec_extrinsic_last
+     - Counted. The codeword position and EXT_LENGTH_ERRORS follow the words through the
+       dropout, so the first word after it is placed in its codeword.
+   * - AHB-Lite
+     - Served as outside a dropout. A core-domain access takes about two hclk cycles longer
+       (see Register port).
+
 Register port
 -------------
 
@@ -252,8 +288,14 @@ while the core clock was stopped still takes effect when the clock runs again. T
 92 ns) and at the core clock of 40 MHz, and stays under 0.6 us in both. During a core reset,
 or with the selected core clock absent, accesses to the core domain end with ERROR.
 
-A register access to the histograms, acquisition bank, ring or detector while their clocks are
-gated (link dropout) opens that unit's clock gate for the access, and completes normally.
+In a dropout the register file storage, the NCO capture registers and the decoder counts sit
+behind a clock gate that is shut. A core-domain access opens it as soon as the core sees the
+request, waits three core cycles for it to run, and then proceeds as outside a dropout. An
+access to the ingress counters (LATE_COUNT), the ring (RING_LATE, RING_OVERRUN), the
+histograms or the acquisition bank (ACQ_START, ACQ_RESULT, SLOT_COUNT) also opens that unit's
+gate. Each gate closes again 4 core cycles after the access. At clk_hi the wake adds about
+two hclk cycles to the access. A write lands in the storage and a read returns the stored
+value exactly as outside a dropout.
 
 Register map
 ~~~~~~~~~~~~
@@ -425,6 +467,97 @@ Register map
      - core
      - Word 256n+16p+b: count of lane n, pixel p, fine-phase bin b. A write sets the count.
 
+Reset to first transfer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, for each port, the rising edge of the port's clock at which it first accepts
+a transfer after its reset pin is released, counting the first rising edge after the release
+as 1. The port refuses a transfer at every edge before the lower bound. Reset pulses are the
+minimum 100 ns, the far side's clock runs, and no rate switch is in progress when the reset
+starts. In low-rate mode RATE stays 1, so after core_rst_n the core comes out of reset on
+clk_hi and switches back to clk_lo within the handshake, which the figures include. A rate
+switch requested during the handshake delays the core side by the time the core clock is
+stopped, up to 92 ns. The figures were measured on the RTL at commit 9a0c55c at eight sets of
+clock phases, over 960 releases of each reset in high-rate mode, 320 in low-rate mode, 160
+inside a dropout and 160 of hresetn. In high-rate mode clk_hi is also the core clock, so its
+figures do not vary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 12 12 30
+
+   * - Port
+     - Reset released
+     - High rate
+     - Low rate
+     - Note
+   * - tdc_ready[n]
+     - tdc_rst_n
+     - 10 to 11
+     - 14 to 16
+     - tdc_clk edges, also inside a dropout
+   * - tdc_ready[n]
+     - core_rst_n
+     - 8 to 10
+     - 15 to 18
+     - tdc_clk edges
+   * - tdc_ready[n]
+     - core_rst_n, tdc_rst_n and dec_rst_n together
+     - 12 to 14
+     - 22 to 27
+     - tdc_clk edges; with hresetn as well, RATE returns to 0 and the high-rate figures hold
+   * - dec_extrinsic_ready
+     - dec_rst_n
+     - 12
+     - 14 to 17
+     - clk_hi edges, also inside a dropout
+   * - dec_extrinsic_ready
+     - core_rst_n
+     - 10
+     - 16 to 19
+     - clk_hi edges
+   * - dec_extrinsic_ready
+     - core_rst_n, tdc_rst_n and dec_rst_n together
+     - 15
+     - 23 to 29
+     - clk_hi edges
+   * - dec_symbol_valid
+     - dec_rst_n
+     - 12 or later
+     - 14 or later
+     - clk_hi edges; the first beat waits for a whole codeword
+   * - dec_symbol_valid
+     - core_rst_n
+     - 10 or later
+     - 16 or later
+     - clk_hi edges, for the first beat of a new codeword; padding beats of an interrupted
+       codeword may come earlier
+   * - dec_symbol_valid
+     - core_rst_n, tdc_rst_n and dec_rst_n together
+     - 15 or later
+     - 23 or later
+     - clk_hi edges
+   * - hreadyout
+     - hresetn
+     - 1
+     - 1
+     - hclk edges; HREADYOUT is high through the reset, so an address phase at edge 1 is
+       accepted
+   * - AHB-Lite data phase, hclk register
+     - hresetn
+     - 5
+     - 5
+     - hclk edge that ends the data phase of an access whose address phase is at edge 1
+   * - AHB-Lite data phase, core register
+     - hresetn
+     - 10 to 11
+     - 10 to 11
+     - as above; 12 to 13 inside a dropout. hresetn returns RATE to 0, so the low-rate access
+       runs during the switch back to clk_hi
+
+After core_rst_n the hclk side must first see the core's ready flag, and core-domain accesses
+end with ERROR until it has (see Outcomes where requests meet).
+
 Outcomes where requests meet
 ----------------------------
 
@@ -443,6 +576,30 @@ Outcomes where requests meet
        old value and lost with it. Events read after it count on from the written value.
    * - Register access to a gated unit
      - The access opens the unit's gate, completes, and the gate closes again after it.
+   * - Register access during a dropout
+     - Opens the registers gate, and the gate of the unit that it reads, and completes
+       normally. A write takes effect, and a read returns the stored value or the unit's
+       current count.
+   * - Event captured in the last tdc_clk cycle before the ingress write gate shuts
+     - The gate shuts only when every lane's input register holds an event flagged for
+       discard or none. tdc_valid is captured on the always-on clock each cycle, so a held
+       capture never repeats, and DISCARD_COUNT grows by exactly the events taken while the
+       discard is in effect.
+   * - Extrinsic words in a dropout, including after a gap in which the detector gate shut
+     - The clk_hi side drops them before they reach the FIFO, so the FIFO never fills and
+       dec_extrinsic_ready stays high. Each word counts once in EXT_DROPPED, and the decoder
+       gate shuts once the FIFO is empty. The detector takes no word after its gate has shut.
+   * - hresetn alone during a dropout, then a write in the first hclk cycle after it
+     - The write completes and takes effect. Every other core-domain setting reads back
+       unchanged, and no earlier access is repeated.
+   * - tdc_rst_n alone during a dropout
+     - tdc_ready is low for the handshake and then high again. The NCO runs on in core cycles
+       until the TDC time is valid again, keeps its symbol count and codeword position, and
+       re-bases on the TDC time without an anchor. Traffic after the dropout maps with the
+       symbol phase held before it, without reacquisition.
+   * - Rate switch requested during a dropout or while its gates close
+     - The switch runs as outside a dropout. The loop branch opens for the rescaling of the
+       period correction and its flywheel, and closes again after it.
    * - Rate switch with traffic in flight
      - No event is lost. Events wait in the FIFOs while the core clock is stopped. The NCO
        keeps the symbol number of the current TDC time and its codeword position, and the

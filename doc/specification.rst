@@ -20,7 +20,9 @@ TDC time
 
 The ingress keeps ``tdc_now``, an 18-bit count of tdc_clk cycles. After tdc_rst_n it waits
 for the first accepted event on any lane, loads that event's coarse time plus one, and from
-then counts up once a cycle. A flag ``tdc_time_valid`` rises the cycle after the load. The
+then counts up once a cycle. An accepted event counts even while the lane discards it in a
+dropout. Its coarse time is taken from the port by a register of the count's own, on the
+always-on tdc_clk branch, because the lanes' data registers stop in a dropout. A flag ``tdc_time_valid`` rises the cycle after the load. The
 count crosses to the always-on core branch in Gray code through two-flop synchronizers. The
 core uses it only once the synchronized flag is high, which is at least two core cycles after
 the one multi-bit step of the load, so every sample it uses is a clean Gray value. The core's
@@ -28,7 +30,8 @@ copy, ``now``, lags true TDC time by the crossing (one tdc_clk and two or three 
 
 The NCO runs from this count and not from core cycles, so neither a rate switch, which stops
 the core clock for up to 92 ns, nor a dropout, nor a difference between the clk_hi and tdc_clk
-crystals moves it against the photons.
+crystals moves it against the photons. The one exception is a reset of the tdc side inside a
+dropout (see NCO).
 
 Clocks and modes
 ----------------
@@ -65,47 +68,102 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The core clock path is: clk_hi and clk_lo into the glitch-free mux ``u_clock_switch``, its
-output into the test mux ``u_core_test_mux`` (scan_clk when scan_mode is 1), then five root
+output into the test mux ``u_core_test_mux`` (scan_clk when scan_mode is 1), then seven root
 clock gates and the always-on branch. tdc_clk, clk_hi for the decoder interface and hclk each
-pass their own test mux (``u_tdc_test_mux``, ``u_dec_test_mux``, ``u_hclk_test_mux``).
+pass their own test mux (``u_tdc_test_mux``, ``u_dec_test_mux``, ``u_hclk_test_mux``). The
+tdc_clk and clk_hi roots have one gate each. Every gate sits right after its root, so there is
+no second level of gating and every branch of a clock has the same insertion depth.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 20 40 30
 
-   * - Branch
+   * - Clock
      - Gate
-     - Enabled when
      - Contents
-   * - always-on
+     - Shut
+   * - core_clk
      - none
-     - always
-     - NCO, loop filter state, register file core side, dropout and rate control, reset
-       synchronizers of the core side of every crossing
-   * - ingress
+     - NCO (base, symbol count, prior mapping, free run), TDC time core copy, dropout and rate
+       control with the CONTROL dropout bit, register request and acknowledge path, reset
+       handshakes and discard acknowledges of every FIFO's core side
+     - never
+   * - core_clk
      - u_gate_ingress
-     - not dropout, or an access pending
-     - FIFO read sides, slot mappers
-   * - ring
+     - ingress FIFO read sides, slot mappers, the NCO's base copies for the mappers
+     - in a dropout, except for an ingress access or an ingress FIFO reset handshake
+   * - core_clk
      - u_gate_ring
-     - not dropout, or the stream busy, or an access pending
-     - symbol ring, ring SRAMs, decoder port core side
-   * - histogram
+     - symbol ring, ring SRAMs, symbol FIFO write side
+     - in a dropout once the stream has drained, except for a ring access or a symbol FIFO
+       reset handshake
+   * - core_clk
      - u_gate_histogram
-     - not dropout, or a histogram access pending
      - four histogram units and their SRAMs
-   * - acquisition
+     - in a dropout, except for a histogram access
+   * - core_clk
      - u_gate_acquisition
-     - dwell or search running, or an access pending
      - acquisition bank, slot counters
-   * - detector
+     - whenever no dwell or search runs and no acquisition access is pending
+   * - core_clk
      - u_gate_detector
-     - not dropout, or an access pending
-     - error detector
+     - error detector, extrinsic FIFO read side
+     - in a dropout, except for an extrinsic FIFO reset handshake
+   * - core_clk
+     - u_gate_loop
+     - loop filter, the NCO's period correction
+     - in a dropout, except from a rate change to the end of its flywheel
+   * - core_clk
+     - u_gate_registers
+     - register file storage, the NCO capture registers, EXT_DROPPED and EXT_LENGTH_ERRORS
+       with their synchronizers
+     - in a dropout, except while a register access is seen or runs, and during a core reset
+   * - tdc_clk
+     - none
+     - reset synchronizer, TDC time count, per lane the tdc_valid capture flop, discard flags
+       and counter, tdc_ready and the reset handshake
+     - never
+   * - tdc_clk
+     - u_gate_ingress_write
+     - tdc_data capture registers, FIFO storage, write pointers and read pointer synchronizers
+       of all four lanes
+     - once every lane discards, holds only flagged events in its input register, sees its
+       FIFO empty and has no reset handshake running
+   * - clk_hi
+     - none
+     - extrinsic capture of valid, ready and last, dec_extrinsic_ready, codeword position,
+       drop and length error counts, both reset handshakes
+     - never
+   * - clk_hi
+     - u_gate_decoder
+     - symbol FIFO read side, tag counter and table, symbol port registers and skid, extrinsic
+       data and tag registers, extrinsic FIFO storage and write side
+     - once the core has closed its stream, every symbol beat has left the port, the extrinsic
+       FIFO is empty and no reset handshake runs
+   * - hclk
+     - none
+     - AHB-Lite slave and hclk registers
+     - never
 
 Each gate is a kit integrated clock gate (sg13g2_slgcp_1) behind the ``clock_gate`` wrapper,
-with scan_en on its test enable. The enable of each gate comes from a flop on the always-on
-branch. Gate enables stay high for 4 core cycles after their last reason ends, so that a
-pipeline in the branch finishes.
+with scan_en on its test enable. The enable of each gate is a flop on the always-on part of its
+own clock, so the gate's enable path has most of a period. The core enables are
+``ingress_gate_enable``, ``ring_gate_enable``, ``histogram_gate_enable``,
+``acquisition_gate_enable``, ``detector_gate_enable``, ``loop_gate_enable`` and
+``registers_gate_enable`` in ``u_branch_control``. The others are
+``u_ingress_gate_control.ingress_write_gate_enable`` and
+``u_decoder_gate_control.decoder_gate_enable``. Core gate enables stay high for 4 core cycles
+after their last reason ends, so that a pipeline in the branch finishes. Every enable is set by
+its domain's reset and stays high while a reset handshake of a FIFO with a side in its branch
+runs, so that the handshakes complete with the clock running. hresetn opens no gate.
+
+A register in a shut branch holds its value. Every gate therefore shuts only when no valid
+signal crosses its boundary, and a port that such a register drives holds too, which is why the
+decoder gate waits for dec_symbol_valid to be low.
+
+With HYPOTHESES at 5, synthesis of commit 9a0c55c puts 1,209 flops on always-on clocks: 737 on
+core_clk (the NCO alone holds about 600), 179 on tdc_clk, 101 on clk_hi, 176 on hclk and 16 in
+the glitch-free mux's chains and dividers. The gated branches hold the other 17,861.
 
 Glitch-free mux
 ~~~~~~~~~~~~~~~
@@ -138,8 +196,9 @@ high rate left the base 64 high-rate symbols behind, and every current event fel
 mapper's range for about 4 us. Its period changes to the other
 rate's register on the first core cycle in which the core sees the new rate, and the loop's
 period correction is scaled by the ratio of the periods (shifted left by two from high to low,
-right by two from low to high). Loop updates are ignored from the first core cycle after the
-switch until 64 core cycles later. Events wait in the FIFOs while the clock is stopped, so none
+right by two from low to high). The core takes the rate one cycle after its synchronizer, and
+the loop branch opens in that cycle, so that the correction is scaled even in a dropout. Loop
+updates are ignored from the first core cycle after the switch until 64 core cycles later. Events wait in the FIFOs while the clock is stopped, so none
 is lost.
 
 Resets
@@ -168,7 +227,8 @@ pin through a kit mux, so that shifting never resets a domain.
    * - tdc_rst_n
      - tdc_clk side of the ingress FIFOs, TDC time
      - Clears the tdc side. The core side of each ingress FIFO clears through the handshake.
-       TDC time becomes invalid until the next event, and the NCO then anchors anew.
+       TDC time becomes invalid until the next event. Outside a dropout the NCO then anchors
+       anew. Inside one it runs on in core cycles and keeps its symbol count (see NCO).
    * - dec_rst_n
      - clk_hi side of the decoder FIFOs, tag counter
      - Clears the decoder side. The core side of both decoder FIFOs clears through the
@@ -177,7 +237,9 @@ pin through a kit mux, so that shifting never resets a domain.
    * - hresetn
      - AHB-Lite slave, hclk registers
      - Clears RATE to high rate, which switches the core back to clk_hi. A core-domain access
-       in flight is abandoned, and its late acknowledge is ignored.
+       in flight is abandoned, and its late acknowledge is ignored. The register file storage
+       is kept, and no clock gate opens. The request toggle to the core holds its value, so the
+       core never takes the reset for a new request.
 
 Crossing reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +252,8 @@ side's logic may be running. Instead:
 2. A reset request crosses to the far side through a two-flop synchronizer clocked by the far
    side's always-running clock (the always-on core branch for the core side).
 3. On the request the far side blocks its handshake (valid or ready low) at a clock edge, and
-   clears its pointers and pointer synchronizers synchronously. It then returns a reset-done
+   clears its pointers and pointer synchronizers synchronously. The gate of the branch that
+   holds them opens while the request is seen, so they clear even in a dropout. It then returns a reset-done
    flag through a synchronizer.
 4. When reset-done arrives and the reset side's own reset has been released, the reset side
    clears its pointer register, and both sides restart from empty.
@@ -277,6 +340,15 @@ PERIOD_LO plus P_adj.
   NCO_ADJUST or acquisition result, and P_adj takes the loop's period step. The register is
   copied once for each mapper.
 * FRAME_SLIP adds its value to Q modulo 3,780.
+* Free run. When the synchronized tdc_time_valid falls while the dropout sequence runs and B
+  is valid, a tdc_rst_n has restarted the count. The NCO then takes its time from core cycles:
+  an estimate starts at the last valid ``now`` and adds the core period in quarter ticks every
+  core cycle, and the advance test runs on it. When tdc_time_valid rises again the NCO goes
+  back to ``now`` without an anchor, so B stays on its grid and S and Q keep counting. The
+  normal advance and the re-anchor test then absorb the estimate's error. The core period comes
+  from the TDC time advance over 4,096 core cycles, and starts at the nominal 3,690 (clk_hi) or
+  10,240 (clk_lo) quarter ticks after reset and after each rate change. At 0.03% the estimate
+  stays within the 64-period re-anchor limit for a time count that is invalid for about 2 ms.
 
 Because the base trails TDC time by 16 symbols, a current event maps to a symbol offset of
 about 16, and an event up to 16 symbols older than now still maps.
@@ -358,7 +430,8 @@ and counted. A word at position 3,780 or beyond is dropped, and a last at anothe
 than 3,779 counts a length error.
 
 While the core reports a dropout, the clk_hi side drops extrinsic words and keeps
-dec_extrinsic_ready high.
+dec_extrinsic_ready high. The codeword position and the length check run on through the
+dropout on the always-on clk_hi branch, so the words after it are placed correctly.
 
 After core_rst_n the clk_hi side completes a codeword in flight with beats of zero data up to
 beat 1,890, and then waits for the reset handshake.
@@ -446,13 +519,35 @@ tdc side and waits for its acknowledge. The core then reads and discards every F
 until all four FIFOs are empty, waits 16 cycles for the mapper, bank, histogram and ring
 pipelines to empty, abandons the codeword being written, and waits for the stream reader to
 finish any complete codewords. Only then do the gates of the ingress, ring, histogram,
-acquisition and detector branches close and STATUS bit 0 rise. No valid signal between
-branches is high when a gate closes, so a gate opened for a register access finds nothing to
-count.
+acquisition, detector, loop and registers branches close and STATUS bit 0 rise. No valid
+signal between branches is high when a gate closes, so a gate opened for a register access
+finds nothing to count.
 
-Clearing the dropout bit opens the gates, ends the discard on the tdc side, and the writer
-starts at the next codeword position 0. The NCO has followed TDC time throughout, and the
-FIFOs are empty, so no stale event is mapped.
+The tdc side closes its own write branch. Once a lane sees the discard, every event in its
+input register is flagged for discard, so no write is pending, and the write side sees its
+FIFO empty. When all four lanes are in that state and no reset handshake runs, the ingress
+write gate shuts. The tdc_valid capture flops, the discard counters and tdc_ready stay on the
+always-on part, so a lane keeps taking and counting events with its data registers stopped.
+When the discard request falls, the gate opens one cycle before the first event that is not
+flagged reaches the input register.
+
+The clk_hi side keeps dec_extrinsic_ready high and drops and counts every extrinsic word from
+its always-on part while the core's extrinsic drop is seen, and for two cycles after it ends,
+so that the decoder branch has taken the data of the first word that is pushed again. The
+decoder gate shuts once the core reports the dropout in effect, the symbol FIFO and port
+registers are empty and the extrinsic FIFO is empty. A symbol stream that is still draining
+into a decoder that holds dec_symbol_ready low keeps the gate open.
+
+Clearing the dropout bit opens the core gates, ends the discard on the tdc side, which opens
+the ingress write gate, and ends the extrinsic drop, which opens the decoder gate. The writer
+starts at the next codeword position 0. The NCO has followed TDC time throughout, and the FIFOs
+are empty, so no stale event is mapped.
+
+A register access during a dropout first wakes the registers branch, and the access to a
+unit also wakes that unit's branch (see Register port in the Slot Synchronizer Interface).
+The register file waits until the registers branch has had three edges, by when EXT_DROPPED
+and EXT_LENGTH_ERRORS have passed their synchronizers again, and writes its storage and strobes
+on the edge that starts the access, with the branch open.
 
 Scan
 ----
@@ -536,13 +631,13 @@ Units
      - Branch
    * - Ingress
      - event_fifo x4
-     - tdc_clk, ingress
+     - tdc_clk, ingress write, ingress
    * - Slot mappers
      - slot_mapper x4
      - ingress
    * - NCO
      - symbol_nco
-     - always-on
+     - always-on, ingress (copies), loop (period correction), registers (capture)
    * - Symbol ring
      - symbol_ring, ring_ram x6
      - ring
@@ -557,13 +652,16 @@ Units
      - detector
    * - Loop filter
      - loop_filter
-     - always-on
+     - loop
    * - Decoder port
      - decoder_port
-     - ring, clk_hi
+     - ring, detector, registers, clk_hi, decoder
    * - Register port
      - ahb_slave, register_file
-     - hclk, always-on
+     - hclk, always-on, registers
+   * - Gate control
+     - branch_control, ingress_gate_control, decoder_gate_control
+     - always-on of core_clk, tdc_clk and clk_hi
    * - Clocks and resets
      - clock_switch, clock_gate, clock_mux, sync_cell, reset_sync
      - all
