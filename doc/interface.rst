@@ -254,9 +254,9 @@ until CONTROL bit 0 is cleared the ports behave as follows.
      - Ignored. Only the coarse time of the first event after a tdc_rst_n is used, to restart
        the TDC time.
    * - dec_symbol_valid
-     - Low. Codewords that were complete when the dropout started are streamed first, and
-       STATUS bit 0 rises only after the last of them has left the ring. A beat that the
-       decoder has not yet taken stays valid until it is taken.
+     - Low once the decoder has taken the beats in flight. Codewords that were complete when
+       the dropout started are streamed first, and STATUS bit 0 rises only after the last of
+       them has left the ring, so some of their beats may still wait in the symbol FIFO.
    * - dec_symbol_ready
      - Ignored once the stream has drained.
    * - dec_extrinsic_ready

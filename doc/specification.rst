@@ -22,7 +22,8 @@ The ingress keeps ``tdc_now``, an 18-bit count of tdc_clk cycles. After tdc_rst_
 for the first accepted event on any lane, loads that event's coarse time plus one, and from
 then counts up once a cycle. An accepted event counts even while the lane discards it in a
 dropout. Its coarse time is taken from the port by a register of the count's own, on the
-always-on tdc_clk branch, because the lanes' data registers stop in a dropout. A flag ``tdc_time_valid`` rises the cycle after the load. The
+always-on tdc_clk branch, because the lanes' data registers stop in a dropout. A flag
+``tdc_time_valid`` rises the cycle after the load. The
 count crosses to the always-on core branch in Gray code through two-flop synchronizers. The
 core uses it only once the synchronized flag is high, which is at least two core cycles after
 the one multi-bit step of the load, so every sample it uses is a clean Gray value. The core's
@@ -162,7 +163,7 @@ signal crosses its boundary, and a port that such a register drives holds too, w
 decoder gate waits for dec_symbol_valid to be low.
 
 With HYPOTHESES at 5, synthesis of commit 9a0c55c puts 1,209 flops on always-on clocks: 737 on
-core_clk (the NCO alone holds about 600), 179 on tdc_clk, 101 on clk_hi, 176 on hclk and 16 in
+core_clk (535 of them in the NCO), 179 on tdc_clk, 101 on clk_hi, 176 on hclk and 16 in
 the glitch-free mux's chains and dividers. The gated branches hold the other 17,861.
 
 Glitch-free mux
@@ -198,7 +199,8 @@ rate's register on the first core cycle in which the core sees the new rate, and
 period correction is scaled by the ratio of the periods (shifted left by two from high to low,
 right by two from low to high). The core takes the rate one cycle after its synchronizer, and
 the loop branch opens in that cycle, so that the correction is scaled even in a dropout. Loop
-updates are ignored from the first core cycle after the switch until 64 core cycles later. Events wait in the FIFOs while the clock is stopped, so none
+updates are ignored from the first core cycle after the switch until 64 core cycles later.
+Events wait in the FIFOs while the clock is stopped, so none
 is lost.
 
 Resets
@@ -253,8 +255,8 @@ side's logic may be running. Instead:
    side's always-running clock (the always-on core branch for the core side).
 3. On the request the far side blocks its handshake (valid or ready low) at a clock edge, and
    clears its pointers and pointer synchronizers synchronously. The gate of the branch that
-   holds them opens while the request is seen, so they clear even in a dropout. It then returns a reset-done
-   flag through a synchronizer.
+   holds them opens while the request is seen, so they clear even in a dropout. It then
+   returns a reset-done flag through a synchronizer.
 4. When reset-done arrives and the reset side's own reset has been released, the reset side
    clears its pointer register, and both sides restart from empty.
 
