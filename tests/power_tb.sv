@@ -36,13 +36,11 @@ module power_tb;
     end
 
   // REGISTER PORT
-  // Accesses that open a gated branch: histograms, LATE_COUNT, RING_LATE, RING_OVERRUN, ACQ_START,
-  // ACQ_RESULT and SLOT_COUNT.
+  // Every core register access opens the registers gate, and those of the histograms, LATE_COUNT,
+  // RING_LATE, RING_OVERRUN, ACQ_START, ACQ_RESULT and SLOT_COUNT a unit's gate as well. Only the
+  // hclk registers below 0x0100 leave every gate shut.
   function automatic bit opens_gate(logic [15:0] address);
-    return address[15:12] == 4'h1
-           || (address >= 16'h0150 && address <= 16'h0164)
-           || address == 16'h0108 || address == 16'h0114
-           || (address >= 16'h0180 && address <= 16'h01CC);
+    return address >= 16'h0100;
   endfunction
 
   logic [15:0] data_address;
