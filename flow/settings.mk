@@ -106,3 +106,11 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 # PICTURE
 export PICTURE_WIDTH = 1200
+
+# VIEWS
+# The kit's extraction rules at its maximum and minimum interconnect corners. The slow models take
+# the maximum, the fast ones the minimum and the typical ones the layout's own extraction.
+export RC_RULES_MAX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
+export RC_RULES_MIN = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules
+export VIEW_MODES = high_rate low_rate
+export VIEW_CORNERS = slow typ fast
