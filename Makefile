@@ -133,6 +133,7 @@ export VIEWS_DIR = $(BUILD)/views
 VIEW_LOGS = $(VIEWS_DIR)/logs
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_SDCS = $(foreach mode,$(TIMING_MODES),$(VIEWS_DIR)/slot_sync_$(mode).sdc)
+MODEL_SDCS = $(foreach mode,$(TIMING_MODES),$(VIEW_WORK)/$(mode)_without_drivers.sdc)
 VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/slot_sync_$(mode)_$(corner).lib))
 VIEW_NETLISTS = $(VIEWS_DIR)/slot_sync.v $(VIEWS_DIR)/slot_sync_power.v
 VIEW_PARASITICS = $(VIEWS_DIR)/slot_sync_max.spef $(VIEWS_DIR)/slot_sync_min.spef
@@ -153,7 +154,7 @@ update_views: $(VIEWS_DIR)/slot_sync.lef $(VIEW_MODELS)
 define run_view
 	@mkdir -p $(VIEW_LOGS)
 	@echo "view $(2)"
-	@start=$$(date +%s); $(3) $(LAYOUT) flow/$(1).tcl > $(VIEW_LOGS)/$(2).log 2>&1; status=$$?; \
+	@start=$$(date +%s); $(3) $(LAYOUT) $(1) > $(VIEW_LOGS)/$(2).log 2>&1; status=$$?; \
 	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(VIEW_LOGS)/$(2).log; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(VIEW_LOGS)/$(2).log; exit $$status; fi
 endef
@@ -176,32 +177,76 @@ $(VIEWS_DIR)/slot_sync.gds: $(FINAL_DIR)/slot_sync.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEW_SDCS) &: $(STAMPS)/view_sdc.sum
+$(VIEW_SDCS) $(MODEL_SDCS) &: $(STAMPS)/view_sdc.sum
 	@echo "view constraints"
 	@$(TCL) flow/constraints.tcl
 
 # The tool's own header lines are dropped, so that the file says what made it.
 $(VIEWS_DIR)/slot_sync.lef: $(STAMPS)/abstract.sum
-	$(call run_view,abstract,abstract)
+	$(call run_view,flow/abstract.tcl,abstract)
 	@{ echo "# $(GENERATED)"; grep -v '^#' $(VIEW_WORK)/slot_sync.lef; } > $@
 
 $(VIEW_NETLISTS) &: $(STAMPS)/netlist.sum
-	$(call run_view,netlist,netlist)
+	$(call run_view,flow/netlist.tcl,netlist)
 
 $(VIEWS_DIR)/slot_sync_%.spef: $(STAMPS)/parasitics.sum
-	$(call run_view,parasitics,parasitics_$*,VIEW_RC=$*)
+	$(call run_view,flow/parasitics.tcl,parasitics_$*,VIEW_RC=$*)
 
 # One session for each mode and corner
 define timing_model
-$(STAMPS)/model_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEWS_DIR)/slot_sync_$(1).sdc FORCE
-	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_$(2)) $(VIEWS_DIR)/slot_sync_$(1).sdc flow/timing_model.tcl)
+$(STAMPS)/model_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
+	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc flow/timing_model.tcl)
 
 $(VIEWS_DIR)/slot_sync_$(1)_$(2).lib: $(STAMPS)/model_$(1)_$(2).sum
-	$$(call run_view,timing_model,model_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_$(2)))
+	$$(call run_view,flow/timing_model.tcl,model_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_$(2)))
 	@{ echo "/* $$(GENERATED) */"; sed '1{/^\/\*.*\*\/$$$$/d}' $(VIEW_WORK)/slot_sync_$(1)_$(2).lib; } > $$@
 
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
+
+# OWN CHECK OF THE VIEWS
+# The abstract against the netlist and the edges of the interfaces, and each mode's slow model
+# against the final layout's own port timing, which is taken without port drivers as the models
+# are. Each bad case must fail for its own fault, or the check has gone blind.
+# The constraints' load on every output, in pF
+VIEW_PORT_LOAD = 0.020
+VIEW_SLOW_MODELS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/slot_sync_$(mode)_slow.lib)
+VIEW_PORT_REPORTS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/reports/ports_$(mode)_slow.txt)
+VIEW_CHECK_INPUTS = $(VIEWS_DIR)/slot_sync.lef $(VIEW_NETLISTS) $(VIEW_SLOW_MODELS) $(VIEW_PORT_REPORTS)
+CHECK_VIEWS = python3 scripts/check_views.py --interface doc/interface.rst --settings flow/settings.mk \
+  --netlist $(VIEWS_DIR)/slot_sync.v --load $(VIEW_PORT_LOAD)
+VIEW_CHECK_MODELS = $(foreach mode,$(VIEW_MODES),--model $(VIEWS_DIR)/slot_sync_$(mode)_slow.lib $(VIEWS_DIR)/reports/ports_$(mode)_slow.txt)
+
+.PHONY: check_views check_views_bad
+
+define port_report
+$(STAMPS)/ports_$(1).sum: $(VIEW_SPEF_slow) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
+	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_slow) $(VIEW_WORK)/$(1)_without_drivers.sdc scripts/port_timing.tcl)
+
+$(VIEWS_DIR)/reports/ports_$(1)_slow.txt: $(STAMPS)/ports_$(1).sum
+	@mkdir -p $(VIEWS_DIR)/reports
+	$$(call run_view,scripts/port_timing.tcl,ports_$(1)_slow,PORT_SPEF=$(VIEW_SPEF_slow) \
+	  PORT_SDC=$(VIEW_WORK)/$(1)_without_drivers.sdc PORT_REPORT=$$@)
+
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call port_report,$(mode))))
+
+check_views: $(VIEW_CHECK_INPUTS)
+	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/slot_sync.lef $(VIEW_CHECK_MODELS)
+
+define bad_view
+	@mkdir -p $(VIEWS_DIR)/bad
+	@sed -f tests/cases/$(1).sed $(2) > $(VIEWS_DIR)/bad/$(notdir $(2))
+	@if cmp -s $(2) $(VIEWS_DIR)/bad/$(notdir $(2)); then echo "tests/cases/$(1).sed changed nothing"; exit 1; fi
+	@if $(CHECK_VIEWS) $(3) > $(VIEWS_DIR)/bad/$(1).txt; then echo "the views check passed tests/cases/$(1).sed"; exit 1; fi
+	@grep "$(4)" $(VIEWS_DIR)/bad/$(1).txt || { echo "tests/cases/$(1).sed failed for another fault"; \
+	  cat $(VIEWS_DIR)/bad/$(1).txt; exit 1; }
+endef
+
+check_views_bad: $(VIEW_CHECK_INPUTS)
+	$(call bad_view,lef_pin_west,$(VIEWS_DIR)/slot_sync.lef,--lef $(VIEWS_DIR)/bad/slot_sync.lef $(VIEW_CHECK_MODELS),pin dec_symbol_valid is on the west edge)
+	$(call bad_view,liberty_missing_setup,$(VIEWS_DIR)/slot_sync_high_rate_slow.lib,--lef $(VIEWS_DIR)/slot_sync.lef \
+	  --model $(VIEWS_DIR)/bad/slot_sync_high_rate_slow.lib $(VIEWS_DIR)/reports/ports_high_rate_slow.txt,dec_extrinsic_valid has 0 setup_rising arcs)
 
 # CLOCK REPORT
 # Insertion and skew at every corner, held in both rate modes at the slow one, on the final layout
@@ -277,17 +322,17 @@ define listed_check
 
 endef
 
-own_checks: verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad
+own_checks: verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad
 	$(call listed_check,power_ratio)
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off.
 signoff:
-	$(MAKE) layout check_floorplan check_final check_route clock_report own_checks
+	$(MAKE) layout views check_floorplan check_final check_route clock_report own_checks
 	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(BUILD)/signoff/full
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(STAMPS)
 
 FORCE:
 

@@ -13,12 +13,23 @@ proc flatten {path} {
     return $text
 }
 
+proc write_lines {path lines} {
+    set file [open $path w]
+    puts $file [join $lines \n]
+    close $file
+}
+
 # ONE FILE A MODE
 # The project's own sourced files are written in place of their source lines. The sign-off's port
 # budget helper stays a source line, since it must run in the reading session.
-file mkdir $::env(VIEWS_DIR)
+set views $::env(VIEWS_DIR)
+set work $views/work
+file mkdir $views $work
 foreach mode $::env(TIMING_MODES) {
-    set file [open [file join $::env(VIEWS_DIR) $::env(DESIGN_TOP)_$mode.sdc] w]
-    puts $file [join [flatten [file join $::env(CONSTRAINTS_DIR) $mode.sdc]] \n]
-    close $file
+    set lines [flatten [file join $::env(CONSTRAINTS_DIR) $mode.sdc]]
+    write_lines $views/$::env(DESIGN_TOP)_$mode.sdc $lines
+
+    # The timing models are written without set_driving_cell. A driver on a clock port would be
+    # counted into every arc of the model, and the chip times its own drivers.
+    write_lines $work/${mode}_without_drivers.sdc [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 }
