@@ -17,6 +17,16 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models, against those that make views has just built.
+[[rebuilt]]
+committed = "views/slot_sync.lef"
+built = "build/views/slot_sync.lef"
+
+[[rebuilt]]
+committed = "views/slot_sync_*.lib"
+built = "build/views/slot_sync_*.lib"
+
 [[mode]]
 name = "high_rate"
 sdc = ["constraints/high_rate.sdc"]
