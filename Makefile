@@ -205,39 +205,38 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
 # OWN CHECK OF THE VIEWS
-# The abstract against the netlist and the edges of the interfaces, and each mode's slow model
-# against the final layout's own port timing, which is taken without port drivers as the models
-# are. Each bad case must fail for its own fault, or the check has gone blind.
+# The abstract against the netlist and the edges of the interfaces, and each timing model against
+# the final layout's own port timing at its corner, which is taken without port drivers as the
+# models are. Each bad case must fail for its own fault, or the check has gone blind.
 # The constraints' load on every output, in pF
 VIEW_PORT_LOAD = 0.020
-VIEW_SLOW_MODELS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/slot_sync_$(mode)_slow.lib)
-VIEW_PORT_REPORTS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/reports/ports_$(mode)_slow.txt)
-VIEW_CHECK_INPUTS = $(VIEWS_DIR)/slot_sync.lef $(VIEW_NETLISTS) $(VIEW_SLOW_MODELS) $(VIEW_PORT_REPORTS)
+VIEW_PORT_REPORTS = $(patsubst $(VIEWS_DIR)/slot_sync_%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(VIEW_MODELS))
+VIEW_CHECK_INPUTS = $(VIEWS_DIR)/slot_sync.lef $(VIEW_NETLISTS) $(VIEW_MODELS) $(VIEW_PORT_REPORTS)
 CHECK_VIEWS = python3 scripts/check_views.py --interface doc/interface.rst --settings flow/settings.mk \
   --netlist $(VIEWS_DIR)/slot_sync.v --load $(VIEW_PORT_LOAD)
-VIEW_CHECK_MODELS = $(foreach mode,$(VIEW_MODES),--model $(VIEWS_DIR)/slot_sync_$(mode)_slow.lib $(VIEWS_DIR)/reports/ports_$(mode)_slow.txt)
+VIEW_CHECK_MODELS = $(foreach model,$(VIEW_MODELS),--model $(model) $(patsubst $(VIEWS_DIR)/slot_sync_%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(model)))
 
 .PHONY: check_views check_views_bad
 
 define port_report
-$(STAMPS)/ports_$(1).sum: $(VIEW_SPEF_slow) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
-	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_slow) $(VIEW_WORK)/$(1)_without_drivers.sdc scripts/port_timing.tcl)
+$(STAMPS)/ports_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
+	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc scripts/port_timing.tcl)
 
-$(VIEWS_DIR)/reports/ports_$(1)_slow.txt: $(STAMPS)/ports_$(1).sum
+$(VIEWS_DIR)/reports/ports_$(1)_$(2).txt: $(STAMPS)/ports_$(1)_$(2).sum
 	@mkdir -p $(VIEWS_DIR)/reports
-	$$(call run_view,scripts/port_timing.tcl,ports_$(1)_slow,PORT_SPEF=$(VIEW_SPEF_slow) \
+	$$(call run_view,scripts/port_timing.tcl,ports_$(1)_$(2),PORT_CORNER=$(2) PORT_SPEF=$(VIEW_SPEF_$(2)) \
 	  PORT_SDC=$(VIEW_WORK)/$(1)_without_drivers.sdc PORT_REPORT=$$@)
 
 endef
-$(foreach mode,$(VIEW_MODES),$(eval $(call port_report,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_report,$(mode),$(corner)))))
 
 check_views: $(VIEW_CHECK_INPUTS)
 	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/slot_sync.lef $(VIEW_CHECK_MODELS)
 
 define bad_view
 	@mkdir -p $(VIEWS_DIR)/bad
-	@sed -f tests/cases/$(1).sed $(2) > $(VIEWS_DIR)/bad/$(notdir $(2))
-	@if cmp -s $(2) $(VIEWS_DIR)/bad/$(notdir $(2)); then echo "tests/cases/$(1).sed changed nothing"; exit 1; fi
+	@sed -f tests/cases/$(1).sed $(2) > $(VIEWS_DIR)/bad/$(or $(5),$(notdir $(2)))
+	@if cmp -s $(2) $(VIEWS_DIR)/bad/$(or $(5),$(notdir $(2))); then echo "tests/cases/$(1).sed changed nothing"; exit 1; fi
 	@if $(CHECK_VIEWS) $(3) > $(VIEWS_DIR)/bad/$(1).txt; then echo "the views check passed tests/cases/$(1).sed"; exit 1; fi
 	@grep "$(4)" $(VIEWS_DIR)/bad/$(1).txt || { echo "tests/cases/$(1).sed failed for another fault"; \
 	  cat $(VIEWS_DIR)/bad/$(1).txt; exit 1; }
@@ -247,6 +246,8 @@ check_views_bad: $(VIEW_CHECK_INPUTS)
 	$(call bad_view,lef_pin_west,$(VIEWS_DIR)/slot_sync.lef,--lef $(VIEWS_DIR)/bad/slot_sync.lef $(VIEW_CHECK_MODELS),pin dec_symbol_valid is on the west edge)
 	$(call bad_view,liberty_missing_setup,$(VIEWS_DIR)/slot_sync_high_rate_slow.lib,--lef $(VIEWS_DIR)/slot_sync.lef \
 	  --model $(VIEWS_DIR)/bad/slot_sync_high_rate_slow.lib $(VIEWS_DIR)/reports/ports_high_rate_slow.txt,dec_extrinsic_valid has 0 setup_rising arcs)
+	$(call bad_view,liberty_slow_as_fast,$(VIEWS_DIR)/slot_sync_high_rate_slow.lib,--lef $(VIEWS_DIR)/slot_sync.lef \
+	  --model $(VIEWS_DIR)/bad/slot_sync_high_rate_fast.lib $(VIEWS_DIR)/reports/ports_high_rate_fast.txt,dec_extrinsic_ready late rise delay,slot_sync_high_rate_fast.lib)
 
 # CLOCK REPORT
 # Insertion and skew at every corner, held in both rate modes at the slow one, on the final layout

@@ -6,8 +6,9 @@ import re
 import sys
 
 # EDGES BY INTERFACE
-# Ingress ports are on the west edge and the decoder ports on the east edge. The register port,
-# clocks, resets and scan are on the south edge.
+# An interface is known by its clock in the Slot Synchronizer Interface's port table. As in the
+# specification's floorplan, ingress is on the west edge and the decoder ports on the east edge,
+# and the register port, clocks, resets and scan are on the south edge.
 EDGE_OF_CLOCK = {"tdc_clk": "west", "clk_hi": "east"}
 BUDGET_CLOCKS = {"tdc_clk", "clk_hi", "hclk"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -306,9 +307,13 @@ def table(arc, name):
 
 
 def check_model(lib_path, report_path, netlist, budget, load, derate, tolerance, faults):
-    name, templates, pins = model_pins(read_liberty(lib_path), lib_path)
+    library = read_liberty(lib_path)
+    library_name = library["args"][0]
+    name, templates, pins = model_pins(library, lib_path)
     clocks, inputs, outputs = read_port_report(report_path)
     label = lib_path.rsplit("/", 1)[-1]
+    if library_name != label.rsplit(".", 1)[0]:
+        faults.append(f"{label}: the library is named {library_name}")
     for port in sorted(set(netlist) - set(pins)):
         faults.append(f"{label}: netlist port {port} has no pin")
     for port in sorted(set(pins) - set(netlist)):

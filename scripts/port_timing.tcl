@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-foreach lib $::env(SLOW_LIBS) {
+foreach lib $::env([string toupper $::env(PORT_CORNER)]_LIBS) {
     read_liberty $lib
 }
 read_db $::env(FLOW_DIR)/final.odb
