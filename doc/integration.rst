@@ -234,3 +234,55 @@ rather than a window, so it differs from the table above.
 
 The 3% per rail is the block's share of the chip's budget. The drop in the chip's grid and
 package adds to it.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final layout into ``build/views``. The abstract
+and the timing models are also kept under ``views/``, where ``make update_views`` copies them from a
+build, and the sign-off compares the kept files with a fresh build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Kept in views/
+     - Contents
+   * - ``slot_sync.gds``
+     - no
+     - Layout, a copy of the flow's final GDS
+   * - ``slot_sync.lef``
+     - yes
+     - Abstract with signal pins on Metal2 (south) and Metal3 (west and east), VDD and VSS on
+       TopMetal1, and obstructions on Metal1 to Metal5 and TopMetal1
+   * - ``slot_sync_<mode>_<corner>.lib``
+     - yes
+     - Timing model for high_rate and low_rate at the slow, typ and fast corners
+   * - ``slot_sync.v``, ``slot_sync_power.v``
+     - no
+     - Final netlist without and with supply pins
+   * - ``slot_sync_max.spef``, ``slot_sync_min.spef``
+     - no
+     - Parasitics at the kit's maximum and minimum interconnect corners
+   * - ``slot_sync_<mode>.sdc``
+     - no
+     - Constraints of each mode as the sign-off reads them, with the sourced files written in
+
+We write each timing model in a session of its own, with one corner's libraries loaded, because
+with several loaded the fast model took the slow delays. The slow models take the maximum
+interconnect corner, the fast ones the minimum and the typical ones the flow's own extraction. The
+constraints are read without set_driving_cell, so that no driver on a clock port is counted into
+the arcs.
+
+* The models carry no clock uncertainty, and their delay arcs carry no derate. The chip applies its
+  own uncertainty and 5% derate to them. Their setup and hold checks at the inputs already hold
+  the block's derate.
+* A model leaves out exceptions given with -through or -to (the lockup links, the crossings
+  between clocks), so the arcs of the reset and scan inputs can be tighter than in the block. The
+  arcs of the budgeted ports are not affected.
+* The constraints source the sign-off's port budget helper, as the block's own files do.
+
+``make check_views`` holds the abstract to the netlist's ports and to the edge of each port's
+interface, and each model to the final layout's port slacks and arrivals at its corner, within
+10 ps. ``make check_views_bad`` must see it fail on a pin moved to the west edge, a removed setup
+arc and a slow model named fast (``tests/cases``).
