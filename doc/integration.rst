@@ -263,14 +263,15 @@ build, and the sign-off compares the kept files with a fresh build.
      - Final netlist without and with supply pins
    * - ``slot_sync_max.spef``, ``slot_sync_min.spef``
      - no
-     - Parasitics at the kit's maximum and minimum interconnect corners
+     - Parasitics at the maximum and minimum interconnect corners, the platform's extraction with
+       its capacitance scaled by 1.12 and 0.88
    * - ``slot_sync_<mode>.sdc``
      - no
      - Constraints of each mode as the sign-off reads them, with the sourced files written in
 
 We write each timing model in a session of its own, with one corner's libraries loaded, because
 with several loaded the fast model took the slow delays. The slow models take the maximum
-interconnect corner, the fast ones the minimum and the typical ones the flow's own extraction. The
+interconnect corner, the fast ones the minimum and the typical ones the nominal extraction. The
 constraints are read without set_driving_cell, so that no driver on a clock port is counted into
 the arcs.
 
