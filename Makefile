@@ -128,8 +128,21 @@ $(FLOW_DIR)/timing.done: $(STAMPS)/timing.sum
 
 # HAND-OFF VIEWS
 # Built from the final layout into $(VIEWS_DIR). The abstract and the timing models are also committed
-# under views/, and make update_views copies them there from a build.
+# under views/, and make update_views copies them there from a build. Their settings stand here, since
+# a change in flow/settings.mk reruns the whole flow.
 export VIEWS_DIR = $(BUILD)/views
+export VIEW_MODES = high_rate low_rate
+export VIEW_CORNERS = slow typ fast
+
+# Parasitics come from the platform's extraction rules, the set that the kit's own flow uses. The
+# maximum and minimum interconnect corners scale their capacitance by 1.12 and 0.88, as the
+# sign-off's corners do. The kit's other corner rules give 2.6 times that capacitance, and its flow
+# leaves them out. The slow models take the maximum, the fast ones the minimum and the typical ones
+# the nominal extraction.
+export RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export RC_MAX_CAP_SCALE = 1.12
+export RC_MIN_CAP_SCALE = 0.88
+
 VIEW_LOGS = $(VIEWS_DIR)/logs
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_SDCS = $(foreach mode,$(TIMING_MODES),$(VIEWS_DIR)/slot_sync_$(mode).sdc)
@@ -210,8 +223,11 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timi
 VIEW_PORT_LOAD = 0.020
 VIEW_PORT_REPORTS = $(patsubst $(VIEWS_DIR)/slot_sync_%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(VIEW_MODELS))
 VIEW_CHECK_INPUTS = $(VIEWS_DIR)/slot_sync.lef $(VIEW_NETLISTS) $(VIEW_MODELS) $(VIEW_PORT_REPORTS)
+# Output delays are read from the models' tables by linear steps along the load, which stays within
+# 5 ps of the layout here.
+VIEW_TOLERANCE = 0.010
 CHECK_VIEWS = python3 scripts/check_views.py --interface doc/interface.rst --settings flow/settings.mk \
-  --netlist $(VIEWS_DIR)/slot_sync.v --load $(VIEW_PORT_LOAD)
+  --netlist $(VIEWS_DIR)/slot_sync.v --load $(VIEW_PORT_LOAD) --tolerance $(VIEW_TOLERANCE)
 VIEW_CHECK_MODELS = $(foreach model,$(VIEW_MODELS),--model $(model) $(patsubst $(VIEWS_DIR)/slot_sync_%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(model)))
 
 .PHONY: check_views check_views_bad

@@ -106,15 +106,3 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 # PICTURE
 export PICTURE_WIDTH = 1200
-
-# VIEWS
-# Parasitics come from the platform's extraction rules, the set that the kit's own flow uses. The
-# maximum and minimum interconnect corners scale their capacitance by 1.12 and 0.88, as the
-# sign-off's corners do. The kit's other corner rules give 2.6 times that capacitance, and its flow
-# leaves them out. The slow models take the maximum, the fast ones the minimum and the typical ones
-# the nominal extraction.
-export RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export RC_MAX_CAP_SCALE = 1.12
-export RC_MIN_CAP_SCALE = 0.88
-export VIEW_MODES = high_rate low_rate
-export VIEW_CORNERS = slow typ fast
