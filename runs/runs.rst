@@ -79,3 +79,12 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0
      - SIGNOFF PASS
+   * - 04_views, hand-off views
+     - 2c91a4a
+     - views
+     -
+     -
+     -
+     -
+     -
+     - models within 4.3 ps of the layout's port timing
