@@ -281,7 +281,7 @@ the arcs.
 * A model leaves out exceptions given with -through or -to (the lockup links, the crossings
   between clocks), so the arcs of the reset and scan inputs can be tighter than in the block. The
   arcs of the budgeted ports are not affected.
-* The constraints source the sign-off's port budget helper, as the block's own files do.
+* The constraints source the sign-off's port budget procedures, as the block's own files do.
 
 ``make check_views`` holds the abstract to the netlist's ports and to the edge of each port's
 interface, and each model to the final layout's port slacks and arrivals at its corner, within

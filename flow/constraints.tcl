@@ -21,7 +21,7 @@ proc write_lines {path lines} {
 
 # ONE FILE A MODE
 # The project's own sourced files are written in place of their source lines. The sign-off's port
-# budget helper stays a source line, since it must run in the reading session.
+# budget procedures stay a source line, since they must run in the reading session.
 set views $::env(VIEWS_DIR)
 set work $views/work
 file mkdir $views $work
