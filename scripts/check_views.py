@@ -87,7 +87,7 @@ def netlist_ports(path, top):
 # ABSTRACT
 def read_lef(path):
     with open(path) as file:
-        words = file.read().split()
+        words = re.sub(r"#.*", "", file.read()).split()
     size = None
     pins = {}
     obstructions = set()
@@ -165,6 +165,8 @@ def check_abstract(lef_path, netlist, interface, settings, faults):
                 faults.append(f"abstract: pin {name} is on the {edge} edge, its interface is on the {wanted}")
             if layer != edge_layers.get(edge):
                 faults.append(f"abstract: pin {name} is on {layer}, the {edge} edge's pins on {edge_layers.get(edge)}")
+    for name in sorted(set(pins) - set(signals) - set(SUPPLIES)):
+        faults.append(f"abstract: supply pin {name} is neither VDD nor VSS")
     for name, use in SUPPLIES.items():
         pin = pins.get(name)
         if not pin or pin["use"] != use:
