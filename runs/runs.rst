@@ -97,3 +97,12 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      -
      - idle 29.94 mW, 29.75 mW of it in the always-on registers and trees
+   * - 06_views, hand-off views
+     - 2c91a4a
+     - views
+     -
+     -
+     -
+     -
+     -
+     - models within 4.3 ps of the layout's port timing
