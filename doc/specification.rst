@@ -468,11 +468,13 @@ edge.
 Floorplan and budgets
 ---------------------
 
-We size the die from the synthesized netlist. Cells and macros fill 62% of the core, and the
-outline is a 1.5:1 rectangle. With HYPOTHESES at 5, synthesis gives 106,054 cells (10 of them
-SRAMs) and 3.71 mm2 of cell and macro area. The die is then 3,131.0 by 2,086.6 um (6.53 mm2),
-below the 7 mm2 bound with about 0.47 mm2 to spare. The clock tree, hold buffers, port buffers,
-antenna diodes and timing repair add about 18,000 cells, which brings the routed block to 64%.
+The die was sized from the first full synthesis, so that cells and macros filled 62% of the
+core in a 1.5:1 rectangle. With HYPOTHESES at 5, synthesis gave 106,054 cells (10 of them SRAMs)
+and 3.71 mm2 of cell and macro area, and the die came to 3,131.04 by 2,086.56 um (6.53 mm2),
+below the 7 mm2 bound with about 0.47 mm2 to spare. That outline is now frozen, and the
+floorplan takes it as given. The utilization then follows from each netlist, and the floorplan
+check holds it within 4 points of 62%. The clock tree, hold buffers, port buffers, antenna
+diodes and timing repair add about 18,000 cells, which brought the routed block to 64%.
 
 .. list-table::
    :header-rows: 1

@@ -38,12 +38,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at the starting utilization, and the die keeps the aspect ratio. The
-# margins are whole sites across and whole rows upward, since the rows would else be snapped.
+# The die is the outline frozen at RTL freeze, and the core sits inside it by the margins, which are
+# whole sites across and whole rows upward. Utilization follows from the netlist and is reported.
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
-set ratio $::env(ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $::env(SITE)]
     if {$found ne "NULL"} {
@@ -52,12 +52,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set linear [expr {2.0 * $margin_x + 2.0 * $ratio * $margin_y}]
-set height [expr {($linear + sqrt($linear * $linear - 4.0 * $ratio * (4.0 * $margin_x * $margin_y - $core_area))) / (2.0 * $ratio)}]
-set core_height [expr {round(($height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round(($ratio * $height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error [format "the core side of %.2f um is no whole number of %.2f um steps" $size $step]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 $die_width $die_height] \
@@ -78,7 +80,7 @@ puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "die_um %.2f %.2f" $die_width $die_height]
 puts $report [format "die_area_mm2 %.3f" [expr {$die_width * $die_height / 1e6}]]
 puts $report [format "core_um %.2f %.2f" $core_width $core_height]
-puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization_pct %.1f" $utilization]
 close $report
 
 write_db $::env(FLOW_DIR)/floorplan.odb

@@ -23,8 +23,13 @@ export THREADS = 8
 export DONT_USE_CELLS = sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_IOPad* sg13g2_Filler*
 
 # FLOORPLAN
-export CORE_UTILIZATION = 62
+# The outline was sized at the first synthesis for the starting utilization at 1.5:1, and is frozen.
+# Utilization now moves with the netlist and is held near the starting figure by the floorplan check.
+export DIE_WIDTH = 3131.04
+export DIE_HEIGHT = 2086.56
 export ASPECT_RATIO = 1.5
+export UTILIZATION_TARGET = 62
+export UTILIZATION_TOLERANCE = 4
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export SITE = CoreSite

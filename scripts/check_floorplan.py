@@ -296,7 +296,6 @@ def main():
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
-    parser.add_argument("--utilization-tolerance", type=float, default=4.0, help="points around the target")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -330,14 +329,18 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
     target_ratio = float(settings["ASPECT_RATIO"])
-    report.check("outline", abs(ratio - target_ratio) < 0.02 and width * height < 7.0e6,
-                 f"{width:.1f} x {height:.1f} um, ratio {ratio:.3f} (target {target_ratio}), {width * height / 1e6:.3f} mm2 (under 7)")
+    frozen = (float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"]))
+    report.check("outline", abs(width - frozen[0]) < 0.005 and abs(height - frozen[1]) < 0.005
+                 and abs(ratio - target_ratio) < 0.02 and width * height < 7.0e6,
+                 f"{width:.2f} x {height:.2f} um (frozen {frozen[0]:.2f} x {frozen[1]:.2f}), ratio {ratio:.3f} (target {target_ratio}), "
+                 f"{width * height / 1e6:.3f} mm2 (under 7)")
     cell_area = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"] for component in cells)
     macro_area = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"] for component in macros)
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    target = float(settings["CORE_UTILIZATION"])
-    report.check("utilization", abs(utilization - target) <= arguments.utilization_tolerance,
-                 f"{utilization:.1f}% of the core (target {target:.0f} +/- {arguments.utilization_tolerance:.0f})")
+    target = float(settings["UTILIZATION_TARGET"])
+    tolerance = float(settings["UTILIZATION_TOLERANCE"])
+    report.check("utilization", abs(utilization - target) <= tolerance,
+                 f"{utilization:.1f}% of the core (target {target:.0f} +/- {tolerance:.0f})")
 
     # Macros: count, orientation, halos, pins facing logic
     rings = [macro for macro in macros if macro["master"] == ring_macro]
