@@ -9,19 +9,138 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK ROOT
-# The glitch-free mux, the test muxes and the root gates sit in a block of rows just north of the clock
-# pins, so that each branch starts at the die centre. They are placed in row order and held there.
+# The root is found from the clock pins. It holds every cell of the clock network ahead of the
+# registers (the glitch-free mux, the test muxes and the root gates), the registers clocked straight
+# from a clock pin (the switch's chains and dividers), and the register that drives each gate's
+# enable. It sits in a block of rows just north of the clock pins, so that each branch starts at the
+# die centre and each enable reaches its gate within the block. The cells are placed in row order
+# and held there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set names [lsort -dictionary [lmap inst [$block getInsts] { $inst getName }]]
+
+proc cell_kind {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return macro
+    }
+    set cell [get_lib_cells -quiet */[$master getName]]
+    if {[llength $cell] == 0} {
+        return other
+    }
+    foreach kind {clock_gate sequential buffer inverter} {
+        if {[get_property [lindex $cell 0] is_$kind]} {
+            return $kind
+        }
+    }
+    return logic
+}
+
+proc driving_register {iterm} {
+    for {set step 0} {$step < 8} {incr step} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        switch -- [cell_kind $inst] {
+            sequential { return [$inst getName] }
+            buffer - inverter {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        set iterm $input
+                    }
+                }
+            }
+            default { return "" }
+        }
+    }
+    return ""
+}
+
 set root {}
-foreach pattern $::env(CLOCK_ROOT_CELLS) {
-    foreach name [lsearch -all -inline -glob $names $pattern] {
-        if {$name ni $root} {
-            lappend root $name
+set gates {}
+set visited [dict create]
+set queue [lmap port $::env(CLOCK_PORTS) { list [[$block findBTerm $port] getNet] 1 }]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net direct
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set kind [cell_kind $inst]
+        if {$kind in {sequential macro other}} {
+            if {$kind eq "sequential" && $direct} {
+                lappend root [$inst getName]
+            }
+            continue
+        }
+        if {$kind eq "clock_gate"} {
+            lappend gates [list $inst [$iterm getMTerm]]
+        }
+        if {$direct || $kind ni {buffer inverter}} {
+            lappend root [$inst getName]
+        }
+        set keep [expr {$direct && $kind in {buffer inverter}}]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend queue [list [$output getNet] $keep]
+            }
         }
     }
 }
+foreach gate $gates {
+    lassign $gate inst clock_input
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getMTerm] ne $clock_input} {
+            set enable [driving_register $input]
+            if {$enable ne ""} {
+                lappend root $enable
+            }
+        }
+    }
+}
+
+# ALWAYS-ON BRANCHES
+# Where a root gate's clock also reaches registers or macros, those move behind a buffer of their
+# own in the root block, so that the net into the gates stays within the block. The tree builder
+# would else cluster the gates with their enable registers and bury them deep in the always-on
+# tree, which delays every gated branch by that tree's depth.
+set branched {}
+foreach gate $gates {
+    lassign $gate inst clock_input
+    set net [[$inst findITerm [$clock_input getName]] getNet]
+    if {[$net getName] in $branched || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    lappend branched [$net getName]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [cell_kind [$iterm getInst]] ne "clock_gate"} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    regsub -all {\W+} [$driver getName] _ plain
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(CLOCK_BRANCH_BUFFER) \
+        -load_pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+        -buffer_name ${plain}_always_on -net_name ${plain}_always_on
+    lappend root [[[[[lindex $loads 0] getNet] getFirstOutput] getInst] getName]
+}
+
+set root [lsort -dictionary -unique $root]
+if {[llength $gates] == 0 || [llength $root] > 120} {
+    error "clock root of [llength $root] cells with [llength $gates] gates; the walk from the clock pins went astray"
+}
+
 set pins {}
 foreach port $::env(CLOCK_PORTS) {
     foreach box [[[$block findBTerm $port] getBPins] getBoxes] {
@@ -35,6 +154,7 @@ set rows [lsort -integer -index 0 [lmap row [$block getRows] {
 }]]
 set row_index 0
 set x $left
+set report [open $::env(FLOW_DIR)/reports/clock_root.txt w]
 foreach name $root {
     set inst [$block findInst $name]
     set cell_width [[$inst getMaster] getWidth]
@@ -50,8 +170,11 @@ foreach name $root {
     $inst setOrient $orientation
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    puts $report [format "%-60s %-16s %9.2f %8.2f" $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set x [expr {$x + $cell_width}]
 }
+puts $report "root_cells [llength $root] gates [llength $gates]"
+close $report
 
 # GLOBAL PLACEMENT
 set options {}

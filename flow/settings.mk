@@ -66,8 +66,8 @@ export GRID_MACRO_METAL5_WIDTH = 2.2
 export GRID_MACRO_METAL5_PITCH = 37.8
 
 # PLACEMENT
-export CLOCK_ROOT_CELLS = u_clock_switch.* u_core_test_mux.* u_gate_* u_tdc_test_mux.* u_dec_test_mux.* u_hclk_test_mux.*
 export CLOCK_ROOT_WIDTH = 60
+export CLOCK_BRANCH_BUFFER = sg13g2_buf_16
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.65
