@@ -6,11 +6,10 @@ set_clock_uncertainty -setup 1.20 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # TEST MODE
-# In shift the test muxes pass scan_clk, and the reset synchronizers pass their raw pins, so
-# shifting never resets a domain.
+# With scan_mode at 1 the test muxes pass scan_clk and the reset synchronizers pass their raw
+# pins, so neither shift nor capture resets a domain. scan_en stays free, so that shift, capture
+# and its own change between them are all timed.
 set_case_analysis 1 [get_ports scan_mode]
-# In shift the clock gates are open and every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # tdc_clk and hclk reach nothing but their test muxes in shift, which pass scan_clk, so they
 # are held still here.
 set_case_analysis 0 [get_ports {tdc_clk hclk}]
@@ -26,7 +25,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_in[*]}]
+# scan_en reaches every scan flop's SCE pin and every clock gate's test enable, and its change must
+# arrive within the same budget as the chains' inputs.
+set scan_inputs [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 16.0 $scan_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $scan_inputs
@@ -43,17 +44,17 @@ set_output_delay {*}[at_mean_arrival scan_clk] -max 16.0 $port_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $port_outputs
 
 # RESETS
-# In shift each reset pin reaches its whole domain through the synchronizer's bypass. The input
+# In test each reset pin reaches its whole domain through the synchronizer's bypass. The input
 # delays only give the timer a start, and each pin is bounded to one period of the fastest clock
 # that it reaches.
 set_input_delay 0.0 -clock scan_clk [get_ports {core_rst_n tdc_rst_n dec_rst_n hresetn}]
 # core_rst_n also reaches the switch chains' synchronizers, on clk_hi and clk_lo.
 set_max_delay 9.009 -ignore_clock_latency -from [get_ports core_rst_n]
-# Resets are static during shift, so the pin has no hold requirement.
+# Resets are held inactive through shift and capture, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # tdc_rst_n, dec_rst_n and hresetn reach scan_clk flops alone in shift.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {tdc_rst_n dec_rst_n hresetn}]
-# Resets are static during shift, so the pins have no hold requirement.
+# Resets are held inactive through shift and capture, so the pins have no hold requirement.
 set_false_path -hold -from [get_ports {tdc_rst_n dec_rst_n hresetn}]
 
 # SWITCH CROSSINGS

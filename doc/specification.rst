@@ -56,10 +56,10 @@ Clocks and modes
      - AHB-Lite slave, hclk registers, clock presence
    * - scan_clk
      - 40.0 ns
-     - every scan flop during shift
+     - every scan flop in shift and capture
 
 The functional clocks are mutually asynchronous. The modes are ``high_rate`` (core on
-clk_hi), ``low_rate`` (core on clk_lo) and ``scan_shift`` (scan_mode and scan_en at 1).
+clk_hi), ``low_rate`` (core on clk_lo) and ``scan_shift`` (scan_mode at 1, scan_en timed as a scan_clk input).
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -461,9 +461,15 @@ Every flop outside the clock switch is a scan flop, in 16 chains balanced within
 changes clock domain only through a lockup latch, and no chain ends on a synchronizer's first
 stage. Clock gates take scan_en on their test enable. scan_out is forced low when scan_mode
 is 0. The scan_shift port budgets are 16 ns of scan_clk in and out (40% of the period).
-scan_en reaches every scan flop through a buffer tree whose delay is not timed in any mode, so
-the tester must change it at least one scan_clk period (40 ns) before the next capture or shift
-edge.
+
+scan_en is an input on scan_clk with the same budget. Its change may arrive up to 16 ns after a
+scan_clk edge and must reach the SCE pin of every scan flop and the test enable of every clock
+gate before the next edge, so shift, capture and the change between them are all timed at the
+slow and fast corners. The layout gives scan_en a buffer tree of its own, with a fanout of at
+most 8 at each level. In scan_shift only scan_mode is held, at 1. Every functional path then
+runs from scan_clk to scan_clk through the test muxes, including the paths between the
+functional clock domains, and meets setup and hold like any other path. The resets are held
+inactive through shift and capture.
 
 Floorplan and budgets
 ---------------------

@@ -132,7 +132,7 @@ foreach gate $gates {
     regsub -all {\W+} [$driver getName] _ plain
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(CLOCK_BRANCH_BUFFER) \
         -load_pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
-        -buffer_name ${plain}_always_on -net_name ${plain}_always_on
+        -buffer_name ${plain}_always_on_buffer -net_name ${plain}_always_on
     lappend root [[[[[lindex $loads 0] getNet] getFirstOutput] getInst] getName]
 }
 
@@ -181,6 +181,8 @@ set options {}
 if {$::env(TIMING_DRIVEN)} {
     lappend options -timing_driven
 }
+# scan_en gets a tree of its own once the chains are stitched, so the placer's buffering leaves it.
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 global_placement -density $::env(PLACE_DENSITY) {*}$options
 write_db $::env(FLOW_DIR)/global_place.odb
 
@@ -309,6 +311,79 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "chain $chain length $length trees [llength [lsort -unique [lmap member $members { lindex $member 0 }]]] first [[lindex $members 0 3] getName] last [[lindex $members end 3] getName]"
 }
 puts $report "lockup_latches $lockups"
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and every clock gate's test enable, and its change must settle
+# within the shift mode's port budget. It gets a tree of its own, built from the loads upward: each
+# level cuts its loads by place into groups of at most the kit's fanout limit and drives each group
+# from a buffer beside the load nearest its centre. A last buffer stands at the pin.
+proc load_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+proc split_loads {loads size} {
+    set count [llength $loads]
+    if {$count <= $size} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
+    set groups [expr {($count + $size - 1) / $size}]
+    set cut [expr {round(double($count) * ($groups / 2) / $groups)}]
+    concat [split_loads [lrange $loads 0 [expr {$cut - 1}]] $size] [split_loads [lrange $loads $cut end] $size]
+}
+
+# A net takes another name than its buffer, since the parasitics' name map would join the two.
+proc add_buffer {master name location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    [$buffer findITerm X] connect [odb::dbNet_create $block $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set enable_port [$block findBTerm scan_en]
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
+set loads {}
+foreach iterm [[$enable_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads [load_point $iterm]
+    }
+}
+set enable_sinks [llength $loads]
+set enable_buffers 0
+for {set level 0} {[llength $loads] > 1} {incr level} {
+    set master [expr {$level == 0 ? $::env(SCAN_ENABLE_LEAF_BUFFER) : $::env(SCAN_ENABLE_BUFFER)}]
+    set next {}
+    foreach group [split_loads $loads $::env(SCAN_ENABLE_FANOUT)] {
+        set x [expr {round(double([::tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]]) / [llength $group])}]
+        set y [expr {round(double([::tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]]) / [llength $group])}]
+        set nearest [lindex [lsort -integer -index 3 [lmap load $group {
+            list {*}[lrange $load 0 2] [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}]
+        }]] 0]
+        set buffer [add_buffer $master scan_enable_${level}_[llength $next] [lrange $nearest 0 1]]
+        foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect [[$buffer findITerm X] getNet]
+        }
+        lappend next [load_point [$buffer findITerm A]]
+        incr enable_buffers
+    }
+    set loads $next
+}
+set pin_box [$enable_port getBBox]
+set buffer [add_buffer $::env(SCAN_ENABLE_BUFFER) scan_enable_pin [list [$pin_box xMin] [$pin_box yMax]]]
+[lindex $loads 0 2] connect [[$buffer findITerm X] getNet]
+[$buffer findITerm A] connect [$enable_port getNet]
+incr enable_buffers
+puts $report "scan_enable_sinks $enable_sinks"
+puts $report "scan_enable_buffers $enable_buffers"
+puts $report "scan_enable_levels [expr {$level + 1}]"
 close $report
 global_connect
 

@@ -57,6 +57,9 @@ export SCAN_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
 export SCAN_BAND_HEIGHT = 40
+export SCAN_ENABLE_FANOUT = 8
+export SCAN_ENABLE_LEAF_BUFFER = sg13g2_buf_2
+export SCAN_ENABLE_BUFFER = sg13g2_buf_8
 
 # GRID
 export GRID_RAIL_WIDTH = 0.44

@@ -31,7 +31,7 @@ sdc = ["constraints/scan_shift.sdc"]
 
 # SCAN SHIFT PORT BUDGETS
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "tdc_*", "dec_*", "h*"]
+name = ["scan_en", "scan_in*", "scan_out*", "tdc_*", "dec_*", "h*"]
 modes = ["scan_shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
