@@ -381,6 +381,9 @@ set buffer [add_buffer $::env(SCAN_ENABLE_BUFFER) scan_enable_pin [list [$pin_bo
 [lindex $loads 0 2] connect [[$buffer findITerm X] getNet]
 [$buffer findITerm A] connect [$enable_port getNet]
 incr enable_buffers
+# The tree is held as built. Later repairs would else take its buffers out and string the loads
+# on chains of their own.
+set_dont_touch [get_cells scan_enable_*_buffer]
 puts $report "scan_enable_sinks $enable_sinks"
 puts $report "scan_enable_buffers $enable_buffers"
 puts $report "scan_enable_levels [expr {$level + 1}]"
