@@ -63,7 +63,8 @@ Clocks and modes
      - every scan flop in shift and capture
 
 The functional clocks are mutually asynchronous. The modes are ``high_rate`` (core on
-clk_hi), ``low_rate`` (core on clk_lo) and ``scan_shift`` (scan_mode at 1, scan_en timed as a scan_clk input).
+clk_hi), ``low_rate`` (core on clk_lo) and ``scan_shift`` (scan_mode at 1, with scan_en timed
+as a scan_clk input).
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -617,8 +618,12 @@ Clock insertion budget
 Every flop and SRAM clock pin must see its clock within 3.0 ns of the clock pin, through the
 glitch-free mux, the test mux and the root gate, with at most 0.6 ns of skew per domain, in both
 rate modes. The budget is held at the slow corner and measured at every corner. The mux, test
-muxes and root gates are placed in a block of rows beside the clock pins, and the tree builder
-buffers each gate's branch from there. The farthest sinks are about 3.7 mm of route away.
+muxes, root gates and each gate's enable flop are placed in a block of rows beside the clock
+pins, and the tree builder buffers each gate's branch from there. The always-on registers on a
+root net are driven through a buffer of their own in that block, so that every root gate sits
+on its root net at the same depth. Otherwise the tree builder groups the gates with their
+enable flops and places them deep in the always-on tree, which delays every gated branch by
+that tree's depth. The farthest sinks are about 3.7 mm of route away.
 
 Phase correction
 ~~~~~~~~~~~~~~~~
