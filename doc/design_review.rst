@@ -206,7 +206,9 @@ and gate simulation in the full sign-off run, the own checks on the final layout
      - scan_en reaches about 19,000 scan flops through a buffer tree of about 11.7 ns, and its
        change between shift and capture is timed in no mode.
      - low
-     - None in the design. The tester must hold scan_en for at least one scan_clk period (40 ns)
-       before the capture edge.
-     - not covered
-     - open
+     - scan_shift holds scan_mode alone, and scan_en is a scan_clk input with the 16 ns port
+       budget (revision 2, case D5). The layout builds a tree of its own for scan_en, and the
+       capture paths between the functional domains meet setup and hold on scan_clk.
+     - slack check of the sign-off in scan_shift, paths from scan_en to every SCE and test
+       enable pin
+     - passed (run 04)

@@ -79,3 +79,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0
      - SIGNOFF PASS
+   * - 04_root_gates, final
+     - 296b278
+     - GDS
+     - +0.779
+     - 0
+     - +0.119 (fast)
+     - 6 gcell edges, each one track over the reduced capacity
+     - 0 router
+     - 6.53 (die), 2.217 of cells, 65.2% utilization
+   * - 04_root_gates, sign-off slack
+     - 296b278
+     - sign-off (sdc, constrained, exceptions, slack)
+     - +0.800
+     - 0
+     - +0.117
+     -
+     -
+     - slack 60 of 60 items
