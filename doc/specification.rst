@@ -60,10 +60,11 @@ Clocks and modes
      - AHB-Lite slave, hclk registers, clock presence
    * - scan_clk
      - 40.0 ns
-     - every scan flop during shift
+     - every scan flop in shift and capture
 
 The functional clocks are mutually asynchronous. The modes are ``high_rate`` (core on
-clk_hi), ``low_rate`` (core on clk_lo) and ``scan_shift`` (scan_mode and scan_en at 1).
+clk_hi), ``low_rate`` (core on clk_lo) and ``scan_shift`` (scan_mode at 1, with scan_en timed
+as a scan_clk input).
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -558,18 +559,26 @@ Every flop outside the clock switch is a scan flop, in 16 chains balanced within
 changes clock domain only through a lockup latch, and no chain ends on a synchronizer's first
 stage. Clock gates take scan_en on their test enable. scan_out is forced low when scan_mode
 is 0. The scan_shift port budgets are 16 ns of scan_clk in and out (40% of the period).
-scan_en reaches every scan flop through a buffer tree whose delay is not timed in any mode, so
-the tester must change it at least one scan_clk period (40 ns) before the next capture or shift
-edge.
+
+scan_en is an input on scan_clk with the same budget. Its change may arrive up to 16 ns after a
+scan_clk edge and must reach the SCE pin of every scan flop and the test enable of every clock
+gate before the next edge, so shift, capture and the change between them are all timed at the
+slow and fast corners. The layout gives scan_en a buffer tree of its own, with a fanout of at
+most 8 at each level. In scan_shift only scan_mode is held, at 1. Every functional path then
+runs from scan_clk to scan_clk through the test muxes, including the paths between the
+functional clock domains, and meets setup and hold like any other path. The resets are held
+inactive through shift and capture.
 
 Floorplan and budgets
 ---------------------
 
-We size the die from the synthesized netlist. Cells and macros fill 62% of the core, and the
-outline is a 1.5:1 rectangle. With HYPOTHESES at 5, synthesis gives 106,054 cells (10 of them
-SRAMs) and 3.71 mm2 of cell and macro area. The die is then 3,131.0 by 2,086.6 um (6.53 mm2),
-below the 7 mm2 bound with about 0.47 mm2 to spare. The clock tree, hold buffers, port buffers,
-antenna diodes and timing repair add about 18,000 cells, which brings the routed block to 64%.
+The die was sized from the first full synthesis, so that cells and macros filled 62% of the
+core in a 1.5:1 rectangle. With HYPOTHESES at 5, synthesis gave 106,054 cells (10 of them SRAMs)
+and 3.71 mm2 of cell and macro area, and the die came to 3,131.04 by 2,086.56 um (6.53 mm2),
+below the 7 mm2 bound with about 0.47 mm2 to spare. That outline is now frozen, and the
+floorplan takes it as given. The utilization then follows from each netlist, and the floorplan
+check holds it within 4 points of 62%. The clock tree, hold buffers, port buffers, antenna
+diodes and timing repair add about 18,000 cells, which brought the routed block to 64%.
 
 .. list-table::
    :header-rows: 1
@@ -609,8 +618,12 @@ Clock insertion budget
 Every flop and SRAM clock pin must see its clock within 3.0 ns of the clock pin, through the
 glitch-free mux, the test mux and the root gate, with at most 0.6 ns of skew per domain, in both
 rate modes. The budget is held at the slow corner and measured at every corner. The mux, test
-muxes and root gates are placed in a block of rows beside the clock pins, and the tree builder
-buffers each gate's branch from there. The farthest sinks are about 3.7 mm of route away.
+muxes, root gates and each gate's enable flop are placed in a block of rows beside the clock
+pins, and the tree builder buffers each gate's branch from there. The always-on registers on a
+root net are driven through a buffer of their own in that block, so that every root gate sits
+on its root net at the same depth. Otherwise the tree builder groups the gates with their
+enable flops and places them deep in the always-on tree, which delays every gated branch by
+that tree's depth. The farthest sinks are about 3.7 mm of route away.
 
 Phase correction
 ~~~~~~~~~~~~~~~~

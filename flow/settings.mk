@@ -23,8 +23,13 @@ export THREADS = 8
 export DONT_USE_CELLS = sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_IOPad* sg13g2_Filler*
 
 # FLOORPLAN
-export CORE_UTILIZATION = 62
+# The outline was sized at the first synthesis for the starting utilization at 1.5:1, and is frozen.
+# Utilization now moves with the netlist and is held near the starting figure by the floorplan check.
+export DIE_WIDTH = 3131.04
+export DIE_HEIGHT = 2086.56
 export ASPECT_RATIO = 1.5
+export UTILIZATION_TARGET = 62
+export UTILIZATION_TOLERANCE = 4
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export SITE = CoreSite
@@ -52,6 +57,9 @@ export SCAN_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_
 export SCAN_LOCKUP = sg13g2_dllrq_1
 export SCAN_TIE_HIGH = sg13g2_tiehi L_HI
 export SCAN_BAND_HEIGHT = 40
+export SCAN_ENABLE_FANOUT = 8
+export SCAN_ENABLE_LEAF_BUFFER = sg13g2_buf_2
+export SCAN_ENABLE_BUFFER = sg13g2_buf_8
 
 # GRID
 export GRID_RAIL_WIDTH = 0.44
@@ -61,8 +69,8 @@ export GRID_MACRO_METAL5_WIDTH = 2.2
 export GRID_MACRO_METAL5_PITCH = 37.8
 
 # PLACEMENT
-export CLOCK_ROOT_CELLS = u_clock_switch.* u_core_test_mux.* u_gate_* u_tdc_test_mux.* u_dec_test_mux.* u_hclk_test_mux.*
 export CLOCK_ROOT_WIDTH = 60
+export CLOCK_BRANCH_BUFFER = sg13g2_buf_16
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.65
