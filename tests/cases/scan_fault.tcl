@@ -1,8 +1,9 @@
 read_db $::env(NETLIST_DB)
 set block [ord::get_db_block]
 
-# Placement may put buffers into the chain, so the search passes through them.
-proc next_flop {net} {
+# Placement and hold repair may put buffers and delay cells into the chain, and a flop's output
+# may also feed buffered logic, so the search tries every buffer on the net.
+proc find_flop {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             return [$iterm getInst]
@@ -10,11 +11,23 @@ proc next_flop {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            return [next_flop [[$inst findITerm X] getNet]]
+        set master [[$inst getMaster] getName]
+        if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && [[$iterm getMTerm] getName] eq "A"} {
+            set flop [find_flop [[$inst findITerm X] getNet]]
+            if {$flop ne ""} {
+                return $flop
+            }
         }
     }
-    error "no scan flop reads net [$net getName]"
+    return ""
+}
+
+proc next_flop {net} {
+    set flop [find_flop $net]
+    if {$flop eq ""} {
+        error "no scan flop reads net [$net getName]"
+    }
+    return $flop
 }
 
 # FLOP 100 OF CHAIN 5
