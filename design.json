@@ -94,7 +94,7 @@
       "+test=rate_switch +seed=1",
       "+test=resets_stream +seed=1",
       "+test=resets_domains +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=dropout +seed=1",
+      "+test=dropout,dropout_power +seed=1",
       "+test=latency +seed=1",
       "+test=overrun +seed=1",
       "+test=phase_sweep +seed=1",

@@ -20,10 +20,10 @@ CLOCK_SWITCH_SEEDS = 1 2 3
 
 .PHONY: verify verify_bad_cases equivalence equivalence_synth equivalence_final equivalence_bad \
         xprop xprop_rtl xprop_synth xprop_final xprop_bad clock_switch clock_switch_rtl clock_switch_synth clock_switch_final \
-        clock_switch_bad scan_shift scan_shift_bad
+        clock_switch_bad scan_shift scan_shift_bad dropout_gates dropout_gates_bad reset_release_bad
 
-verify: equivalence xprop clock_switch scan_shift
-verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad
+verify: equivalence xprop clock_switch scan_shift dropout_gates
+verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad dropout_gates_bad reset_release_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -125,3 +125,32 @@ scan_shift_bad: $(FINAL_NETLIST)
 	  $(LAYOUT) tests/cases/scan_fault.tcl > $(SCAN_DIR)/bad_chain/patch.log 2>&1
 	! python3 scripts/scan_chains.py $(SCAN_DIR)/bad_chain/slot_sync.v --chains $(SCAN_CHAINS) \
 	  --report $(SCAN_DIR)/bad_chain/chains.txt --include $(SCAN_DIR)/bad_chain/scan_chains.svh
+
+# DROPOUT GATES AND RESET RELEASE
+# The bench runs in the simulator with a probe on the output of every root clock gate. One bad case
+# inverts the test enable of the ingress gate, which must then run in an idle window of a dropout.
+# The other leaves the first stage of the decoder side's reset synchronizer unreset, which lets the
+# extrinsic port take a word one edge before its lower bound.
+BENCH_SIMULATION = $(KIT_MODELS) $(DESIGN_FILES) model/slot_sync_model.sv tb/slot_sync_tb.sv
+DROPOUT_RUN = +test=dropout,dropout_power +seed=1
+RESET_RUN = +test=resets_domains +seed=1
+BAD_DIR = $(VERIFY_DIR)/bad
+
+dropout_gates:
+	$(call simulate,$(VERIFY_DIR)/dropout_gates/rtl.log,BENCH PASS,$(BENCH_SIMULATION) tests/dropout_gates_tb.sv --top dropout_gates_tb $(DROPOUT_RUN))
+
+dropout_gates_bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/inverted_test_enable.sed rtl/slot_sync.sv > $(BAD_DIR)/slot_sync_test_enable.sv
+	@! cmp -s rtl/slot_sync.sv $(BAD_DIR)/slot_sync_test_enable.sv || { echo "tests/cases/inverted_test_enable.sed changed nothing"; exit 1; }
+	$(call simulate_bad,$(VERIFY_DIR)/dropout_gates/bad_test_enable.log,BENCH FAIL,$(subst rtl/slot_sync.sv,$(BAD_DIR)/slot_sync_test_enable.sv,$(BENCH_SIMULATION)) tests/dropout_gates_tb.sv --top dropout_gates_tb $(DROPOUT_RUN))
+	@grep -q "u_gate_ingress: clock edge in idle window" $(VERIFY_DIR)/dropout_gates/bad_test_enable.log || { echo "no edge of the ingress gate was seen in an idle window"; exit 1; }
+
+reset_release_bad:
+	@mkdir -p $(BAD_DIR)
+	sed -f tests/cases/unreset_first_stage.sed rtl/reset_sync.sv > $(BAD_DIR)/reset_sync_unreset_first.sv
+	sed -f tests/cases/unreset_dec_sync.sed rtl/slot_sync.sv > $(BAD_DIR)/slot_sync_dec_sync.sv
+	@grep -q "reset_sync_unreset_first u_dec_reset_sync" $(BAD_DIR)/slot_sync_dec_sync.sv || { echo "tests/cases/unreset_dec_sync.sed changed nothing"; exit 1; }
+	@! grep -q "first_stage <= 1'b0" $(BAD_DIR)/reset_sync_unreset_first.sv || { echo "tests/cases/unreset_first_stage.sed left the reset in"; exit 1; }
+	$(call simulate_bad,$(VERIFY_DIR)/reset_release/bad_dec_sync.log,BENCH FAIL,$(subst rtl/slot_sync.sv,$(BAD_DIR)/slot_sync_dec_sync.sv $(BAD_DIR)/reset_sync_unreset_first.sv,$(BENCH_SIMULATION)) --top slot_sync_tb $(RESET_RUN))
+	@grep -q "extrinsic port after dec_rst_n: transfer at edge" $(VERIFY_DIR)/reset_release/bad_dec_sync.log || { echo "the early release of the extrinsic port was not seen"; exit 1; }
