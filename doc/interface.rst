@@ -192,9 +192,9 @@ Extrinsics
 ----------
 
 The decoder returns, for each codeword, 3,780 extrinsic words in codeword order with the tag
-of that codeword, and dec_extrinsic_last on the 3,780th word. dec_extrinsic_ready falls
-during reset and its handshake, and while the extrinsic FIFO (16 entries) has fewer than four
-free entries. The core reads one word a cycle, so in high-rate mode ready stays high for a
+of that codeword, and dec_extrinsic_last on the 3,780th word. dec_extrinsic_ready is low from the
+assertion of core_rst_n or dec_rst_n to the end of the handshake, and while the extrinsic FIFO
+(16 entries) has fewer than four free entries. The core reads one word a cycle, so in high-rate mode ready stays high for a
 decoder at one word a clk_hi cycle, and in low-rate mode (40 MHz core) it holds a faster decoder
 back. During a link dropout ready is high and words are dropped. A word is used when
 its tag belongs to a codeword that is still held in the ring. Other words are dropped and

@@ -223,10 +223,10 @@ pin through a kit mux, so that shifting never resets a domain.
      - Effect alone
    * - core_rst_n
      - core_clk, both chains of the clock switch
-     - Clears the core. The core side of each FIFO clears. The tdc side of each ingress
-       FIFO and the clk_hi side of each decoder FIFO clear through the handshake below. The
-       decoder port completes any codeword in flight with padding beats. The clock switch
-       returns to clk_hi. hclk registers are kept.
+     - Clears the core. The core side of each FIFO clears. tdc_ready and dec_extrinsic_ready
+       fall at once, and the tdc side of each ingress FIFO and the clk_hi side of each decoder
+       FIFO clear through the handshake below. The decoder port completes any codeword in
+       flight with padding beats. The clock switch returns to clk_hi. hclk registers are kept.
    * - tdc_rst_n
      - tdc_clk side of the ingress FIFOs, TDC time
      - Clears the tdc side. The core side of each ingress FIFO clears through the handshake.
@@ -236,7 +236,9 @@ pin through a kit mux, so that shifting never resets a domain.
      - clk_hi side of the decoder FIFOs, tag counter
      - Clears the decoder side. The core side of both decoder FIFOs clears through the
        handshake. A codeword that the stream reader had started is abandoned, and streaming
-       resumes with the next complete codeword at its first beat.
+       resumes with the next complete codeword at its first beat. EXT_DROPPED and
+       EXT_LENGTH_ERRORS are core registers and keep their counts, although their counters
+       run on clk_hi.
    * - hresetn
      - AHB-Lite slave, hclk registers
      - Clears RATE to high rate, which switches the core back to clk_hi. A core-domain access
@@ -264,7 +266,11 @@ side's logic may be running. Instead:
 A far side whose clock is stopped (core clock during a switch) takes the request when its clock
 runs again. Until then the reset side's pointer holds, so the far side sees a consistent FIFO
 and delivers at most entries that were accepted before the reset. No port accepts a transfer
-between the reset's assertion and the end of the handshake.
+between the reset's assertion and the end of the handshake. The ready of a port whose far side
+is the core (tdc_ready, dec_extrinsic_ready) is therefore also cleared asynchronously by
+core_rst_n, through a reset synchronizer on the port's clock (``u_tdc_core_reset_sync``,
+``u_dec_core_reset_sync``), since the request of step 2 would reach it only two or three
+cycles later. The same synchronizer clears the clk_hi halves of the core's extrinsic counts.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~

@@ -4,6 +4,7 @@ module decoder_port (
     input  logic        dec_clk,              // decoder always-on
     input  logic        decoder_clk,          // decoder branch
     input  logic        dec_rst_n,
+    input  logic        dec_core_rst_n,       // core_rst_n, released on clk_hi
     output logic        dec_symbol_valid,
     input  logic        dec_symbol_ready,
     output logic [63:0] dec_symbol_data,
@@ -373,14 +374,22 @@ module decoder_port (
 
     // Valid, ready and last are taken on the always-on clock, so that words in a dropout are
     // counted and the codeword position stays right. Tag and data stop with the branch.
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
-        if (!dec_rst_n) begin
+    // A word taken in the last cycle before dec_rst_n is still seen here after the reset asserts,
+    // so the busy handshake drops it and it is counted in EXT_DROPPED.
+    always_ff @(posedge dec_clk or negedge dec_core_rst_n) begin
+        if (!dec_core_rst_n) begin
             extrinsic_input_valid <= 1'b0;
             extrinsic_input_ready <= 1'b0;
-            extrinsic_input_last <= 1'b0;
         end else begin
             extrinsic_input_valid <= dec_extrinsic_valid;
             extrinsic_input_ready <= dec_extrinsic_ready;
+        end
+    end
+
+    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+        if (!dec_rst_n) begin
+            extrinsic_input_last <= 1'b0;
+        end else begin
             extrinsic_input_last <= dec_extrinsic_last;
         end
     end
@@ -458,14 +467,26 @@ module decoder_port (
     assign extrinsic_drop_word = extrinsic_transfer & ~extrinsic_push;
     assign length_error = extrinsic_transfer & extrinsic_input_last & (position != LAST_POSITION);
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
-        if (!dec_rst_n) begin
-            position <= 12'd0;
+    // core_rst_n clears ready at once, so that no word is taken while the core side is in reset.
+    // The handshake holds it low after the release until both sides restart.
+    logic ready_rst_n;
+
+    assign ready_rst_n = dec_rst_n & dec_core_rst_n;
+
+    always_ff @(posedge dec_clk or negedge ready_rst_n) begin
+        if (!ready_rst_n) begin
             dec_extrinsic_ready <= 1'b0;
         end else begin
             // Ready falls with three entries still free: the word in the input register, the one
             // that may be taken at the next edge and one for the synchronized read pointer's lag.
             dec_extrinsic_ready <= ~extrinsic_dec_busy & (drop_active | (extrinsic_occupancy < 5'(DEPTH - 3)));
+        end
+    end
+
+    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
+        if (!dec_rst_n) begin
+            position <= 12'd0;
+        end else begin
             if (extrinsic_transfer && extrinsic_input_last) begin
                 position <= 12'd0;
             end else if (extrinsic_transfer && (position != 12'hfff)) begin
@@ -496,13 +517,15 @@ module decoder_port (
     end
 
     // DECODER SIDE COUNTS
+    // EXT_DROPPED and EXT_LENGTH_ERRORS belong to the core, so their clk_hi halves are cleared by
+    // core_rst_n alone and keep counting through dec_rst_n.
     logic [15:0] dec_dropped;
     logic [15:0] dec_dropped_gray;
     logic [15:0] dec_length_errors;
     logic [15:0] dec_length_errors_gray;
 
-    always_ff @(posedge dec_clk or negedge dec_rst_n) begin
-        if (!dec_rst_n) begin
+    always_ff @(posedge dec_clk or negedge dec_core_rst_n) begin
+        if (!dec_core_rst_n) begin
             dec_dropped <= 16'd0;
             dec_dropped_gray <= 16'd0;
             dec_length_errors <= 16'd0;

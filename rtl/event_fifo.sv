@@ -4,6 +4,7 @@ module event_fifo (
     input  logic        tdc_clk,             // tdc always-on
     input  logic        write_clk,           // ingress write branch
     input  logic        tdc_rst_n,
+    input  logic        tdc_core_rst_n,      // core_rst_n, released on tdc_clk
     input  logic        tdc_valid,
     output logic        tdc_ready,
     input  logic [31:0] tdc_data,
@@ -169,22 +170,34 @@ module event_fifo (
         .q     (discard_seen)
     );
 
+    // READY
+    // core_rst_n clears ready at once, so that no event is taken while the core side is in reset.
+    // The handshake holds it low after the release until both sides restart.
+    logic ready_rst_n;
+
+    assign ready_rst_n = tdc_rst_n & tdc_core_rst_n;
+
+    always_ff @(posedge tdc_clk or negedge ready_rst_n) begin
+        if (!ready_rst_n) begin
+            tdc_ready <= 1'b0;
+        end else if (tdc_busy) begin
+            tdc_ready <= 1'b0;
+        end else if (discard_seen) begin
+            tdc_ready <= 1'b1;
+        end else begin
+            tdc_ready <= (occupancy <= 5'(DEPTH - 3));
+        end
+    end
+
+    // DISCARD
     always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
         if (!tdc_rst_n) begin
-            tdc_ready <= 1'b0;
             discarding <= 1'b0;
             discard_flagged <= 1'b0;
             discard_count <= 16'd0;
         end else begin
             discarding <= discard_seen & ~tdc_busy;
             discard_flagged <= input_discard;
-            if (tdc_busy) begin
-                tdc_ready <= 1'b0;
-            end else if (discard_seen) begin
-                tdc_ready <= 1'b1;
-            end else begin
-                tdc_ready <= (occupancy <= 5'(DEPTH - 3));
-            end
             if (transfer && input_discard && (discard_count != 16'hffff)) begin
                 discard_count <= discard_count + 16'd1;
             end

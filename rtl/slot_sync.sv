@@ -197,6 +197,8 @@ module slot_sync #(
     logic tdc_reset_n;
     logic dec_reset_n;
     logic hclk_reset_n;
+    logic tdc_core_reset_n;
+    logic dec_core_reset_n;
 
     reset_sync u_core_reset_sync (
         .clk       (core_clk),
@@ -226,6 +228,21 @@ module slot_sync #(
         .rst_n_out (hclk_reset_n)
     );
 
+    // CORE RESET AT THE PORTS
+    reset_sync u_tdc_core_reset_sync (
+        .clk       (tdc_root_clk),
+        .rst_n_in  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (tdc_core_reset_n)
+    );
+
+    reset_sync u_dec_core_reset_sync (
+        .clk       (dec_root_clk),
+        .rst_n_in  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (dec_core_reset_n)
+    );
+
     // INGRESS
     logic [3:0]        head_valid;
     logic [3:0][31:0]  head_data;
@@ -247,6 +264,7 @@ module slot_sync #(
         .tdc_clk             (tdc_root_clk),
         .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
+        .tdc_core_rst_n      (tdc_core_reset_n),
         .tdc_valid           (tdc_valid[0]),
         .tdc_ready           (tdc_ready[0]),
         .tdc_data            (tdc_data[31:0]),
@@ -269,6 +287,7 @@ module slot_sync #(
         .tdc_clk             (tdc_root_clk),
         .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
+        .tdc_core_rst_n      (tdc_core_reset_n),
         .tdc_valid           (tdc_valid[1]),
         .tdc_ready           (tdc_ready[1]),
         .tdc_data            (tdc_data[63:32]),
@@ -291,6 +310,7 @@ module slot_sync #(
         .tdc_clk             (tdc_root_clk),
         .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
+        .tdc_core_rst_n      (tdc_core_reset_n),
         .tdc_valid           (tdc_valid[2]),
         .tdc_ready           (tdc_ready[2]),
         .tdc_data            (tdc_data[95:64]),
@@ -313,6 +333,7 @@ module slot_sync #(
         .tdc_clk             (tdc_root_clk),
         .write_clk           (ingress_write_clk),
         .tdc_rst_n           (tdc_reset_n),
+        .tdc_core_rst_n      (tdc_core_reset_n),
         .tdc_valid           (tdc_valid[3]),
         .tdc_ready           (tdc_ready[3]),
         .tdc_data            (tdc_data[127:96]),
@@ -787,6 +808,7 @@ module slot_sync #(
         .dec_clk             (dec_root_clk),
         .decoder_clk         (decoder_clk),
         .dec_rst_n           (dec_reset_n),
+        .dec_core_rst_n      (dec_core_reset_n),
         .dec_symbol_valid    (dec_symbol_valid),
         .dec_symbol_ready    (dec_symbol_ready),
         .dec_symbol_data     (dec_symbol_data),

@@ -118,7 +118,7 @@ scheme = "reset"
 modes = ["high_rate", "low_rate"]
 from = ["core_rst_n", "tdc_rst_n", "dec_rst_n"]
 to = ["u_core_reset_sync.*", "u_clock_switch.u_hi_reset_sync.*", "u_clock_switch.u_lo_reset_sync.*",
-      "u_tdc_reset_sync.*", "u_dec_reset_sync.*"]
+      "u_tdc_reset_sync.*", "u_dec_reset_sync.*", "u_tdc_core_reset_sync.*", "u_dec_core_reset_sync.*"]
 reason = "each reset pin asserts asynchronously and is released through a two-flop reset synchronizer in each domain"
 
 [[crossing]]
