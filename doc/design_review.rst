@@ -3,10 +3,12 @@ Design Review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
-plan. Each row gives the failing case, its severity, the fix now in the Slot Synchronizer
-Specification or the reason for none, and the bench run (``+test=NAME``) or flow run that
-covers it. The Status column gives the outcome of that run on the first full pass (the testbench
-and gate simulation in the full sign-off run, the own checks on the final layout).
+plan. Rows L1 to L7 are faults found after the first full pass, and D1 to D5 came from a
+reading of the plan's dropout power revision. Each row gives the failing case, its severity, the
+fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
+(``+test=NAME``) or flow run that covers it. The Status column gives the outcome of that run on
+the revision's full sign-off run (the testbench and gate simulation in the sign-off, the own
+checks on the final layout).
 
 .. list-table::
    :header-rows: 1
@@ -188,11 +190,11 @@ and gate simulation in the full sign-off run, the own checks on the final layout
      - Idle standard-cell power in a dropout is 42% of full load, against 15%. FIFO storage,
        the register file and the always-on clock trees keep their clocks.
      - medium
-     - None yet. Clock gates inferred on register enables brought it to 31% and broke the
-       insertion budget. Gates high in the trees that close in a dropout, and gating of the
-       register file, are needed.
-     - make power_ratio, clock gating trial record
-     - open
+     - Revision 2 stops every register outside the NCO, the dropout and rate control, the
+       register request path, the port-side flags and the switch chains behind nine root gates
+       beside the clock pins, one level deep. About 1,200 flops keep a clock in a dropout.
+     - make power_ratio on the final layout
+     - passed, 9.4%
    * - L4
      - An event presented about 7 us after its time on an empty lane holds back symbol closure
        and restarts the window, so other lanes' events can be judged late and a codeword
@@ -211,4 +213,64 @@ and gate simulation in the full sign-off run, the own checks on the final layout
        capture paths between the functional domains meet setup and hold on scan_clk.
      - slack check of the sign-off in scan_shift, paths from scan_en to every SCE and test
        enable pin
-     - passed (run 04)
+     - passed
+   * - L6
+     - After core_rst_n asserted, tdc_ready and dec_extrinsic_ready stayed high for two or three
+       cycles until the reset request had crossed, so a port took transfers while the core was
+       in reset. dec_rst_n alone also cleared EXT_DROPPED, a core register, and lost the count
+       of a word taken in the cycle before it.
+     - medium
+     - core_rst_n clears both readies at once through a reset synchronizer on the port's clock.
+       The clk_hi halves of the extrinsic counts and the port's valid and ready capture are
+       cleared by core_rst_n alone.
+     - resets_stream, resets_domains, dropout (first transfer and reset checks)
+     - passed
+   * - L7
+     - hresetn alone cleared the register request toggle, which the core took for a new request
+       and repeated the last access (NCO_ADJUST applied twice).
+     - medium
+     - The toggle is cleared only while both hresetn and core_rst_n are asserted.
+     - dropout (D3)
+     - passed
+   * - D1
+     - With tdc_valid capture behind the ingress write gate, an event captured in the last
+       cycle before the gate shuts holds tdc_valid high, and the discard counter counts every
+       cycle.
+     - low
+     - tdc_valid and tdc_ready are captured on the always-on tdc_clk part, and only the data
+       register stops. DISCARD_COUNT equals the events taken in the discard.
+     - dropout (entry with an event offered in the last cycle, DISCARD_COUNT against the events
+       offered)
+     - passed
+   * - D2
+     - The detector gate can shut in a gap of the extrinsic stream, later words fill the FIFO,
+       dec_extrinsic_ready falls, and the decoder gate never shuts while the decoder stalls.
+     - medium
+     - In a dropout the clk_hi side drops every word before the FIFO from its always-on part,
+       so ready stays high and the FIFO empties, and the decoder gate shuts.
+     - dropout (entry in mid-codeword of the return, ready never low, EXT_DROPPED, no edge at
+       the decoder gate), dropout_gates
+     - passed
+   * - D3
+     - The register file was placed in both the hclk and the core_clk domains, so hresetn alone
+       might clear settings or open a gate.
+     - medium
+     - Storage is on core_clk under core_rst_n. hresetn clears only the AHB-Lite slave and the
+       hclk registers and opens no gate.
+     - dropout (hresetn alone, a write in the first hclk cycle after it, settings read back)
+     - passed
+   * - D4
+     - tdc_rst_n alone in a dropout restarts the TDC time count that the NCO follows, so the
+       NCO loses its anchor and the loop must reacquire.
+     - medium
+     - While TDC time is invalid in a dropout the NCO runs on its measured rate in core cycles,
+       and re-bases on TDC time once it is valid again, keeping its symbol count.
+     - dropout (tdc_rst_n alone at the minimum length, then traffic against the model)
+     - passed
+   * - D5
+     - A case value on scan_en in scan_shift removes every arc from the port, so neither its
+       tree nor capture can be timed.
+     - medium
+     - scan_shift holds scan_mode alone (L5).
+     - slack check of the sign-off in scan_shift at the slow and fast corners
+     - passed

@@ -1,6 +1,6 @@
 include = ["signoff/slot_sync.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-patience = 3
+patience = 10
 
 [files]
 synth = "build/synth/slot_sync.v"
