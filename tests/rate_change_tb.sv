@@ -4,7 +4,11 @@ module rate_change_tb;
 
   import slot_sync_model_pkg::*;
 
+`ifdef PORT_DELAY_NS
+  slot_sync_tb #(.PORT_DELAY_NS(`PORT_DELAY_NS)) bench ();
+`else
   slot_sync_tb bench ();
+`endif
 
   localparam int LANES = 4;
   localparam logic [3:0] TRAFFIC_PIXEL = 15;

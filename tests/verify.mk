@@ -151,7 +151,12 @@ $(SDF_DIR)/%.sdf: $(FINAL_DB) $$(SDF_SPEF_$$*) scripts/write_sdf.tcl $(SIMULATIO
 	@grep -i "unannotated" $(SDF_DIR)/$*.log
 	@mv $@.part $@
 
-timed_arguments = $(NETLIST_SIMULATION) $(FINAL_NETLIST) $(call rate_change_run,$(firstword $(RATE_CHANGE_SEEDS))) \
+# The timed runs change the inputs 4.0 ns after each clock edge, later than the slowest port register's
+# clock (3.6 ns at the slow corner) and within every port budget at both corners.
+PORT_DELAY_NS = 4.0
+
+timed_arguments = +define+PORT_DELAY_NS=$(PORT_DELAY_NS) $(NETLIST_SIMULATION) $(FINAL_NETLIST) \
+  $(call rate_change_run,$(firstword $(RATE_CHANGE_SEEDS))) \
   $(call sdf_annotation,$(1),$(RATE_CHANGE_SCOPE),$(SDF_DIR)/$(1).sdf) \
   $(call timing_check_report,$(RATE_CHANGE_DIR)/timing_checks_$(1).txt)
 
