@@ -343,7 +343,9 @@ own_checks: verify verify_bad_cases check_route_bad check_top_metal check_top_me
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off.
 signoff:
-	$(MAKE) layout views check_floorplan check_final check_route clock_report own_checks
+	$(MAKE) layout views check_floorplan check_final check_route
+	$(call listed_check,clock_report)
+	$(MAKE) own_checks
 	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(BUILD)/signoff/full
 
 clean:

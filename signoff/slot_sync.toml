@@ -130,8 +130,8 @@ reason = "the register port watches the core reset pin through a two-flop synchr
 [[crossing]]
 scheme = "other"
 modes = ["scan_shift"]
-from = ["core_rst_n", "tdc_rst_n", "dec_rst_n"]
-reason = "in scan mode each reset synchronizer is bypassed by its raw pin, so that shifting never resets a domain; the resets are held inactive during shift"
+from = ["core_rst_n", "tdc_rst_n", "dec_rst_n", "hresetn"]
+reason = "in scan mode each reset synchronizer is bypassed by its raw pin, so that shifting never resets a domain; the resets are held inactive during shift and capture"
 
 # ALLOWED STRUCTURE
 [[allow]]
