@@ -204,24 +204,38 @@ scan_shift_bad: $(FINAL_NETLIST)
 	  --report $(SCAN_DIR)/bad_chain/chains.txt --include $(SCAN_DIR)/bad_chain/scan_chains.svh
 
 # DROPOUT GATES AND RESET RELEASE
-# The bench runs in the simulator with a probe on the output of every root clock gate. One bad case
-# inverts the test enable of the ingress gate, which must then run in an idle window of a dropout.
-# The other leaves the first stage of the decoder side's reset synchronizer unreset, which lets the
-# extrinsic port take a word one edge before its lower bound.
+# The bench runs in the simulator with a probe on the output of every root clock gate. Each gate case
+# below holds one gate open in a dropout, which must then run in an idle window: the ingress and
+# histogram gates with their test enables inverted, the ingress write gate with one lane's quiet flag
+# stuck low, and the decoder gate with its enable stuck high. None of these changes an output of the
+# block, so only a probe on the gate can see them. The reset case leaves the first stage of the
+# decoder side's reset synchronizer unreset, which lets the extrinsic port take a word one edge before
+# its lower bound.
 BENCH_SIMULATION = $(KIT_MODELS) $(DESIGN_FILES) model/slot_sync_model.sv tb/slot_sync_tb.sv
 DROPOUT_RUN = +test=dropout,dropout_power +seed=1
 RESET_RUN = +test=resets_domains +seed=1
 BAD_DIR = $(VERIFY_DIR)/bad
+# case, RTL file that it edits, gate whose edge must be seen
+GATE_CASES = inverted_test_enable:slot_sync:u_gate_ingress \
+             inverted_histogram_test_enable:slot_sync:u_gate_histogram \
+             write_quiet_stuck:ingress_gate_control:u_gate_ingress_write \
+             decoder_gate_stuck:decoder_gate_control:u_gate_decoder
 
 dropout_gates:
 	$(call simulate,$(VERIFY_DIR)/dropout_gates/rtl.log,BENCH PASS,$(BENCH_SIMULATION) tests/dropout_gates_tb.sv --top dropout_gates_tb $(DROPOUT_RUN))
 
+# $(call gate_case,CASE,MODULE,GATE)
+define gate_case
+	@mkdir -p $(BAD_DIR)/$(1)
+	sed -f tests/cases/$(1).sed rtl/$(2).sv > $(BAD_DIR)/$(1)/$(2).sv
+	@! cmp -s rtl/$(2).sv $(BAD_DIR)/$(1)/$(2).sv || { echo "tests/cases/$(1).sed changed nothing"; exit 1; }
+	$(call simulate_bad,$(VERIFY_DIR)/dropout_gates/bad_$(1).log,BENCH FAIL,$(subst rtl/$(2).sv,$(BAD_DIR)/$(1)/$(2).sv,$(BENCH_SIMULATION)) tests/dropout_gates_tb.sv --top dropout_gates_tb $(DROPOUT_RUN))
+	@grep -q "$(3): clock edge in idle window" $(VERIFY_DIR)/dropout_gates/bad_$(1).log || { echo "no edge of $(3) was seen in an idle window with tests/cases/$(1).sed"; exit 1; }
+
+endef
+
 dropout_gates_bad:
-	@mkdir -p $(BAD_DIR)
-	sed -f tests/cases/inverted_test_enable.sed rtl/slot_sync.sv > $(BAD_DIR)/slot_sync_test_enable.sv
-	@! cmp -s rtl/slot_sync.sv $(BAD_DIR)/slot_sync_test_enable.sv || { echo "tests/cases/inverted_test_enable.sed changed nothing"; exit 1; }
-	$(call simulate_bad,$(VERIFY_DIR)/dropout_gates/bad_test_enable.log,BENCH FAIL,$(subst rtl/slot_sync.sv,$(BAD_DIR)/slot_sync_test_enable.sv,$(BENCH_SIMULATION)) tests/dropout_gates_tb.sv --top dropout_gates_tb $(DROPOUT_RUN))
-	@grep -q "u_gate_ingress: clock edge in idle window" $(VERIFY_DIR)/dropout_gates/bad_test_enable.log || { echo "no edge of the ingress gate was seen in an idle window"; exit 1; }
+	$(foreach case,$(GATE_CASES),$(call gate_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case)))))
 
 reset_release_bad:
 	@mkdir -p $(BAD_DIR)
