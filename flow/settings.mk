@@ -86,7 +86,10 @@ export TIMING_MODES = high_rate low_rate scan_shift
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.3
-export CTS_MACRO_LEAD = 0.25
+# The SRAM clock pins are built this far ahead of the registers. A lead of 0.25 ns made the tree
+# builder pad every branch of core_clk and clk_hi by about 1.1 ns (insertion 3.5 ns); 0.1 ns keeps every
+# SRAM ahead of its capture registers with an insertion of 2.4 ns at the tree.
+export CTS_MACRO_LEAD = 0.1
 export SCAN_PERIOD = 40.0
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.1
