@@ -43,11 +43,12 @@ check_floorplan: $(FLOW_DIR)/place.odb
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so a stage reruns on new content and
-# never on a new date alone.
+# never on a new date alone. Each make writes its own temporary file, so that two makes side by side
+# can check the same stamp.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 $(STAMPS)/synth.sum: FORCE
