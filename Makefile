@@ -127,6 +127,27 @@ $(FLOW_DIR)/timing.done: $(STAMPS)/timing.sum
 	@cat $(FLOW_DIR)/reports/timing.txt
 	@touch $@
 
+# TREE TRIALS
+# The tree stage alone on the final placement, with another SRAM lead or other tree options, reported
+# from placement estimates in build/flow/trials/TRIAL.txt. Nothing is written back to the layout.
+#   make cts_trial TRIAL=no_lead TRIAL_LEAD=0
+TRIAL ?= trial
+TRIAL_LEAD ?= $(CTS_MACRO_LEAD)
+TRIAL_SCAN ?= 1
+TRIAL_ARGS ?= -max_skew $(CTS_MAX_SKEW) -no_gate_clones -latency_as_skew
+TRIAL_THREADS ?= 4
+TRIAL_DIR = $(FLOW_DIR)/trials
+
+.PHONY: cts_trial
+
+cts_trial: $(FLOW_DIR)/place.odb
+	@mkdir -p $(TRIAL_DIR)
+	@TRIAL_LEAD=$(TRIAL_LEAD) TRIAL_SCAN=$(TRIAL_SCAN) TRIAL_ARGS="$(TRIAL_ARGS)" THREADS=$(TRIAL_THREADS) \
+	  TRIAL_REPORT=$(TRIAL_DIR)/$(TRIAL).txt $(LAYOUT) scripts/cts_trial.tcl > $(TRIAL_DIR)/$(TRIAL).log 2>&1 \
+	  || { tail -n 20 $(TRIAL_DIR)/$(TRIAL).log; exit 1; }
+	@grep "CTS-0901" $(TRIAL_DIR)/$(TRIAL).log | head -n 1
+	@cat $(TRIAL_DIR)/$(TRIAL).txt
+
 # HAND-OFF VIEWS
 # Built from the final layout into $(VIEWS_DIR). The abstract and the timing models are also committed
 # under views/, and make update_views copies them there from a build. Their settings stand here, since
