@@ -194,7 +194,7 @@ checks on the final layout).
        register request path, the port-side flags and the switch chains behind nine root gates
        beside the clock pins, one level deep. About 1,200 flops keep a clock in a dropout.
      - make power_ratio on the final layout
-     - passed, 9.4%
+     - passed, 9.2%
    * - L4
      - An event presented about 7 us after its time on an empty lane holds back symbol closure
        and restarts the window, so other lanes' events can be judged late and a codeword

@@ -186,24 +186,24 @@ the ports), and the report checks that every branch clock gate was shut through 
      - Clock tree, mW
      - SRAMs, mW
    * - Full load
-     - 71.12
-     - 36.34
-     - 8.87
-     - 25.91
+     - 74.62
+     - 36.84
+     - 8.96
+     - 28.82
      - 44.90
    * - Idle
-     - 29.94
-     - 16.03
-     - 0.19
-     - 13.72
+     - 6.86
+     - 2.88
+     - 0.18
+     - 3.81
      - 0.01
 
-The dumps annotate every pin of the netlist (451,672 pins). Idle standard-cell power is 42.1% of
-full load, against the specification's limit of 15%, so this target is not met. The idle figure
-comes mostly from registers and clock tree leaves that keep their clock in a dropout, because
-they hold their value through a multiplexer and not behind a clock gate: the clock trees of the
-always-on core branch, tdc_clk, the decoder side of clk_hi and hclk, the decoder port's FIFOs, the
-tdc side of the ingress FIFOs, the register file and the NCO.
+The dumps annotate every pin of the netlist (453,221 pins). Idle standard-cell power is 9.2% of
+full load, within the specification's limit of 15%, on the layout of commit d59b90c. In a dropout
+nine root gates stop every register but about 1,200: the NCO, the dropout and rate control, the
+register request path, the tdc side's port flags and discard counters, the extrinsic discard, the
+AHB-Lite slave and the switch's own chains. ``make power_ratio`` gives the power of each clock and
+branch in both windows.
 
 IR drop
 -------

@@ -124,3 +124,48 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      -
      - slack 60 of 60 items
+   * - 08_dropout_revision, trial with the earlier flow
+     - 85f2aa7
+     - GDS
+     - +0.606
+     - 0
+     - +0.120 (fast)
+     -
+     - 0 router
+     - idle power 10.8% of full load, insertion 2.753 ns
+   * - 08_dropout_revision, final
+     - efee03d
+     - GDS
+     - +0.621
+     - 0
+     - +0.119 (fast)
+     -
+     - 0 router
+     - 6.53 (die), 2.217 of cells, 65.2% utilization, idle power 10.5%, insertion 3.551 ns
+   * - 08_dropout_revision, capacitance margin trial (not merged)
+     - from f545c49
+     - GDS
+     - +0.603
+     - 0
+     - +0.130 (fast)
+     -
+     - 0 router
+     - insertion 3.187 ns (clk_hi), core_clk 2.961 ns
+   * - 09_clock_lead, tree trials (lead 0.25, none, 0.05, 0.1 ns)
+     - d59b90c
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - core_clk latest 3.516, 2.391, 2.341, 2.431 ns at placement estimates
+   * - 09_clock_lead, final
+     - d59b90c
+     - GDS
+     - +0.614
+     - 0
+     - +0.120 (fast)
+     -
+     - 0 router
+     - 6.53 (die), 2.187 of cells, 64.7% utilization, idle power 9.2%, insertion 2.414 ns
