@@ -364,11 +364,14 @@ own_checks: verify verify_bad_cases check_route_bad check_top_metal check_top_me
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures.
+SIGNOFF_RECORD ?=
+
 signoff:
 	$(MAKE) layout views check_floorplan check_final check_route
 	$(call listed_check,clock_report)
 	$(MAKE) own_checks
-	signoff run $(SIGNOFF_CONFIG) -j 10 --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(STAMPS)
