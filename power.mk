@@ -62,6 +62,7 @@ power_ratio: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.vcd
 # cells of one branch.
 power_ratio_bad: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.vcd
 	$(call power_report,$(POWER_DIR)/workload,$(POWER_DIR)/workload/activity.vcd,$(POWER_SCOPE))
+	$(call power_report,$(POWER_DIR)/idle,$(POWER_DIR)/idle/activity.vcd,$(POWER_SCOPE))
 	$(call power_report,$(POWER_DIR)/bad_load_as_idle,$(POWER_DIR)/workload/activity.vcd,$(POWER_SCOPE))
 	@if $(POWER_JUDGE) --workload $(POWER_DIR)/workload --idle $(POWER_DIR)/bad_load_as_idle \
 	    > $(POWER_DIR)/bad_load_as_idle/ratio.txt; then \
