@@ -98,7 +98,7 @@ checks on the final layout).
      - Clock pins at the east end of the south group, muxes and root gates beside them,
        spines to the branches. Measured at every corner, held at slow.
      - clock report on the final layout (make clock_report)
-     - passed, core_clk skew 0.565 ns of 0.6
+     - passed, insertion 2.414 ns (clk_hi), core_clk skew 0.324 ns of 0.6 (run 09)
    * - R12
      - The stage budget assumed ideal clocks.
      - medium

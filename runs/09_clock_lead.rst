@@ -130,3 +130,7 @@ The layout of commit d59b90c routed with no router marker and met timing in ever
      - 9.2% (6.86 of 74.62 mW)
 
 The shorter trees also take 1.1 mW off the idle window. own:clock_report is off the pending list.
+
+Excerpts: runs/excerpts/layout_final_d59b90c.txt (final report of the layout),
+runs/excerpts/clock_high_rate_slow_d59b90c.txt and runs/excerpts/clock_scan_shift_slow_d59b90c.txt
+(clock report).
