@@ -26,6 +26,10 @@ report_worst_slack -min >> $reports/global_route_slack.rpt
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The sign-off's slow corner scales the extracted capacitance by 1.12, so each capacitance limit is
+# held with a margin here and in the repair on extracted wires below: a repair buffer driving 870 um
+# of wire had 284 fF extracted, within the limit of 300 fF, and 318 fF at the sign-off.
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -64,7 +68,8 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # SRAMs at the fast corner, so hold is repaired once more on the routed layout. The repair routes
 # its changes and puts the fillers back.
 repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -design_args [list -cap_margin $::env(ROUTE_CAP_MARGIN)]
 check_placement
 check_antennas -report_file $reports/route_antennas.rpt
 

@@ -86,10 +86,11 @@ export TIMING_MODES = high_rate low_rate scan_shift
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.3
-# The SRAM clock pins are built this far ahead of the registers. A lead of 0.25 ns made the tree
-# builder pad every branch of core_clk and clk_hi by about 1.1 ns (insertion 3.5 ns); 0.1 ns keeps every
-# SRAM ahead of its capture registers with an insertion of 2.4 ns at the tree.
-export CTS_MACRO_LEAD = 0.1
+# The SRAM clock pins are built this far ahead of the registers. The tree builder answers the lead
+# unevenly (make cts_trial, runs/09): 0.25 ns padded every branch of core_clk and clk_hi by about
+# 1.1 ns (insertion 3.5 ns), 0.15 ns by 0.7 ns, and 0.1 ns left one SRAM 0.005 ns behind its capture
+# register once routed. 0.2 ns holds every SRAM 0.17 ns or more ahead, with an insertion of 2.65 ns.
+export CTS_MACRO_LEAD = 0.2
 export SCAN_PERIOD = 40.0
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.1
@@ -106,6 +107,9 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_SETUP_MARGIN = 0.05
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
+# Percent of each capacitance limit kept in hand in the repairs at routing: the sign-off's slow corner
+# scales extracted capacitance by 1.12.
+export ROUTE_CAP_MARGIN = 12
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # GDS
