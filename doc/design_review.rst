@@ -98,7 +98,7 @@ checks on the final layout).
      - Clock pins at the east end of the south group, muxes and root gates beside them,
        spines to the branches. Measured at every corner, held at slow.
      - clock report on the final layout (make clock_report)
-     - passed, insertion 2.414 ns (clk_hi), core_clk skew 0.324 ns of 0.6 (run 09)
+     - passed, insertion 2.672 ns (clk_hi), core_clk skew 0.390 ns of 0.6 (run 09)
    * - R12
      - The stage budget assumed ideal clocks.
      - medium
@@ -194,7 +194,7 @@ checks on the final layout).
        register request path, the port-side flags and the switch chains behind nine root gates
        beside the clock pins, one level deep. About 1,200 flops keep a clock in a dropout.
      - make power_ratio on the final layout
-     - passed, 9.2%
+     - passed, 9.6%
    * - L4
      - An event presented about 7 us after its time on an empty lane holds back symbol closure
        and restarts the window, so other lanes' events can be judged late and a codeword

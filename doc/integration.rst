@@ -186,20 +186,20 @@ the ports), and the report checks that every branch clock gate was shut through 
      - Clock tree, mW
      - SRAMs, mW
    * - Full load
-     - 74.62
-     - 36.84
-     - 8.96
-     - 28.82
+     - 72.12
+     - 36.83
+     - 9.30
+     - 25.99
      - 44.90
    * - Idle
-     - 6.86
+     - 6.92
      - 2.88
-     - 0.18
-     - 3.81
+     - 0.19
+     - 3.86
      - 0.01
 
-The dumps annotate every pin of the netlist (453,221 pins). Idle standard-cell power is 9.2% of
-full load, within the specification's limit of 15%, on the layout of commit d59b90c. In a dropout
+The dumps annotate every pin of the netlist (458,510 pins). Idle standard-cell power is 9.6% of
+full load, within the specification's limit of 15%, on the layout of commit 3df9f57. In a dropout
 nine root gates stop every register but about 1,200: the NCO, the dropout and rate control, the
 register request path, the tdc side's port flags and discard counters, the extrinsic discard, the
 AHB-Lite slave and the switch's own chains. ``make power_ratio`` gives the power of each clock and

@@ -615,10 +615,10 @@ At the slow corner with 5% derates and the 0.27 ns setup uncertainty, a stage of
 core clock has about 7.6 ns of logic and wire with ideal clocks, after 0.41 ns of clock-to-output
 and 0.34 ns of setup. Skew and clock derating between branches take about 0.8 ns more, so the
 RTL is pipelined for 6.8 ns a stage. The ring SRAM's access time is 7.6 ns derated, so its data
-goes straight into a register, and each SRAM clock pin is built to arrive 0.1 ns ahead of the
+goes straight into a register, and each SRAM clock pin is built to arrive 0.2 ns ahead of the
 flops of its branch, so that no SRAM is clocked after the registers that capture its read data.
-A lead of 0.25 ns made the tree builder delay every branch of the core by about 1.1 ns, past the
-insertion budget. The histogram SRAM (5.3 ns) leaves about 2 ns for its forwarding logic.
+The tree builder answers the lead unevenly: 0.25 ns delayed every branch of the core by about
+1.1 ns, past the insertion budget, and 0.1 ns left too little margin once routed. The histogram SRAM (5.3 ns) leaves about 2 ns for its forwarding logic.
 
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -151,7 +151,7 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0 router
      - insertion 3.187 ns (clk_hi), core_clk 2.961 ns
-   * - 09_clock_lead, tree trials (lead 0.25, none, 0.05, 0.1 ns)
+   * - 09_clock_lead, tree trials (lead 0.25, none, 0.05, 0.1, 0.15, 0.2 ns)
      - d59b90c
      - clock tree
      -
@@ -159,8 +159,8 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      -
      -
-     - core_clk latest 3.516, 2.391, 2.341, 2.431 ns at placement estimates
-   * - 09_clock_lead, final
+     - core_clk latest 3.516, 2.391, 2.341, 2.431, 3.100, 2.652 ns at placement estimates
+   * - 09_clock_lead, lead 0.1 ns
      - d59b90c
      - GDS
      - +0.614
@@ -169,3 +169,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0 router
      - 6.53 (die), 2.187 of cells, 64.7% utilization, idle power 9.2%, insertion 2.414 ns
+   * - 09_clock_lead, lead 0.1 ns with the capacitance margin at routing
+     - from d59b90c
+     - GDS
+     - +0.597
+     - 0
+     - +0.123 (fast)
+     -
+     - 0 router
+     - electrical passes; one SRAM 0.005 ns behind its capture register
+   * - 09_clock_lead, lead 0.2 ns with the capacitance margin, final
+     - 3df9f57
+     - GDS
+     - +0.738
+     - 0
+     - +0.118 (fast)
+     -
+     - 0 router
+     - 6.53 (die), 2.211 of cells, 65.1% utilization, insertion 2.672 ns
