@@ -208,10 +208,11 @@ branch in both windows.
 IR drop
 -------
 
-The sign-off command's power and ir checks were run on the final layout of commit f52104f with the
-feed points above as the only sources (``signoff run`` with ``--only power,ir``, which reads
-``signoff/power_sources.toml`` through the configuration). Its power comes from the whole workload run (140 us)
-rather than a window, so it differs from the table above.
+The sign-off command's power and ir checks ran on the final layout of commit 3df9f57 in the
+release run (``make signoff`` from a clean checkout of eceb923), with the feed points above as the
+only sources, which it reads from ``signoff/power_sources.toml`` through the configuration. Its
+power comes from the whole workload run (140 us) rather than a window, so it differs from the
+table above.
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +221,16 @@ rather than a window, so it differs from the table above.
      - Value
      - Limit
    * - Power, all
-     - 125.8 mW
+     - 126.8 mW
      -
    * - Power, SRAMs
      - 34.1 mW
      -
    * - Static drop, VDD
-     - 1.5 mV (0.12%)
+     - 1.1 mV (0.092%)
      - 3%
    * - Static drop, VSS
-     - 0.9 mV (0.07%)
+     - 1.02 mV (0.085%)
      - 3%
 
 The 3% per rail is the block's share of the chip's budget. The drop in the chip's grid and

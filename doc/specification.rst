@@ -339,7 +339,7 @@ symbol S (16 bits), the codeword position Q of S (0 to 3,779) and the loop's per
 correction P_adj (signed, 24 bits, in 2^-16 ticks). The period in use is P = PERIOD_HI or
 PERIOD_LO plus P_adj.
 
-* Anchor. When the synchronized tdc_time_valid first rises, or when |now - B_int| exceeds 64
+* Anchor. When the synchronized tdc_time_valid first rises, or when abs(now - B_int) exceeds 64
   periods, B_int is set to (now * 1024 - 16 * P_int) with its low 12 bits cleared, its fraction
   to 0, S to 0 and Q to 0. The anchor is thus on a 4,096-tick grid.
 * Advance. In each core cycle with valid TDC time, if now * 1024 - B_int (signed) is at least

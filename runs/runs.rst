@@ -187,3 +187,12 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0 router
      - 6.53 (die), 2.211 of cells, 65.1% utilization, insertion 2.672 ns
+   * - 10_release, make signoff from a clean checkout
+     - eceb923
+     - sign-off
+     - +0.737
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF OPEN (mutants listed), 29 checks passed, IR 0.092%, 95 minutes
