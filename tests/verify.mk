@@ -23,8 +23,9 @@ CLOCK_SWITCH_SEEDS = 1 2 3
         clock_switch_bad scan_shift scan_shift_bad rate_change rate_change_rtl rate_change_netlist rate_change_final \
         rate_change_timed rate_change_bad dropout_gates dropout_gates_bad reset_release_bad
 
-verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates
-verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad
+verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan_out_quiet mapper_proof
+verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad \
+                  scan_out_quiet_bad mapper_proof_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -245,3 +246,6 @@ reset_release_bad:
 	@! grep -q "first_stage <= 1'b0" $(BAD_DIR)/reset_sync_unreset_first.sv || { echo "tests/cases/unreset_first_stage.sed left the reset in"; exit 1; }
 	$(call simulate_bad,$(VERIFY_DIR)/reset_release/bad_dec_sync.log,BENCH FAIL,$(subst rtl/slot_sync.sv,$(BAD_DIR)/slot_sync_dec_sync.sv $(BAD_DIR)/reset_sync_unreset_first.sv,$(BENCH_SIMULATION)) --top slot_sync_tb $(RESET_RUN))
 	@grep -q "extrinsic port after dec_rst_n: transfer at edge" $(VERIFY_DIR)/reset_release/bad_dec_sync.log || { echo "the early release of the extrinsic port was not seen"; exit 1; }
+
+include tests/scan_out.mk
+include tests/mapper_proof.mk
