@@ -302,6 +302,27 @@ clock_report: $(CLOCK_LAYOUT)
 	  grep -h '^FAIL' $(FLOW_DIR)/reports/clock/$${mode}_$$corner.txt || true; \
 	done; done; exit $$status
 
+# CONSTRAINT BOUNDS OF EACH GRADE
+# Every period, setup uncertainty, port budget and max delay of the three modes at each grade's clk_hi
+# period. At 9.009 ns they must equal those of the released constraints (tests/cases/
+# sdc_bounds_released.txt, listed from release 1.0 by the same script), and the 8.0 ns grade's list must
+# differ from them, or the comparison has gone blind.
+GRADE_PERIODS = 9.009 8.0
+BOUNDS_DIR = $(BUILD)/constraints
+
+.PHONY: sdc_bounds
+
+sdc_bounds: $(SDC_INPUTS) scripts/sdc_bounds.tcl
+	@mkdir -p $(BOUNDS_DIR)
+	@for period in $(GRADE_PERIODS); do \
+	  $(TCL) scripts/sdc_bounds.tcl $$period $(TIMING_MODES) > $(BOUNDS_DIR)/bounds_$$period.txt || exit 1; done
+	@diff tests/cases/sdc_bounds_released.txt $(BOUNDS_DIR)/bounds_9.009.txt \
+	  || { echo "the 9.009 ns constraints differ from the released ones"; exit 1; }
+	@! cmp -s tests/cases/sdc_bounds_released.txt $(BOUNDS_DIR)/bounds_8.0.txt \
+	  || { echo "the 8.0 ns constraints equal the released ones"; exit 1; }
+	@grep max_delay $(BOUNDS_DIR)/bounds_8.0.txt
+	@echo "constraint bounds: 9.009 ns as released, $$(diff tests/cases/sdc_bounds_released.txt $(BOUNDS_DIR)/bounds_8.0.txt | grep -c '^>') bounds follow the 8.0 ns period"
+
 # CONTINUOUS INTEGRATION
 # CI runs the function checks beside the flow to detailed routing. The early sign-off reads the
 # placed design while the tree and routing are built, and the sign-off's macro, grid, routing and
@@ -359,7 +380,7 @@ define listed_check
 
 endef
 
-own_checks: verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad
+own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad
 	$(call listed_check,power_ratio)
 
 # SIGN-OFF

@@ -27,9 +27,9 @@ set_output_delay {*}[at_mean_arrival tdc_clk] -max 4.0 $tdc_outputs
 set_output_delay {*}[at_mean_arrival tdc_clk] -min 0.0 $tdc_outputs
 
 # DECODER
-set_input_delay {*}[at_mean_arrival clk_hi] -max 4.5 $dec_inputs
+set_input_delay {*}[at_mean_arrival clk_hi] -max $dec_budget $dec_inputs
 set_input_delay {*}[at_mean_arrival clk_hi] -min 0.0 $dec_inputs
-set_output_delay {*}[at_mean_arrival clk_hi] -max 4.5 $dec_outputs
+set_output_delay {*}[at_mean_arrival clk_hi] -max $dec_budget $dec_outputs
 set_output_delay {*}[at_mean_arrival clk_hi] -min 0.0 $dec_outputs
 
 # REGISTER PORT
@@ -47,7 +47,7 @@ set_input_delay 0.0 -clock tdc_clk [get_ports tdc_rst_n]
 set_input_delay 0.0 -clock clk_hi [get_ports dec_rst_n]
 # core_rst_n reaches the switch chains' synchronizers on clk_hi and clk_lo, the core's reset
 # synchronizer and, as data, the register port's reset monitor on hclk.
-set_max_delay 9.009 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $hi_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Release is resynchronized in every domain, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # tdc_rst_n reaches the tdc_clk reset synchronizer alone.
@@ -55,7 +55,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports tdc_rst_n]
 # Release is resynchronized, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports tdc_rst_n]
 # dec_rst_n reaches the decoder side's clk_hi reset synchronizer alone.
-set_max_delay 9.009 -ignore_clock_latency -from [get_ports dec_rst_n]
+set_max_delay $hi_period -ignore_clock_latency -from [get_ports dec_rst_n]
 # Release is resynchronized, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports dec_rst_n]
 # hresetn is released synchronously to hclk, as the AHB-Lite protocol requires of the bus's reset
@@ -73,7 +73,7 @@ if {[llength [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]]}
     # Outside shift a chain's input is ignored, so it is a static input, bounded to one clk_hi
     # period, the fastest clock at a chain's first flop. The input delay above only gives the
     # timer a start.
-    set_max_delay 9.009 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_max_delay $hi_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     # Static outside shift, so no hold requirement.
     set_false_path -hold -from [get_ports {scan_in[*]}]
 }
@@ -81,7 +81,7 @@ set lockups [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockups]} {
     # Where a chain changes clock tree it passes a lockup latch, and the link may join unrelated
     # clocks. It is bounded like a crossing, to one clk_hi period.
-    set_max_delay 9.009 -ignore_clock_latency -through $lockups
+    set_max_delay $hi_period -ignore_clock_latency -through $lockups
     # Outside shift every scan flop takes its functional input (scan_en is 0 above), so the link
     # is never read and has no hold requirement. scan_shift times its hold.
     set_false_path -hold -through $lockups
@@ -90,11 +90,11 @@ if {[llength $lockups]} {
 # REGISTER PORT CROSSINGS
 # RATE select into both switch chains, and the chains' enables and divided clocks back to the
 # register port's synchronizers. Bounded to one clk_hi period.
-set_max_delay 9.009 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_hi]
+set_max_delay $hi_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_hi]
 # The chain's synchronizer resolves whatever it samples, so no hold is required.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_hi]
 # The clk_hi chain's enable and divided clock into the register port's synchronizers.
-set_max_delay 9.009 -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks hclk]
+set_max_delay $hi_period -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks hclk]
 # The hclk synchronizer resolves whatever it samples, so no hold is required.
 set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks hclk]
 # RATE select into the clk_lo chain, bounded to one hclk period, the faster of the two.

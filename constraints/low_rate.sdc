@@ -19,12 +19,12 @@ source [file join [file dirname [info script]] functional.tcl]
 # The decoder FIFOs send symbol read pointers, extrinsic write pointers and the drop and error
 # counts (all Gray), reset handshakes and dec_rst_n's assertion on the core side's pointers into
 # the core. The bound is one clk_hi period, the faster clock.
-set_max_delay 9.009 -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks core_clk]
+set_max_delay $hi_period -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks core_clk]
 # The core synchronizers resolve whatever they sample, so no hold is required.
 set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks core_clk]
 # In the other direction go symbol write pointers and extrinsic read pointers (Gray), the
 # extrinsic drop flag, reset handshakes and core_rst_n's assertion on the clk_hi side's pointers.
-set_max_delay 9.009 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks clk_hi]
+set_max_delay $hi_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks clk_hi]
 # The clk_hi synchronizers resolve whatever they sample, so no hold is required.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks clk_hi]
 # Ingress FIFO write pointers (Gray), TDC time (Gray) and its valid flag, reset handshakes and

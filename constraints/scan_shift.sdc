@@ -49,7 +49,7 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $port_outputs
 # that it reaches.
 set_input_delay 0.0 -clock scan_clk [get_ports {core_rst_n tdc_rst_n dec_rst_n hresetn}]
 # core_rst_n also reaches the switch chains' synchronizers, on clk_hi and clk_lo.
-set_max_delay 9.009 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $hi_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Resets are held inactive through shift and capture, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # tdc_rst_n, dec_rst_n and hresetn reach scan_clk flops alone in shift.
@@ -60,11 +60,11 @@ set_false_path -hold -from [get_ports {tdc_rst_n dec_rst_n hresetn}]
 # SWITCH CROSSINGS
 # The switch chains and dividers keep their own clocks in shift. RATE select comes from a
 # register on scan_clk here, bounded to one clk_hi period.
-set_max_delay 9.009 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_hi]
+set_max_delay $hi_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_hi]
 # The chain's synchronizer resolves whatever it samples, so no hold is required.
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_hi]
 # The clk_hi chain's enable and divided clock into registers on scan_clk.
-set_max_delay 9.009 -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks scan_clk]
+set_max_delay $hi_period -ignore_clock_latency -from [get_clocks clk_hi] -to [get_clocks scan_clk]
 # The receiving synchronizer resolves whatever it samples, so no hold is required.
 set_false_path -hold -from [get_clocks clk_hi] -to [get_clocks scan_clk]
 # RATE select into the clk_lo chain, bounded to one clk_lo period, the faster clock.
