@@ -130,19 +130,26 @@ $(FLOW_DIR)/timing.done: $(STAMPS)/timing.sum
 # TREE TRIALS
 # The tree stage alone on the final placement, with another SRAM lead or other tree options, reported
 # from placement estimates in build/flow/trials/TRIAL.txt. Nothing is written back to the layout.
+# TRIAL_READ_SKEW puts those delay cells before the ring read registers, and TRIAL_SRAM_LEVELS moves
+# each ring SRAM's clock up that many tree stages. TRIAL_DB keeps the trial tree for make clock_report.
 #   make cts_trial TRIAL=no_lead TRIAL_LEAD=0
+#   make cts_trial TRIAL=read_delay TRIAL_READ_SKEW=sg13g2_dlygate4sd1_1 TRIAL_DB=build/flow/trials/read_delay.odb
 TRIAL ?= trial
 TRIAL_LEAD ?= $(CTS_MACRO_LEAD)
 TRIAL_SCAN ?= 1
 TRIAL_ARGS ?= -max_skew $(CTS_MAX_SKEW) -no_gate_clones -latency_as_skew
 TRIAL_THREADS ?= 4
+TRIAL_READ_SKEW ?=
+TRIAL_READ_REGISTERS = u_symbol_ring.g_ram*.u_ring_ram.read_data*
+TRIAL_SRAM_LEVELS ?= 0
+TRIAL_DB ?=
 TRIAL_DIR = $(FLOW_DIR)/trials
 
 .PHONY: cts_trial
 
 cts_trial: $(FLOW_DIR)/place.odb
 	@mkdir -p $(TRIAL_DIR)
-	@TRIAL_LEAD=$(TRIAL_LEAD) TRIAL_SCAN=$(TRIAL_SCAN) TRIAL_ARGS="$(TRIAL_ARGS)" THREADS=$(TRIAL_THREADS) \
+	@TRIAL_LEAD=$(TRIAL_LEAD) TRIAL_SCAN=$(TRIAL_SCAN) TRIAL_READ_SKEW="$(TRIAL_READ_SKEW)" TRIAL_SRAM_LEVELS=$(TRIAL_SRAM_LEVELS) TRIAL_READ_REGISTERS="$(TRIAL_READ_REGISTERS)" TRIAL_DB=$(TRIAL_DB) TRIAL_ARGS="$(TRIAL_ARGS)" THREADS=$(TRIAL_THREADS) \
 	  TRIAL_REPORT=$(TRIAL_DIR)/$(TRIAL).txt $(LAYOUT) scripts/cts_trial.tcl > $(TRIAL_DIR)/$(TRIAL).log 2>&1 \
 	  || { tail -n 20 $(TRIAL_DIR)/$(TRIAL).log; exit 1; }
 	@grep "CTS-0901" $(TRIAL_DIR)/$(TRIAL).log | head -n 1

@@ -2,7 +2,9 @@
 # Builds the clock trees on the final placement as the tree stage does, with the SRAM lead and the
 # tree builder's options taken from the environment, and reports from placement estimates at the
 # slow corner in high_rate: the latest register clock pin of each clock, the arrival at each root
-# gate, and each SRAM clock pin against its earliest capture register. Nothing is written back.
+# gate, each SRAM clock pin against its earliest capture register, and the ring read paths' slack.
+# With TRIAL_READ_SKEW set the ring read registers get delay cells after the tree, and with
+# TRIAL_DB set the trial tree is written there for the clock report.
 set_thread_count $::env(THREADS)
 foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
     read_liberty $lib
@@ -25,6 +27,12 @@ if {$::env(TRIAL_LEAD) != 0} {
     set_clock_latency -$::env(TRIAL_LEAD) $macro_clocks
 }
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(TRIAL_ARGS)
+if {$::env(TRIAL_READ_SKEW) ne ""} {
+    source scripts/read_skew.tcl
+}
+if {$::env(TRIAL_DB) ne ""} {
+    write_db $::env(TRIAL_DB)
+}
 
 # MEASURE
 # Functional clocks alone, propagated, with no latency set on a pin.
@@ -35,6 +43,7 @@ estimate_parasitics -placement
 
 set report [open $::env(TRIAL_REPORT) w]
 puts $report "lead $::env(TRIAL_LEAD) ns, scan_clk through the test muxes $::env(TRIAL_SCAN), options: $::env(TRIAL_ARGS)"
+puts $report "clk_hi period $::CLK_HI_PERIOD ns, read register delay cells: [expr {$::env(TRIAL_READ_SKEW) eq "" ? "none" : $::env(TRIAL_READ_SKEW)}], ring SRAM tap $::env(TRIAL_SRAM_LEVELS) levels up"
 set register_pins [get_pins -hierarchical * -filter "is_register_clock==1"]
 foreach clock {core_clk clk_hi tdc_clk hclk} {
     set latest -1.0
@@ -79,5 +88,13 @@ foreach pin $macro_clocks {
     }
     puts $report [format "sram %-48s %.3f, capture %.3f, margin %+.3f ns, %s" [get_full_name $pin] $own \
         [lindex $earliest 0] [expr {[lindex $earliest 0] - $own}] [lindex $earliest 1]]
+}
+
+# RING READ PATHS
+foreach ram [lsort -dictionary [lmap cell [get_cells -filter "is_memory==1" u_symbol_ring.*] {get_full_name $cell}]] {
+    set registers [get_cells [string map {[ * ] * u_cell read_data*} $ram]]
+    set into [get_property [lindex [find_timing_paths -from [get_pins $ram/A_CLK] -to $registers -path_delay max] 0] slack]
+    set out_of [get_property [lindex [find_timing_paths -from [get_pins -of_objects $registers -filter "is_register_clock==1"] -path_delay max] 0] slack]
+    puts $report [format "read %-40s from the SRAM clock %+.3f ns, out of them %+.3f ns" $ram $into $out_of]
 }
 close $report
