@@ -82,6 +82,9 @@ export PORT_BUFFER = sg13g2_buf_4
 export DERATE = 0.05
 export CONSTRAINTS_DIR = constraints
 export TIMING_MODES = high_rate low_rate scan_shift
+# The layout is closed at the 125 MHz grade, whose clk_hi period binds every bound that follows it.
+# Each sign-off configuration sets its own period.
+export CLK_HI_PERIOD = 8.0
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
