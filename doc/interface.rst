@@ -228,12 +228,90 @@ ring writing continuous, that is at least one codeword period less the stream ti
      - Latency from last symbol beat to first extrinsic word
    * - High rate
      - 37.8 us
-     - 0 to 24 us
+     - 0 to 20 us
    * - Low rate
      - 151.2 us
      - 0 to 160 us, at a decoder that takes beats at 25 Mbeat/s or more
 
-Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted.
+Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted. The
+release 1.0 note gave 24 us in high-rate mode, which counts the stream at one beat a core cycle,
+where the ring streams 1.25 core cycles a beat and takes 4.3 us longer for a codeword (see below).
+A decoder at 24 us loses about 430 words of each codeword, and the testbench's latency run, which
+returns at 20 us, did not show it.
+
+125 MHz grade
+~~~~~~~~~~~~~
+
+The grade runs clk_hi, and the core clock in high-rate mode, at 8.0 ns for 0.45 ns slots. A
+symbol then lasts 9.0 ns (921.6 ticks) and a codeword 34.02 us. Software programs PERIOD_HI to
+60,397,978 (921.6 ticks), RECIP_HI to 72,818 and ACQ_BIN_TICKS to 184. The high-rate bounds that
+follow from the symbol period and clk_hi change as below. The low-rate bounds depend on clk_lo
+and the low-rate symbol alone, and stay as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Bound, high-rate mode
+     - Release 1.0
+     - 125 MHz grade
+   * - Longest turnaround from the last symbol beat to the first extrinsic word
+     - 20 us
+     - 18 us
+   * - Lowest decoder input rate
+     - 50 Mbeat/s
+     - 55.6 Mbeat/s
+   * - Shortest core clock stop at a rate switch (low to high)
+     - 26.0 ns
+     - 24.5 ns
+
+A buffer is reused when the writer starts the third codeword after it, two codeword periods after
+its own last symbol closed. Within that time the ring streams the 1,890 beats, at 1.25 core cycles
+a beat (18.90 us at the grade), and the decoder returns 3,780 extrinsic words at one a clk_hi
+cycle (30.24 us). That leaves 68.04 - 18.90 - 30.24 = 18.9 us for the turnaround, and the
+testbench measured 18.80 us. The same count at the release 1.0 clocks gives 20.3 us, and the
+testbench measured 20.15 us there. A decoder at 24 us loses about 430 words of each codeword at
+release 1.0 and 650 at the grade.
+
+The decoder must take one beat for every two symbol periods (18.0 ns). The shortest stop is half a
+clk_lo period and one and a half clk_hi periods, 12.5 + 12.0 = 24.5 ns.
+
+The grade's testbench offers the 0.45 ns stream on every lane in every tdc_clk cycle, with clk_hi
+100 ppm slow against TDC time (8.0008 ns), and checks each bound at its value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Check
+     - Result
+   * - throughput, 6 codewords
+     - Every codeword whole, in order and with each symbol's photon, tags consecutive, events in
+       equal to events mapped and counted late per lane, RING_LATE 0
+     - 111.108 Msymbol/s
+   * - throughput, 30 codewords (make only)
+     - As above, over 1.02 ms
+     - 111.112 Msymbol/s
+   * - decoder_bounds
+     - Six codewords at one beat per 18.0 ns, with the stream's lag behind the ring held within
+       1 us and no RING_OVERRUN, then three returned at the 18 us turnaround with EXT_DROPPED 0,
+       and one at 24 us, which must lose words
+     - lag 34.38 to 34.39 us, 651 words dropped at 24 us
+   * - rate_switch, 3 seeds (make only)
+     - Six switches to clk_lo and back under traffic, no event lost, RING_LATE 0, each stop to
+       clk_hi at least 24.5 ns at the core clock
+     - shortest 25.23 ns, 3 of 18 under 26.0 ns
+
+The core clock is not seen at any port, so the stop is measured by a wrapper of the testbench that
+reads the output of the core test mux. The sign-off runs the short throughput run, decoder_bounds
+and one rate_switch run, which checks everything but the stop.
+
+With 12.5% margin the closure gains on the stream in every cycle, so no lag builds up and a short
+run shows the steady state. A core that keeps no margin loses the window's spare symbols to any
+deficit: at 9.009 ns with 0.45 ns slots (0.1% short) the first photons fell into RING_LATE after
+about 10 symbols had been lost, 80 us into the stream. At exactly one symbol a cycle with clk_hi
+100 ppm slow, the same 10 symbols last about 0.9 ms, which the 30-codeword run covers.
 
 Link dropout
 ------------

@@ -1,0 +1,48 @@
+# THROUGHPUT OF THE 125 MHZ GRADE
+# The grade's own bench on the RTL at clk_hi 8.0 ns, run 100 ppm slow against TDC time: the 0.45 ns
+# slot stream at full load, the decoder at the grade's interface bounds, and rate switches under
+# traffic. The rate switch runs through a wrapper that reads the core clock inside the design.
+THROUGHPUT_DIR = $(VERIFY_DIR)/throughput
+THROUGHPUT_PERIOD = 8
+THROUGHPUT_SEEDS = 1 2 3
+THROUGHPUT_BENCH = $(KIT_MODELS) $(DESIGN_FILES) tests/throughput_tb.sv --top throughput_tb
+THROUGHPUT_STOP = $(KIT_MODELS) $(DESIGN_FILES) tests/throughput_tb.sv tests/cases/throughput_core_clock.sv --top throughput_core_clock
+
+# The grade's symbol rate goal, from the FIGURE line of a throughput run
+THROUGHPUT_GOAL = 111.1
+symbol_rate_met = awk '$$1 == "FIGURE" && $$2 == "symbol_rate_msps" { found = 1; rate = $$3 } \
+  END { if (!found) { print "no symbol rate in $(1)"; exit 2 } printf "symbol rate %s Msymbol/s, goal $(THROUGHPUT_GOAL)\n", rate; \
+  exit rate < $(THROUGHPUT_GOAL) }' $(1)
+
+.PHONY: throughput throughput_bad
+
+throughput:
+	$(call simulate,$(THROUGHPUT_DIR)/throughput.log,BENCH PASS,$(THROUGHPUT_BENCH) +test=throughput +seed=1 +period_ns=$(THROUGHPUT_PERIOD))
+	$(call simulate,$(THROUGHPUT_DIR)/throughput_long.log,BENCH PASS,$(THROUGHPUT_BENCH) +test=throughput +codewords=30 +seed=2 +period_ns=$(THROUGHPUT_PERIOD))
+	$(call simulate,$(THROUGHPUT_DIR)/decoder_bounds.log,BENCH PASS,$(THROUGHPUT_BENCH) +test=decoder_bounds +seed=1 +period_ns=$(THROUGHPUT_PERIOD))
+	$(foreach seed,$(THROUGHPUT_SEEDS),$(call simulate,$(THROUGHPUT_DIR)/rate_switch_$(seed).log,CORE CLOCK STOP PASS,$(THROUGHPUT_STOP) +test=rate_switch +seed=$(seed) +period_ns=$(THROUGHPUT_PERIOD)))
+	@grep -H "^FIGURE\|RING_LATE\|longest turnaround\|lowest input rate, one beat" $(THROUGHPUT_DIR)/throughput.log \
+	  $(THROUGHPUT_DIR)/throughput_long.log $(THROUGHPUT_DIR)/decoder_bounds.log
+	@grep -h "^CORE CLOCK STOP" $(foreach seed,$(THROUGHPUT_SEEDS),$(THROUGHPUT_DIR)/rate_switch_$(seed).log)
+	@$(call symbol_rate_met,$(THROUGHPUT_DIR)/throughput.log)
+	@$(call symbol_rate_met,$(THROUGHPUT_DIR)/throughput_long.log)
+
+# The first bad case runs the core at release 1.0's 9.009 ns with the grade's 0.45 ns slots. The core
+# then closes symbols 0.1% slower than they arrive, so the open-symbol window fills and events must
+# land in RING_LATE. The others hold each interface check to its bound: a decoder at release 1.0's
+# 50 Mbeat/s falls further behind the ring with every codeword, and a 6.0 ns clk_hi stops the core
+# clock for less than the grade's shortest stop.
+throughput_bad:
+	$(call simulate_bad,$(THROUGHPUT_DIR)/bad_slow_core.log,BENCH FAIL,$(THROUGHPUT_BENCH) +test=throughput +seed=1 +period_ns=9.009 +period_ns=$(THROUGHPUT_PERIOD))
+	@grep -q "ERROR throughput: RING_LATE [1-9]" $(THROUGHPUT_DIR)/bad_slow_core.log || \
+	  { echo "the slow core clock raised no RING_LATE"; exit 1; }
+	@grep -H "RING_LATE\|^FIGURE" $(THROUGHPUT_DIR)/bad_slow_core.log
+	@$(call symbol_rate_met,$(THROUGHPUT_DIR)/bad_slow_core.log); test $$? -eq 1 || \
+	  { echo "the slow core clock met the symbol rate goal"; exit 1; }
+	$(call simulate_bad,$(THROUGHPUT_DIR)/bad_decoder_rate.log,BENCH FAIL,$(THROUGHPUT_BENCH) +test=decoder_bounds +beat_ns=20.0 +seed=1 +period_ns=$(THROUGHPUT_PERIOD))
+	@grep -q "ERROR the stream fell [0-9]* ns further behind" $(THROUGHPUT_DIR)/bad_decoder_rate.log || \
+	  { echo "the decoder at 50 Mbeat/s kept up with the ring"; exit 1; }
+	$(call simulate_bad,$(THROUGHPUT_DIR)/bad_short_stop.log,CORE CLOCK STOP FAIL,$(THROUGHPUT_STOP) +test=rate_switch +seed=1 +period_ns=6.0 +period_ns=$(THROUGHPUT_PERIOD))
+	@grep -q "CORE CLOCK ERROR stop of .* outside 24.5" $(THROUGHPUT_DIR)/bad_short_stop.log || \
+	  { echo "no stop under 24.5 ns was reported at clk_hi 6.0 ns"; exit 1; }
+	@echo "THROUGHPUT BAD CASES FAILED AS THEY MUST"
