@@ -174,9 +174,15 @@ export RC_MIN_CAP_SCALE = 0.88
 
 VIEW_LOGS = $(VIEWS_DIR)/logs
 VIEW_WORK = $(VIEWS_DIR)/work
-VIEW_SDCS = $(foreach mode,$(TIMING_MODES),$(VIEWS_DIR)/slot_sync_$(mode).sdc)
-MODEL_SDCS = $(foreach mode,$(TIMING_MODES),$(VIEW_WORK)/$(mode)_without_drivers.sdc)
-VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/slot_sync_$(mode)_$(corner).lib))
+# Each grade's constraints and timing models carry its name: slot_sync at 111 MHz (release 1.0's
+# names) and slot_sync_125 at 125 MHz.
+VIEW_GRADES = slot_sync slot_sync_125
+VIEW_PERIOD_slot_sync = 9.009
+VIEW_PERIOD_slot_sync_125 = 8.0
+export VIEW_CONSTRAINTS = $(foreach grade,$(VIEW_GRADES),$(grade):$(VIEW_PERIOD_$(grade)))
+VIEW_SDCS = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TIMING_MODES),$(VIEWS_DIR)/$(grade)_$(mode).sdc))
+MODEL_SDCS = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TIMING_MODES),$(VIEW_WORK)/$(grade)_$(mode)_without_drivers.sdc))
+VIEW_MODELS = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(grade)_$(mode)_$(corner).lib)))
 VIEW_NETLISTS = $(VIEWS_DIR)/slot_sync.v $(VIEWS_DIR)/slot_sync_power.v
 VIEW_PARASITICS = $(VIEWS_DIR)/slot_sync_max.spef $(VIEWS_DIR)/slot_sync_min.spef
 VIEW_SPEF_slow = $(VIEWS_DIR)/slot_sync_max.spef
@@ -232,17 +238,18 @@ $(VIEW_NETLISTS) &: $(STAMPS)/netlist.sum
 $(VIEW_PARASITICS) $(VIEW_SPEF_typ) &: $(STAMPS)/parasitics.sum
 	$(call run_view,flow/parasitics.tcl,parasitics)
 
-# One session for each mode and corner
+# One session for each grade, mode and corner
 define timing_model
 $(STAMPS)/model_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
 	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc flow/timing_model.tcl)
 
-$(VIEWS_DIR)/slot_sync_$(1)_$(2).lib: $(STAMPS)/model_$(1)_$(2).sum
-	$$(call run_view,flow/timing_model.tcl,model_$(1)_$(2),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_$(2)))
-	@{ echo "/* $$(GENERATED) */"; sed '1{/^\/\*.*\*\/$$$$/d}' $(VIEW_WORK)/slot_sync_$(1)_$(2).lib; } > $$@
+$(VIEWS_DIR)/$(1)_$(2).lib: $(STAMPS)/model_$(1)_$(2).sum
+	$$(call run_view,flow/timing_model.tcl,model_$(1)_$(2),VIEW_NAME=$(1)_$(2) VIEW_SDC=$(VIEW_WORK)/$(1)_without_drivers.sdc \
+	  VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_$(2)))
+	@{ echo "/* $$(GENERATED) */"; sed '1{/^\/\*.*\*\/$$$$/d}' $(VIEW_WORK)/$(1)_$(2).lib; } > $$@
 
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(grade)_$(mode),$(corner))))))
 
 # OWN CHECK OF THE VIEWS
 # The abstract against the netlist and the edges of the interfaces, and each timing model against
@@ -250,14 +257,14 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timi
 # models are. Each bad case must fail for its own fault, or the check has gone blind.
 # The constraints' load on every output, in pF
 VIEW_PORT_LOAD = 0.020
-VIEW_PORT_REPORTS = $(patsubst $(VIEWS_DIR)/slot_sync_%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(VIEW_MODELS))
+VIEW_PORT_REPORTS = $(patsubst $(VIEWS_DIR)/%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(VIEW_MODELS))
 VIEW_CHECK_INPUTS = $(VIEWS_DIR)/slot_sync.lef $(VIEW_NETLISTS) $(VIEW_MODELS) $(VIEW_PORT_REPORTS)
 # Output delays are read from the models' tables by linear steps along the load, which stays within
 # 5 ps of the layout here.
 VIEW_TOLERANCE = 0.010
 CHECK_VIEWS = python3 scripts/check_views.py --interface doc/interface.rst --settings flow/settings.mk \
   --netlist $(VIEWS_DIR)/slot_sync.v --load $(VIEW_PORT_LOAD) --tolerance $(VIEW_TOLERANCE)
-VIEW_CHECK_MODELS = $(foreach model,$(VIEW_MODELS),--model $(model) $(patsubst $(VIEWS_DIR)/slot_sync_%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(model)))
+VIEW_CHECK_MODELS = $(foreach model,$(VIEW_MODELS),--model $(model) $(patsubst $(VIEWS_DIR)/%.lib,$(VIEWS_DIR)/reports/ports_%.txt,$(model)))
 
 .PHONY: check_views check_views_bad
 
@@ -271,7 +278,7 @@ $(VIEWS_DIR)/reports/ports_$(1)_$(2).txt: $(STAMPS)/ports_$(1)_$(2).sum
 	  PORT_SDC=$(VIEW_WORK)/$(1)_without_drivers.sdc PORT_REPORT=$$@)
 
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_report,$(mode),$(corner)))))
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_report,$(grade)_$(mode),$(corner))))))
 
 check_views: $(VIEW_CHECK_INPUTS)
 	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/slot_sync.lef $(VIEW_CHECK_MODELS)
@@ -288,9 +295,9 @@ endef
 check_views_bad: $(VIEW_CHECK_INPUTS)
 	$(call bad_view,lef_pin_west,$(VIEWS_DIR)/slot_sync.lef,--lef $(VIEWS_DIR)/bad/slot_sync.lef $(VIEW_CHECK_MODELS),pin dec_symbol_valid is on the west edge)
 	$(call bad_view,liberty_missing_setup,$(VIEWS_DIR)/slot_sync_high_rate_slow.lib,--lef $(VIEWS_DIR)/slot_sync.lef \
-	  --model $(VIEWS_DIR)/bad/slot_sync_high_rate_slow.lib $(VIEWS_DIR)/reports/ports_high_rate_slow.txt,dec_extrinsic_valid has 0 setup_rising arcs)
+	  --model $(VIEWS_DIR)/bad/slot_sync_high_rate_slow.lib $(VIEWS_DIR)/reports/ports_slot_sync_high_rate_slow.txt,dec_extrinsic_valid has 0 setup_rising arcs)
 	$(call bad_view,liberty_slow_as_fast,$(VIEWS_DIR)/slot_sync_high_rate_slow.lib,--lef $(VIEWS_DIR)/slot_sync.lef \
-	  --model $(VIEWS_DIR)/bad/slot_sync_high_rate_fast.lib $(VIEWS_DIR)/reports/ports_high_rate_fast.txt,dec_extrinsic_ready late rise delay,slot_sync_high_rate_fast.lib)
+	  --model $(VIEWS_DIR)/bad/slot_sync_high_rate_fast.lib $(VIEWS_DIR)/reports/ports_slot_sync_high_rate_fast.txt,dec_extrinsic_ready late rise delay,slot_sync_high_rate_fast.lib)
 
 # CLOCK REPORT
 # Insertion and skew at every corner, held in both rate modes at the slow one, on the final layout
@@ -389,6 +396,7 @@ endef
 
 own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad
 	$(call listed_check,power_ratio)
+	$(call listed_check,power_ratio_125)
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off.

@@ -3,11 +3,13 @@ include tools/power.mk
 POWER_DIR = $(BUILD)/power
 POWER_THREADS = 4
 
-.PHONY: power_ratio power_ratio_bad check_top_metal check_top_metal_bad power_sources
+.PHONY: power_ratio power_ratio_125 power_ratio_bad check_top_metal check_top_metal_bad power_sources
 
 # IDLE TO FULL-LOAD POWER
-# Standard-cell power of the final netlist at the typical corner, with its parasitics, in high-rate mode.
+# Standard-cell power of the final netlist at the typical corner, with its parasitics, in high-rate mode,
+# at 111 MHz. make power_ratio_125 takes the 125 MHz grade, in its own folder.
 POWER_SDC = constraints/high_rate.sdc
+POWER_PERIOD = 9.009
 POWER_SCOPE = power_tb/bench/dut
 POWER_GATES = u_gate_*
 POWER_LIMIT_PCT = 15
@@ -27,7 +29,7 @@ $(POWER_DIR)/%/activity.vcd: $(FLOW_DIR)/final.odb tests/power_tb.sv $(DESIGN) $
 	@mkdir -p $(@D)
 	@rm -f $@ $@.part
 	@start=$$(date +%s); $(POWER_SIMULATE) $(KIT_MODELS) $(FINAL_DIR)/$(DESIGN_TOP).v \
-	  $(POWER_BENCH_FILES) tests/power_tb.sv --top power_tb +test=$(word 1,$(POWER_WINDOW_$*)) +seed=1 \
+	  $(POWER_BENCH_FILES) tests/power_tb.sv --top power_tb +test=$(word 1,$(POWER_WINDOW_$*)) +seed=1 +period_ns=$(POWER_PERIOD) \
 	  +power_window=$* +power_from_ns=$(word 2,$(POWER_WINDOW_$*)) +power_to_ns=$(word 3,$(POWER_WINDOW_$*)) \
 	  +power_dump=$@.part > $(@D)/simulation.log 2>&1; status=$$?; \
 	  echo "$(@D)/simulation.log: exit $$status, $$(( $$(date +%s) - start )) s"; \
@@ -42,7 +44,7 @@ $(POWER_DIR)/%/activity.vcd: $(FLOW_DIR)/final.odb tests/power_tb.sv $(DESIGN) $
 define power_report
 	@mkdir -p $(1)
 	@rm -f $(1)/annotation.txt $(1)/power.json $(1)/gates.txt $(1)/branches.txt $(1)/instances.json
-	@start=$$(date +%s); POWER_THREADS=$(POWER_THREADS) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(3) \
+	@start=$$(date +%s); CLK_HI_PERIOD=$(POWER_PERIOD) POWER_THREADS=$(POWER_THREADS) POWER_SDC=$(POWER_SDC) POWER_SCOPE=$(3) \
 	  POWER_GATES='$(POWER_GATES)' POWER_VCD=$(2) POWER_REPORTS=$(1) \
 	  $(POWER_REPORT) scripts/power_ratio.tcl > $(1)/report.log 2>&1; status=$$?; \
 	  echo "$(1)/report.log: exit $$status, $$(( $$(date +%s) - start )) s"; \
@@ -56,6 +58,9 @@ power_ratio: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.vcd
 	$(call power_report,$(POWER_DIR)/workload,$(POWER_DIR)/workload/activity.vcd,$(POWER_SCOPE))
 	$(call power_report,$(POWER_DIR)/idle,$(POWER_DIR)/idle/activity.vcd,$(POWER_SCOPE))
 	$(POWER_JUDGE) --workload $(POWER_DIR)/workload --idle $(POWER_DIR)/idle --report $(POWER_DIR)/power_ratio.txt
+
+power_ratio_125:
+	$(MAKE) --no-print-directory power_ratio POWER_PERIOD=8.0 POWER_DIR=$(BUILD)/power_125
 
 # Each bad case must fail, or the ratio has gone blind: the full-load activity given as idle, the
 # idle dump read under a scope that names none of the block's nets, and a full-load report that lost the
