@@ -399,15 +399,20 @@ own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal c
 	$(call listed_check,power_ratio_125)
 
 # SIGN-OFF
-# Every result from the committed files, the project's own checks, then the whole sign-off.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from the run, after a change that moves its figures.
+# Every result from the committed files, the project's own checks, then the whole sign-off of each
+# grade on the one layout, one after the other, since each run's DRC takes much of the memory.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a change that moves their figures.
 SIGNOFF_RECORD ?=
+SIGNOFF_GRADE_CONFIG = signoff/slot_sync_125.toml
 
 signoff:
 	$(MAKE) layout views check_floorplan check_final check_route
 	$(call listed_check,clock_report)
 	$(MAKE) own_checks
-	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
+	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full_125 || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(STAMPS)
