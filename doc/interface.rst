@@ -301,7 +301,17 @@ The grade's testbench offers the 0.45 ns stream on every lane in every tdc_clk c
    * - rate_switch, 3 seeds (make only)
      - Six switches to clk_lo and back under traffic, no event lost, RING_LATE 0, each stop to
        clk_hi at least 24.5 ns at the core clock
-     - shortest 25.23 ns, 3 of 18 under 26.0 ns
+     - shortest 24.77 ns, 5 of 18 under 26.0 ns
+   * - rate_switch, symbol stream (the same runs)
+     - The stream at 40 ns symbols (PERIOD_LO 4,096 ticks) between the switches and at 9.0 ns
+       after them. As the NCO keeps the number of the symbol in progress at a switch, each stretch
+       must continue the grid of the one before from that symbol's start, the symbol being taken
+       from NCO_TIME and NCO_SYMBOL. Every photon offered outside it must be in its symbol and
+       slot.
+     - Fails on every low-rate stretch, 80 to 91% of its symbols without their photon. The NCO
+       moves its base by 49,152 ticks where 921.6-tick symbols need 50,790.4, so low-rate
+       symbols start 1,638.4 ticks (8 slots) late. The high-rate stretches, 10,834 symbols, are
+       whole.
 
 The core clock is not seen at any port, so the stop is measured by a wrapper of the testbench that
 reads the output of the core test mux. The sign-off runs the short throughput run, decoder_bounds

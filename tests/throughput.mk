@@ -1,12 +1,14 @@
 # THROUGHPUT OF THE 125 MHZ GRADE
 # The grade's own bench on the RTL at clk_hi 8.0 ns, run 100 ppm slow against TDC time: the 0.45 ns
 # slot stream at full load, the decoder at the grade's interface bounds, and rate switches under
-# traffic. The rate switch runs through a wrapper that reads the core clock inside the design.
+# traffic with the stream checked on both rates. The rate switch runs through a wrapper that reads
+# the core clock inside the design.
 THROUGHPUT_DIR = $(VERIFY_DIR)/throughput
 THROUGHPUT_PERIOD = 8
 THROUGHPUT_SEEDS = 1 2 3
 THROUGHPUT_BENCH = $(KIT_MODELS) $(DESIGN_FILES) tests/throughput_tb.sv --top throughput_tb
 THROUGHPUT_STOP = $(KIT_MODELS) $(DESIGN_FILES) tests/throughput_tb.sv tests/cases/throughput_core_clock.sv --top throughput_core_clock
+THROUGHPUT_REBASE = $(VERIFY_DIR)/bad/symbol_nco_fixed_rebase.sv
 
 # The grade's symbol rate goal, from the FIGURE line of a throughput run
 THROUGHPUT_GOAL = 111.1
@@ -24,6 +26,7 @@ throughput:
 	@grep -H "^FIGURE\|RING_LATE\|longest turnaround\|lowest input rate, one beat" $(THROUGHPUT_DIR)/throughput.log \
 	  $(THROUGHPUT_DIR)/throughput_long.log $(THROUGHPUT_DIR)/decoder_bounds.log
 	@grep -h "^CORE CLOCK STOP" $(foreach seed,$(THROUGHPUT_SEEDS),$(THROUGHPUT_DIR)/rate_switch_$(seed).log)
+	@grep -H "symbols checked against the stream" $(foreach seed,$(THROUGHPUT_SEEDS),$(THROUGHPUT_DIR)/rate_switch_$(seed).log)
 	@$(call symbol_rate_met,$(THROUGHPUT_DIR)/throughput.log)
 	@$(call symbol_rate_met,$(THROUGHPUT_DIR)/throughput_long.log)
 
@@ -31,7 +34,10 @@ throughput:
 # then closes symbols 0.1% slower than they arrive, so the open-symbol window fills and events must
 # land in RING_LATE. The others hold each interface check to its bound: a decoder at release 1.0's
 # 50 Mbeat/s falls further behind the ring with every codeword, and a 6.0 ns clk_hi stops the core
-# clock for less than the grade's shortest stop.
+# clock for less than the grade's shortest stop. The last puts back the NCO's fixed rebase of
+# release 1.0 (16 symbols of 1,024 and 4,096 ticks), which at the grade's 921.6 ticks moves the
+# low-rate symbols 1,638 ticks off their grid, so the low-rate stretches of a rate switch lose their
+# photons.
 throughput_bad:
 	$(call simulate_bad,$(THROUGHPUT_DIR)/bad_slow_core.log,BENCH FAIL,$(THROUGHPUT_BENCH) +test=throughput +seed=1 +period_ns=9.009 +period_ns=$(THROUGHPUT_PERIOD))
 	@grep -q "ERROR throughput: RING_LATE [1-9]" $(THROUGHPUT_DIR)/bad_slow_core.log || \
@@ -45,4 +51,13 @@ throughput_bad:
 	$(call simulate_bad,$(THROUGHPUT_DIR)/bad_short_stop.log,CORE CLOCK STOP FAIL,$(THROUGHPUT_STOP) +test=rate_switch +seed=1 +period_ns=6.0 +period_ns=$(THROUGHPUT_PERIOD))
 	@grep -q "CORE CLOCK ERROR stop of .* outside 24.5" $(THROUGHPUT_DIR)/bad_short_stop.log || \
 	  { echo "no stop under 24.5 ns was reported at clk_hi 6.0 ns"; exit 1; }
+	@mkdir -p $(dir $(THROUGHPUT_REBASE))
+	sed -f tests/cases/throughput_fixed_rebase.sed rtl/symbol_nco.sv > $(THROUGHPUT_REBASE)
+	@! cmp -s rtl/symbol_nco.sv $(THROUGHPUT_REBASE) || { echo "tests/cases/throughput_fixed_rebase.sed changed nothing"; exit 1; }
+	@test $$(grep -c "pending_rebase <= -\?REBASE_TICKS;" $(THROUGHPUT_REBASE)) -eq 2 && grep -q "localparam .* REBASE_TICKS =" $(THROUGHPUT_REBASE) || \
+	  { echo "$(THROUGHPUT_REBASE) does not move the base by REBASE_TICKS in both directions"; exit 1; }
+	$(call simulate_bad,$(THROUGHPUT_DIR)/bad_fixed_rebase.log,BENCH FAIL,$(subst rtl/symbol_nco.sv,$(THROUGHPUT_REBASE),$(THROUGHPUT_BENCH)) +test=rate_switch +seed=1 +period_ns=$(THROUGHPUT_PERIOD))
+	@grep -q "ERROR stretch [0-9]* at low rate: [1-9][0-9]* of" $(THROUGHPUT_DIR)/bad_fixed_rebase.log || \
+	  { echo "the fixed rebase left every low-rate photon in its slot"; exit 1; }
+	@grep -h "ERROR stretch" $(THROUGHPUT_DIR)/bad_fixed_rebase.log
 	@echo "THROUGHPUT BAD CASES FAILED AS THEY MUST"

@@ -6,6 +6,7 @@ module throughput_tb;
   localparam int CODEWORD_SYMBOLS = 3780;
   localparam int CODEWORD_BEATS = 1890;
   localparam int AHB_BOUND = 70;         // hclk cycles, past the port's own 64-cycle ERROR bound
+  localparam int STRETCH_CHECKED_LEAST = 50;
   localparam logic [3:0] TRAFFIC_PIXEL = 15;
 
   // GRADE
@@ -18,6 +19,11 @@ module throughput_tb;
   logic [31:0] grade_recip;                              // RECIP_HI, 2^26 over the period in ticks
   logic [31:0] grade_bin_ticks;                          // ACQ_BIN_TICKS, a 64th of a slot in 2^-8 ticks
 
+  // Low-rate mode keeps its 40 ns symbol of 2 ns slots at the grade
+  localparam real         LOW_SYMBOL_TICKS = 4096.0;
+  localparam logic [31:0] LOW_PERIOD = 32'h1000_0000;    // PERIOD_LO, 2^-16 ticks
+  localparam logic [31:0] LOW_RECIP = 32'd16384;         // RECIP_LO
+
   // Interface bounds of the grade, in ns
   localparam real LATENCY_BOUND = 18000.0;               // last symbol beat to first extrinsic word
   localparam real LATENCY_RELEASE_1_0 = 24000.0;
@@ -28,7 +34,9 @@ module throughput_tb;
   localparam logic [15:0] REG_STATUS = 16'h0104;
   localparam logic [15:0] REG_ACQ_BIN_TICKS = 16'h0118;
   localparam logic [15:0] REG_PERIOD_HI = 16'h0120;
+  localparam logic [15:0] REG_PERIOD_LO = 16'h0124;
   localparam logic [15:0] REG_RECIP_HI = 16'h0128;
+  localparam logic [15:0] REG_RECIP_LO = 16'h012C;
   localparam logic [15:0] REG_NCO_TIME = 16'h0134;
   localparam logic [15:0] REG_NCO_SYMBOL = 16'h0138;
   localparam logic [15:0] REG_LATE_COUNT = 16'h0150;
@@ -264,7 +272,7 @@ module throughput_tb;
   // Every lane offers one event in every tdc_clk cycle, on the traffic pixel, with a fixed latency
   // from its coarse time. Once the NCO has anchored, lanes 0 and 1 carry the stream: each symbol's
   // photon lies a quarter slot into the data slot that its value names. Lanes 2 and 3, and lanes 0
-  // and 1 in a cycle without a stream photon, carry background at a random time in the cycle.
+  // and 1 when no stream photon waits, carry background at a random time in the cycle.
   localparam int FRONT_END_LATENCY = 3;
 
   longint tdc_cycle = 0;
@@ -276,6 +284,7 @@ module throughput_tb;
   longint stream_from_cycle = 0;
   longint stream_to_cycle = 64'h7FFF_FFFF_FFFF;
   longint stream_start_tick = 0;          // absolute tick of the NCO's symbol 0
+  longint stream_from_symbol = 0;         // first symbol of the current stretch that gets a photon
 
   bit          slot_active[LANES];
   logic [31:0] slot_data[LANES];
@@ -290,13 +299,58 @@ module throughput_tb;
       taken[n] = 0;
     end
 
+  // STREAM GRID
+  // The stream runs in stretches of one rate. A stretch begins at a symbol, the tick at which that
+  // symbol starts and the symbol period of its rate, and each rate switch begins a new one.
+  longint grid_symbol[$];
+  real    grid_tick[$];
+  real    grid_period[$];
+  bit     grid_low[$];
+  int     stretch_offered[$];
+  int     stretch_checked[$];
+  int     stretch_missing[$];
+  int     stretch_renumbered[$];
+
+  function automatic void add_stretch(longint symbol, real ticks, real period, bit low);
+    grid_symbol.push_back(symbol);
+    grid_tick.push_back(ticks);
+    grid_period.push_back(period);
+    grid_low.push_back(low);
+    stretch_offered.push_back(0);
+    stretch_checked.push_back(0);
+    stretch_missing.push_back(0);
+    stretch_renumbered.push_back(0);
+  endfunction
+
+  function automatic int stretch_of(longint symbol);
+    int k;
+    k = grid_symbol.size() - 1;
+    while (k > 0 && grid_symbol[k] > symbol) k--;
+    return k;
+  endfunction
+
+  function automatic real symbol_start(longint symbol);
+    int k;
+    k = stretch_of(symbol);
+    return grid_tick[k] + real'(symbol - grid_symbol[k]) * grid_period[k];
+  endfunction
+
+  function automatic longint symbol_at(real ticks);
+    int k;
+    k = grid_tick.size() - 1;
+    while (k > 0 && grid_tick[k] > ticks) k--;
+    return grid_symbol[k] + longint'($floor((ticks - grid_tick[k]) / grid_period[k]));
+  endfunction
+
   function automatic int symbol_value(longint symbol);
     return int'(mix(symbol, 17, 3) % 16);
   endfunction
 
   function automatic longint signal_tick(longint symbol);
-    return stream_start_tick + longint'($floor(real'(symbol) * symbol_ticks
-                                               + (real'(symbol_value(symbol)) + 0.25) * slot_ticks));
+    int k;
+    k = stretch_of(symbol);
+    return longint'($floor(grid_tick[k] + real'(symbol - grid_symbol[k]) * grid_period[k]
+                           + (real'(symbol_value(symbol)) + 0.25) * grid_period[k] / 20.0));
   endfunction
 
   function automatic logic [31:0] event_word(longint ticks);
@@ -311,9 +365,18 @@ module throughput_tb;
     return cycle_zero_time + (ticks / 1024.0 - real'(coarse_origin)) * tdc_period;
   endfunction
 
+  function automatic real time_ticks(real at);
+    return ((at - cycle_zero_time) / tdc_period + real'(coarse_origin)) * 1024.0;
+  endfunction
+
+  // A photon waits for a free lane, which it finds at once in high-rate mode. Each offered photon
+  // is kept with the stretch it was laid on.
+  longint photon_ticks[$];
+  longint photon_symbol[$];
+  int     offered[longint];
+
   always @(posedge tdc_clk) begin
     longint cycle_start;
-    longint stream_ticks[$];
     tdc_cycle++;
     if (tdc_cycle == 1) cycle_zero_time = $realtime - tdc_period;
 
@@ -330,19 +393,27 @@ module throughput_tb;
     cycle_start = (tdc_cycle - FRONT_END_LATENCY + coarse_origin) * 1024;
     if (stream_on && tdc_cycle >= stream_from_cycle && tdc_cycle < stream_to_cycle) begin
       longint first;
-      first = longint'($floor(real'(cycle_start - stream_start_tick) / symbol_ticks)) - 1;
+      first = symbol_at(real'(cycle_start)) - 1;
       for (longint symbol = first; symbol <= first + 3; symbol++) begin
         longint ticks;
         ticks = signal_tick(symbol);
-        if (symbol >= 0 && ticks >= cycle_start && ticks < cycle_start + 1024) stream_ticks.push_back(ticks);
+        if (symbol >= stream_from_symbol && ticks >= cycle_start && ticks < cycle_start + 1024) begin
+          photon_ticks.push_back(ticks);
+          photon_symbol.push_back(symbol);
+        end
       end
     end
 
     for (int n = 0; n < LANES; n++) begin
       if (!slot_active[n] && front_end_on) begin
         longint ticks;
-        if (n < 2 && stream_ticks.size() > 0) ticks = stream_ticks.pop_front();
-        else ticks = cycle_start + longint'(mix(tdc_cycle, n, 5) % 1024);
+        if (n < 2 && photon_ticks.size() > 0) begin
+          longint symbol;
+          ticks = photon_ticks.pop_front();
+          symbol = photon_symbol.pop_front();
+          offered[symbol] = stretch_of(symbol);
+          stretch_offered[offered[symbol]]++;
+        end else ticks = cycle_start + longint'(mix(tdc_cycle, n, 5) % 1024);
         slot_active[n] = 1;
         slot_data[n] = event_word(ticks);
       end
@@ -417,19 +488,13 @@ module throughput_tb;
   endfunction
 
   // The first codeword is placed by the time of its first beat, which follows its last symbol by
-  // the closure delay. Every later one must be the next codeword of the NCO, and once the stream
-  // covers it, each symbol must hold its photon's code (early, or several) in the slot of its value.
-  function automatic bit stream_covers(longint index);
-    real first;
-    real last;
-    first = tick_time(real'(signal_tick(index * CODEWORD_SYMBOLS)));
-    last = tick_time(real'(signal_tick((index + 1) * CODEWORD_SYMBOLS)));
-    return stream_on && first > cycle_zero_time + real'(stream_from_cycle) * tdc_period
-           && last < cycle_zero_time + real'(stream_to_cycle - FRONT_END_LATENCY) * tdc_period;
-  endfunction
-
+  // the closure delay. Every later one must be the next codeword of the NCO, and each symbol whose
+  // photon was offered must hold its code (early, or several) in the slot of its value. A switch
+  // keeps the number and start of the symbol in progress, so that symbol, and any photon that the
+  // new stretch numbers anew, is not checked.
   function automatic void codeword_done();
     longint index;
+    int     checked;
     int     mismatches;
     int     first_mismatch;
     codewords_received++;
@@ -439,37 +504,48 @@ module throughput_tb;
     last_tag = received_tag;
 
     if (expected_index < 0) begin
-      real after;
-      after = (codeword_first_beat[codeword_first_beat.size() - 1] - tick_time(real'(stream_start_tick)))
-              / (real'(CODEWORD_SYMBOLS) * symbol_ticks * tdc_period / 1024.0);
-      index = longint'($floor(after)) - 1;
-      if (!nco_known || index < 0) fail("first codeword before the NCO was read");
+      if (!nco_known) index = -1;
+      else index = symbol_at(time_ticks(codeword_first_beat[codeword_first_beat.size() - 1])) / CODEWORD_SYMBOLS - 1;
+      if (index < 0) fail("first codeword before the NCO was read");
     end else index = expected_index;
     expected_index = index + 1;
     codeword_index.push_back(index);
 
+    checked = 0;
     mismatches = 0;
     first_mismatch = -1;
-    if (stream_covers(index)) begin
-      for (int symbol = 0; symbol < CODEWORD_SYMBOLS; symbol++) begin
-        logic [31:0] word;
-        logic [1:0] code;
-        word = symbol[0] ? beats[symbol / 2][63:32] : beats[symbol / 2][31:0];
-        code = word[2 * symbol_value(index * CODEWORD_SYMBOLS + symbol) +: 2];
-        if (code != 2'd1 && code != 2'd3) begin
-          mismatches++;
-          if (first_mismatch < 0) first_mismatch = symbol;
-        end
+    for (int symbol = 0; symbol < CODEWORD_SYMBOLS && index >= 0; symbol++) begin
+      longint number;
+      int k;
+      logic [31:0] word;
+      logic [1:0] code;
+      number = index * CODEWORD_SYMBOLS + symbol;
+      if (!offered.exists(number)) continue;
+      k = stretch_of(number);
+      if (k != offered[number] || (k > 0 && number == grid_symbol[k])) begin
+        stretch_renumbered[offered[number]]++;
+        offered.delete(number);
+        continue;
       end
-      codewords_checked++;
-      symbols_checked += CODEWORD_SYMBOLS;
-      if (mismatches != 0)
-        fail($sformatf("codeword %0d (tag %0d, NCO codeword %0d): %0d symbols lack their photon, the first at %0d",
-                       codewords_received, received_tag, index, mismatches, first_mismatch));
+      offered.delete(number);
+      word = symbol[0] ? beats[symbol / 2][63:32] : beats[symbol / 2][31:0];
+      code = word[2 * symbol_value(number) +: 2];
+      checked++;
+      stretch_checked[k]++;
+      if (code != 2'd1 && code != 2'd3) begin
+        mismatches++;
+        stretch_missing[k]++;
+        if (first_mismatch < 0) first_mismatch = symbol;
+      end
     end
-    note($sformatf("codeword %0d tag %0d, NCO codeword %0d, %0s, beats from %0.0f ns after its last symbol for %0.0f ns",
-                   codewords_received, received_tag, index, mismatches == 0 ? "whole" : "wrong",
-                   codeword_first_beat[codeword_first_beat.size() - 1] - tick_time(real'(stream_start_tick) + real'((index + 1) * CODEWORD_SYMBOLS) * symbol_ticks),
+    if (checked == CODEWORD_SYMBOLS) codewords_checked++;
+    symbols_checked += checked;
+    if (mismatches != 0)
+      fail($sformatf("codeword %0d (tag %0d, NCO codeword %0d): %0d of %0d symbols lack their photon, the first at %0d",
+                     codewords_received, received_tag, index, mismatches, checked, first_mismatch));
+    note($sformatf("codeword %0d tag %0d, NCO codeword %0d, %0s, %0d symbols checked, beats from %0.0f ns after its last symbol for %0.0f ns",
+                   codewords_received, received_tag, index, mismatches == 0 ? "whole" : "wrong", checked,
+                   index < 0 ? 0.0 : codeword_first_beat[codeword_first_beat.size() - 1] - tick_time(symbol_start((index + 1) * CODEWORD_SYMBOLS)),
                    $realtime - codeword_first_beat[codeword_first_beat.size() - 1]));
     if (return_extrinsics) begin
       return_job_t job;
@@ -574,6 +650,7 @@ module throughput_tb;
       fail($sformatf("NCO position %0d at symbol %0d", symbol[27:16], symbol[15:0]));
     expected = now_ticks() - longint'(real'(16 + symbol[15:0]) * symbol_ticks);
     stream_start_tick = expected + ((anchor - expected) % (1 << 28) + (1 << 28) + (1 << 27)) % (1 << 28) - (1 << 27);
+    add_stretch(0, real'(stream_start_tick), symbol_ticks, 0);
     stream_from_cycle = tdc_cycle + FRONT_END_LATENCY + 2;
     nco_known = 1;
     stream_on = photons;
@@ -739,26 +816,98 @@ module throughput_tb;
 
   // RATE SWITCH
   // High to low and back under full traffic, at several phases of the clocks. The core clock stops
-  // at each switch while events wait in the FIFOs, so none may be lost.
+  // at each switch while events wait in the FIFOs, so none may be lost. Lanes 2 and 3 and the
+  // background of lanes 0 and 1 keep every FIFO full in low-rate mode.
+  //
+  // The NCO keeps the symbol number of the current TDC time across a switch, so the symbol in
+  // progress keeps its number and its start, and the symbols after it follow at the new period.
+  // The stream stops at the RATE write. Once the switch is done, the NCO's base time and symbol
+  // give the number of the symbol in progress, and the stream goes on from the next symbol on the
+  // grid that the rule gives, so that every codeword shows whether the NCO's grid is that one.
+  task automatic follow_switch(bit low, string what);
+    logic [31:0] base;
+    logic [31:0] symbol;
+    longint count;
+    longint base_ticks;
+    longint estimate;
+    real    period;
+    real    last_period;
+    real    solution;
+    real    residual;
+    longint kept;
+    int     k;
+
+    // The core takes the new rate a few of its own cycles after CLOCK_STATUS shows the switch done.
+    #(400.0);
+    read_reg(REG_NCO_TIME, base);
+    read_reg(REG_NCO_SYMBOL, symbol);
+    period = low ? LOW_SYMBOL_TICKS : symbol_ticks;
+    k = grid_symbol.size() - 1;
+    last_period = grid_period[k];
+
+    // whole symbol count and base time, near the old stretch's count 16 symbols back
+    estimate = symbol_at(real'(now_ticks())) - 16;
+    count = estimate + ((longint'(symbol[15:0]) - estimate) % 65536 + 65536 + 32768) % 65536 - 32768;
+    estimate = now_ticks();
+    base_ticks = estimate + ((longint'(base[27:0]) - estimate) % (1 << 28) + (1 << 28) + (1 << 27)) % (1 << 28) - (1 << 27);
+    if (symbol[27:16] != 12'(count % CODEWORD_SYMBOLS))
+      fail($sformatf("%s: NCO position %0d at symbol %0d", what, symbol[27:16], count));
+
+    // the symbol whose start the old stretch and the NCO's new base share
+    solution = (real'(base_ticks) - real'(count) * period - grid_tick[k] + real'(grid_symbol[k]) * last_period)
+               / (last_period - period);
+    kept = longint'($floor(solution + 0.5));
+    residual = real'(base_ticks) + real'(kept - count) * period - symbol_start(kept);
+    add_stretch(kept, symbol_start(kept), period, low);
+    stream_from_symbol = kept + 1;
+    stream_from_cycle = tdc_cycle + FRONT_END_LATENCY + 2;
+    stream_to_cycle = 64'h7FFF_FFFF_FFFF;
+    note($sformatf("%s: NCO symbol %0d at base %0d, symbol %0d kept its start at tick %0.1f, the NCO's base lies %0.1f ticks from that grid",
+                   what, count, base_ticks, kept, symbol_start(kept), residual));
+  endtask
+
   task automatic switch_rate(bit low, string what);
     logic [31:0] status;
     real limit;
+    stream_to_cycle = tdc_cycle;
     write_reg(REG_RATE, 32'(low));
     limit = $realtime + 5000.0;
     do read_reg(REG_CLOCK_STATUS, status);
     while ((status[4] || status[low ? 3 : 2] !== 1'b1 || status[low ? 2 : 3] !== 1'b0) && $realtime < limit);
     if (status[4] || !status[low ? 3 : 2]) fail($sformatf("%s: switch not done within 5 us (CLOCK_STATUS 0x%03h)", what, status[11:0]));
+    follow_switch(low, what);
+  endtask
+
+  // Every photon offered in a stretch must reach a checked symbol of a received codeword.
+  task automatic check_stretches();
+    for (int k = 0; k < grid_symbol.size(); k++) begin
+      note($sformatf("stretch %0d, %0s rate from symbol %0d: %0d photons offered, %0d symbols checked, %0d lack their photon, %0d in symbols numbered anew",
+                     k, grid_low[k] ? "low" : "high", grid_symbol[k], stretch_offered[k], stretch_checked[k],
+                     stretch_missing[k], stretch_renumbered[k]));
+      if (stretch_missing[k] != 0)
+        fail($sformatf("stretch %0d at %0s rate: %0d of %0d symbols lack their photon", k, grid_low[k] ? "low" : "high",
+                       stretch_missing[k], stretch_checked[k]));
+      if (stretch_checked[k] < STRETCH_CHECKED_LEAST)
+        fail($sformatf("stretch %0d: %0d symbols checked, fewer than %0d", k, stretch_checked[k], STRETCH_CHECKED_LEAST));
+      if (stretch_checked[k] + stretch_renumbered[k] != stretch_offered[k])
+        fail($sformatf("stretch %0d: %0d photons offered and %0d accounted for", k, stretch_offered[k],
+                       stretch_checked[k] + stretch_renumbered[k]));
+    end
   endtask
 
   task automatic test_rate_switch();
-    time_limit = 300000.0;
+    longint last_symbol;
+    real limit;
+    time_limit = 400000.0;
     ready_low_allowed = 1;
     return_extrinsics = 0;
     bring_up();
     program_grade();
+    write_reg(REG_PERIOD_LO, LOW_PERIOD);
+    write_reg(REG_RECIP_LO, LOW_RECIP);
     clear_histograms();
     front_end_on = 1;
-    start_stream(0);
+    start_stream(1);
     #(3000.0);
     for (int k = 0; k < 6; k++) begin
       switch_rate(1, $sformatf("switch %0d to low rate", k + 1));
@@ -766,8 +915,19 @@ module throughput_tb;
       switch_rate(0, $sformatf("switch %0d to high rate", k + 1));
       #(3000.0 + 731.0 * k);
     end
+
+    // the codewords that hold the last photon
+    stream_to_cycle = tdc_cycle;
+    last_symbol = symbol_at(real'(now_ticks()));
+    limit = $realtime + 120000.0;
+    while (expected_index <= last_symbol / CODEWORD_SYMBOLS && $realtime < limit) #(1000.0);
+    if (expected_index <= last_symbol / CODEWORD_SYMBOLS)
+      fail($sformatf("rate switch: codeword %0d, which holds symbol %0d, not received", last_symbol / CODEWORD_SYMBOLS,
+                     last_symbol));
+    check_stretches();
     check_events(0, "rate switch");
     check_counters(1, "rate switch");
+    note($sformatf("%0d codewords received, %0d symbols checked against the stream", codewords_received, symbols_checked));
   endtask
 
   // RUN

@@ -1,0 +1,2 @@
+s/pending_rebase <= -rebase_distance;/pending_rebase <= -REBASE_TICKS;/
+s/pending_rebase <= rebase_distance;/pending_rebase <= REBASE_TICKS;/
