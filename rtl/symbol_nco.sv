@@ -60,7 +60,6 @@ module symbol_nco (
     localparam logic [6:0]  FLYWHEEL_CYCLES = 7'd64;
     localparam logic signed [24:0] PERIOD_ADJUST_MAX = 25'sd8388607;
     localparam logic signed [24:0] PERIOD_ADJUST_MIN = -25'sd8388608;
-    localparam logic [33:0] REBASE_TICKS = 34'h0_C000_0000;  // 49,152 ticks in 2^-16 ticks
     localparam logic [15:0] CORE_TICKS_HI = 16'd3690;        // 9.009 ns in 1/4 ticks
     localparam logic [15:0] CORE_TICKS_LO = 16'd10240;       // 25 ns in 1/4 ticks
 
@@ -105,6 +104,7 @@ module symbol_nco (
     logic [12:0]        pending_slip_wrapped;  // pending_slip - 3780, two's complement
     logic [33:0]        one_off_sum;
     logic [33:0]        pending_rebase;        // signed, moves the base across a rate change
+    logic [33:0]        rebase_distance;       // 16 low-rate less 16 high-rate symbols
     logic [33:0]        advance_sum;
     logic [11:0]        position_sum;          // used only when below 3780
     logic [12:0]        position_wrapped;
@@ -302,6 +302,7 @@ module symbol_nco (
     assign advance_next = (now_valid | free_run) & base_valid & ~anchor & (advance ? reach17 : reach16);
 
     // ONE-OFF STEPS
+    assign rebase_distance = {1'b0, period_lo - period_hi, 4'd0};
     assign one_off_sum = {{2{pending_adjust[31]}}, pending_adjust} + {4'd0, pending_apply, 8'd0} + pending_rebase;
     assign advance_sum = one_off_sum + {5'd0, period};
 
@@ -319,13 +320,14 @@ module symbol_nco (
             pending_apply <= apply_valid ? apply_offset : 22'd0;
 
             // The base trails TDC time by 16 symbols of either rate, so a rate change moves it by
-            // 48 high-rate (12 low-rate) symbols and the symbol number of the current time stays.
+            // 16 times the difference of the programmed periods (49,152 ticks at 1,024 and 4,096)
+            // and the symbol number of the current time stays.
             if (!rate_change) begin
                 pending_rebase <= 34'd0;
             end else if (rate_low) begin
-                pending_rebase <= -REBASE_TICKS;
+                pending_rebase <= -rebase_distance;
             end else begin
-                pending_rebase <= REBASE_TICKS;
+                pending_rebase <= rebase_distance;
             end
             if (!slip_valid) begin
                 pending_slip <= 12'd0;
