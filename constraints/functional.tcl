@@ -105,3 +105,6 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_lo]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_lo] -to [get_clocks hclk]
 # The hclk synchronizer resolves whatever it samples, so no hold is required.
 set_false_path -hold -from [get_clocks clk_lo] -to [get_clocks hclk]
+
+# RING READ
+source [file join [file dirname [info script]] ring_read.tcl]

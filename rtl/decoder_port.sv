@@ -28,6 +28,7 @@ module decoder_port (
     input  logic        stream_last,
     input  logic [1:0]  stream_buffer,
     output logic        extrinsic_valid,
+    input  logic        extrinsic_stall,      // the detector keeps the word for another cycle
     output logic [31:0] extrinsic_data,
     output logic [11:0] extrinsic_position,
     output logic [1:0]  extrinsic_buffer,
@@ -555,7 +556,7 @@ module decoder_port (
         .q     (extrinsic_write_gray_seen)
     );
 
-    assign extrinsic_pop = (extrinsic_read_gray != extrinsic_write_gray_seen) & ~extrinsic_core_busy;
+    assign extrinsic_pop = (extrinsic_read_gray != extrinsic_write_gray_seen) & ~extrinsic_core_busy & ~extrinsic_stall;
 
     always_ff @(posedge extrinsic_clk or negedge pointer_rst_n) begin
         if (!pointer_rst_n) begin
@@ -576,7 +577,7 @@ module decoder_port (
             extrinsic_data <= 32'd0;
             extrinsic_position <= 12'd0;
             extrinsic_buffer <= 2'd0;
-        end else begin
+        end else if (!extrinsic_stall) begin
             extrinsic_valid <= extrinsic_pop;
             if (extrinsic_pop) begin
                 extrinsic_data <= extrinsic_storage_data[extrinsic_read_binary[3:0]];

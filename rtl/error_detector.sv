@@ -5,6 +5,7 @@ module error_detector (
 
     // EXTRINSICS
     input  logic        extrinsic_valid,
+    output logic        extrinsic_stall,      // the word waits a cycle, its SRAM was just read
     input  logic [31:0] extrinsic_data,
     input  logic [11:0] extrinsic_position,
     input  logic [1:0]  extrinsic_buffer,
@@ -29,9 +30,14 @@ module error_detector (
     localparam logic [1:0] CODE_LATE = 2'd2;
 
     logic               word_held;
+    logic               word_used;
+    logic               word_kept;            // same word as the last read, whose data the ring holds
+    logic               read_kept;            // the last read's buffer is still held
+    logic               read_next;
+    logic               read_held;
     logic               wait_held;
 
-    // Stages 1 to 4 follow the ring read. The LLRs wait beside it.
+    // Stages 1 to 5 follow the ring read. The LLRs wait beside it.
     logic               request_valid;
     logic [31:0]        request_llr;
     logic               request_half;
@@ -39,6 +45,10 @@ module error_detector (
     logic [31:0]        read_llr;
     logic               read_half;
     logic [1:0]         read_buffer;
+    logic               capture_valid;
+    logic [31:0]        capture_llr;
+    logic               capture_half;
+    logic [1:0]         capture_buffer;
     logic               data_valid;
     logic [31:0]        data_llr;
     logic               data_half;
@@ -84,29 +94,44 @@ module error_detector (
     logic signed [15:0] normalized;
 
     // EXTRINSIC AND RING ADDRESS (1)
+    // The ring holds the last word read, so the second symbol of a word reads nothing while its
+    // buffer stays held. A word whose SRAM was read in the cycle before waits a cycle, so that the
+    // SRAM keeps its idle cycle.
     assign word_held = |(detector_held & (3'b001 << extrinsic_buffer));
+    assign word_used = extrinsic_valid & ~flywheel & word_held;
+    assign word_kept = read_kept & (detector_read_buffer == extrinsic_buffer)
+                     & (detector_read_address == extrinsic_position[11:1]);
+    assign extrinsic_stall = word_used & ~word_kept & detector_read_valid
+                           & (detector_read_buffer == extrinsic_buffer)
+                           & (detector_read_address[0] == extrinsic_position[1]);
+    assign read_next = word_used & ~word_kept & ~extrinsic_stall;
+    assign read_held = |(detector_held & (3'b001 << detector_read_buffer));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_valid <= 1'b0;
             request_llr <= 32'd0;
             request_half <= 1'b0;
+            read_kept <= 1'b0;
             detector_read_valid <= 1'b0;
             detector_read_buffer <= 2'd0;
             detector_read_address <= 11'd0;
             dropped <= 1'b0;
         end else begin
-            request_valid <= extrinsic_valid & ~flywheel & word_held;
+            request_valid <= word_used & ~extrinsic_stall;
             request_llr <= extrinsic_data;
             request_half <= extrinsic_position[0];
-            detector_read_valid <= extrinsic_valid & ~flywheel & word_held;
-            detector_read_buffer <= extrinsic_buffer;
-            detector_read_address <= extrinsic_position[11:1];
+            read_kept <= read_next | (read_kept & read_held);
+            detector_read_valid <= read_next;
+            if (read_next) begin
+                detector_read_buffer <= extrinsic_buffer;
+                detector_read_address <= extrinsic_position[11:1];
+            end
             dropped <= extrinsic_valid & ~flywheel & ~word_held;
         end
     end
 
-    // SRAM READ (2), DATA REGISTER (3), BUFFER MUX (4)
+    // SRAM READ (2, 3), DATA REGISTER (4), BUFFER MUX (5)
     // A buffer taken back by the ring writer while its word is read gives no error.
     assign wait_held = |(detector_held & (3'b001 << data_buffer));
 
@@ -116,6 +141,10 @@ module error_detector (
             read_llr <= 32'd0;
             read_half <= 1'b0;
             read_buffer <= 2'd0;
+            capture_valid <= 1'b0;
+            capture_llr <= 32'd0;
+            capture_half <= 1'b0;
+            capture_buffer <= 2'd0;
             data_valid <= 1'b0;
             data_llr <= 32'd0;
             data_half <= 1'b0;
@@ -128,17 +157,21 @@ module error_detector (
             read_llr <= request_llr;
             read_half <= request_half;
             read_buffer <= detector_read_buffer;
-            data_valid <= read_valid;
-            data_llr <= read_llr;
-            data_half <= read_half;
-            data_buffer <= read_buffer;
+            capture_valid <= read_valid;
+            capture_llr <= read_llr;
+            capture_half <= read_half;
+            capture_buffer <= read_buffer;
+            data_valid <= capture_valid;
+            data_llr <= capture_llr;
+            data_half <= capture_half;
+            data_buffer <= capture_buffer;
             mux_valid <= data_valid & wait_held;
             mux_llr <= data_llr;
             mux_half <= data_half;
         end
     end
 
-    // SLOT METRICS (5)
+    // SLOT METRICS (6)
     // Each metric is the sum of a pair from bits 1:0 and a pair from bits 3:2 of the slot.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -174,7 +207,7 @@ module error_detector (
         end
     end
 
-    // MAXIMUM (6)
+    // MAXIMUM (7)
     // The largest metric is that of the slot whose bits follow the LLR signs.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -190,7 +223,7 @@ module error_detector (
         end
     end
 
-    // WEIGHTS (7)
+    // WEIGHTS (8)
     always_comb begin
         for (int j = 0; j < SLOTS; j++) begin
             distance[j] = maximum - maximum_metric[j];
@@ -218,7 +251,7 @@ module error_detector (
         end
     end
 
-    // WEIGHTED SUMS (8, 9)
+    // WEIGHTED SUMS (9, 10)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_valid <= 1'b0;
@@ -251,7 +284,7 @@ module error_detector (
         end
     end
 
-    // NORMALIZATION (10)
+    // NORMALIZATION (11)
     // The total weight lies between 128 and 2048, so the shift by floor(log2) of it is one of five.
     assign difference = $signed({1'b0, late_sum}) - $signed({1'b0, early_sum});
     assign unused_total_bits = total_sum[7:0];
@@ -280,8 +313,8 @@ module error_detector (
         end
     end
 
-    assign busy = request_valid | read_valid | data_valid | mux_valid | metric_valid | maximum_valid
-                | weight_valid | partial_valid | sum_valid | error_valid;
+    assign busy = request_valid | read_valid | capture_valid | data_valid | mux_valid | metric_valid
+                | maximum_valid | weight_valid | partial_valid | sum_valid | error_valid;
 
     // d = M - m lies between 0 and 512, so q = d >> 4 is 8 or more when any of bits 10:7 is set.
     function automatic logic [3:0] weight_step(input logic [6:0] quotient);

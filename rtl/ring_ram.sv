@@ -6,10 +6,12 @@ module ring_ram (
     input  logic        write,
     input  logic [9:0]  address,
     input  logic [63:0] write_data,
-    output logic [63:0] read_data          // registered, two cycles after the access
+    output logic [63:0] read_data          // registered, three cycles after the access
 );
 
     logic [63:0] sram_data;
+    logic        read_access;                // macro output settling, first cycle
+    logic        read_capture;               // second cycle, the register loads at its end
 
     RM_IHPSG13_1P_1024x64_c2_bm_bist u_cell (
         .A_CLK       (clk),
@@ -31,13 +33,28 @@ module ring_ram (
         .A_BIST_BM   (64'd0)
     );
 
-    // The macro's access takes most of a cycle, so its output goes straight into this register.
+    // TWO-CYCLE READ
+    // The macro's output is timed over two cycles, so this register loads only at the end of the
+    // second. The macro stays disabled in the cycle between, or its output could change too early.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_access <= 1'b0;
+            read_capture <= 1'b0;
+        end else begin
+            read_access <= select & ~write;
+            read_capture <= read_access;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= 64'd0;
-        end else begin
+        end else if (read_capture) begin
             read_data <= sram_data;
         end
     end
+
+    // The two-cycle timing exception of the read holds only while this does.
+    idle_cycle: assert property (@(posedge clk) select |=> !select);
 
 endmodule

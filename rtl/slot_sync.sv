@@ -621,6 +621,7 @@ module slot_sync #(
     logic        ring_writing;
     logic        ring_busy;
     logic        extrinsic_valid;
+    logic        extrinsic_stall;
     logic [31:0] extrinsic_data;
     logic [11:0] extrinsic_position;
     logic [1:0]  extrinsic_buffer;
@@ -670,6 +671,7 @@ module slot_sync #(
         .clk                   (detector_clk),
         .rst_n                 (core_reset_n),
         .extrinsic_valid       (extrinsic_valid),
+        .extrinsic_stall       (extrinsic_stall),
         .extrinsic_data        (extrinsic_data),
         .extrinsic_position    (extrinsic_position),
         .extrinsic_buffer      (extrinsic_buffer),
@@ -830,6 +832,7 @@ module slot_sync #(
         .stream_last         (stream_last),
         .stream_buffer       (stream_buffer),
         .extrinsic_valid     (extrinsic_valid),
+        .extrinsic_stall     (extrinsic_stall),
         .extrinsic_data      (extrinsic_data),
         .extrinsic_position  (extrinsic_position),
         .extrinsic_buffer    (extrinsic_buffer),

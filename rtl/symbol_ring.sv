@@ -38,7 +38,7 @@ module symbol_ring (
     input  logic                  detector_read_valid,
     input  logic [1:0]            detector_read_buffer,
     input  logic [10:0]           detector_read_address,
-    output logic [63:0]           detector_read_data,  // three cycles after the request
+    output logic [63:0]           detector_read_data,  // four cycles after the request, held until the next
     output logic [2:0]            detector_held,
 
     // STATUS
@@ -608,17 +608,23 @@ module symbol_ring (
     logic [63:0]              stream_mux_data;
 
     logic                     stream_access_last;
+    logic                     stream_capture_last;
     logic                     stream_data_last;
     logic                     stream_access_valid;
+    logic                     stream_capture_valid;
     logic                     stream_data_valid;
     logic [2*BUFFERS-1:0]     stream_access_select;
+    logic [2*BUFFERS-1:0]     stream_capture_select;
     logic [2*BUFFERS-1:0]     stream_data_select;
 
     assign stream_start = ~stream_active & (|(buffer_waiting & (3'b001 << stream_pointer)));
     assign fifo_pop = stream_valid & stream_ready;
     assign stream_finish = fifo_pop & stream_last;
-    assign in_flight = {2'd0, read_valid} + {2'd0, stream_access_valid} + {2'd0, stream_data_valid};
-    assign read_issue = stream_active & ~read_done & ((fifo_count + in_flight) < STREAM_DEPTH);
+    assign in_flight = {2'd0, read_valid} + {2'd0, stream_access_valid} + {2'd0, stream_capture_valid}
+                     + {2'd0, stream_data_valid};
+    // The entry that leaves the FIFO in this cycle is free before the word issued now arrives.
+    assign read_issue = stream_active & ~read_done
+                      & ((fifo_count + in_flight - {2'd0, fifo_pop}) < STREAM_DEPTH);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -662,20 +668,23 @@ module symbol_ring (
     logic [2*BUFFERS-1:0][9:0] ram_address;
     logic [2*BUFFERS-1:0][63:0] ram_read_data;
     logic [2*BUFFERS-1:0]     detector_access_select;
+    logic [2*BUFFERS-1:0]     detector_capture_select;
     logic [2*BUFFERS-1:0]     detector_data_select;
     logic [63:0]              detector_mux_data;
 
     // Each pair has one role at a time, so at most one of the three requests reaches a macro.
+    // Word bit 0 selects the macro, so that a stream of one word a cycle leaves each macro idle in
+    // every other cycle, as its two-cycle read needs.
     always_comb begin
         for (int k = 0; k < 2*BUFFERS; k++) begin
-            ram_write[k] = write_valid & (write_buffer == 2'(k / 2)) & (write_address[10] == 1'(k % 2));
-            ram_stream[k] = read_valid & (stream_pointer == 2'(k / 2)) & (read_address[10] == 1'(k % 2));
+            ram_write[k] = write_valid & (write_buffer == 2'(k / 2)) & (write_address[0] == 1'(k % 2));
+            ram_stream[k] = read_valid & (stream_pointer == 2'(k / 2)) & (read_address[0] == 1'(k % 2));
             ram_detector[k] = detector_read_valid & (detector_read_buffer == 2'(k / 2))
-                            & (detector_read_address[10] == 1'(k % 2)) & (role[k / 2] == BUFFER_HELD);
+                            & (detector_read_address[0] == 1'(k % 2)) & (role[k / 2] == BUFFER_HELD);
             ram_select[k] = ram_write[k] | ram_stream[k] | ram_detector[k];
-            ram_address[k] = ({10{ram_write[k]}} & write_address[9:0])
-                           | ({10{ram_stream[k]}} & read_address[9:0])
-                           | ({10{ram_detector[k]}} & detector_read_address[9:0]);
+            ram_address[k] = ({10{ram_write[k]}} & write_address[10:1])
+                           | ({10{ram_stream[k]}} & read_address[10:1])
+                           | ({10{ram_detector[k]}} & detector_read_address[10:1]);
         end
     end
 
@@ -704,20 +713,28 @@ module symbol_ring (
             stream_access_valid <= 1'b0;
             stream_access_last <= 1'b0;
             stream_access_select <= '0;
+            stream_capture_valid <= 1'b0;
+            stream_capture_last <= 1'b0;
+            stream_capture_select <= '0;
             stream_data_valid <= 1'b0;
             stream_data_last <= 1'b0;
             stream_data_select <= '0;
             detector_access_select <= '0;
+            detector_capture_select <= '0;
             detector_data_select <= '0;
         end else begin
             stream_access_valid <= read_valid;
             stream_access_last <= read_last;
             stream_access_select <= ram_stream;
-            stream_data_valid <= stream_access_valid;
-            stream_data_last <= stream_access_last;
-            stream_data_select <= stream_access_select;
+            stream_capture_valid <= stream_access_valid;
+            stream_capture_last <= stream_access_last;
+            stream_capture_select <= stream_access_select;
+            stream_data_valid <= stream_capture_valid;
+            stream_data_last <= stream_capture_last;
+            stream_data_select <= stream_capture_select;
             detector_access_select <= ram_detector;
-            detector_data_select <= detector_access_select;
+            detector_capture_select <= detector_access_select;
+            detector_data_select <= detector_capture_select;
         end
     end
 
@@ -730,10 +747,11 @@ module symbol_ring (
         end
     end
 
+    // The detector takes both symbols of a word from one read, so the word is held until the next.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             detector_read_data <= 64'd0;
-        end else begin
+        end else if (detector_data_select != '0) begin
             detector_read_data <= detector_mux_data;
         end
     end

@@ -54,7 +54,7 @@ proc set_output_delay {args} {
         record output_delay [option $args -max] [lindex $args end]
     }
 }
-foreach command {set_false_path set_case_analysis set_propagated_clock set_timing_derate set_driving_cell
+foreach command {set_false_path set_multicycle_path set_case_analysis set_propagated_clock set_timing_derate set_driving_cell
                  set_load set_clock_groups set_disable_timing unset_case_analysis} {
     proc $command {args} {}
 }
