@@ -192,8 +192,11 @@ between 26 ns (low to high) and 92 ns (high to low).
 
 Across a switch the NCO keeps the symbol number of the current TDC time. The base trails TDC
 time by 16 symbols of the rate in use, so in the cycle after the core sees the new rate it moves
-by 49,152 ticks (48 high-rate or 12 low-rate symbols), later for high to low and earlier for low
-to high, with the symbol count and codeword position unchanged. Without that move, a switch to
+by 16 times the difference of PERIOD_LO and PERIOD_HI (49,152 ticks, 48 high-rate or 12 low-rate
+symbols, at their reset values), later for high to low and earlier for low to high, with the
+symbol count and codeword position unchanged. Where the clock's stop has left the base more than
+16 symbols behind, the move keeps the wrong symbol by that backlog, and events just after the
+switch can fall into closed symbols (RING_LATE); this is a known fault. Without that move, a switch to
 high rate left the base 64 high-rate symbols behind, and every current event fell outside the
 mapper's range for about 4 us. Its period changes to the other
 rate's register on the first core cycle in which the core sees the new rate, and the loop's
@@ -407,8 +410,9 @@ Codeword buffers
 ~~~~~~~~~~~~~~~~
 
 The three buffers are each a pair of ring SRAMs (2,048 words of 64 bits, 1,890 used). Word w
-of a codeword holds positions 2w (bits 31 to 0) and 2w+1 (bits 63 to 32). It lies in the
-first SRAM of the pair at address w for w < 1,024 and in the second at w - 1,024 otherwise.
+of a codeword holds positions 2w (bits 31 to 0) and 2w+1 (bits 63 to 32). It lies at address
+w >> 1 of the first SRAM of the pair for even w and of the second for odd w, so that
+consecutive words alternate between the two.
 
 A buffer is free, written, waiting to stream, streaming, or held for the detector. The writer
 starts a codeword at the first closing symbol whose codeword position is 0, in the buffer
@@ -420,10 +424,14 @@ NCO anchor), or when a dropout begins.
 
 The stream reader takes complete buffers in order, reads one word a cycle into the decoder
 port's symbol FIFO while it has room, and marks the last. When the last word has entered the
-FIFO the buffer is held for the detector. The SRAM read data goes into a register beside the
-SRAM pins, with no logic in between.
+FIFO the buffer is held for the detector.
 
-Each SRAM pair serves one role at a time, so no pair sees two accesses in a cycle.
+An SRAM read takes two cycles. The read data goes into a register beside the SRAM pins, which
+loads only at the end of the second cycle, and an SRAM is never enabled in the cycle after an
+access, read or write. An assertion in the RTL holds that idle cycle, and the constraints time
+the read as a multicycle path of two on its strength. The stream and the writer reach the two
+SRAMs of a pair in turn and so keep the rule at any rate. Each SRAM pair serves one role at a
+time, so no pair sees two accesses in a cycle.
 
 Decoder port
 ------------
@@ -449,8 +457,13 @@ Error detector and loop
 -----------------------
 
 ``error_detector`` takes an extrinsic word for position q of a buffer held for the detector,
-reads word q >> 1 of that buffer and takes half q & 1. The LLR of symbol bit b is L_b (signed
-8 bits, positive for 1). For each data slot j (0 to 15):
+reads word q >> 1 of that buffer and takes half q & 1. Each word is read once for both of its
+symbols: the ring holds the data of the detector's last read, and a word for the same buffer
+and word takes it while the buffer stays held. A word that would read an SRAM that the detector
+read in the cycle before waits one cycle in the decoder port. That happens only where the
+positions of a buffer's words jump (words dropped within a codeword, or a codeword cut short),
+never with positions in order. The LLR of symbol bit b is L_b (signed 8 bits, positive for 1).
+For each data slot j (0 to 15):
 
 1. Slot metric m_j = sum of L_b over the bits b that are 1 in j (signed, 11 bits).
 2. M = max of m_j. d_j = M - m_j. q_j = d_j >> 4.
@@ -461,10 +474,10 @@ reads word q >> 1 of that buffer and takes half q & 1. The LLR of symbol bit b i
    weights. Positive e means the photons fall late in their slots.
 
 Words for buffers not held, or arriving during a flywheel, change nothing. The path from the
-extrinsic FIFO to the NCO takes 13 core cycles: FIFO and address (1), SRAM read (2), data
-register (3), buffer mux (4), metrics (5), maximum (6), weights (7), sums (8, 9),
-normalization (10), loop filter (11, 12), NCO update (13). The mappers see the new phase in
-cycle 14, inside the 16-cycle budget.
+extrinsic FIFO to the NCO takes 14 core cycles: FIFO and address (1), SRAM read (2, 3), data
+register (4), buffer mux (5), metrics (6), maximum (7), weights (8), sums (9, 10),
+normalization (11), loop filter (12, 13), NCO update (14). The mappers see the new phase in
+cycle 15, inside the 16-cycle budget.
 
 ``loop_filter`` forms, with e extended to 2^-16 ticks as e * 2^16, the phase step
 (e * 2^16) >>> KP and the period step (e * 2^16) >>> KI, both signed arithmetic shifts, and
@@ -615,8 +628,9 @@ At the slow corner with 5% derates and the 0.27 ns setup uncertainty, a stage of
 core clock has about 7.6 ns of logic and wire with ideal clocks, after 0.41 ns of clock-to-output
 and 0.34 ns of setup. Skew and clock derating between branches take about 0.8 ns more, so the
 RTL is pipelined for 6.8 ns a stage. The ring SRAM's access time is 7.6 ns derated, so its data
-goes straight into a register, and each SRAM clock pin is built to arrive 0.2 ns ahead of the
-flops of its branch, so that no SRAM is clocked after the registers that capture its read data.
+goes into a register over two cycles (see Codeword buffers), and each SRAM clock pin is built to
+arrive 0.2 ns ahead of the flops of its branch, so that no SRAM is clocked after the registers
+that capture its read data.
 The tree builder answers the lead unevenly: 0.25 ns delayed every branch of the core by about
 1.1 ns, past the insertion budget, and 0.1 ns left too little margin once routed. The histogram SRAM (5.3 ns) leaves about 2 ns for its forwarding logic.
 
@@ -637,11 +651,35 @@ Phase correction
 ~~~~~~~~~~~~~~~~
 
 An extrinsic word must correct the phase at the mappers within 16 core cycles of leaving its
-crossing. The path takes 13 cycles: the FIFO read and ring address, the SRAM read, its data
-register, the bank mux, the slot metrics, the maximum, the posterior weights, the early and late
-sums (two cycles), the normalization, the loop filter (two cycles) and the NCO update. The
-mappers see the new phase in the 14th cycle, which leaves 2 cycles of margin. The phase_sweep
-testbench run measures it as 126.3 ns, 14 core cycles.
+crossing. The path takes 14 cycles: the FIFO read and ring address, the SRAM read (two cycles),
+its data register, the bank mux, the slot metrics, the maximum, the posterior weights, the early
+and late sums (two cycles), the normalization, the loop filter (two cycles) and the NCO update.
+The mappers see the new phase in the 15th cycle, which leaves 1 cycle of margin. The phase_sweep
+testbench run measures it as 136.3 ns, 15 core cycles.
+
+125 MHz grade
+-------------
+
+The grade runs clk_hi, and the core clock in high-rate mode, at 8.0 ns for 0.45 ns slots: 16 data
+and 4 guard slots make a 9.0 ns symbol (921.6 ticks), 111.1 Msymbol/s, so the core clock runs
+12.5% faster than the symbol rate, as 111 MHz does at 100 Msymbol/s. Software sets PERIOD_HI to
+921.6 ticks (60,397,978 in 2^-16 ticks), RECIP_HI to 72,818 and ACQ_BIN_TICKS to 184. Function,
+ports, registers, memories and the other clocks are those of the 111 MHz grade.
+
+One layout serves both grades. It is closed at 8.0 ns, and signed off at 9.009 ns under the locked
+limits and at 8.0 ns under the grade's own. The constraints are one source with the clk_hi period
+as the parameter CLK_HI_PERIOD. The setup uncertainty (3% of the period, 0.240 ns), the decoder
+budgets (half the period, 4.0 ns) and every bound of one clk_hi period follow it. A crossing is
+bounded by one period of the faster of its two clocks, and a reset or scan port by the fastest
+clock that it reaches, so each 9.009 ns bound becomes 8.0 ns and the 10, 20 and 25 ns bounds stay.
+
+The ring SRAM read, 7.3 to 7.4 ns in the kit's slow model and 7.7 ns derated, left 0.24 ns too
+little in one 8.0 ns cycle. Useful skew on the read registers did not fit the 0.6 ns skew budget
+on trial trees, so the read takes two cycles (see Codeword buffers). At 8.0 ns a stage has about
+7.0 ns of logic and wire with ideal clocks, and 6.2 ns once skew and clock derating are taken,
+against the 6.8 ns for which the RTL was pipelined. At placement every other path kept 0.89 ns or
+more with ideal clocks, so no other RTL changed. The phase correction's 15 cycles take 120 ns,
+and the grade's interface bounds are in the Slot Synchronizer Interface.
 
 Units
 -----
