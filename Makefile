@@ -395,6 +395,7 @@ define listed_check
 endef
 
 own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad
+	$(call listed_check,throughput)
 	$(call listed_check,power_ratio)
 	$(call listed_check,power_ratio_125)
 

@@ -54,8 +54,8 @@ throughput_bad:
 	@mkdir -p $(dir $(THROUGHPUT_REBASE))
 	sed -f tests/cases/throughput_fixed_rebase.sed rtl/symbol_nco.sv > $(THROUGHPUT_REBASE)
 	@! cmp -s rtl/symbol_nco.sv $(THROUGHPUT_REBASE) || { echo "tests/cases/throughput_fixed_rebase.sed changed nothing"; exit 1; }
-	@test $$(grep -c "pending_rebase <= -\?REBASE_TICKS;" $(THROUGHPUT_REBASE)) -eq 2 && grep -q "localparam .* REBASE_TICKS =" $(THROUGHPUT_REBASE) || \
-	  { echo "$(THROUGHPUT_REBASE) does not move the base by REBASE_TICKS in both directions"; exit 1; }
+	@test $$(grep -c "pending_rebase <= -\?34'h0_C000_0000;" $(THROUGHPUT_REBASE)) -eq 2 || \
+	  { echo "$(THROUGHPUT_REBASE) does not move the base by the fixed 49,152 ticks in both directions"; exit 1; }
 	$(call simulate_bad,$(THROUGHPUT_DIR)/bad_fixed_rebase.log,BENCH FAIL,$(subst rtl/symbol_nco.sv,$(THROUGHPUT_REBASE),$(THROUGHPUT_BENCH)) +test=rate_switch +seed=1 +period_ns=$(THROUGHPUT_PERIOD))
 	@grep -q "ERROR stretch [0-9]* at low rate: [1-9][0-9]* of" $(THROUGHPUT_DIR)/bad_fixed_rebase.log || \
 	  { echo "the fixed rebase left every low-rate photon in its slot"; exit 1; }
