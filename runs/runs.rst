@@ -196,3 +196,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC
      - SIGNOFF OPEN (mutants listed), 29 checks passed, IR 0.092%, 95 minutes
+   * - 11_release_1_0, make signoff from a clean checkout of release 1.0
+     - 9b971c0
+     - sign-off
+     - +0.737
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF OPEN (mutants, the tool row), 30 checks passed, 94 minutes
+   * - 11_release_1_0, mutants under sign-off 1.6d
+     - 9b971c0
+     - sign-off (mutants)
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30, the same five survivors, proofs stopped at 20 s of processor time
