@@ -22,6 +22,9 @@ POWER_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(op
 # photons and the extrinsic return held off from 200 ns before it (a lost link).
 POWER_WINDOW_workload = workload 85000 89000
 POWER_WINDOW_idle = dropout 60000 60800
+# At 8.0 ns the first dropout is in effect from 38.0 us, and the histogram reads that open a gate again
+# start at 39.2 us.
+POWER_WINDOW_idle_125 = dropout 38300 39100
 
 $(POWER_DIR)/%/activity.vcd: $(FLOW_DIR)/final.odb tests/power_tb.sv $(DESIGN) $(wildcard tb/*.sv model/*.sv) \
                              power.mk $(POWER_TOOL_FILES)
@@ -60,7 +63,8 @@ power_ratio: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.vcd
 	$(POWER_JUDGE) --workload $(POWER_DIR)/workload --idle $(POWER_DIR)/idle --report $(POWER_DIR)/power_ratio.txt
 
 power_ratio_125:
-	$(MAKE) --no-print-directory power_ratio POWER_PERIOD=8.0 POWER_DIR=$(BUILD)/power_125
+	$(MAKE) --no-print-directory power_ratio POWER_PERIOD=8.0 POWER_DIR=$(BUILD)/power_125 \
+	  POWER_WINDOW_idle="$(POWER_WINDOW_idle_125)"
 
 # Each bad case must fail, or the ratio has gone blind: the full-load activity given as idle, the
 # idle dump read under a scope that names none of the block's nets, and a full-load report that lost the
