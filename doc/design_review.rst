@@ -3,8 +3,9 @@ Design Review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
-plan. Rows L1 to L7 are faults found after the first full pass, and D1 to D5 came from a
-reading of the plan's dropout power revision. Each row gives the failing case, its severity, the
+plan. Rows L1 to L7 are faults found after the first full pass, D1 to D5 came from a
+reading of the plan's dropout power revision, and G1 to G5 from a reading of the plan for the
+125 MHz grade. Each row gives the failing case, its severity, the
 fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
 (``+test=NAME``) or flow run that covers it. The Status column gives the outcome of that run on
 the revision's full sign-off run (the testbench and gate simulation in the sign-off, the own
@@ -274,3 +275,54 @@ checks on the final layout).
      - scan_shift holds scan_mode alone (L5).
      - slack check of the sign-off in scan_shift at the slow and fast corners
      - passed
+   * - G1
+     - Crossings bounded by the destination clock's period give a Gray pointer into tdc_clk 10 ns
+       while it steps every 8.0 ns, and in low_rate 25 ns to pointers that step every 10 and
+       8.0 ns. One source of constraints would also loosen the 111 MHz sign-off.
+     - high
+     - Each crossing takes one period of the faster of its two clocks, and a reset or scan port
+       the fastest clock that it reaches. The clk_hi period is a parameter of the one source, and
+       every 9.009 ns bound becomes 8.0 ns.
+     - make sdc_bounds (every bound at both periods, the 9.009 ns list equal to the released
+       one), both grades' sdc and exceptions checks
+     - make sdc_bounds passed; the sdc and exceptions checks of both grades run in the release
+       run (runs/13)
+   * - G2
+     - A grade at one symbol a core cycle has no rate margin, so with clk_hi slow against TDC
+       time every event lands in RING_LATE within about a millisecond.
+     - high
+     - The grade is rated for 0.45 ns slots, 9.0 ns symbols and 111.1 Msymbol/s, with the core
+       clock 12.5% faster than the symbol rate.
+     - make throughput (0.45 ns slots, every lane at full rate, clk_hi 100 ppm slow, 6 and 30
+       codewords), and its bad case at 9.009 ns
+     - passed: 111.108 and 111.111 Msymbol/s, RING_LATE 0, no codeword lost; the bad case at
+       9.009 ns fell into RING_LATE
+   * - G3
+     - A two-cycle ring read that bars reading an SRAM in consecutive cycles halves the stream's
+       and the detector's read rate, since a codeword's words lie in order in one SRAM.
+     - high
+     - Consecutive words alternate between the two SRAMs of a pair, the detector reads each word
+       once for both of its symbols, and an assertion in the RTL holds each SRAM idle in the cycle
+       after a read.
+     - the locked testbench at both periods and make throughput with the assertion active, and
+       the assertion's bad case
+     - passed at 9.009 ns (all twelve runs) and in make ring_read and make throughput; at 8.0 ns
+       phase_sweep fails for the locked testbench's own reason (signoff/pending)
+   * - G4
+     - The useful skew that the read needs is larger than 0.3 ns, and the tree builder meets a
+       lead on a pin by delaying every other branch.
+     - medium
+     - A delay stage on the read registers' own leaf nets after the tree, judged on trial trees
+       for skew and insertion, with the two-cycle read as the fallback.
+     - make cts_trial and make clock_report on the trial trees (runs/12)
+     - no trial met the read within 0.6 ns of skew and 3.0 ns of insertion, so the two-cycle read
+       was taken
+   * - G5
+     - Interface bounds that follow from the symbol period kept their release 1.0 values, so a
+       decoder built to them loses extrinsic codewords at the grade.
+     - medium
+     - The interface note gives the grade its own rows for the longest turnaround, the lowest
+       decoder input rate and the shortest clock stop at a rate switch.
+     - make throughput (decoder_bounds at the grade's bounds, rate_switch over three seeds)
+     - passed: turnaround 18.79 us, input rate held at one beat per 18.0 ns, shortest stop
+       24.77 ns
