@@ -21,7 +21,7 @@ die centre, and the block's trees start there.
      - Source on the chip
      - Used for
    * - clk_hi
-     - 111 MHz
+     - 111 MHz, or 125 MHz for the 125 MHz grade
      - chip clock generator
      - decoder interface always, core in high-rate mode
    * - clk_lo
@@ -258,7 +258,10 @@ build, and the sign-off compares the kept files with a fresh build.
        TopMetal1, and obstructions on Metal1 to Metal5 and TopMetal1
    * - ``slot_sync_<mode>_<corner>.lib``
      - yes
-     - Timing model for high_rate and low_rate at the slow, typ and fast corners
+     - Timing model for high_rate and low_rate at the slow, typ and fast corners, at 111 MHz
+   * - ``slot_sync_125_<mode>_<corner>.lib``
+     - yes
+     - The same models under the 125 MHz grade's constraints
    * - ``slot_sync.v``, ``slot_sync_power.v``
      - no
      - Final netlist without and with supply pins
@@ -266,9 +269,10 @@ build, and the sign-off compares the kept files with a fresh build.
      - no
      - Parasitics at the maximum and minimum interconnect corners, the platform's extraction with
        its capacitance scaled by 1.12 and 0.88
-   * - ``slot_sync_<mode>.sdc``
+   * - ``slot_sync_<mode>.sdc``, ``slot_sync_125_<mode>.sdc``
      - no
-     - Constraints of each mode as the sign-off reads them, with the sourced files written in
+     - Constraints of each mode and grade as the sign-off reads them, with the sourced files
+       written in after a first line that sets the grade's clk_hi period
 
 We write each timing model in a session of its own, with one corner's libraries loaded, because
 with several loaded the fast model took the slow delays. The slow models take the maximum
