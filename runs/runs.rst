@@ -214,3 +214,30 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      -
      - 25 of 30, the same five survivors, proofs stopped at 20 s of processor time
+   * - 12_grade_read, layout at 8.0 ns with the single-cycle read
+     - b38154f
+     - GDS
+     - -0.198
+     - -29.607
+     - +0.128 (fast)
+     -
+     - 0 router
+     - only the ring reads fail; the next path keeps +0.77 ns
+   * - 12_grade_read, tree trials with delay cells and SRAM taps
+     - d658779
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - worst read -0.285 to +0.125 ns; every trial that meets it has core_clk skew over 0.6 ns
+   * - 12_grade_read, layout at 8.0 ns with the two-cycle read
+     - 28a06fb
+     - GDS
+     - +1.029
+     - 0
+     - +0.123 (fast)
+     -
+     - 0 router
+     - 6.53 (die), 2.217 of cells, 65.2% utilization, core_clk insertion 2.097 ns, skew 0.351 ns
