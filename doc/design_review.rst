@@ -285,7 +285,7 @@ checks on the final layout).
        every 9.009 ns bound becomes 8.0 ns.
      - make sdc_bounds (every bound at both periods, the 9.009 ns list equal to the released
        one), both grades' sdc and exceptions checks
-     - make sdc_bounds passed; the sdc and exceptions checks of both grades run in the release
+     - passed: make sdc_bounds, and the sdc and exceptions checks of both grades in the release
        run (runs/13)
    * - G2
      - A grade at one symbol a core cycle has no rate margin, so with clk_hi slow against TDC
