@@ -241,3 +241,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0 router
      - 6.53 (die), 2.217 of cells, 65.2% utilization, core_clk insertion 2.097 ns, skew 0.351 ns
+   * - 13_release_1_1, make signoff from a clean checkout, 111 MHz
+     - e757e73
+     - sign-off
+     - +1.488
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF OPEN (mutants, the tool row), 29 checks passed
+   * - 13_release_1_1, make signoff from a clean checkout, 125 MHz
+     - e757e73
+     - sign-off
+     - +1.013
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF OPEN (symbol rate goal, locked phase_sweep at 8.0 ns, mutants, coverage), 25 checks passed
