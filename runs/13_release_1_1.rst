@@ -35,8 +35,8 @@ Sign-off
      - 111 MHz
      - 125 MHz
    * - Verdict
-     - SIGNOFF OPEN: 29 checks passed, mutants open as the tool row (5,075 s)
-     - SIGNOFF OPEN: 25 checks passed; open as listed: bench, coverage, mutants, gatesim, goals (4,292 s)
+     - SIGNOFF OPEN: 29 checks passed, mutants open as the tool row; the DRC ended last, at 5,075 s
+     - SIGNOFF OPEN: 25 checks passed; open as listed: bench, coverage, mutants, gatesim, goals; the DRC ended at 4,292 s
    * - Setup WNS, slow (high_rate / low_rate / scan_shift)
      - +1.805 / +1.805 / +1.488 ns
      - +1.326 / +1.326 / +1.013 ns
