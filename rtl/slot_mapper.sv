@@ -111,7 +111,7 @@ module slot_mapper (
     // DISTANCE FROM BASE
     // Events up to 65,536 ticks before the base still map, to a negative symbol offset. That
     // keeps the FIFO backlog of a low-rate lane through a switch to high rate, when the base
-    // moves 49,152 ticks later.
+    // moves 46,080 ticks later.
     assign distance = entry_time + {18'd0, entry_offset} - entry_base;
     assign distance_shifted = distance + 28'd65536;
     assign distance_drop = (|distance_shifted[27:18]) | ~entry_base_valid;

@@ -414,6 +414,7 @@ module slot_sync #(
     logic [17:0]       prior_recip;
     logic              symbol_advance;
     logic              flywheel;
+    logic              switch_busy;        // the NCO's grid moves at a rate change
     logic              error_valid;
     logic [15:0]       error_value;
     logic              loop_enable;
@@ -457,6 +458,7 @@ module slot_sync #(
         .base_valid       (base_valid),
         .symbol_advance   (symbol_advance),
         .flywheel         (flywheel),
+        .switch_busy      (switch_busy),
         .prior_valid      (prior_valid),
         .prior_until      (prior_until),
         .prior_base       (prior_base),
@@ -497,7 +499,7 @@ module slot_sync #(
         .head_valid      (head_valid[0]),
         .head_data       (head_data[0]),
         .pop             (pop[0]),
-        .lane_stall      (lane_stall[0]),
+        .lane_stall      (lane_stall[0] | switch_busy),
         .discard         (drain),
         .pixel_offset    (pixel_offset[0]),
         .base_time       (base_time_copy[0]),
@@ -524,7 +526,7 @@ module slot_sync #(
         .head_valid      (head_valid[1]),
         .head_data       (head_data[1]),
         .pop             (pop[1]),
-        .lane_stall      (lane_stall[1]),
+        .lane_stall      (lane_stall[1] | switch_busy),
         .discard         (drain),
         .pixel_offset    (pixel_offset[1]),
         .base_time       (base_time_copy[1]),
@@ -551,7 +553,7 @@ module slot_sync #(
         .head_valid      (head_valid[2]),
         .head_data       (head_data[2]),
         .pop             (pop[2]),
-        .lane_stall      (lane_stall[2]),
+        .lane_stall      (lane_stall[2] | switch_busy),
         .discard         (drain),
         .pixel_offset    (pixel_offset[2]),
         .base_time       (base_time_copy[2]),
@@ -578,7 +580,7 @@ module slot_sync #(
         .head_valid      (head_valid[3]),
         .head_data       (head_data[3]),
         .pop             (pop[3]),
-        .lane_stall      (lane_stall[3]),
+        .lane_stall      (lane_stall[3] | switch_busy),
         .discard         (drain),
         .pixel_offset    (pixel_offset[3]),
         .base_time       (base_time_copy[3]),
@@ -644,7 +646,7 @@ module slot_sync #(
         .base_symbol           (base_symbol),
         .base_position         (base_position),
         .recip                 (recip),
-        .base_valid            (base_valid),
+        .base_valid            (base_valid & ~switch_busy),
         .prior_valid           (prior_valid),
         .prior_until           (prior_until),
         .prior_base            (prior_base),

@@ -47,6 +47,7 @@ module symbol_nco (
     output logic                  base_valid,
     output logic                  symbol_advance,
     output logic                  flywheel,
+    output logic                  switch_busy,     // the grid moves to the new rate: hold new mappings
 
     // MAPPING OF THE RATE BEFORE A SWITCH
     output logic                  prior_valid,
@@ -74,9 +75,11 @@ module symbol_nco (
 
     logic [12:0]        period_ticks;
     logic [16:0]        threshold16;
+    logic [16:0]        threshold15;
     logic [17:0]        threshold17;
     logic [18:0]        threshold64;
     logic [27:0]        lead;                  // now * 1024 - B_int
+    logic               reach15;
     logic               reach16;               // lead at or beyond 16 periods
     logic               reach17;
     logic [27:0]        anchor_time;
@@ -90,6 +93,10 @@ module symbol_nco (
 
     logic               rate_low_seen;
     logic               rate_change;
+    logic               grid_hold;             // period and reciprocal keep the old rate
+    logic               rebasing;              // the base settles on the old grid behind the switch time
+    logic               rebase_done;
+    logic [1:0]         settle;                // cycles until the moved base and new period are in place
     logic [6:0]         flywheel_count;
     logic               step_apply;
 
@@ -104,7 +111,12 @@ module symbol_nco (
     logic [12:0]        pending_slip_wrapped;  // pending_slip - 3780, two's complement
     logic [33:0]        one_off_sum;
     logic [33:0]        pending_rebase;        // signed, moves the base across a rate change
-    logic [33:0]        rebase_distance;       // 16 low-rate less 16 high-rate symbols
+    logic [28:0]        period_difference;     // PERIOD_LO less PERIOD_HI
+    logic [33:0]        rebase_16;             // 16 low-rate less 16 high-rate symbols
+    logic [33:0]        rebase_15;
+    logic [33:0]        rebase_14;
+    logic [33:0]        move_15;               // signed, towards the rate in use: 15 old periods less 15 new
+    logic [33:0]        move_14;
     logic [33:0]        advance_sum;
     logic [11:0]        position_sum;          // used only when below 3780
     logic [12:0]        position_wrapped;
@@ -115,13 +127,17 @@ module symbol_nco (
     assign threshold64 = {period_ticks, 6'd0};
     assign period_selected = rate_low ? period_lo : period_hi;
 
+    // Across a rate switch the period, its thresholds and the reciprocal keep the old rate until
+    // the base has settled on the old grid (REBASE below).
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             period <= 29'd0;
+            threshold15 <= 17'd0;
             threshold17 <= 18'd0;
             recip <= 18'd0;
-        end else begin
+        end else if (!grid_hold) begin
             period <= period_selected + {{5{period_adjust[23]}}, period_adjust};
+            threshold15 <= threshold16 - {4'd0, period_ticks};
             threshold17 <= {1'b0, threshold16} + {5'd0, period_ticks};
             recip <= rate_low ? recip_lo : recip_hi;
         end
@@ -231,7 +247,7 @@ module symbol_nco (
     assign free_start = now_valid_seen & ~now_valid & base_valid & dropout;
     assign time_held = free_run | free_start;
     assign free_sum = {1'b0, free_low} + {1'b0, core_ticks};
-    assign time_ticks = free_run ? {free_high, free_low[15:2]} : {now, 10'd0};
+    assign time_ticks = rebasing ? prior_until : free_run ? {free_high, free_low[15:2]} : {now, 10'd0};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -275,7 +291,7 @@ module symbol_nco (
     end
 
     // FAR TEST
-    // After a change from low to high rate the base trails by up to 68 high-rate periods and catches up
+    // After a rate change the base trails by up to about 25 periods of the new rate and catches up
     // by advancing every cycle, so the test waits for the end of the flywheel and for a cycle without
     // an advance.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -297,12 +313,63 @@ module symbol_nco (
     // ADVANCE DECISION
     // The decision for the next cycle allows for this cycle's advance, so the update itself stays one
     // register-to-register cycle.
+    assign reach15 = $signed(lead) >= $signed({11'd0, threshold15});
     assign reach16 = $signed(lead) >= $signed({11'd0, threshold16});
     assign reach17 = $signed(lead) >= $signed({10'd0, threshold17});
-    assign advance_next = (now_valid | free_run) & base_valid & ~anchor & (advance ? reach17 : reach16);
+    assign advance_next = (now_valid | free_run) & base_valid & ~anchor & (settle == 2'd0)
+                        & (advance ? reach17 : reach16);
+
+    // REBASE
+    // At a rate change the NCO keeps the old period and measures its lead from the switch time
+    // (prior_until), and the base advances on the old grid until it trails that time by less than
+    // 16 old periods, with no advance in flight. It then trails by k whole old periods and a part
+    // of one, k being 15 (14 if loop steps had moved the base ahead), so the symbol in progress
+    // at the switch is S + k and starts at B + k old periods. The base moves by k times the
+    // difference of the programmed periods, so that symbol keeps its number and its start and
+    // the symbols after it follow at the new period; the period and reciprocal then change. The
+    // mappers hold their heads and the ring its closure until the moved base and the new period
+    // are in place, since a mapping made in between would follow neither grid.
+    assign grid_hold = rate_change | rebasing;
+    assign rebase_done = rebasing & base_valid & ~anchor & ~advance & ~advance_next;
+    assign switch_busy = rebasing | (settle != 2'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rebasing <= 1'b0;
+            settle <= 2'd0;
+        end else if (anchor) begin
+            rebasing <= 1'b0;
+            settle <= 2'd0;
+        end else if (rate_change) begin
+            rebasing <= base_valid;
+            settle <= 2'd0;
+        end else begin
+            rebasing <= rebasing & base_valid & ~rebase_done;
+            if (rebase_done) begin
+                settle <= 2'd2;
+            end else if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+        end
+    end
 
     // ONE-OFF STEPS
-    assign rebase_distance = {1'b0, period_lo - period_hi, 4'd0};
+    assign period_difference = period_lo - period_hi;
+    assign rebase_16 = {1'b0, period_difference, 4'd0};
+    assign rebase_15 = rebase_16 - {5'd0, period_difference};
+    assign rebase_14 = rebase_16 - {4'd0, period_difference, 1'b0};
+
+    // The moves follow the period registers and the rate, which are still in the cycles before a
+    // move, so they are registered apart from its decision.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            move_15 <= 34'd0;
+            move_14 <= 34'd0;
+        end else begin
+            move_15 <= rate_low ? -rebase_15 : rebase_15;
+            move_14 <= rate_low ? -rebase_14 : rebase_14;
+        end
+    end
     assign one_off_sum = {{2{pending_adjust[31]}}, pending_adjust} + {4'd0, pending_apply, 8'd0} + pending_rebase;
     assign advance_sum = one_off_sum + {5'd0, period};
 
@@ -319,15 +386,13 @@ module symbol_nco (
             pending_adjust <= adjust_valid ? adjust_value : 32'd0;
             pending_apply <= apply_valid ? apply_offset : 22'd0;
 
-            // The base trails TDC time by 16 symbols of either rate, so a rate change moves it by
-            // 16 times the difference of the programmed periods (49,152 ticks at 1,024 and 4,096)
-            // and the symbol number of the current time stays.
-            if (!rate_change) begin
+            // Earlier from high to low rate, later from low to high (REBASE above).
+            if (!rebase_done) begin
                 pending_rebase <= 34'd0;
-            end else if (rate_low) begin
-                pending_rebase <= -rebase_distance;
+            end else if (reach15) begin
+                pending_rebase <= move_15;
             end else begin
-                pending_rebase <= rebase_distance;
+                pending_rebase <= move_14;
             end
             if (!slip_valid) begin
                 pending_slip <= 12'd0;

@@ -59,6 +59,58 @@ module throughput_core_clock;
     last_rise = $realtime;
   end
 
+  // KEPT SYMBOL
+  // At a rate change the NCO holds the TDC time of its first cycle at the new rate, the switch time
+  // that separates events of the old rate from those of the new. The symbol in progress at that
+  // time on the old grid must keep its number and its start, and the bench finds the symbol whose
+  // start the old and the new grid share (the one before stream_from_symbol). Within two ticks of a
+  // symbol edge either neighbour is taken, since the bench's grid is ideal and the NCO's is not.
+  real switch_ticks[$];
+  int  switches_checked = 0;
+
+  always @(posedge bench.dut.u_symbol_nco.clk) begin
+    if (bench.dut.u_symbol_nco.rate_change === 1'b1 && bench.dut.u_symbol_nco.base_valid === 1'b1
+        && bench.dut.u_symbol_nco.anchor === 1'b0) begin
+      longint now_ticks;
+      longint held;
+      #1;
+      now_ticks = bench.now_ticks();
+      held = longint'(bench.dut.u_symbol_nco.prior_until);
+      switch_ticks.push_back(real'(now_ticks + ((held - now_ticks) % (1 << 28) + (1 << 28) + (1 << 27)) % (1 << 28)
+                                   - (1 << 27)));
+    end
+  end
+
+  always @(bench.stream_from_symbol) begin
+    if (bench.grid_symbol.size() >= 2) begin
+      int  k;
+      real ticks;
+      real position;
+      longint in_progress;
+      longint kept;
+      k = bench.grid_symbol.size() - 2;
+      kept = bench.stream_from_symbol - 1;
+      if (switch_ticks.size() == 0) begin
+        errors++;
+        $display("%0.3f ns KEPT SYMBOL ERROR symbol %0d kept with no rate change seen in the NCO", $realtime, kept);
+      end else begin
+        ticks = switch_ticks.pop_front();
+        position = (ticks - bench.grid_tick[k]) / bench.grid_period[k];
+        in_progress = bench.grid_symbol[k] + longint'($floor(position));
+        switches_checked++;
+        if (kept != in_progress
+            && !(kept == in_progress - 1 && (position - $floor(position)) * bench.grid_period[k] < 2.0)
+            && !(kept == in_progress + 1 && ($floor(position) + 1.0 - position) * bench.grid_period[k] < 2.0)) begin
+          errors++;
+          $display("%0.3f ns KEPT SYMBOL ERROR symbol %0d kept, symbol %0d in progress at the switch time %0.1f ticks",
+                   $realtime, kept, in_progress, ticks);
+        end else
+          $display("%0.3f ns KEPT SYMBOL symbol %0d kept, in progress at the switch time %0.1f ticks", $realtime, kept,
+                   ticks);
+      end
+    end
+  end
+
   // RESULT
   final begin
     for (int s = 0; s < 2; s++)
@@ -67,6 +119,11 @@ module throughput_core_clock;
     if (switches[0] == 0 || switches[1] == 0) begin
       errors++;
       $display("CORE CLOCK ERROR no switch seen in one direction");
+    end
+    $display("KEPT SYMBOL %0d of %0d rate changes checked", switches_checked, switches[0] + switches[1]);
+    if (switches_checked != switches[0] + switches[1]) begin
+      errors++;
+      $display("KEPT SYMBOL ERROR %0d rate changes checked, %0d seen", switches_checked, switches[0] + switches[1]);
     end
     if (bench.errors != 0) errors++;
     if (errors == 0) $display("CORE CLOCK STOP PASS");
