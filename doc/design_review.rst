@@ -3,7 +3,7 @@ Design Review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
-plan. Rows L1 to L7 are faults found after the first full pass, D1 to D5 came from a
+plan. Rows L1 to L8 are faults found after the first full pass, D1 to D5 came from a
 reading of the plan's dropout power revision, and G1 to G5 from a reading of the plan for the
 125 MHz grade. Each row gives the failing case, its severity, the
 fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
@@ -233,6 +233,20 @@ checks on the final layout).
      - The toggle is cleared only while both hresetn and core_rst_n are asserted.
      - dropout (D3)
      - passed
+   * - L8
+     - At a rate switch the NCO moved its base by 16 old periods' worth of the difference of the
+       periods, which keeps the symbol in progress only if the base trails by exactly 16. The
+       clock's stop leaves it further behind and the old grid's advances went on for two cycles,
+       so the new grid kept a symbol up to five away, and a few events just after the switch fell
+       into closed symbols (RING_LATE 3 in the 125 MHz grade's rate-switch run).
+     - medium
+     - The NCO settles its base on the old grid behind the switch time, moves it by the whole old
+       periods that it then trails, and changes period and reciprocal after that; mappers and
+       the ring's closure wait until the moved base is in place.
+     - make throughput (rate_switch over three seeds, with the kept symbol read against the
+       NCO's switch time), its bad case with the move of 16 periods, and rate_switch of the
+       testbench
+     - passed in make throughput on the RTL
    * - D1
      - With tdc_valid capture behind the ingress write gate, an event captured in the last
        cycle before the gate shuts holds tdc_valid high, and the discard counter counts every

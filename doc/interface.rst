@@ -308,10 +308,20 @@ The grade's testbench offers the 0.45 ns stream on every lane in every tdc_clk c
        must continue the grid of the one before from that symbol's start, the symbol being taken
        from NCO_TIME and NCO_SYMBOL. Every photon offered outside it must be in its symbol and
        slot.
-     - Fails on every low-rate stretch, 80 to 91% of its symbols without their photon. The NCO
-       moves its base by 49,152 ticks where 921.6-tick symbols need 50,790.4, so low-rate
-       symbols start 1,638.4 ticks (8 slots) late. The high-rate stretches, 10,834 symbols, are
-       whole.
+     - 13 stretches a seed, each whole; 4,604, 4,627 and 4,652 symbols checked. With the move
+       of release 1.0 (a fixed 49,152 ticks) 80 to 91% of the low-rate symbols lacked their
+       photon
+   * - rate_switch, kept symbol (the same runs, through the wrapper)
+     - At each rate change the symbol whose start the old and new grids share must be the one in
+       progress on the old grid at the NCO's switch time, which the wrapper reads inside the
+       design
+     - 12 of 12 changes a seed. With a move of 16 old periods' worth, as up to release 1.1's
+       first record, every change failed (4 or 5 symbols early from high to low, 1 late from
+       low to high), and RING_LATE was 3
+   * - rate_switch at release 1.0's clocks, 3 seeds (make only)
+     - The same run at clk_hi 9.009 ns and 0.5 ns slots
+     - RING_LATE 0, 12 of 12 changes a seed kept their symbol. With the move of 16 old periods'
+       worth, seeds 1 to 5 gave RING_LATE 0, 12, 4, 19 and 23, and every change failed
 
 The core clock is not seen at any port, so the stop is measured by a wrapper of the testbench that
 reads the output of the core test mux. The sign-off runs the short throughput run, decoder_bounds

@@ -190,16 +190,27 @@ at its second falling edge after it sees the select, and the new chain starts it
 second falling edge after it sees the old enable low. The core clock is thus stopped for
 between 26 ns (low to high) and 92 ns (high to low).
 
-Across a switch the NCO keeps the symbol number of the current TDC time. The base trails TDC
-time by 16 symbols of the rate in use, so in the cycle after the core sees the new rate it moves
-by 16 times the difference of PERIOD_LO and PERIOD_HI (49,152 ticks, 48 high-rate or 12 low-rate
-symbols, at their reset values), later for high to low and earlier for low to high, with the
-symbol count and codeword position unchanged. Where the clock's stop has left the base more than
-16 symbols behind, the move keeps the wrong symbol by that backlog, and events just after the
-switch can fall into closed symbols (RING_LATE); this is a known fault. Without that move, a switch to
-high rate left the base 64 high-rate symbols behind, and every current event fell outside the
-mapper's range for about 4 us. Its period changes to the other
-rate's register on the first core cycle in which the core sees the new rate, and the loop's
+Across a switch the NCO keeps the symbol in progress at the switch time, with its number and
+its start, and the symbols after it follow at the new period. The switch time T_s is the TDC
+time of the first core cycle in which the core sees the new rate; events before it are mapped at
+the old rate (see Slot mapper). From that cycle the NCO keeps the old period, its thresholds and
+the old reciprocal, takes its lead from T_s in place of the current time, and advances the base
+on the old grid, one symbol a cycle, until it trails T_s by less than 16 old periods with no
+advance in flight. That takes one cycle for each old period that the clock's stop added. The
+base then trails T_s by k whole old periods and a part of one, k being 15 (14 if loop steps had
+moved the base ahead), so the symbol in progress at T_s is S + k and starts at B + k old periods.
+B moves by k times the difference of PERIOD_LO and PERIOD_HI (46,080 ticks for k = 15 at their
+reset values), earlier from high to low and later from low to high, with S and Q unchanged, and
+the period and the reciprocal take the new rate's registers in the next cycle. From the rate
+change until the moved base and the new period are in place, three cycles after the move, the
+mappers take no event from their FIFOs and the ring does not map its safe time, so that no
+mapping follows a mix of the two grids. Up to release 1.1's first record the base moved by a fixed
+16 old periods' worth at the rate change, which kept a symbol up to five away from the one in
+progress, since the stop leaves the base further behind and the old grid's advances went on for
+two cycles; a few events just after the switch then fell into closed symbols (RING_LATE 3 in the
+125 MHz grade's rate-switch run, and at 111 MHz too). Without any move, a switch to high rate
+left the base 64 high-rate symbols behind, and every current event fell outside the mapper's
+range for about 4 us. The loop's
 period correction is scaled by the ratio of the periods (shifted left by two from high to low,
 right by two from low to high). The core takes the rate one cycle after its synchronizer, and
 the loop branch opens in that cycle, so that the correction is scaled even in a dropout. Loop
@@ -365,7 +376,7 @@ PERIOD_LO plus P_adj.
 Because the base trails TDC time by 16 symbols, a current event maps to a symbol offset of
 about 16, and an event up to 16 symbols older than now still maps.
 
-Across a rate switch from low to high, the base trails by up to 68 high-rate periods, which
+Across a rate switch, the base trails by up to about 25 periods of the new rate, which
 would trip the re-anchor test. The test is therefore held from the rate change until the
 flywheel has ended and a cycle has passed without an advance. Loop steps are ignored in the
 rate-change cycle, during the flywheel and in an anchor cycle. NCO_ADJUST and an acquisition
