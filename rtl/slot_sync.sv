@@ -646,7 +646,7 @@ module slot_sync #(
         .base_symbol           (base_symbol),
         .base_position         (base_position),
         .recip                 (recip),
-        .base_valid            (base_valid & ~switch_busy),
+        .base_valid            (base_valid),
         .prior_valid           (prior_valid),
         .prior_until           (prior_until),
         .prior_base            (prior_base),

@@ -73,6 +73,8 @@ module symbol_nco (
     logic               anchor;
     logic [15:0]        anchor_base;           // bits 27:12 of the anchor time
 
+    logic [28:0]        grid_period;           // the period of the grid that the base follows
+    logic [28:0]        period_next;
     logic [12:0]        period_ticks;
     logic [16:0]        threshold16;
     logic [16:0]        threshold15;
@@ -122,21 +124,32 @@ module symbol_nco (
     logic [12:0]        position_wrapped;
 
     // PERIOD AND THRESHOLDS
-    assign period_ticks = period[28:16];
+    assign period_ticks = grid_period[28:16];
     assign threshold16 = {period_ticks, 4'd0};
     assign threshold64 = {period_ticks, 6'd0};
     assign period_selected = rate_low ? period_lo : period_hi;
 
-    // Across a rate switch the period, its thresholds and the reciprocal keep the old rate until
-    // the base has settled on the old grid (REBASE below).
+    // Across a rate switch the grid's period, its thresholds and the reciprocal keep the old rate
+    // until the base has settled on the old grid (REBASE below). NCO_PERIOD shows the period of
+    // the rate in use from the rate change on.
+    assign period_next = period_selected + {{5{period_adjust[23]}}, period_adjust};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             period <= 29'd0;
+        end else begin
+            period <= period_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grid_period <= 29'd0;
             threshold15 <= 17'd0;
             threshold17 <= 18'd0;
             recip <= 18'd0;
         end else if (!grid_hold) begin
-            period <= period_selected + {{5{period_adjust[23]}}, period_adjust};
+            grid_period <= period_next;
             threshold15 <= threshold16 - {4'd0, period_ticks};
             threshold17 <= {1'b0, threshold16} + {5'd0, period_ticks};
             recip <= rate_low ? recip_lo : recip_hi;
@@ -326,10 +339,13 @@ module symbol_nco (
     // of one, k being 15 (14 if loop steps had moved the base ahead), so the symbol in progress
     // at the switch is S + k and starts at B + k old periods. The base moves by k times the
     // difference of the programmed periods, so that symbol keeps its number and its start and
-    // the symbols after it follow at the new period; the period and reciprocal then change. The
-    // mappers hold their heads and the ring its closure until the moved base and the new period
-    // are in place, since a mapping made in between would follow neither grid.
-    assign grid_hold = rate_change | rebasing;
+    // the symbols after it follow at the new period. The period and reciprocal change in the cycle
+    // in which the moved base appears, and the mappers hold their heads until then, since an
+    // event after the switch time belongs to the new grid. The ring's safe time goes on being
+    // mapped on the old grid: from low to high that lies behind the new grid, and from high to low
+    // the window trails the switch time by the guard and its closure delay, more than it can
+    // close one symbol a cycle before the move ends.
+    assign grid_hold = rate_change | rebasing | (settle == 2'd2);
     assign rebase_done = rebasing & base_valid & ~anchor & ~advance & ~advance_next;
     assign switch_busy = rebasing | (settle != 2'd0);
 
@@ -371,7 +387,7 @@ module symbol_nco (
         end
     end
     assign one_off_sum = {{2{pending_adjust[31]}}, pending_adjust} + {4'd0, pending_apply, 8'd0} + pending_rebase;
-    assign advance_sum = one_off_sum + {5'd0, period};
+    assign advance_sum = one_off_sum + {5'd0, grid_period};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -57,6 +57,7 @@ module throughput_tb;
   string  test_name = "throughput";
   int     seed = 1;
   int     codewords_wanted = 6;
+  bit     sparse = 0;                                    // rate_switch: no background traffic
   real    decoder_interval;                              // lowest input rate, one beat per two symbols
 
   initial begin
@@ -68,6 +69,7 @@ module throughput_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("codewords=%d", codewords_wanted));
+    sparse = $test$plusargs("sparse");
     clk_hi_period = clk_hi_nominal * (1.0 + drift_ppm * 1.0e-6);
     symbol_ticks = symbol_ps / 10000.0 * 1024.0;
     slot_ticks = symbol_ticks / 20.0;
@@ -404,6 +406,8 @@ module throughput_tb;
       end
     end
 
+    // With +sparse, lanes 0 and 1 carry only the stream, lane 2 nothing and lane 3 one event in
+    // every fourth cycle, so that FIFOs run empty and the safe time follows the guard.
     for (int n = 0; n < LANES; n++) begin
       if (!slot_active[n] && front_end_on) begin
         longint ticks;
@@ -413,9 +417,12 @@ module throughput_tb;
           symbol = photon_symbol.pop_front();
           offered[symbol] = stretch_of(symbol);
           stretch_offered[offered[symbol]]++;
-        end else ticks = cycle_start + longint'(mix(tdc_cycle, n, 5) % 1024);
-        slot_active[n] = 1;
-        slot_data[n] = event_word(ticks);
+          slot_active[n] = 1;
+        end else if (!sparse || (n == 3 && tdc_cycle % 4 == 0)) begin
+          ticks = cycle_start + longint'(mix(tdc_cycle, n, 5) % 1024);
+          slot_active[n] = 1;
+        end
+        if (slot_active[n]) slot_data[n] = event_word(ticks);
       end
       tdc_valid[n] <= slot_active[n];
       tdc_data[32 * n +: 32] <= slot_active[n] ? slot_data[n] : 32'h0;
@@ -817,7 +824,10 @@ module throughput_tb;
   // RATE SWITCH
   // High to low and back under full traffic, at several phases of the clocks. The core clock stops
   // at each switch while events wait in the FIFOs, so none may be lost. Lanes 2 and 3 and the
-  // background of lanes 0 and 1 keep every FIFO full in low-rate mode.
+  // background of lanes 0 and 1 keep every FIFO full in low-rate mode. With +sparse the FIFOs run
+  // empty instead, so the ring's safe time follows TDC time less the guard through each switch,
+  // while the NCO moves its grid, and lane 3's events after the switch time must still land in
+  // open symbols.
   //
   // The NCO keeps the symbol number of the current TDC time across a switch, so the symbol in
   // progress keeps its number and its start, and the symbols after it follow at the new period.
