@@ -16,6 +16,15 @@ built = "build/views/slot_sync_high_rate_*.lib"
 committed = "views/slot_sync_low_rate_*.lib"
 built = "build/views/slot_sync_low_rate_*.lib"
 
+# RATE SWITCHES WITH EMPTY FIFOS
+# The locked testbench switches rates under full traffic, and once without traffic. The grade's
+# bench at release 1.0's 0.5 ns slots runs the FIFOs empty through six switches, so that events
+# after the switch time meet the NCO while it moves its grid.
+[[extra_bench]]
+top = "throughput_tb"
+files = ["tests/throughput_tb.sv"]
+plusargs = ["+test=rate_switch +sparse +symbol_ps=10000 +seed=1"]
+
 # MODES AT 111 MHZ
 [[mode]]
 name = "high_rate"
