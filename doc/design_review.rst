@@ -241,10 +241,11 @@ checks on the final layout).
        into closed symbols (RING_LATE 3 in the 125 MHz grade's rate-switch run).
      - medium
      - The NCO settles its base on the old grid behind the switch time, moves it by the whole old
-       periods that it then trails, and changes period and reciprocal after that; mappers and
-       the ring's closure wait until the moved base is in place.
-     - make throughput (rate_switch over three seeds, with the kept symbol read against the
-       NCO's switch time), its bad case with the move of 16 periods, and rate_switch of the
+       periods that it then trails, and changes period and reciprocal with the moved base; the
+       mappers wait until then, and the ring's closure goes on.
+     - make throughput (rate_switch over three seeds at each grade's clocks, with full and with
+       empty FIFOs, the kept symbol read against the NCO's switch time), its bad cases with the
+       move of 16 periods and with the mappers free through the move, and rate_switch of the
        testbench
      - passed in make throughput on the RTL
    * - D1

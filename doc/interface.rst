@@ -322,10 +322,18 @@ The grade's testbench offers the 0.45 ns stream on every lane in every tdc_clk c
      - The same run at clk_hi 9.009 ns and 0.5 ns slots
      - RING_LATE 0, 12 of 12 changes a seed kept their symbol. With the move of 16 old periods'
        worth, seeds 1 to 5 gave RING_LATE 0, 12, 4, 19 and 23, and every change failed
+   * - rate_switch +sparse, 3 seeds at each grade's clocks (make only)
+     - The same switches with no background traffic: lanes 0 and 1 carry only the stream, lane 3
+       one event in every fourth tdc_clk cycle, so the FIFOs run empty and the ring's safe time
+       follows TDC time less the guard through each switch; RING_LATE 0 and every event in
+       accounted for
+     - RING_LATE 0 in all six runs. With the mappers free through the NCO's move, 13 to 26 events
+       of each run in RING_LATE; with the ring's closure stopped through it, 1 to 32 at 8.0 ns
 
 The core clock is not seen at any port, so the stop is measured by a wrapper of the testbench that
 reads the output of the core test mux. The sign-off runs the short throughput run, decoder_bounds
-and one rate_switch run, which checks everything but the stop.
+and a rate_switch run with and without +sparse, which check everything but the stop and the kept
+symbol; the 111 MHz configuration runs the sparse one at 0.5 ns slots.
 
 With 12.5% margin the closure gains on the stream in every cycle, so no lag builds up and a short
 run shows the steady state. A core that keeps no margin loses the window's spare symbols to any
@@ -502,7 +510,9 @@ Register map
      - NCO_PERIOD
      - RO
      - core
-     - Bits 28:0, period in use in 2^-16 ticks, with the loop's correction
+     - Bits 28:0, period of the rate in use in 2^-16 ticks, with the loop's correction. It
+       follows a rate change in the next core cycle, while the NCO's base settles for a few
+       more cycles on the old period behind the switch time
    * - 0x0140
      - LOOP_GAINS
      - RW

@@ -200,11 +200,17 @@ advance in flight. That takes one cycle for each old period that the clock's sto
 base then trails T_s by k whole old periods and a part of one, k being 15 (14 if loop steps had
 moved the base ahead), so the symbol in progress at T_s is S + k and starts at B + k old periods.
 B moves by k times the difference of PERIOD_LO and PERIOD_HI (46,080 ticks for k = 15 at their
-reset values), earlier from high to low and later from low to high, with S and Q unchanged, and
-the period and the reciprocal take the new rate's registers in the next cycle. From the rate
-change until the moved base and the new period are in place, three cycles after the move, the
-mappers take no event from their FIFOs and the ring does not map its safe time, so that no
-mapping follows a mix of the two grids. Up to release 1.1's first record the base moved by a fixed
+reset values), earlier from high to low and later from low to high, with S and Q unchanged. The
+grid's period and the reciprocal take the new rate's registers in the cycle in which the moved
+base appears, three cycles after the move is decided; NCO_PERIOD shows the new rate's period from
+the cycle after the rate change. Until then the mappers take no event from their
+FIFOs, since an event after T_s belongs to the new grid. The ring's safe time goes on being
+mapped: before T_s with the old rate's copy, after it on the old grid, which from low to high lies
+behind the new grid. From high to low it lies ahead, but the window trails T_s by the guard and
+the closure delay, more than it can close at one symbol a cycle before the move ends. A first
+revision also stopped the ring's closure through the move; with the FIFOs empty at 8.0 ns the
+window then fell more than 32 symbols behind the first events after a switch to low rate, and the
+grade's sparse rate-switch runs counted 1 to 32 events in RING_LATE. Up to release 1.1's first record the base moved by a fixed
 16 old periods' worth at the rate change, which kept a symbol up to five away from the one in
 progress, since the stop leaves the base further behind and the old grid's advances went on for
 two cycles; a few events just after the switch then fell into closed symbols (RING_LATE 3 in the
