@@ -6,12 +6,20 @@ module decoder_gate_control (
     output logic decoder_gate_enable
 );
 
+    logic enable_held;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decoder_gate_enable <= 1'b1;
+            enable_held <= 1'b1;
         end else begin
-            decoder_gate_enable <= ~decoder_quiet;
+            enable_held <= ~decoder_quiet;
         end
     end
+
+    // The gate is open while the reset is asserted, also before the enable register has seen it,
+    // so the port registers behind it take the reset at the first clock edge even where their
+    // asynchronous reset input has not changed since power-up, as in a simulation from random
+    // state in which the reset synchronizer starts low.
+    assign decoder_gate_enable = enable_held | ~rst_n;
 
 endmodule
