@@ -3,7 +3,7 @@ Design Review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
-plan. Rows L1 to L8 are faults found after the first full pass, D1 to D5 came from a
+plan. Rows L1 to L9 are faults found after the first full pass, D1 to D5 came from a
 reading of the plan's dropout power revision, and G1 to G5 from a reading of the plan for the
 125 MHz grade. Each row gives the failing case, its severity, the
 fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
@@ -248,6 +248,16 @@ checks on the final layout).
        move of 16 periods and with the mappers free through the move, and rate_switch of the
        testbench
      - passed in make throughput on the RTL
+   * - L9
+     - From random state at power-up, a reset synchronizer that starts low gives the registers
+       behind the decoder gate no reset edge, and the gate's enable flop opens the gate only at
+       the second clock edge, so dec_symbol_valid kept a random 1 through the first edge while
+       dec_rst_n was low (the sign-off's mutant check, resets_domains with random state).
+     - low
+     - The decoder gate's enable is ORed with its domain's reset.
+     - resets_domains with random state, on the RTL as the mutant check reads it and in the
+       sign-off's gate simulation from random starts
+     - passed in the mutant check's runs with no mutant on
    * - D1
      - With tdc_valid capture behind the ingress write gate, an event captured in the last
        cycle before the gate shuts holds tdc_valid high, and the discard counter counts every
