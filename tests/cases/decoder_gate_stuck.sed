@@ -1,1 +1,1 @@
-s/decoder_gate_enable <= ~decoder_quiet;/decoder_gate_enable <= 1'b1;/
+s/enable_held <= ~decoder_quiet;/enable_held <= 1'b1;/
