@@ -66,7 +66,10 @@ Modes
      - scan_mode = 1
 
 A rate switch stops the core clock for 26 to 92 ns while the loop flywheels. No event is lost
-across it. A link dropout is a register setting within either rate mode, not a mode of its own.
+across it: the symbol in progress at the switch keeps its number and its start, and the mappers
+hold their FIFOs for a few core cycles after the switch while the NCO moves its grid (7 to 10
+clk_lo cycles from high to low rate and 3 or 4 clk_hi cycles from low to high in the rate-switch
+runs of ``make throughput`` at both grades), which the FIFOs absorb. A link dropout is a register setting within either rate mode, not a mode of its own.
 
 Resets
 ------

@@ -259,3 +259,30 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC
      - SIGNOFF OPEN (symbol rate goal, locked phase_sweep at 8.0 ns, mutants, coverage), 25 checks passed
+   * - 14_rate_switch, layout with the move registered apart
+     - 0c10b30
+     - GDS
+     - +0.956
+     - 0
+     - +0.120 (fast)
+     -
+     - 0 router
+     - 128,235 cells; the first revision (e40532f), with the move computed each cycle, kept +0.466 ns and 131,506 cells
+   * - 14_rate_switch, mutant check at 111 MHz with the sparse rate switch
+     - 0457496
+     - sign-off (mutants)
+     -
+     -
+     -
+     -
+     -
+     - 26 of 30 (86.7% by the locked testbench alone), 100% in control: passes
+   * - 14_rate_switch, layout of the fix
+     - 0457496
+     - GDS
+     - +0.926
+     - 0
+     - +0.121 (fast)
+     -
+     - 0 router
+     - 6.53 (die), 127,774 cells, 65.3% utilization
