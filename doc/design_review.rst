@@ -247,7 +247,8 @@ checks on the final layout).
        empty FIFOs, the kept symbol read against the NCO's switch time), its bad cases with the
        move of 16 periods and with the mappers free through the move, and rate_switch of the
        testbench
-     - passed in make throughput on the RTL
+     - passed in make throughput and its bad cases, and the testbench's rate_switch, in the
+       release run (runs/15)
    * - L9
      - From random state at power-up, a reset synchronizer that starts low gives the registers
        behind the decoder gate no reset edge, and the gate's enable flop opens the gate only at
@@ -257,7 +258,8 @@ checks on the final layout).
      - The decoder gate's enable is ORed with its domain's reset.
      - resets_domains with random state, on the RTL as the mutant check reads it and in the
        sign-off's gate simulation from random starts
-     - passed in the mutant check's runs with no mutant on
+     - passed: the mutant check's runs with no mutant on and the gate simulation from random
+       starts at 111 MHz in the release run (runs/15)
    * - D1
      - With tdc_valid capture behind the ingress write gate, an event captured in the last
        cycle before the gate shuts holds tdc_valid high, and the discard counter counts every

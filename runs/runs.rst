@@ -286,3 +286,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0 router
      - 6.53 (die), 127,774 cells, 65.3% utilization
+   * - 15_release_1_1, sign-off in a clean checkout, 111 MHz
+     - 559a303
+     - sign-off
+     - +1.379
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF PASS, 30 checks passed
+   * - 15_release_1_1, sign-off in a clean checkout, 125 MHz
+     - 559a303
+     - sign-off
+     - +0.905
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF OPEN (symbol rate goal, locked phase_sweep at 8.0 ns, mutants, coverage, gate simulation), 25 checks passed

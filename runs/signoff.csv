@@ -2,33 +2,33 @@ name,figure,value
 slot_sync,bench_event_rate_meps,400
 slot_sync,bench_extrinsic_to_phase_ns,136.3
 slot_sync,bench_symbol_rate_msps,100.007
-slot_sync,cell_area_um2,2.21721e+06
+slot_sync,cell_area_um2,2.22509e+06
 slot_sync,core_area_um2,6.42048e+06
 slot_sync,die_area_um2,6.5331e+06
-slot_sync,excepted_endpoints,39220
+slot_sync,excepted_endpoints,39456
 slot_sync,exceptions,68
-slot_sync,hold_slack_ns,0.109296
+slot_sync,hold_slack_ns,0.113804
 slot_sync,max_delays_ns,104.009
 slot_sync,multicycles,3
 slot_sync,period_ns,9.009
-slot_sync,power_mw,123.427
-slot_sync,setup_slack_ns,1.48771
-slot_sync,synth_cells,107912
-slot_sync,timed_endpoints,180250
-slot_sync,wire_length_um,7.66329e+06
+slot_sync,power_mw,124.573
+slot_sync,setup_slack_ns,1.37949
+slot_sync,synth_cells,108911
+slot_sync,timed_endpoints,181429
+slot_sync,wire_length_um,7.8249e+06
 slot_sync_125,bench_event_rate_meps,400
 slot_sync_125,bench_symbol_rate_msps,100
-slot_sync_125,cell_area_um2,2.21721e+06
+slot_sync_125,cell_area_um2,2.22509e+06
 slot_sync_125,core_area_um2,6.42048e+06
 slot_sync_125,die_area_um2,6.5331e+06
-slot_sync_125,excepted_endpoints,39220
+slot_sync_125,excepted_endpoints,39456
 slot_sync_125,exceptions,68
-slot_sync_125,hold_slack_ns,0.109296
+slot_sync_125,hold_slack_ns,0.113804
 slot_sync_125,max_delays_ns,103
 slot_sync_125,multicycles,3
 slot_sync_125,period_ns,8
-slot_sync_125,power_mw,130.142
-slot_sync_125,setup_slack_ns,1.01348
-slot_sync_125,synth_cells,107912
-slot_sync_125,timed_endpoints,180250
-slot_sync_125,wire_length_um,7.66329e+06
+slot_sync_125,power_mw,131.351
+slot_sync_125,setup_slack_ns,0.905265
+slot_sync_125,synth_cells,108911
+slot_sync_125,timed_endpoints,181429
+slot_sync_125,wire_length_um,7.8249e+06
