@@ -333,8 +333,9 @@ checks on the final layout).
        after a read.
      - the locked testbench at both periods and make throughput with the assertion active, and
        the assertion's bad case
-     - passed at 9.009 ns (all twelve runs) and in make ring_read and make throughput; at 8.0 ns
-       phase_sweep fails for the locked testbench's own reason (signoff/pending)
+     - passed at 9.009 ns and, under the testbench revision that marks an open window's held
+       photons unsure, at 8.0 ns (all twelve runs, runs/16), and in make ring_read and make
+       throughput
    * - G4
      - The useful skew that the read needs is larger than 0.3 ns, and the tree builder meets a
        lead on a pin by delaying every other branch.
