@@ -452,7 +452,10 @@ FIFO the buffer is held for the detector.
 An SRAM read takes two cycles. The read data goes into a register beside the SRAM pins, which
 loads only at the end of the second cycle, and an SRAM is never enabled in the cycle after an
 access, read or write. An assertion in the RTL holds that idle cycle, and the constraints time
-the read as a multicycle path of two on its strength. The stream and the writer reach the two
+the read as a multicycle path of two on its strength. The stream and the detector select a
+register only in the cycle after the load of their own read, so a value that the register took at
+any other edge is never read, and a register that loaded at every edge would change no output.
+The stream and the writer reach the two
 SRAMs of a pair in turn and so keep the rule at any rate. Each SRAM pair serves one role at a
 time, so no pair sees two accesses in a cycle.
 
@@ -483,9 +486,12 @@ Error detector and loop
 reads word q >> 1 of that buffer and takes half q & 1. Each word is read once for both of its
 symbols: the ring holds the data of the detector's last read, and a word for the same buffer
 and word takes it while the buffer stays held. A word that would read an SRAM that the detector
-read in the cycle before waits one cycle in the decoder port. That happens only where the
-positions of a buffer's words jump (words dropped within a codeword, or a codeword cut short),
-never with positions in order. The LLR of symbol bit b is L_b (signed 8 bits, positive for 1).
+read in the cycle before waits one cycle in the decoder port. With positions in order, and from
+the end of a full codeword to the start of the next, consecutive words never share an SRAM. A
+codeword cut short at 4k + 1 positions (k at least 1), with the next word of the same buffer
+straight after it, does: its last word and the next codeword's first both lie in the first SRAM
+of the pair. Words dropped within a codeword cause a wait only when the core is at least as many
+words behind the decoder as the gap is long. The LLR of symbol bit b is L_b (signed 8 bits, positive for 1).
 For each data slot j (0 to 15):
 
 1. Slot metric m_j = sum of L_b over the bits b that are 1 in j (signed, 11 bits).
