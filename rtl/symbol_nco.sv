@@ -208,14 +208,30 @@ module symbol_nco (
 
     // CORE CYCLE RATE
     // The TDC time advance over 4,096 core cycles gives the core period in 1/4 ticks. A rate
-    // change restarts the measurement from the nominal period of the new clock.
+    // change restarts the measurement and swaps in the last period of the new clock, its nominal
+    // one until that clock has been measured.
+    // The nominal clk_hi period is that of 9.009 ns, 12.6% long at 8.0 ns, where a free run of 6 us
+    // on it passed the re-anchor limit. The advance over the first 256 cycles of a window
+    // therefore replaces the period in use when the two differ by 64 quarter ticks or more, which
+    // at the nominal clocks they never do.
+    localparam logic [11:0] EARLY_CYCLES = 12'd256;
+
     logic [11:0]        measure_count;
     logic [17:0]        measure_start;
     logic               measure_valid;
     logic [15:0]        measure_advance;
     logic [15:0]        core_ticks;
+    logic [15:0]        core_ticks_other;      // the clock not in use
+    logic [15:0]        early_ticks;
+    logic [15:0]        early_difference;
+    logic [5:0]         unused_difference_bits;
+    logic               early_off;
 
     assign measure_advance = 16'(now - measure_start);
+    assign early_ticks = {measure_advance[11:0], 4'd0};
+    assign early_difference = early_ticks - core_ticks;
+    assign early_off = (early_difference[15:6] != 10'd0) & (early_difference[15:6] != 10'h3ff);
+    assign unused_difference_bits = early_difference[5:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -223,10 +239,12 @@ module symbol_nco (
             measure_start <= 18'd0;
             measure_valid <= 1'b0;
             core_ticks <= CORE_TICKS_HI;
+            core_ticks_other <= CORE_TICKS_LO;
         end else if (rate_change) begin
             measure_count <= 12'd0;
             measure_valid <= 1'b0;
-            core_ticks <= rate_low ? CORE_TICKS_LO : CORE_TICKS_HI;
+            core_ticks <= core_ticks_other;
+            core_ticks_other <= core_ticks;
         end else if (!now_valid) begin
             measure_count <= 12'd0;
             measure_valid <= 1'b0;
@@ -238,6 +256,8 @@ module symbol_nco (
                     core_ticks <= measure_advance;
                 end
                 measure_valid <= 1'b1;
+            end else if (measure_count == EARLY_CYCLES && early_off) begin
+                core_ticks <= early_ticks;
             end
         end
     end
