@@ -381,9 +381,19 @@ PERIOD_LO plus P_adj.
   core cycle, and the advance test runs on it. When tdc_time_valid rises again the NCO goes
   back to ``now`` without an anchor, so B stays on its grid and S and Q keep counting. The
   normal advance and the re-anchor test then absorb the estimate's error. The core period comes
-  from the TDC time advance over 4,096 core cycles, and starts at the nominal 3,690 (clk_hi) or
-  10,240 (clk_lo) quarter ticks after reset and after each rate change. At 0.03% the estimate
-  stays within the 64-period re-anchor limit for a time count that is invalid for about 2 ms.
+  from the TDC time advance over 4,096 core cycles. After reset it starts at the nominal 3,690
+  (clk_hi) or 10,240 (clk_lo) quarter ticks, and at a rate change the NCO takes the new clock's
+  last measured period, or its nominal one if that clock has not been measured yet. 256 cycles
+  into each measurement the advance over those cycles replaces the period in use if the two
+  differ by 64 quarter ticks or more. That happens at clk_hi 8.0 ns, where the nominal period is
+  12.6% long, and never at the nominal clocks.
+* Free run bounds. A free run leaves B beside its grid only while the estimate stays within
+  about 80 periods ahead of TDC time or 45 behind, past which the NCO anchors anew. After the
+  first full measurement (0.03%) that takes about 2 ms. The 256-cycle estimate resolves one
+  tdc_clk cycle in about 205, which allows about 100 us at its worst reading (the runs at 8.0 ns
+  read 0.09% and held 300 us). A free run that starts within 2.05 us of TDC time first becoming
+  valid after a core reset, or after a first switch to a clock not yet measured, runs on the
+  nominal period, which at 8.0 ns re-anchors after about 5.9 us.
 
 Because the base trails TDC time by 16 symbols, a current event maps to a symbol offset of
 about 16, and an event up to 16 symbols older than now still maps.
