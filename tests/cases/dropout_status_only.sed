@@ -1,0 +1,2 @@
+/^                RUN: begin$/,/^                end$/s/if (dropout_request) begin/if (1'b0) begin/
+s/^            dropout_active <= (state == CLOSED) & dropout_request;$/            dropout_active <= dropout_request;/
