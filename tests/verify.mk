@@ -123,10 +123,11 @@ SDF_THREADS = 3
 SDF_LIBS_slow = $(SLOW_LIBS)
 SDF_LIBS_fast = $(FAST_LIBS)
 
-# Each corner takes the sign-off's own extraction where a full sign-off run has left one, and the
-# flow's single extraction otherwise.
-SDF_SPEF_slow = $(firstword $(wildcard $(BUILD)/signoff/full/parasitics/slow_*.spef) $(FINAL_DIR)/$(DESIGN_TOP).spef)
-SDF_SPEF_fast = $(firstword $(wildcard $(BUILD)/signoff/full/parasitics/fast_*.spef) $(FINAL_DIR)/$(DESIGN_TOP).spef)
+# Each corner takes the views' extraction of the final layout at its interconnect corner. A sign-off
+# run's extraction can be left from an earlier layout in the same build, and once gave the slow SDF
+# another layout's wires.
+SDF_SPEF_slow = $(VIEWS_DIR)/slot_sync_max.spef
+SDF_SPEF_fast = $(VIEWS_DIR)/slot_sync_min.spef
 
 # The bench releases its resets within the first 200 ns, so timing checks count from 1 us on.
 TIMING_CHECKS_FROM_PS = 1000000
