@@ -169,6 +169,7 @@ module branch_control (
     logic [6:0]      reason;
     logic [6:0]      open_next;
     logic [6:0][1:0] hold;
+    logic            acquisition_enable_held;
 
     assign closed = (state == CLOSED);
     assign reason[0] = ~closed | access_pending[0] | (ingress_busy != 4'd0);
@@ -204,7 +205,7 @@ module branch_control (
             ingress_gate_enable <= 1'b1;
             ring_gate_enable <= 1'b1;
             histogram_gate_enable <= 1'b1;
-            acquisition_gate_enable <= 1'b0;
+            acquisition_enable_held <= 1'b0;
             detector_gate_enable <= 1'b1;
             loop_gate_enable <= 1'b1;
             registers_gate_enable <= 1'b1;
@@ -212,12 +213,17 @@ module branch_control (
             ingress_gate_enable <= open_next[0];
             ring_gate_enable <= open_next[1];
             histogram_gate_enable <= open_next[2];
-            acquisition_gate_enable <= open_next[3];
+            acquisition_enable_held <= open_next[3];
             detector_gate_enable <= open_next[4];
             loop_gate_enable <= open_next[5];
             registers_gate_enable <= open_next[6];
         end
     end
+
+    // The acquisition gate is open while the reset is asserted, so the bank takes the reset at the
+    // first clock edge even where its asynchronous reset input has not changed since power-up, as
+    // in a simulation from random state in which the reset synchronizer starts low.
+    assign acquisition_gate_enable = acquisition_enable_held | ~rst_n;
 
     // REGISTERS BRANCH READY
     // An access waits until the registers branch has had three edges, by when the decoder counts
