@@ -3,7 +3,7 @@ Design Review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
-plan. Rows L1 to L9 are faults found after the first full pass, D1 to D5 came from a
+plan. Rows L1 to L12 are faults found after the first full pass, D1 to D5 came from a
 reading of the plan's dropout power revision, and G1 to G5 from a reading of the plan for the
 125 MHz grade. Each row gives the failing case, its severity, the
 fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
@@ -260,6 +260,38 @@ checks on the final layout).
        sign-off's gate simulation from random starts
      - passed: the mutant check's runs with no mutant on and the gate simulation from random
        starts at 111 MHz in the release run (runs/15)
+   * - L10
+     - At clk_hi 8.0 ns the core period of a dropout free run started at the nominal 9.009 ns
+       value, 12.6% long, until the first full measurement 4,096 cycles after a core reset or a
+       switch to high rate. A tdc_rst_n held 6 us or more in that time left the estimate over
+       80 periods ahead of TDC time, and the NCO anchored anew and renumbered its symbols.
+     - high
+     - 256 cycles into each measurement the measured advance replaces the period in use when the
+       two differ by 64 quarter ticks or more, and each clock keeps its last measured period
+       across rate changes.
+     - make core_ticks (100 ns and 20 us tdc_rst_n after a core reset and after a switch to high
+       rate, at 8.0 and 9.009 ns), and its bad case with the nominal period alone
+     - passed: every photon of the following codewords in its slot (runs/16); the bad case
+       re-anchors in all three cases
+   * - L11
+     - From random state, the acquisition bank's clock gate, the one branch gate shut in reset,
+       gave the bank no clock edge while a core reset synchronizer that starts low gave it no
+       reset edge, so a random apply_valid pushed the NCO's base by about 1,184 ticks a cycle and
+       the anchor checks of resets_domains failed from 2 of 80 random starts.
+     - low
+     - The acquisition gate's enable is ORed with the core reset, as the decoder gate's is (L9).
+     - resets_domains from random starts 1 to 80 on the RTL as the mutant check reads it, at
+       8.0 and 9.009 ns
+     - passed: 80 of 80 at both periods, against 78 of 80 before (runs/16)
+   * - L12
+     - The timed rate-change runs took the sign-off's parasitics where a full sign-off run had left
+       them in the build, so a new layout was simulated with an earlier layout's wires, which gave
+       14,552 timing check violations and a codeword off the model at the slow corner.
+     - medium
+     - The SDF of each corner is written from the views' extraction of the final layout at that
+       interconnect corner.
+     - make rate_change_timed
+     - passed at both corners on the layout of c143906 (runs/16)
    * - D1
      - With tdc_valid capture behind the ingress write gate, an event captured in the last
        cycle before the gate shuts holds tdc_valid high, and the discard counter counts every
