@@ -304,3 +304,40 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC
      - SIGNOFF OPEN (symbol rate goal, locked phase_sweep at 8.0 ns, mutants, coverage, gate simulation), 25 checks passed
+   * - 16_grade_closure, revised locked testbench at 125 MHz (function checks)
+     - 214e4cf
+     - function
+     -
+     -
+     -
+     -
+     -
+     - bench 19 of 19, coverage 98.9% / 98.0%, mutants 86.7%; make phase_sweep_125 retired
+   * - 16_grade_closure, core period fix (function checks)
+     - 94c4109
+     - function
+     -
+     -
+     -
+     -
+     -
+     - mutants 83.3% at both grades (random starts moved), resets_domains fails from 2 of 80
+       random starts
+   * - 16_grade_closure, layout of the core period fix
+     - 94c4109
+     - GDS
+     - +0.794
+     - 0
+     - +0.118 (fast)
+     -
+     - 0 router
+     - 130,361 cells, 65.7% utilization
+   * - 16_grade_closure, acquisition gate open in reset
+     - c143906
+     - GDS
+     - +0.813
+     - 0
+     - +0.121 (fast)
+     -
+     - 0 router
+     - 128,646 cells, 65.5% utilization; mutants 90.0% at both grades, control 100%
