@@ -17,18 +17,19 @@ slot_sync,synth_cells,108911
 slot_sync,timed_endpoints,181429
 slot_sync,wire_length_um,7.8249e+06
 slot_sync_125,bench_event_rate_meps,400
+slot_sync_125,bench_extrinsic_to_phase_ns,126.5
 slot_sync_125,bench_symbol_rate_msps,100
-slot_sync_125,cell_area_um2,2.22509e+06
+slot_sync_125,cell_area_um2,2.23629e+06
 slot_sync_125,core_area_um2,6.42048e+06
 slot_sync_125,die_area_um2,6.5331e+06
-slot_sync_125,excepted_endpoints,39456
+slot_sync_125,excepted_endpoints,41214
 slot_sync_125,exceptions,68
-slot_sync_125,hold_slack_ns,0.113804
+slot_sync_125,hold_slack_ns,0.110056
 slot_sync_125,max_delays_ns,103
 slot_sync_125,multicycles,3
 slot_sync_125,period_ns,8
-slot_sync_125,power_mw,131.351
-slot_sync_125,setup_slack_ns,0.905265
-slot_sync_125,synth_cells,108911
-slot_sync_125,timed_endpoints,181429
-slot_sync_125,wire_length_um,7.8249e+06
+slot_sync_125,power_mw,132.623
+slot_sync_125,setup_slack_ns,0.786878
+slot_sync_125,synth_cells,108950
+slot_sync_125,timed_endpoints,181589
+slot_sync_125,wire_length_um,7.6156e+06
