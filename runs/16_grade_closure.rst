@@ -186,3 +186,51 @@ The first run of ``make rate_change_timed`` on the new layout failed at the slow
 14,552 timing check violations and codeword 1 off the model. The SDF had taken the sign-off run's
 extraction left in the build by an earlier layout. The SDF now takes the views' extraction of the
 final layout at each interconnect corner, and the run passes at both corners (review row L12).
+
+Own checks and sign-off
+-----------------------
+
+On the working tree of c143906, with the views of its layout renewed and checked, ``make verify``,
+``make verify_bad_cases``, ``make throughput`` (111.108 and 111.111 Msymbol/s, RING_LATE 0),
+``make sdc_bounds``, the floorplan, final and route checks and both power ratios passed. The idle
+power is 10.1% of full load at 111 MHz (7.39 of 73.16 mW) and 10.0% at 125 MHz (8.05 of
+80.43 mW), against 9.7% and 9.6% in release 1.1.
+
+``make clock_report`` failed at the slow corner in high_rate and low_rate: ring SRAM 2's clock pin
+arrives 0.013 ns after its earliest capture register (read_data[13]), where the other nine SRAMs
+lead by 0.039 to 0.199 ns. core_clk has 2.380 ns of latest insertion and 0.377 ns of skew there.
+The rule is the plan's margin for the two-cycle read, which the sign-off times with the skew as it
+is, so the check is listed as a miss in signoff/pending rather than mended with a new tree and
+route in this round.
+
+The 125 MHz configuration's whole sign-off (``signoff run signoff/slot_sync_125.toml -j 10
+--record``, runs/excerpts) ended SIGNOFF OPEN with 29 checks passed, open only on the symbol rate
+goal's pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (559a303)
+     - c143906
+   * - Setup, slow, high_rate / low_rate / scan_shift
+     - +1.016 / +1.016 / +0.905 ns
+     - +0.825 / +0.989 / +0.787 ns
+   * - Hold, slow / fast
+     - +0.351 / +0.114 ns
+     - +0.353 / +0.110 ns
+   * - Static IR drop, worse rail
+     - 0.110%
+     - 0.119% (1.43 mV)
+   * - Power, workload run, typical corner
+     - 131.4 mW
+     - 132.6 mW
+   * - bench, coverage, mutants, gate simulation
+     - open (locked phase_sweep)
+     - 19 of 19; 98.9% / 98.0%; 90.0%, control 100%; 24 of 24
+   * - DRC (density not checked)
+     - pass
+     - pass, 3,596 s
+
+The worst high_rate setup path now runs from the rate select to the NCO's grid period
+(+0.825 ns), where the rate switch's grid hold lies.
