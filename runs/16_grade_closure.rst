@@ -157,6 +157,10 @@ constraints:
      - 0457496 (runs/14)
      - 94c4109
      - c143906
+   * - Placement (make timing, ideal clocks), setup / hold
+     -
+     -
+     - -0.176 / -0.598 ns, before the tree and repair
    * - Clock tree, setup / hold fast
      -
      -
