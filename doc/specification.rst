@@ -157,13 +157,15 @@ own clock, so the gate's enable path has most of a period. The core enables are
 ``u_decoder_gate_control.decoder_gate_enable``. Core gate enables stay high for 4 core cycles
 after their last reason ends, so that a pipeline in the branch finishes. Every enable is set by
 its domain's reset and stays high while a reset handshake of a FIFO with a side in its branch
-runs, so that the handshakes complete with the clock running. hresetn opens no gate. The
-decoder gate's enable is also ORed with its domain's reset, so that the gate is open from the
-first clock edge of a reset even before its enable flop has seen the reset. In a simulation from
-random state, a reset synchronizer that starts low gives its asynchronous reset no edge, and the
-decoder port's valid, behind the gate, otherwise kept a random 1 until the enable flop opened the
-gate at the second edge; the sign-off's mutant check ran the testbench's resets_domains run from
-such a state and saw a beat taken while dec_rst_n was low.
+runs, so that the handshakes complete with the clock running. The acquisition enable flop is the
+exception and is cleared by the reset, since the bank runs only for an acquisition. hresetn opens
+no gate. The decoder and acquisition gates' enables are also ORed with their domain's reset, so
+that each gate is open from the first clock edge of a reset even before its enable flop has seen
+the reset. In a simulation from random state, a reset synchronizer that starts low gives its
+asynchronous reset no edge. The decoder port's valid, behind its gate, otherwise kept a random 1
+until the enable flop opened the gate at the second edge, and the acquisition bank, whose gate
+stayed shut, kept a random result that moved the NCO's base every cycle. The sign-off's mutant
+check ran the testbench's resets_domains run from such states and saw both.
 
 A register in a shut branch holds its value. Every gate therefore shuts only when no valid
 signal crosses its boundary, and a port that such a register drives holds too, which is why the
