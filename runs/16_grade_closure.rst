@@ -238,3 +238,10 @@ goal's pending row:
 
 The worst high_rate setup path now runs from the rate select to the NCO's grid period
 (+0.825 ns), where the rate switch's grid hold lies.
+
+The 111 MHz configuration's whole sign-off of the same layout (``signoff run signoff/slot_sync.toml
+-j 10 --record``) ended SIGNOFF PASS with 30 checks passed: setup +1.468 / +1.468 / +1.261 ns at
+9.009 ns (release 1.1: +1.494 / +1.494 / +1.379 ns), hold +0.353 / +0.110 ns, IR drop 0.111%,
+125.7 mW, gate simulation 24 of 24 and mutants 90.0% with control 100%. Both runs renewed their
+rows of runs/signoff.csv. A clean checkout of d4dff9a passed ``.ci/run`` with an empty HOME in
+1,019 s, and its layout's final report equals the working tree's.
