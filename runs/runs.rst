@@ -341,3 +341,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      - 0 router
      - 128,646 cells, 65.5% utilization; mutants 90.0% at both grades, control 100%
+   * - 16_grade_closure, sign-off of c143906, 111 MHz
+     - c143906
+     - sign-off
+     - +1.261
+     - 0
+     - +0.110 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF PASS, 30 checks passed
+   * - 16_grade_closure, sign-off of c143906, 125 MHz
+     - c143906
+     - sign-off
+     - +0.787
+     - 0
+     - +0.110 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF OPEN (symbol rate goal), 29 checks passed
