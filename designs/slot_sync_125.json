@@ -89,7 +89,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +symbol_ps=9000 +drift_ppm=100",
       "+test=low_rate +seed=1",
       "+test=rate_switch +seed=1",
       "+test=resets_stream +seed=1",
