@@ -24,10 +24,10 @@ CLOCK_SWITCH_SEEDS = 1 2 3
         rate_change_timed rate_change_bad dropout_gates dropout_gates_bad reset_release_bad
 
 verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan_out_quiet mapper_proof ring_read \
-        detector_wait core_ticks bench_revision
+        detector_wait core_ticks bench_grade
 verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad \
                   scan_out_quiet_bad mapper_proof_bad throughput_bad ring_read_bad \
-                  detector_wait_bad core_ticks_bad bench_revision_bad
+                  detector_wait_bad core_ticks_bad bench_grade_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -256,4 +256,4 @@ include tests/throughput.mk
 include tests/ring_read.mk
 include tests/detector_wait.mk
 include tests/core_ticks.mk
-include tests/bench_revision.mk
+include tests/bench_grade.mk
