@@ -722,6 +722,13 @@ against the 6.8 ns for which the RTL was pipelined. At placement every other pat
 more with ideal clocks, so no other RTL changed. The phase correction's 15 cycles take 120 ns,
 and the grade's interface bounds are in the Slot Synchronizer Interface.
 
+The testbench checks the grade with its workload at 0.45 ns slots and clk_hi 100 ppm slow, 111.1
+Msymbol/s. A slot is then 46.08 ticks, so a slot edge falls inside a tick, and bases that differ by
+a fraction of a tick can map a photon next to it to either side. The testbench therefore moves a
+photon that lies within one tick of a fraction edge to a tick at which every base maps it alike.
+The model then leaves 133 of the 3,780 symbols of the first codeword unsure, around the loop's
+anchor, and none in codewords 2 to 8, so the comparison holds nearly every symbol.
+
 Units
 -----
 
