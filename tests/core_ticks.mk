@@ -35,3 +35,82 @@ core_ticks_bad:
 	  { echo "the nominal period left every photon in its symbol"; exit 1; }
 	@grep -h "FREE RUN [0-9]\|lack their photon" $(CORE_TICKS_DIR)/bad_nominal_seed.log
 	@echo "CORE TICKS BAD CASE FAILED AS IT MUST"
+
+# FREE RUN CASES AT 8.0 NS
+# Each case runs with the stream and background traffic on every lane, and is judged by the NCO's
+# anchor, its grid after the dropout, the estimate at the return against the core periods summed,
+# and every photon of the codewords that follow. Each held run that can re-anchor the NCO comes
+# last in its target, so that the runs before it still give their figures, and the held switch in
+# a free run has a target of its own.
+# restart: the tdc_rst_n comes 1 us after TDC time first becomes valid, inside a dropout entered
+#   before it, so the free run takes the nominal clk_hi period.
+# unmeasured: the first switch to clk_lo after reset, or the first to clk_hi after the core went to
+#   low rate before TDC time was valid, inside a dropout and followed at once by the tdc_rst_n.
+# window: the RATE write is timed so that a 4,096-cycle window, or the early estimate at cycle
+#   256, ends on a clk_lo edge before the NCO's rate change, and the period kept for clk_hi then
+#   serves a free run after a switch back in a dropout.
+# free_run_switch: a switch to low and later to high rate, each made inside the tdc_rst_n.
+CORE_TICKS_CASE_DIR = $(VERIFY_DIR)/core_ticks_cases
+CORE_TICKS_CASE_BENCH = $(CORE_TICKS_BENCH) +period_ns=8
+CORE_TICKS_FIGURES = FREE RUN [0-9]\|WINDOW\|kept\|codewords received
+
+# $(call core_ticks_case,NAME,ARGUMENTS)
+core_ticks_case = $(call simulate,$(CORE_TICKS_CASE_DIR)/$(1).log,CORE TICKS PASS,$(CORE_TICKS_CASE_BENCH) $(2))
+core_ticks_figures = @grep -H "$(CORE_TICKS_FIGURES)" $(foreach run,$(1),$(CORE_TICKS_CASE_DIR)/$(run).log)
+
+.PHONY: core_ticks_cases core_ticks_restart core_ticks_unmeasured core_ticks_window core_ticks_free_run_switch \
+        core_ticks_free_run_switch_held core_ticks_cases_bad
+
+core_ticks_cases: core_ticks_restart core_ticks_unmeasured core_ticks_window core_ticks_free_run_switch \
+                  core_ticks_free_run_switch_held
+
+# The nominal period is 12.6% long at 8.0 ns. A tdc_rst_n of 5.5 us left the estimate 77 periods
+# ahead, short of the re-anchor at 80.
+core_ticks_restart:
+	$(call core_ticks_case,restart_1,+run=restart +seed=1 +delay_ns=1000)
+	$(call core_ticks_case,restart_2,+run=restart +seed=2 +delay_ns=1000)
+	$(call core_ticks_case,restart_5500,+run=restart +seed=3 +delay_ns=1000 +hold_ns=5500)
+	$(call core_ticks_figures,restart_1 restart_2 restart_5500)
+	$(call core_ticks_case,restart_held,+run=restart +seed=1 +delay_ns=1000 +hold_ns=20000)
+
+core_ticks_unmeasured:
+	$(call core_ticks_case,unmeasured_low_1,+run=unmeasured_low +seed=1 +delay_ns=5000)
+	$(call core_ticks_case,unmeasured_low_held,+run=unmeasured_low +seed=2 +delay_ns=5000 +hold_ns=20000)
+	$(call core_ticks_case,unmeasured_high_1,+run=unmeasured_high +seed=1 +delay_ns=5000)
+	$(call core_ticks_figures,unmeasured_low_1 unmeasured_low_held unmeasured_high_1)
+	$(call core_ticks_case,unmeasured_high_held,+run=unmeasured_high +seed=1 +delay_ns=5000 +hold_ns=20000)
+
+core_ticks_window:
+	$(call core_ticks_case,window_end,+run=window +window_count=0 +seed=1 +hold_ns=20000)
+	$(call core_ticks_case,window_early,+run=window +window_count=256 +seed=2 +hold_ns=20000)
+	$(call core_ticks_figures,window_end window_early)
+
+core_ticks_free_run_switch:
+	$(call core_ticks_case,free_run_switch_2000,+run=free_run_switch +seed=1 +hold_ns=2000 +switch_after_ns=500)
+	$(call core_ticks_figures,free_run_switch_2000)
+
+core_ticks_free_run_switch_held:
+	$(call core_ticks_case,free_run_switch_held,+run=free_run_switch +seed=2 +hold_ns=20000 +switch_after_ns=5000)
+	$(call core_ticks_figures,free_run_switch_held)
+
+# Each bad case must fail its check: an estimate that drops the carry into its upper part, the
+# nominal period after every rate change, a nominal clk_lo period 25% long, and a rebase that
+# always keeps the symbol 14 periods ahead of the base.
+CORE_TICKS_BAD_DIR = $(CORE_TICKS_CASE_DIR)/bad
+
+# $(call core_ticks_bad_case,SED,LOG,MESSAGE,ARGUMENTS)
+define core_ticks_bad_case
+	@mkdir -p $(CORE_TICKS_BAD_DIR)/$(1)
+	sed -f tests/cases/$(1).sed rtl/symbol_nco.sv > $(CORE_TICKS_BAD_DIR)/$(1)/symbol_nco.sv
+	@! cmp -s rtl/symbol_nco.sv $(CORE_TICKS_BAD_DIR)/$(1)/symbol_nco.sv || { echo "tests/cases/$(1).sed changed nothing"; exit 1; }
+	$(call simulate_bad,$(CORE_TICKS_BAD_DIR)/$(2).log,CORE TICKS FAIL,$(subst rtl/symbol_nco.sv,$(CORE_TICKS_BAD_DIR)/$(1)/symbol_nco.sv,$(CORE_TICKS_CASE_BENCH)) $(4))
+	@grep -q "$(3)" $(CORE_TICKS_BAD_DIR)/$(2).log || { echo "tests/cases/$(1).sed did not give: $(3)"; exit 1; }
+
+endef
+
+core_ticks_cases_bad:
+	$(call core_ticks_bad_case,core_ticks_free_carry,restart_free_carry,ERROR free run 1: estimate .* the core periods summed give,+run=restart +seed=1 +delay_ns=1000)
+	$(call core_ticks_bad_case,core_ticks_nominal_seed,window_nominal_seed,ERROR the NCO anchored anew,+run=window +window_count=0 +seed=1 +hold_ns=20000)
+	$(call core_ticks_bad_case,core_ticks_lo_long,unmeasured_low_long,ERROR the NCO anchored anew,+run=unmeasured_low +seed=2 +delay_ns=5000 +hold_ns=20000)
+	$(call core_ticks_bad_case,core_ticks_rebase_14,seeded_rebase_14,ERROR .* kept its start,+seed=1)
+	@echo "CORE TICKS CASE BAD CASES FAILED AS THEY MUST"

@@ -54,6 +54,9 @@ module core_ticks_tb;
   real   scan_period = 40.0;
   real   hold_ns = 100.0;                                // tdc_rst_n inside the dropout
   real   delay_ns = 2000.0;                              // from the anchor or rate change to the dropout
+  real   switch_after_ns = 1000.0;                       // from tdc_rst_n to a switch in the free run
+  int    window_count = 0;                               // measure_count at the edge aimed at
+  string run = "seeded";
   int    seed = 1;
 
   initial begin
@@ -62,6 +65,9 @@ module core_ticks_tb;
     if ($value$plusargs("drift_ppm=%f", value)) drift_ppm = value;
     if ($value$plusargs("hold_ns=%f", value)) hold_ns = value;
     if ($value$plusargs("delay_ns=%f", value)) delay_ns = value;
+    if ($value$plusargs("switch_after_ns=%f", value)) switch_after_ns = value;
+    void'($value$plusargs("window_count=%d", window_count));
+    void'($value$plusargs("run=%s", run));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("symbol_ps=%f", symbol_ps));
     clk_hi_period = clk_hi_nominal * (1.0 + drift_ppm * 1.0e-6);
@@ -184,7 +190,8 @@ module core_ticks_tb;
   end
 
   // AHB-LITE MASTER
-  bit ahb_busy = 0;
+  bit  ahb_busy = 0;
+  real rate_write_time = 0.0;             // address phase of the last RATE write
 
   task automatic ahb_transfer(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata,
                               output bit error);
@@ -192,6 +199,7 @@ module core_ticks_tb;
     @(posedge hclk);
     while (ahb_busy) @(posedge hclk);
     ahb_busy = 1;
+    if (write && address == REG_RATE) rate_write_time = $realtime;
 
     // address phase
     #(0.2);
@@ -476,25 +484,48 @@ module core_ticks_tb;
   // is known to start on the period that the case is about, and its error is measured at the
   // return to TDC time.
   real    anchor_time = -1.0;
+  int     anchors = 0;
   real    rate_time = -1.0;
   int     free_runs = 0;
   real    free_from = 0.0;
   real    free_reference = 0.0;
   int     free_ticks_in_use = 0;
+  bit     free_low_at_start = 0;
+  int     free_switches = 0;                  // rate changes inside the free run
   longint free_error = 0;
   real    free_lead_periods = 0.0;
   int     lead_watch = 0;
+  real    lead_from = 0.0;
   real    lowest_lead = 0.0;
   real    highest_lead = 0.0;
   bit     free_running = 0;
+  int     expected_ticks = -1;                // core period that the next free run must start on
+  longint free_quarters = 0;                  // core periods summed into the estimate
+  real    free_load_time = 0.0;               // edge at which the estimate took the last valid time
+  real    free_last_edge = 0.0;
+  real    previous_edge = 0.0;
+  longint free_drift = 0;                     // estimate less TDC time that the core periods give
+  longint switch_nco_ticks = 0;               // the NCO's own time at the last rate change
+  bit     switched_in_free_run = 0;
+
+  function automatic real rate_symbol_ticks(bit low);
+    return low ? LOW_SYMBOL_TICKS : symbol_ticks;
+  endfunction
 
   always @(posedge dut.u_symbol_nco.clk) begin
     if (core_rst_n) begin
       if (dut.u_symbol_nco.anchor === 1'b1) begin
         anchor_time = $realtime;
+        anchors++;
         if (grid_symbol.size() > 0) fail("the NCO anchored anew, so its symbol count restarted");
       end
-      if (dut.u_symbol_nco.rate_change === 1'b1) rate_time = $realtime;
+      if (dut.u_symbol_nco.rate_change === 1'b1) begin
+        rate_time = $realtime;
+        switched_in_free_run = dut.u_symbol_nco.free_run === 1'b1;
+        switch_nco_ticks = switched_in_free_run ? longint'({dut.u_symbol_nco.free_high, dut.u_symbol_nco.free_low[15:2]})
+                                              : longint'({dut.u_symbol_nco.now, 10'd0});
+        if (free_running) free_switches++;
+      end
 
       if (dut.u_symbol_nco.free_run === 1'b1 && !free_running) begin
         free_running = 1;
@@ -502,6 +533,10 @@ module core_ticks_tb;
         free_from = $realtime;
         free_reference = anchor_time > rate_time ? anchor_time : rate_time;
         free_ticks_in_use = dut.u_symbol_nco.core_ticks;
+        free_low_at_start = dut.u_symbol_nco.rate_low;
+        free_switches = 0;
+        free_quarters = 0;
+        free_load_time = previous_edge;
       end
 
       // the cycle in which TDC time is valid again while the NCO still runs on the estimate
@@ -511,39 +546,123 @@ module core_ticks_tb;
         estimate = {dut.u_symbol_nco.free_high, dut.u_symbol_nco.free_low[15:2]};
         difference = estimate - {dut.u_symbol_nco.now, 10'd0};
         free_error = longint'($signed(difference));
-        free_lead_periods = real'($signed(dut.u_symbol_nco.lead)) / symbol_ticks;
+        free_drift = free_quarters / 4 - longint'((free_last_edge - free_load_time) / tdc_period * 1024.0)
+                   + longint'(3.0 * (core_period(dut.u_symbol_nco.rate_low) - core_period(free_low_at_start)) / tdc_period * 1024.0);
+        free_lead_periods = real'($signed(dut.u_symbol_nco.lead)) / rate_symbol_ticks(dut.u_symbol_nco.rate_low);
         free_running = 0;
         lead_watch = 2000;
+        lead_from = $realtime;
         lowest_lead = 1.0e9;
         highest_lead = -1.0e9;
         report_free_run();
       end else if (lead_watch > 0 && dut.u_symbol_nco.free_run === 1'b0) begin
         real lead;
-        lead = real'($signed(dut.u_symbol_nco.lead)) / symbol_ticks;
+        lead = real'($signed(dut.u_symbol_nco.lead)) / rate_symbol_ticks(dut.u_symbol_nco.rate_low);
         if (lead < lowest_lead) lowest_lead = lead;
         if (lead > highest_lead) highest_lead = lead;
         lead_watch--;
         if (lead_watch == 0)
           note($sformatf("FREE RUN lead over %0.0f ns after the return: %0.2f to %0.2f periods, the NCO anchors anew beyond 64",
-                         2000.0 * clk_hi_period, lowest_lead, highest_lead));
+                         $realtime - lead_from, lowest_lead, highest_lead));
+      end
+
+      if (free_running && dut.u_symbol_nco.free_run === 1'b1) begin
+        free_quarters += dut.u_symbol_nco.core_ticks;
+        free_last_edge = $realtime;
       end
     end
+    previous_edge = $realtime;
   end
 
-  // Quarter ticks of TDC time in one core cycle of clk_hi
-  function automatic real true_core_ticks();
-    return clk_hi_period / tdc_period * 4096.0;
+  function automatic real core_period(bit low);
+    return low ? clk_lo_period : clk_hi_period;
+  endfunction
+
+  // Quarter ticks of TDC time in one core cycle of the clock in use
+  function automatic real true_core_ticks(bit low);
+    return core_period(low) / tdc_period * 4096.0;
   endfunction
 
   function automatic void report_free_run();
     real length;
+    bit low_now;
+    longint magnitude;
+    longint residual;
+    longint slack;
+    low_now = dut.u_symbol_nco.rate_low;
     length = $realtime - free_from;
+    magnitude = free_error < 0 ? -free_error : free_error;
     note($sformatf("FREE RUN %0d: from %0.2f us after the last anchor or rate change for %0.0f ns, core period %0d quarter ticks against %0.1f (%+0.2f%%), estimate %0d ticks (%0.2f periods) %0s TDC time at the return, lead there %0.2f periods",
-                   free_runs, (free_from - free_reference) / 1000.0, length, free_ticks_in_use, true_core_ticks(),
-                   (real'(free_ticks_in_use) / true_core_ticks() - 1.0) * 100.0, free_error < 0 ? -free_error : free_error,
-                   real'(free_error < 0 ? -free_error : free_error) / symbol_ticks, free_error < 0 ? "behind" : "ahead of",
+                   free_runs, (free_from - free_reference) / 1000.0, length, free_ticks_in_use,
+                   true_core_ticks(free_low_at_start),
+                   (real'(free_ticks_in_use) / true_core_ticks(free_low_at_start) - 1.0) * 100.0, magnitude,
+                   real'(magnitude) / rate_symbol_ticks(low_now), free_error < 0 ? "behind" : "ahead of",
                    free_lead_periods));
+    if (free_switches != 0)
+      note($sformatf("FREE RUN %0d: %0d rate changes inside it, core period at the return %0d quarter ticks against %0.1f (%+0.2f%%)",
+                     free_runs, free_switches, dut.u_symbol_nco.core_ticks, true_core_ticks(low_now),
+                     (real'(dut.u_symbol_nco.core_ticks) / true_core_ticks(low_now) - 1.0) * 100.0));
+    // The estimate starts from the last valid TDC time and is compared with the first one after
+    // the tdc_rst_n. Each lags true time by the crossing, three core cycles and about a tdc_clk
+    // cycle, so the sum allows for a change of core clock in between. The count after the
+    // tdc_rst_n restarts from the coarse time of the front end's first event, which is
+    // FRONT_END_LATENCY - 1 cycles old. What remains is the sampling of the count, within a
+    // tdc_clk cycle and a core cycle.
+    residual = free_error - free_drift + (FRONT_END_LATENCY - 1) * 1024;
+    slack = 1024 + longint'(core_period(free_low_at_start | low_now) / tdc_period * 1024.0);
+    note($sformatf("FREE RUN %0d: the core periods summed and the crossing give %0d ticks %0s TDC time, the estimate lies %0d ticks from that (%0d allowed)",
+                   free_runs, free_drift < 0 ? -free_drift : free_drift, free_drift < 0 ? "behind" : "ahead of",
+                   residual, slack));
+    if (residual > slack || residual < -slack)
+      fail($sformatf("free run %0d: estimate %0d ticks from TDC time, the core periods summed give %0d", free_runs,
+                     free_error, free_drift));
+    if (expected_ticks >= 0 && free_ticks_in_use != expected_ticks)
+      fail($sformatf("free run %0d started on a core period of %0d quarter ticks, the case needs %0d", free_runs,
+                     free_ticks_in_use, expected_ticks));
   endfunction
+
+  // CORE CLOCK SOURCE
+  // The last clk_hi edge of the core clock before a switch to low rate, and the time from the RATE
+  // write to it, which places the switch against a measurement window.
+  real last_hi_edge = 0.0;
+  real switch_latency = -1.0;
+  bit  span_armed = 0;
+  bit  span_hit = 0;
+  int  span_edges = 0;                        // clk_lo edges of the window before the rate change
+  int  span_ticks = 0;
+  int  span_hits[4];                          // windows ended on each clk_lo edge
+  int  span_worst = 0;                        // quarter ticks
+
+  initial for (int k = 0; k < 4; k++) span_hits[k] = 0;
+
+  always @(posedge dut.u_clock_switch.gated_hi) last_hi_edge = $realtime;
+
+  always @(posedge dut.u_symbol_nco.clk) begin
+    if (core_rst_n && dut.u_symbol_nco.rate_low_seen === 1'b0) begin
+      if (dut.u_symbol_nco.rate_change === 1'b1) begin
+        switch_latency = last_hi_edge - rate_write_time;
+      end else if (dut.u_clock_switch.gated_lo !== 1'b1) begin
+        span_edges = 0;
+      end else begin
+        span_edges++;
+        if (span_armed && dut.u_symbol_nco.now_valid === 1'b1 && dut.u_symbol_nco.measure_count == 12'(window_count)
+            && (window_count != 0 || dut.u_symbol_nco.measure_valid === 1'b1)) begin
+          int difference;
+          span_hit = 1;
+          span_hits[span_edges > 3 ? 3 : span_edges]++;
+          span_ticks = window_count == 0 ? dut.u_symbol_nco.measure_advance : dut.u_symbol_nco.early_ticks;
+          difference = span_ticks - longint'(true_core_ticks(0) + 0.5);
+          if (difference < 0) difference = -difference;
+          if (difference > span_worst) span_worst = difference;
+          note($sformatf("WINDOW at count %0d ended on clk_lo edge %0d after the switch, before the NCO's rate change: clk_hi period %0d quarter ticks against %0.1f (%+0.2f%%), %0s",
+                         window_count, span_edges, span_ticks, true_core_ticks(0),
+                         (real'(span_ticks) / true_core_ticks(0) - 1.0) * 100.0,
+                         window_count == 0 ? "taken" : dut.u_symbol_nco.early_off === 1'b1 ? "taken as early estimate"
+                                                                                           : "within 64 of the period in use"));
+        end
+      end
+    end
+  end
 
   // SHARED STEPS
   longint late_at_stream[LANES];
@@ -596,29 +715,47 @@ module core_ticks_tb;
 
   // The anchor sits on a 4,096-tick grid with symbol 0, so the base time and symbol give the tick of
   // symbol 0, and the stream is laid on the NCO's symbols from there.
-  task automatic start_stream();
+  bit rate_is_low = 0;
+
+  function automatic logic [31:0] rate_period(bit low);
+    return low ? LOW_PERIOD : grade_period;
+  endfunction
+
+  task automatic lay_grid();
+    poll_reg(REG_STATUS, 32'h8, 32'h8, 5000.0, "TDC time valid");
+    repeat (20) @(posedge tdc_clk);
+    read_grid();
+    read_late_counts();
+  endtask
+
+  task automatic read_grid();
     logic [31:0] base;
     logic [31:0] symbol;
     longint anchor;
     longint expected;
     longint start_tick;
-    poll_reg(REG_STATUS, 32'h8, 32'h8, 5000.0, "TDC time valid");
-    repeat (20) @(posedge tdc_clk);
     read_reg(REG_NCO_TIME, base);
     read_reg(REG_NCO_SYMBOL, symbol);
-    anchor = longint'(base[27:0]) - (longint'(symbol[15:0]) * longint'(grade_period)) / 65536;
+    anchor = longint'(base[27:0]) - (longint'(symbol[15:0]) * longint'(rate_period(rate_is_low))) / 65536;
     if (anchor % 4096 != 0) fail($sformatf("NCO base %0d at symbol %0d is not on the anchor grid", base[27:0], symbol[15:0]));
-    expected = now_ticks() - longint'(real'(16 + symbol[15:0]) * symbol_ticks);
+    expected = now_ticks() - longint'(real'(16 + symbol[15:0]) * rate_symbol_ticks(rate_is_low));
     start_tick = expected + ((anchor - expected) % (1 << 28) + (1 << 28) + (1 << 27)) % (1 << 28) - (1 << 27);
-    add_stretch(0, real'(start_tick), symbol_ticks);
-    stream_from_cycle = tdc_cycle + FRONT_END_LATENCY + 2;
-    stream_on = 1;
+    add_stretch(0, real'(start_tick), rate_symbol_ticks(rate_is_low));
+    note($sformatf("NCO symbol %0d at base %0d, symbol 0 at tick %0d", symbol[15:0], base[27:0], start_tick));
+  endtask
+
+  task automatic read_late_counts();
     for (int n = 0; n < LANES; n++) begin
       logic [31:0] late;
       read_reg(REG_LATE_COUNT + 16'(4 * n), late);
       late_at_stream[n] = late[15:0];
     end
-    note($sformatf("NCO symbol %0d at base %0d, symbol 0 at tick %0d", symbol[15:0], base[27:0], start_tick));
+  endtask
+
+  task automatic start_stream();
+    lay_grid();
+    stream_from_cycle = tdc_cycle + FRONT_END_LATENCY + 2;
+    stream_on = 1;
   endtask
 
   // RATE SWITCH
@@ -638,6 +775,9 @@ module core_ticks_tb;
     real solution;
     real residual;
     longint kept;
+    longint true_ticks;
+    longint nco_ticks;
+    longint nco_symbol;
     int k;
     stream_to_cycle = tdc_cycle;
     write_reg(REG_RATE, 32'(low));
@@ -656,11 +796,24 @@ module core_ticks_tb;
     solution = (real'(base_ticks) - real'(count) * period - grid_tick[k] + real'(grid_symbol[k]) * last_period)
                / (last_period - period);
     kept = longint'($floor(solution + 0.5));
+
+    // The symbol kept is the one in progress at the NCO's own time of the rate change, which is
+    // the free-run estimate inside a free run. Its offset from true TDC time is only reported.
+    true_ticks = longint'(time_ticks(rate_time));
+    nco_ticks = true_ticks + ((switch_nco_ticks - true_ticks) % (1 << 28) + (1 << 28) + (1 << 27)) % (1 << 28) - (1 << 27);
+    nco_symbol = symbol_at(real'(nco_ticks));
+    note($sformatf("%s: rate change %0s, symbol %0d in progress at the NCO's time %0d, %0d at TDC time %0d, symbol %0d kept",
+                   what, switched_in_free_run ? "in a free run" : "on TDC time", nco_symbol, nco_ticks,
+                   symbol_at(real'(true_ticks)), true_ticks, kept));
+    if (kept != nco_symbol && symbol_at(real'(nco_ticks) + 2.0) != kept && symbol_at(real'(nco_ticks) - 2.0) != kept)
+      fail($sformatf("%s: symbol %0d kept its start, the symbol in progress at the NCO's time of the switch is %0d",
+                     what, kept, nco_symbol));
     add_stretch(kept, symbol_start(kept), period);
     residual = real'(base_ticks) + real'(kept - count) * period - symbol_start(kept);
     note($sformatf("%s: NCO symbol %0d at base %0d, symbol %0d keeps its start at tick %0.1f, the base lies %0.1f ticks from that grid",
                    what, count, base_ticks, kept, symbol_start(kept), residual));
     if (residual > 2.0 || residual < -2.0) fail($sformatf("%s: NCO base %0.1f ticks off the grid of the switch", what, residual));
+    rate_is_low = low;
     if (resume) begin
       stream_from_symbol = kept + 1;
       stream_from_cycle = tdc_cycle + FRONT_END_LATENCY + 2;
@@ -673,6 +826,7 @@ module core_ticks_tb;
   // discards the FIFOs, and start again once the discard has ended at the tdc side. The NCO must
   // come back on the grid that it left, with the same symbol count.
   int free_runs_before = 0;
+  bit first_window_only = 1;
 
   task automatic stop_tracking();
     stream_to_cycle = tdc_cycle;
@@ -680,9 +834,11 @@ module core_ticks_tb;
     #(MARGIN_NS);
   endtask
 
+  // At low rate the dropout waits for a complete codeword to leave the ring, which takes up to
+  // 1,890 core cycles of 25 ns.
   task automatic enter_dropout(string what);
     write_reg(REG_CONTROL, 32'h1);
-    poll_reg(REG_STATUS, 32'h1, 32'h1, 20000.0, {what, ", dropout in effect"});
+    poll_reg(REG_STATUS, 32'h1, 32'h1, 60000.0, {what, ", dropout in effect"});
   endtask
 
   task automatic reset_tdc_side(string what);
@@ -703,12 +859,12 @@ module core_ticks_tb;
     #(MARGIN_NS);
     if (free_runs != free_runs_before + 1)
       fail($sformatf("%s: %0d free runs of the NCO, expected one", what, free_runs - free_runs_before));
-    else if (free_from - free_reference > SEEDED_WINDOW_NS)
+    else if (first_window_only && free_from - free_reference > SEEDED_WINDOW_NS)
       fail($sformatf("%s: free run %0.0f ns after the last anchor or rate change, not within the first measurement",
                      what, free_from - free_reference));
 
     read_nco(count_after, base_after);
-    expected = real'(base_before) + real'(count_after - count_before) * real'(grade_period) / 65536.0;
+    expected = real'(base_before) + real'(count_after - count_before) * real'(rate_period(rate_is_low)) / 65536.0;
     note($sformatf("%s: NCO symbol %0d at base %0d before, %0d at %0d after, %0.1f ticks from its grid", what,
                    count_before, base_before, count_after, base_after, real'(base_after) - expected));
     if (real'(base_after) - expected > 1.5 || real'(base_after) - expected < -1.5)
@@ -737,17 +893,70 @@ module core_ticks_tb;
 
   // The switch is asked for inside the dropout, and the tdc side is reset as soon as the NCO has
   // been read on the new grid.
-  task automatic switch_in_dropout(int index, string what);
+  task automatic switch_in_dropout(int index, string what, bit low = 0);
     stop_tracking();
     enter_dropout(what);
-    switch_rate(0, what, 0);
+    switch_rate(low, what, 0);
     reset_tdc_side(what);
     leave_dropout(index, what, switch_count, switch_base);
   endtask
 
+  // The switch is asked for switch_after_ns into a tdc_rst_n of hold_ns, so that the NCO changes
+  // rate while it runs on core cycles.
+  task automatic switch_in_free_run(int index, string what, bit low);
+    bit in_free_run;
+    stop_tracking();
+    enter_dropout(what);
+    #(200.0);
+    free_runs_before = free_runs;
+    in_free_run = 0;
+    tdc_rst_n = 0;
+    fork
+      begin
+        #(hold_ns);
+        tdc_rst_n = 1;
+      end
+      begin
+        #(switch_after_ns);
+        switch_rate(low, what, 0);
+        in_free_run = switched_in_free_run;
+      end
+    join
+    poll_reg(REG_STATUS, 32'h8, 32'h8, 5000.0, {what, ", TDC time valid again"});
+    if (!in_free_run) fail($sformatf("%s: the NCO changed rate outside the free run", what));
+    leave_dropout(index, what, switch_count, switch_base);
+  endtask
+
+  // The RATE write is placed so that the measurement window aimed at ends on clk_lo edge
+  // edge_aimed of the core clock, while the NCO still counts in clk_hi periods. The write lands on an
+  // hclk edge, so the placement is off by up to about two clk_hi cycles and may miss.
+  task automatic aim_switch(string what, int edge_aimed);
+    int count;
+    int edges;
+    real from;
+    real target;
+    if (switch_latency < 0.0) fail("no switch to low rate has been timed yet");
+    @(posedge dut.u_symbol_nco.clk);
+    from = $realtime;
+    #(0.1);
+    count = dut.u_symbol_nco.measure_count;
+    edges = (window_count - count + 4096) % 4096 + 1;
+    target = from + real'(edges - edge_aimed) * clk_hi_period - switch_latency;
+    while (target < $realtime + 300.0) begin
+      edges += 4096;
+      target = from + real'(edges - edge_aimed) * clk_hi_period - switch_latency;
+    end
+    #(target - 10.0 - $realtime);
+    span_armed = 1;
+    switch_rate(1, what);
+    span_armed = 0;
+    note($sformatf("%s: window aimed at clk_lo edge %0d, last clk_hi edge %0.1f cycles from the one aimed at", what,
+                   edge_aimed, (last_hi_edge - from) / clk_hi_period - real'(edges - edge_aimed)));
+  endtask
+
   task automatic wait_whole_codeword(int index, string what);
     real limit;
-    limit = $realtime + 3.0 * real'(CODEWORD_SYMBOLS) * symbol_ticks / 1024.0 * tdc_period;
+    limit = $realtime + 3.0 * real'(CODEWORD_SYMBOLS) * rate_symbol_ticks(rate_is_low) / 1024.0 * tdc_period;
     while (case_whole[index] == 0 && $realtime < limit) #(1000.0);
     if (case_whole[index] == 0) fail($sformatf("%s: no whole codeword received after the dropout", what));
   endtask
@@ -795,15 +1004,11 @@ module core_ticks_tb;
     if (from + length > $realtime) #(from + length - $realtime);
   endtask
 
-  // RUN
+  // SEEDED CASES
   // A dropout with a tdc_rst_n of hold_ns delay_ns after the NCO's anchor, another delay_ns after a
   // switch from low to high rate, and a third at once after a switch to high rate made inside the
   // dropout.
-  initial begin
-    #(0.01);
-    note($sformatf("clk_hi %0.5f ns (%0.0f ppm slow of %0.4f ns), tdc_rst_n %0.0f ns, dropout %0.0f ns after the core reset or switch",
-                   clk_hi_period, drift_ppm, clk_hi_nominal, hold_ns, delay_ns));
-    time_limit = 600000.0 + 4.0 * hold_ns;
+  task automatic seeded_cases();
     bring_up();
     program_grade();
     clear_histograms();
@@ -824,11 +1029,139 @@ module core_ticks_tb;
     #(3000.0);
     switch_in_dropout(2, "switch to high rate in the dropout");
     wait_whole_codeword(2, "switch to high rate in the dropout");
+  endtask
+
+  // NOMINAL PERIOD AFTER A CORE RESET
+  // The dropout is in effect before the front end starts, so that TDC time first becomes valid
+  // inside it and the tdc_rst_n comes delay_ns after the anchor, before the early estimate at 256
+  // core cycles. The stream starts after the dropout on the grid laid at the anchor.
+  task automatic restart_case();
+    longint count_before;
+    longint base_before;
+    expected_ticks = 3690;
+    bring_up();
+    program_grade();
+    clear_histograms();
+    tracked = 0;
+    enter_dropout("dropout before TDC time");
+    front_end_on = 1;
+    wait (anchor_time > 0.0);
+    #(200.0);
+    read_grid();
+    stream_on = 1;
+    stream_to_cycle = tdc_cycle;
+    read_nco(count_before, base_before);
+    note($sformatf("NCO read %0.0f ns after its anchor", $realtime - anchor_time));
+    wait_after(anchor_time, delay_ns);
+    reset_tdc_side("free run after the core reset");
+    read_late_counts();
+    leave_dropout(0, "free run after the core reset", count_before, base_before);
+    wait_whole_codeword(0, "free run after the core reset");
+  endtask
+
+  // FIRST SWITCH TO A CLOCK NOT YET MEASURED
+  // To high rate: the core goes to low rate before TDC time is valid, so clk_hi is never measured
+  // before the switch back. To low rate: the first switch after the core reset. Either switch is
+  // made inside a dropout and followed at once by the tdc_rst_n.
+  task automatic unmeasured_case(bit low);
+    expected_ticks = low ? 10240 : 3690;
+    bring_up();
+    program_grade();
+    clear_histograms();
+    if (!low) begin
+      write_reg(REG_RATE, 32'h1);
+      poll_reg(REG_CLOCK_STATUS, 32'h1C, 32'h08, 5000.0, "switch to low rate before TDC time");
+      rate_is_low = 1;
+    end
+    front_end_on = 1;
+    start_stream();
+    #(delay_ns);
+    switch_in_dropout(0, low ? "first switch to low rate in the dropout" : "first switch to high rate in the dropout", low);
+    wait_whole_codeword(0, "first switch to a clock not yet measured");
+  endtask
+
+  // MEASUREMENT WINDOW ACROSS A SWITCH
+  // A first switch to low rate times the RATE write. Later switches aim the window at count
+  // window_count (0 for the end of a 4,096-cycle window, 256 for the early estimate) between the
+  // core clock's switch and the NCO's rate change, until one lands there. The period kept for
+  // clk_hi is then the wrong one, and a switch back to high rate inside a dropout runs the free
+  // run on it.
+  task automatic window_case();
+    bring_up();
+    program_grade();
+    clear_histograms();
+    front_end_on = 1;
+    start_stream();
+    #(2000.0);
+    switch_rate(1, "to low rate, timing the switch");
+    #(2000.0);
+    switch_rate(0, "back to high rate");
+    for (int attempt = 1; attempt <= 12 && (span_hits[1] == 0 || span_hits[2] == 0 || span_hits[3] == 0); attempt++) begin
+      span_hit = 0;
+      aim_switch($sformatf("to low rate, attempt %0d", attempt), (attempt - 1) % 3 + 1);
+      if (span_hits[1] == 0 || span_hits[2] == 0 || span_hits[3] == 0) begin
+        #(2000.0);
+        switch_rate(0, "back to high rate");
+      end
+    end
+    note($sformatf("WINDOW at count %0d ended on clk_lo edges 1, 2 and 3 in %0d, %0d and %0d switches, at most %0d quarter ticks from the true clk_hi period",
+                   window_count, span_hits[1], span_hits[2], span_hits[3], span_worst));
+    if (span_hits[1] == 0 && span_hits[2] == 0 && span_hits[3] == 0)
+      fail($sformatf("no window at count %0d ended between the switch and the rate change in 12 switches", window_count));
+    if (!rate_is_low) switch_rate(1, "to low rate");
+    expected_ticks = dut.u_symbol_nco.core_ticks_other;
+    note($sformatf("clk_hi period kept across the switch: %0d quarter ticks against %0.1f (%+0.2f%%)", expected_ticks,
+                   true_core_ticks(0), (real'(expected_ticks) / true_core_ticks(0) - 1.0) * 100.0));
+    #(3000.0);
+    switch_in_dropout(0, "switch to high rate in the dropout after the window");
+    wait_whole_codeword(0, "switch to high rate in the dropout after the window");
+  endtask
+
+  // RATE SWITCH IN A FREE RUN
+  // From high to low rate and back, each switch made switch_after_ns into a tdc_rst_n.
+  task automatic free_run_switch_case();
+    first_window_only = 0;
+    bring_up();
+    program_grade();
+    clear_histograms();
+    front_end_on = 1;
+    start_stream();
+    wait_after(anchor_time, delay_ns);
+    switch_in_free_run(0, "switch to low rate in a free run", 1);
+    wait_whole_codeword(0, "switch to low rate in a free run");
+    switch_in_free_run(1, "switch to high rate in a free run", 0);
+    wait_whole_codeword(1, "switch to high rate in a free run");
+  endtask
+
+  // RUN
+  initial begin
+    #(0.01);
+    note($sformatf("%0s: clk_hi %0.5f ns (%0.0f ppm slow of %0.4f ns), tdc_rst_n %0.0f ns, dropout %0.0f ns after the core reset or switch",
+                   run, clk_hi_period, drift_ppm, clk_hi_nominal, hold_ns, delay_ns));
+    time_limit = 600000.0 + 4.0 * hold_ns;
+    case (run)
+      "seeded": seeded_cases();
+      "restart": restart_case();
+      "unmeasured_high": unmeasured_case(0);
+      "unmeasured_low": begin
+        time_limit = 1.5e6 + 4.0 * hold_ns;
+        unmeasured_case(1);
+      end
+      "window": begin
+        time_limit = 1.5e6 + 4.0 * hold_ns;
+        window_case();
+      end
+      "free_run_switch": begin
+        time_limit = 2.0e6 + 8.0 * hold_ns;
+        free_run_switch_case();
+      end
+      default: fail($sformatf("no run %0s", run));
+    endcase
 
     check_events();
     check_counters();
-    note($sformatf("%0d codewords received, %0d whole, %0d symbols checked against the stream, %0d lack their photon",
-                   codewords_received, codewords_whole, symbols_checked, symbols_missing));
+    note($sformatf("%0d codewords received, %0d whole, %0d symbols checked against the stream, %0d lack their photon, %0d anchors",
+                   codewords_received, codewords_whole, symbols_checked, symbols_missing, anchors));
     finish_bench();
   end
 
