@@ -13,7 +13,6 @@ module rate_change_tb;
   localparam int LANES = 4;
   localparam logic [3:0] TRAFFIC_PIXEL = 15;
   localparam real TOLERANCE = 0.1;
-  localparam real STOP_MIN = 26.0;
   localparam real STOP_MAX = 92.0;
   localparam real WATCH_AFTER_RESET = 200.0;
 
@@ -37,6 +36,18 @@ module rate_change_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= 30) $display("%0.3f ns RATE CHANGE ERROR %s", $realtime, message);
+  endfunction
+
+  // SHORTEST STOP
+  // Release 1.0's bound holds at its 9.009 ns clk_hi. A faster grade passes its own with +stop_min_ns,
+  // since half a clk_lo period and one and a half clk_hi periods shrink with clk_hi.
+  real stop_min = 26.0;
+
+  initial void'($value$plusargs("stop_min_ns=%f", stop_min));
+
+  function automatic void check_stop(string probe, real stop);
+    if (stop < stop_min - TOLERANCE || stop > STOP_MAX + TOLERANCE)
+      fail($sformatf("%s stopped %0.3f ns, outside %0.1f to %0.1f ns", probe, stop, stop_min, STOP_MAX));
   endfunction
 
   // SOURCE CLOCKS
@@ -278,8 +289,7 @@ module rate_change_tb;
           item.taken[n] = taken[n] - taken_at_rise[n];
         end
         switches.push_back(item);
-        if (item.stop_ns < STOP_MIN - TOLERANCE || item.stop_ns > STOP_MAX + TOLERANCE)
-          fail($sformatf("core clock stopped %0.3f ns, outside %0.0f to %0.0f ns", item.stop_ns, STOP_MIN, STOP_MAX));
+        check_stop("switch output", item.stop_ns);
       end else if (source >= 0 && source == last_source) begin
         if ($realtime - probe_fall[0] < shortest_low_from[source])
           shortest_low_from[source] = $realtime - probe_fall[0];
@@ -301,6 +311,35 @@ module rate_change_tb;
       if (high_from < source_high[source] - TOLERANCE)
         fail($sformatf("high phase of %0.3f ns from %s, whose own is %0.3f ns", high_from, source_name[source],
                        source_high[source]));
+    end
+  end
+
+  // STOPS AT THE CORE CLOCK
+  // The core clock leaves the test mux after the switch output, and its stop is measured there in the
+  // same way.
+  typedef struct {
+    real time_ns;
+    int  to_source;
+    real stop_ns;
+  } core_stop_t;
+
+  core_stop_t core_stops[$];
+  int         core_last_source = -1;
+  real        core_last_rise = -1.0;
+
+  always @(posedge core_clock) begin
+    int source;
+    #0;
+    if (!watching) begin
+      core_last_source = -1;
+    end else begin
+      source = rising_source();
+      if (source >= 0 && core_last_source >= 0 && source != core_last_source) begin
+        core_stops.push_back('{$realtime, source, $realtime - core_last_rise});
+        check_stop("core clock", $realtime - core_last_rise);
+      end
+      core_last_source = source;
+      core_last_rise = $realtime;
     end
   end
 
@@ -340,6 +379,31 @@ module rate_change_tb;
       end
     end
     if (switches.size() < 2) fail($sformatf("%0d switches seen at the switch output", switches.size()));
+    if (core_stops.size() != switches.size())
+      fail($sformatf("%0d switches at the core clock, %0d at the switch output", core_stops.size(), switches.size()));
+
+    // stops by direction
+    foreach (core_stops[k])
+      $display("RATE CHANGE core clock switch %0d at %0.3f ns to %s: stopped %0.3f ns", k + 1, core_stops[k].time_ns,
+               source_name[core_stops[k].to_source], core_stops[k].stop_ns);
+    for (int s = 0; s < 2; s++) begin
+      real shortest_output;
+      real shortest_core;
+      int  count;
+      shortest_output = 1.0e9;
+      shortest_core = 1.0e9;
+      count = 0;
+      foreach (switches[k])
+        if (switches[k].to_source == s && switches[k].stop_ns < shortest_output) shortest_output = switches[k].stop_ns;
+      foreach (core_stops[k])
+        if (core_stops[k].to_source == s) begin
+          count++;
+          if (core_stops[k].stop_ns < shortest_core) shortest_core = core_stops[k].stop_ns;
+        end
+      if (count > 0)
+        $display("RATE CHANGE stops to %s: %0d, shortest %0.3f ns at the switch output and %0.3f ns at the core clock, bounds %0.1f to %0.1f ns",
+                 source_name[s], count, shortest_output, shortest_core, stop_min, STOP_MAX);
+    end
     if (traffic_pairs == 0) fail("no switch to clk_lo and back with every lane offered during both stops");
 
     // events in and out
