@@ -45,3 +45,32 @@ scan_out_quiet_bad: $(FINAL_NETLIST)
 	@! grep "SCAN OUT ERROR scan_out\[[0-9]*\]" $(SCAN_OUT_BAD)/run.log | grep -v "scan_out\[$(SCAN_OUT_CHAIN)\]" \
 	  || { echo "scan outputs other than scan_out[$(SCAN_OUT_CHAIN)] were seen high or unknown"; exit 1; }
 	@echo "SCAN OUT BAD CASE FAILED AS IT MUST"
+
+# UNKNOWN CHAIN TAILS
+# The same run with the four histogram SRAMs watched at their pins. Each read that returns unknown bits
+# is classed by the word's last write, and the last reads before the end are listed. A read of a word
+# last written with known data, or an unknown write into such a word, is a fault.
+SCAN_OUT_TRACE_DIR = $(VERIFY_DIR)/scan_out_trace
+
+.PHONY: scan_out_trace
+
+scan_out_trace: $(FINAL_NETLIST)
+	$(call scan_out_tails,$(FINAL_NETLIST),$(SCAN_OUT_TRACE_DIR))
+	$(call simulate,$(SCAN_OUT_TRACE_DIR)/final.log,SCAN OUT PASS,$(subst --top scan_out_tb,tests/scan_out_trace_tb.sv --top scan_out_trace_tb,$(call scan_out_run,$(FINAL_NETLIST),$(SCAN_OUT_TRACE_DIR))))
+	@grep "^TRACE\|^SCAN OUT chain" $(SCAN_OUT_TRACE_DIR)/final.log
+	@! grep -q "^TRACE FAULT" $(SCAN_OUT_TRACE_DIR)/final.log || { echo "unknown bits came from a known histogram word"; exit 1; }
+
+# The bad case leaves the D pin of the forwarding match register of histogram SCAN_OUT_TRACE_LANE open, so
+# unknown counts reach words that the bench has written.
+SCAN_OUT_TRACE_LANE = 2
+SCAN_OUT_TRACE_BAD = $(SCAN_OUT_TRACE_DIR)/bad_forward_open
+
+.PHONY: scan_out_trace_bad
+
+scan_out_trace_bad: $(FINAL_NETLIST)
+	@mkdir -p $(SCAN_OUT_TRACE_BAD)
+	python3 tests/cases/histogram_forward_open.py $(FINAL_NETLIST) $(SCAN_OUT_TRACE_BAD)/slot_sync.v $(SCAN_OUT_TRACE_LANE)
+	$(call scan_out_tails,$(SCAN_OUT_TRACE_BAD)/slot_sync.v,$(SCAN_OUT_TRACE_BAD))
+	$(call simulate_bad,$(SCAN_OUT_TRACE_BAD)/run.log,TRACE FAULT histogram $(SCAN_OUT_TRACE_LANE),$(subst --top scan_out_tb,tests/scan_out_trace_tb.sv --top scan_out_trace_tb,$(call scan_out_run,$(SCAN_OUT_TRACE_BAD)/slot_sync.v,$(SCAN_OUT_TRACE_BAD))))
+	@grep "^TRACE FAULT" $(SCAN_OUT_TRACE_BAD)/run.log
+	@echo "SCAN OUT TRACE BAD CASE FAILED AS IT MUST"
