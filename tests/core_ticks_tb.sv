@@ -42,6 +42,8 @@ module core_ticks_tb;
   localparam logic [15:0] REG_LATE_COUNT = 16'h0150;
   localparam logic [15:0] REG_RING_LATE = 16'h0160;
   localparam logic [15:0] REG_RING_OVERRUN = 16'h0164;
+  localparam logic [15:0] REG_CORE_TICKS_HI = 16'h01E0;
+  localparam logic [15:0] REG_CORE_TICKS_LO = 16'h01E4;
   localparam logic [15:0] REG_HISTOGRAM = 16'h1000;
 
   // SETTINGS
@@ -56,8 +58,15 @@ module core_ticks_tb;
   real   delay_ns = 2000.0;                              // from the anchor or rate change to the dropout
   real   switch_after_ns = 1000.0;                       // from tdc_rst_n to a switch in the free run
   int    window_count = 0;                               // measure_count at the edge aimed at
+  bit    write_nominal = 1;                              // CORE_TICKS_HI and CORE_TICKS_LO at bring-up
   string run = "seeded";
   int    seed = 1;
+
+  // Nominal core periods in 1/4 ticks, as written at bring-up or else from reset
+  localparam int RESET_TICKS_HI = 3690;
+  localparam int RESET_TICKS_LO = 10240;
+  int    nominal_ticks_hi = RESET_TICKS_HI;
+  int    nominal_ticks_lo = RESET_TICKS_LO;
 
   initial begin
     real value;
@@ -70,12 +79,22 @@ module core_ticks_tb;
     void'($value$plusargs("run=%s", run));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("symbol_ps=%f", symbol_ps));
+    void'($value$plusargs("write_nominal=%d", write_nominal));
     clk_hi_period = clk_hi_nominal * (1.0 + drift_ppm * 1.0e-6);
     symbol_ticks = symbol_ps / 10000.0 * 1024.0;
     grade_period = 32'(longint'(symbol_ticks * 65536.0 + 0.5));
     grade_recip = 32'(longint'(67108864.0 / symbol_ticks + 0.5));
     grade_bin_ticks = 32'(longint'(symbol_ticks / 20.0 / 64.0 * 256.0 + 0.5));
+    if (write_nominal) begin
+      nominal_ticks_hi = quarter_ticks(clk_hi_nominal);
+      nominal_ticks_lo = quarter_ticks(clk_lo_period);
+    end
   end
+
+  // A tick is 10/1024 ns. $rtoi truncates, where a cast would round the sum a second time.
+  function automatic int quarter_ticks(real period_ns);
+    return $rtoi(period_ns * 4096.0 / 10.0 + 0.5);
+  endfunction
 
   // CLOCKS
   logic clk_hi = 0;
@@ -688,6 +707,12 @@ module core_ticks_tb;
     write_reg(REG_ACQ_BIN_TICKS, grade_bin_ticks);
     write_reg(REG_PERIOD_LO, LOW_PERIOD);
     write_reg(REG_RECIP_LO, LOW_RECIP);
+    if (write_nominal) begin
+      write_reg(REG_CORE_TICKS_HI, nominal_ticks_hi);
+      write_reg(REG_CORE_TICKS_LO, nominal_ticks_lo);
+    end
+    note($sformatf("nominal core periods %0d and %0d quarter ticks, %0s", nominal_ticks_hi, nominal_ticks_lo,
+                   write_nominal ? "written at bring-up" : "left at reset"));
   endtask
 
   task automatic clear_histograms();
@@ -1038,7 +1063,7 @@ module core_ticks_tb;
   task automatic restart_case();
     longint count_before;
     longint base_before;
-    expected_ticks = 3690;
+    expected_ticks = nominal_ticks_hi;
     bring_up();
     program_grade();
     clear_histograms();
@@ -1064,7 +1089,7 @@ module core_ticks_tb;
   // before the switch back. To low rate: the first switch after the core reset. Either switch is
   // made inside a dropout and followed at once by the tdc_rst_n.
   task automatic unmeasured_case(bit low);
-    expected_ticks = low ? 10240 : 3690;
+    expected_ticks = low ? nominal_ticks_lo : nominal_ticks_hi;
     bring_up();
     program_grade();
     clear_histograms();
@@ -1133,6 +1158,63 @@ module core_ticks_tb;
     wait_whole_codeword(1, "switch to high rate in a free run");
   endtask
 
+  // NOMINAL PERIOD REGISTERS
+  // Both read their reset values, hold what is written, and feed the NCO while the clock in use is
+  // unmeasured. The words on either side of them are not in the map.
+  task automatic expect_reg(logic [15:0] address, int expected, string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    note($sformatf("%s: 0x%04h reads 0x%08h", what, address, data));
+    if (data[15:0] !== 16'(expected))
+      fail($sformatf("%s: 0x%04h reads %0d, expected %0d", what, address, data[15:0], expected));
+  endtask
+
+  task automatic expect_nco_ticks(int expected, string what);
+    repeat (4) @(posedge hclk);
+    if (dut.u_symbol_nco.now_valid !== 1'b0) fail($sformatf("%s: TDC time is valid, so the NCO may have measured", what));
+    if (dut.u_symbol_nco.core_ticks !== 16'(expected))
+      fail($sformatf("%s: the NCO counts %0d quarter ticks a core cycle, expected %0d", what, dut.u_symbol_nco.core_ticks,
+                     expected));
+  endtask
+
+  task automatic register_case();
+    logic [15:0] unmapped[2] = '{16'h01DC, 16'h01E8};
+    logic [31:0] data;
+    bit error;
+    bring_up();
+    expect_reg(REG_CORE_TICKS_HI, RESET_TICKS_HI, "after reset");
+    expect_reg(REG_CORE_TICKS_LO, RESET_TICKS_LO, "after reset");
+    expect_nco_ticks(RESET_TICKS_HI, "clk_hi after reset");
+
+    foreach (unmapped[k]) begin
+      ahb_transfer(1, unmapped[k], 32'hFFFF_FFFF, data, error);
+      if (!error) fail($sformatf("write of 0x%04h ended OKAY, the map does not list it", unmapped[k]));
+      ahb_transfer(0, unmapped[k], 0, data, error);
+      if (!error) fail($sformatf("read of 0x%04h ended OKAY with 0x%08h, the map does not list it", unmapped[k], data));
+      else note($sformatf("0x%04h: write and read ended in ERROR", unmapped[k]));
+    end
+    expect_reg(REG_CORE_TICKS_HI, RESET_TICKS_HI, "after the unmapped writes");
+    expect_reg(REG_CORE_TICKS_LO, RESET_TICKS_LO, "after the unmapped writes");
+
+    write_reg(REG_CORE_TICKS_HI, 32'h0000_5A3C);
+    write_reg(REG_CORE_TICKS_LO, 32'h0000_A5C3);
+    expect_reg(REG_CORE_TICKS_HI, 16'h5A3C, "written");
+    expect_reg(REG_CORE_TICKS_LO, 16'hA5C3, "written");
+    write_reg(REG_CORE_TICKS_HI, 32'h0000_A5C3);
+    write_reg(REG_CORE_TICKS_LO, 32'h0000_5A3C);
+    expect_reg(REG_CORE_TICKS_HI, 16'hA5C3, "written");
+    expect_reg(REG_CORE_TICKS_LO, 16'h5A3C, "written");
+
+    write_reg(REG_CORE_TICKS_HI, quarter_ticks(clk_hi_nominal));
+    write_reg(REG_CORE_TICKS_LO, quarter_ticks(clk_lo_period));
+    expect_reg(REG_CORE_TICKS_HI, quarter_ticks(clk_hi_nominal), "written at bring-up");
+    expect_reg(REG_CORE_TICKS_LO, quarter_ticks(clk_lo_period), "written at bring-up");
+    expect_nco_ticks(quarter_ticks(clk_hi_nominal), "clk_hi written");
+    write_reg(REG_RATE, 32'h1);
+    poll_reg(REG_CLOCK_STATUS, 32'h1C, 32'h08, 5000.0, "switch to low rate");
+    expect_nco_ticks(quarter_ticks(clk_lo_period), "clk_lo written");
+  endtask
+
   // RUN
   initial begin
     #(0.01);
@@ -1154,6 +1236,10 @@ module core_ticks_tb;
       "free_run_switch": begin
         time_limit = 2.0e6 + 8.0 * hold_ns;
         free_run_switch_case();
+      end
+      "registers": begin
+        register_case();
+        finish_bench();
       end
       default: fail($sformatf("no run %0s", run));
     endcase

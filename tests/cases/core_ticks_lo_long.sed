@@ -1,1 +1,1 @@
-s/CORE_TICKS_LO = 16'd10240;/CORE_TICKS_LO = 16'd12800;/
+s/assign nominal_ticks = rate_low ? core_ticks_lo : core_ticks_hi;/assign nominal_ticks = rate_low ? 16'd12800 : core_ticks_hi;/
