@@ -6,10 +6,11 @@
 # dropout and every photon of the whole codewords that follow. The runs take the 125 MHz grade's
 # clk_hi with tdc_rst_n at its 100 ns minimum and held for 20 us, and release 1.0's clk_hi. Every
 # run writes CORE_TICKS_HI and CORE_TICKS_LO at bring-up from the bench's clock periods, unless it
-# is given +write_nominal=0.
+# is given +write_nominal=0. The held run without them starts each free run after the early estimate
+# at 256 cycles, which must then replace the reset value of 9.009 ns.
 CORE_TICKS_DIR = $(VERIFY_DIR)/core_ticks
 CORE_TICKS_BENCH = $(KIT_MODELS) $(DESIGN_FILES) tests/core_ticks_tb.sv --top core_ticks_tb
-CORE_TICKS_LOGS = $(foreach run,minimum_1 minimum_2 held held_111,$(CORE_TICKS_DIR)/$(run).log)
+CORE_TICKS_LOGS = $(foreach run,minimum_1 minimum_2 held held_unwritten held_111,$(CORE_TICKS_DIR)/$(run).log)
 CORE_TICKS_NOMINAL = $(CORE_TICKS_DIR)/bad/symbol_nco.sv
 
 .PHONY: core_ticks core_ticks_bad
@@ -18,6 +19,7 @@ core_ticks:
 	$(call simulate,$(CORE_TICKS_DIR)/minimum_1.log,CORE TICKS PASS,$(CORE_TICKS_BENCH) +seed=1 +period_ns=8)
 	$(call simulate,$(CORE_TICKS_DIR)/minimum_2.log,CORE TICKS PASS,$(CORE_TICKS_BENCH) +seed=2 +period_ns=8)
 	$(call simulate,$(CORE_TICKS_DIR)/held.log,CORE TICKS PASS,$(CORE_TICKS_BENCH) +seed=1 +hold_ns=20000 +period_ns=8)
+	$(call simulate,$(CORE_TICKS_DIR)/held_unwritten.log,CORE TICKS PASS,$(CORE_TICKS_BENCH) +seed=1 +hold_ns=20000 +period_ns=8 +write_nominal=0)
 	$(call simulate,$(CORE_TICKS_DIR)/held_111.log,CORE TICKS PASS,$(CORE_TICKS_BENCH) +seed=3 +hold_ns=20000 +symbol_ps=10000 +period_ns=9.009)
 	@grep -H "FREE RUN [0-9]\|codewords received" $(CORE_TICKS_LOGS)
 
