@@ -3,7 +3,7 @@ Design Review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
-plan. Rows L1 to L12 are faults found after the first full pass, D1 to D5 came from a
+plan. Rows L1 to L14 are faults found after the first full pass, D1 to D5 came from a
 reading of the plan's dropout power revision, and G1 to G5 from a reading of the plan for the
 125 MHz grade. Each row gives the failing case, its severity, the
 fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
@@ -292,6 +292,23 @@ checks on the final layout).
        interconnect corner.
      - make rate_change_timed
      - passed at both corners on the layout of c143906 (runs/16)
+   * - L13
+     - A free run that started before the NCO had measured the core clock ran on a built-in
+       9.009 ns period. At 8.0 ns a 20 us tdc reset in a dropout then ended 280 periods ahead,
+       the NCO anchored anew and 3,365 of 3,780 symbols lost their photons.
+     - high
+     - CORE_TICKS_HI and CORE_TICKS_LO hold each clock's nominal period, written at bring-up, and
+       the NCO counts on them until it has measured that clock.
+     - make core_ticks_cases (restart_held, unmeasured_high_held, restart_unwritten)
+     - passed on the RTL (runs/17)
+   * - L14
+     - A rate switch made during a free run took its switch time from the TDC time, which stands
+       still from the tdc reset on, so the NCO kept the symbol before the one in progress and
+       every later symbol sat off the grid by up to 3.4 symbols.
+     - medium
+     - In a free run the switch time is the NCO's time estimate.
+     - make core_ticks_cases (free_run_switch_2000, free_run_switch_held, seeded_rebase_14)
+     - passed on the RTL (runs/17)
    * - D1
      - With tdc_valid capture behind the ingress write gate, an event captured in the last
        cycle before the gate shuts holds tdc_valid high, and the discard counter counts every

@@ -564,6 +564,18 @@ Register map
      - RO
      - core
      - Mapped events in slot j during the last dwell, 24 bits, saturating
+   * - 0x01E0
+     - CORE_TICKS_HI
+     - RW
+     - core
+     - Bits 15:0, nominal period of clk_hi as the core clock, in 1/4 ticks. Reset 3690
+       (9.009 ns). Software writes 3277 for 8.0 ns at bring-up. The NCO counts free runs on it
+       until it has measured clk_hi.
+   * - 0x01E4
+     - CORE_TICKS_LO
+     - RW
+     - core
+     - Bits 15:0, nominal period of clk_lo as the core clock, in 1/4 ticks. Reset 10240 (25 ns).
    * - 0x0200 to 0x02FC
      - PIXEL_OFFSET
      - RW

@@ -196,7 +196,10 @@ A write to RATE in the hclk domain asks for a switch. If the requested clock is 
 request is refused. Otherwise the select crosses to both chains. The old chain stops its clock
 at its second falling edge after it sees the select, and the new chain starts its clock at its
 second falling edge after it sees the old enable low. The core clock is thus stopped for
-between 26 ns (low to high) and 92 ns (high to low).
+between 26 ns (low to high) and 92 ns (high to low) at 111 MHz, and from 24.5 ns at 8.0 ns.
+``make rate_change`` measures the stops under traffic at both clk_hi periods, on the RTL and the
+final netlist and with the delays of each corner. At 8.0 ns the shortest stop to clk_hi was
+27.709 ns on the RTL and 26.727 ns with the slow corner's delays, on the layout of c143906.
 
 Across a switch the NCO keeps the symbol in progress at the switch time, with its number and
 its start, and the symbols after it follow at the new period. The switch time T_s is the TDC
@@ -393,9 +396,21 @@ PERIOD_LO plus P_adj.
   about 80 periods ahead of TDC time or 45 behind, past which the NCO anchors anew. After the
   first full measurement (0.03%) that takes about 2 ms. The 256-cycle estimate resolves one
   tdc_clk cycle in about 205, which allows about 100 us at its worst reading (the runs at 8.0 ns
-  read 0.09% and held 300 us). A free run that starts within 2.05 us of TDC time first becoming
-  valid after a core reset, or after a first switch to a clock not yet measured, runs on the
-  nominal period, which at 8.0 ns re-anchors after about 5.9 us.
+  read 0.09% and held 300 us). Until a clock has been measured the NCO counts on its nominal
+  period from CORE_TICKS_HI or CORE_TICKS_LO, which software writes at bring-up rounded to a
+  quarter tick. The estimate then drifts by the rounding, at most 1/8 tick a cycle (61 ppm for
+  3277 at 8.0 ns), plus the clock's offset, and it returns with a fixed lag of about 1.5 to 2.4
+  periods from the crossing. The NCO anchors anew past about 48 periods behind or 80 ahead, so
+  at 161 ppm a free run keeps its symbols for about 2.5 ms. The runs at 8.0 ns held 20 us and
+  returned at most 2.4 periods behind. With the registers left at reset, the 9.009 ns value
+  anchors anew after about 5.7 us at 8.0 ns, unless the free run starts after the 256-cycle
+  estimate.
+* A rate switch during a free run takes the NCO's time estimate as the switch time, since TDC
+  time stands still from the tdc reset on. The runs at 8.0 ns switched 2 and 20 us into a free
+  run in both directions and kept the symbol in progress at the estimate.
+* A measurement window that spans a clock switch measures clk_hi time only, because TDC time
+  reaches the NCO three core edges late, as the rate does. Windows that ended on the first three
+  clk_lo edges after a switch read within a quarter tick of 3277.
 
 Because the base trails TDC time by 16 symbols, a current event maps to a symbol offset of
 about 16, and an event up to 16 symbols older than now still maps.
@@ -540,6 +555,15 @@ lost. A register access enters the same pipeline as an event: the register file 
 lane's FIFO read for one cycle, and the access takes the freed slot. A read returns the
 forwarded count. A write replaces it. One access is in the pipeline at a time. Reset does not
 clear the SRAM, so software writes every count before it uses a histogram.
+
+The register that takes port A's read data loads it in every cycle and is used only with a valid
+operation. In a gate-level simulation it therefore shows whatever the SRAM's model last read. The
+model's read data is unknown until the first read, and a word that has not been written reads as
+unknown. The scan output check's workload writes only the words of the pixels that it checks, so
+on lane 2 the last flop of a scan chain (stage3_data[10]) ends the run unknown. ``make
+scan_out_trace`` watches the four SRAMs at their pins through that run and finds every unknown
+read on an unwritten word or on a word that such a read had filled. No read or write of a word
+written with a known count met an unknown bit, and no register read returned one.
 
 Acquisition bank
 ----------------

@@ -209,6 +209,8 @@ module ahb_slave (
         if (address_q[15:13] == 3'd0) begin
             if ((core_word >= 11'h040) && (core_word <= 11'h073) && (core_word != 11'h047) && (core_word != 11'h053)) begin
                 core_mapped = 1'b1;
+            end else if ((core_word == 11'h078) || (core_word == 11'h079)) begin
+                core_mapped = 1'b1;
             end else if ((core_word >= 11'h080) && (core_word <= 11'h0bf)) begin
                 core_mapped = 1'b1;
             end else if (core_word >= 11'h400) begin

@@ -25,6 +25,8 @@ module register_file (
     output logic [28:0]            period_lo,
     output logic [17:0]            recip_hi,
     output logic [17:0]            recip_lo,
+    output logic [15:0]            core_ticks_hi,
+    output logic [15:0]            core_ticks_lo,
     output logic                   adjust_valid,
     output logic [31:0]            adjust_value,
     output logic                   slip_valid,
@@ -98,6 +100,8 @@ module register_file (
     localparam logic [10:0] EXT_LENGTH_ERRORS = 11'h05b;
     localparam logic [10:0] DISCARD_COUNT = 11'h05c;
     localparam logic [10:0] SLOT_COUNT = 11'h060;
+    localparam logic [10:0] CORE_TICKS_HI = 11'h078;
+    localparam logic [10:0] CORE_TICKS_LO = 11'h079;
 
     localparam int INGRESS = 0;
     localparam int RING = 1;
@@ -286,6 +290,8 @@ module register_file (
             period_lo <= 29'h1000_0000;
             recip_hi <= 18'd65536;
             recip_lo <= 18'd16384;
+            core_ticks_hi <= 16'd3690;
+            core_ticks_lo <= 16'd10240;
             adjust_value <= 32'd0;
             slip_value <= 12'd0;
             phase_shift <= 5'd20;
@@ -317,6 +323,12 @@ module register_file (
             end
             if (request_address == RECIP_LO) begin
                 recip_lo <= request_write_data[17:0];
+            end
+            if (request_address == CORE_TICKS_HI) begin
+                core_ticks_hi <= request_write_data[15:0];
+            end
+            if (request_address == CORE_TICKS_LO) begin
+                core_ticks_lo <= request_write_data[15:0];
             end
             if (request_address == NCO_ADJUST) begin
                 adjust_value <= request_write_data;
@@ -376,6 +388,8 @@ module register_file (
                 PERIOD_LO: read_value = {3'd0, period_lo};
                 RECIP_HI: read_value = {14'd0, recip_hi};
                 RECIP_LO: read_value = {14'd0, recip_lo};
+                CORE_TICKS_HI: read_value = {16'd0, core_ticks_hi};
+                CORE_TICKS_LO: read_value = {16'd0, core_ticks_lo};
                 NCO_TIME: read_value = {4'd0, capture_time};
                 NCO_SYMBOL: read_value = {4'd0, capture_position, capture_symbol};
                 NCO_PERIOD: read_value = {3'd0, nco_period};

@@ -383,6 +383,8 @@ module slot_sync #(
     logic [28:0]       period_lo;
     logic [17:0]       recip_hi;
     logic [17:0]       recip_lo;
+    logic [15:0]       core_ticks_hi;
+    logic [15:0]       core_ticks_lo;
     logic              step_valid;
     logic [31:0]       phase_step;
     logic [23:0]       period_step;
@@ -436,6 +438,8 @@ module slot_sync #(
         .period_lo        (period_lo),
         .recip_hi         (recip_hi),
         .recip_lo         (recip_lo),
+        .core_ticks_hi    (core_ticks_hi),
+        .core_ticks_lo    (core_ticks_lo),
         .step_valid       (step_valid),
         .phase_step       (phase_step),
         .period_step      (period_step),
@@ -921,6 +925,8 @@ module slot_sync #(
         .period_lo                (period_lo),
         .recip_hi                 (recip_hi),
         .recip_lo                 (recip_lo),
+        .core_ticks_hi            (core_ticks_hi),
+        .core_ticks_lo            (core_ticks_lo),
         .adjust_valid             (adjust_valid),
         .adjust_value             (adjust_value),
         .slip_valid               (slip_valid),

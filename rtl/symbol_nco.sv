@@ -17,6 +17,8 @@ module symbol_nco (
     input  logic [28:0]           period_lo,
     input  logic [17:0]           recip_hi,
     input  logic [17:0]           recip_lo,
+    input  logic [15:0]           core_ticks_hi,   // nominal core periods, 1/4 ticks
+    input  logic [15:0]           core_ticks_lo,
 
     // LOOP
     input  logic                  step_valid,
@@ -209,11 +211,10 @@ module symbol_nco (
     // CORE CYCLE RATE
     // The TDC time advance over 4,096 core cycles gives the core period in 1/4 ticks. A rate
     // change restarts the measurement and swaps in the last period of the new clock, its nominal
-    // one until that clock has been measured.
-    // The nominal clk_hi period is that of 9.009 ns, 12.6% long at 8.0 ns, where a free run of 6 us
-    // on it passed the re-anchor limit. The advance over the first 256 cycles of a window
-    // therefore replaces the period in use when the two differ by 64 quarter ticks or more, which
-    // at the nominal clocks they never do.
+    // one (CORE_TICKS_HI or CORE_TICKS_LO) until that clock has been measured.
+    // A nominal period 12.6% long, 9.009 ns at 8.0 ns, passed the re-anchor limit after a free run
+    // of 6 us. The advance over the first 256 cycles of a window therefore replaces the period in
+    // use when the two differ by 64 quarter ticks or more.
     localparam logic [11:0] EARLY_CYCLES = 12'd256;
 
     logic [11:0]        measure_count;
@@ -226,12 +227,16 @@ module symbol_nco (
     logic [15:0]        early_difference;
     logic [5:0]         unused_difference_bits;
     logic               early_off;
+    logic               measured;              // core_ticks is measured, not nominal
+    logic               measured_other;
+    logic [15:0]        nominal_ticks;
 
     assign measure_advance = 16'(now - measure_start);
     assign early_ticks = {measure_advance[11:0], 4'd0};
     assign early_difference = early_ticks - core_ticks;
     assign early_off = (early_difference[15:6] != 10'd0) & (early_difference[15:6] != 10'h3ff);
     assign unused_difference_bits = early_difference[5:0];
+    assign nominal_ticks = rate_low ? core_ticks_lo : core_ticks_hi;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -240,24 +245,37 @@ module symbol_nco (
             measure_valid <= 1'b0;
             core_ticks <= CORE_TICKS_HI;
             core_ticks_other <= CORE_TICKS_LO;
+            measured <= 1'b0;
+            measured_other <= 1'b0;
         end else if (rate_change) begin
             measure_count <= 12'd0;
             measure_valid <= 1'b0;
-            core_ticks <= core_ticks_other;
+            core_ticks <= measured_other ? core_ticks_other : nominal_ticks;
             core_ticks_other <= core_ticks;
+            measured <= measured_other;
+            measured_other <= measured;
         end else if (!now_valid) begin
             measure_count <= 12'd0;
             measure_valid <= 1'b0;
+            if (!measured) begin
+                core_ticks <= nominal_ticks;
+            end
         end else begin
             measure_count <= measure_count + 12'd1;
             if (measure_count == 12'd0) begin
                 measure_start <= now;
                 if (measure_valid) begin
                     core_ticks <= measure_advance;
+                    measured <= 1'b1;
+                end else if (!measured) begin
+                    core_ticks <= nominal_ticks;
                 end
                 measure_valid <= 1'b1;
             end else if (measure_count == EARLY_CYCLES && early_off) begin
                 core_ticks <= early_ticks;
+                measured <= 1'b1;
+            end else if (!measured) begin
+                core_ticks <= nominal_ticks;
             end
         end
     end
@@ -276,11 +294,13 @@ module symbol_nco (
     logic [13:0]        free_high_next;
     logic [16:0]        free_sum;
     logic [27:0]        time_ticks;
+    logic [27:0]        time_now;              // TDC time, or its estimate in a free run
 
     assign free_start = now_valid_seen & ~now_valid & base_valid & dropout;
     assign time_held = free_run | free_start;
     assign free_sum = {1'b0, free_low} + {1'b0, core_ticks};
-    assign time_ticks = rebasing ? prior_until : free_run ? {free_high, free_low[15:2]} : {now, 10'd0};
+    assign time_now = free_run ? {free_high, free_low[15:2]} : {now, 10'd0};
+    assign time_ticks = rebasing ? prior_until : time_now;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -488,7 +508,8 @@ module symbol_nco (
     // PRIOR MAPPING
     // Events older than the switch were sent at the old rate. They keep the base, symbol and
     // reciprocal of the old rate for 1,024 cycles, far longer than a full FIFO takes to drain,
-    // so that the backlog of a saturated low-rate lane lands in its open symbols.
+    // so that the backlog of a saturated low-rate lane lands in its open symbols. In a free run
+    // the switch time is the estimate, since TDC time stands still from the tdc reset on.
     logic [9:0] prior_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -505,7 +526,7 @@ module symbol_nco (
         end else if (rate_change) begin
             prior_count <= 10'h3ff;
             prior_valid <= base_valid;
-            prior_until <= {now, 10'd0};
+            prior_until <= time_now;
             prior_base <= base[43:16];
             prior_symbol <= base_symbol;
             prior_recip <= recip;
