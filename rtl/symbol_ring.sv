@@ -689,11 +689,6 @@ module symbol_ring (
     end
 
     generate
-        for (genvar p = 0; p < BUFFERS; p++) begin : g_pair
-            assert property (@(posedge clk) $onehot0({|ram_write[2*p +: 2], |ram_stream[2*p +: 2],
-                                                      |ram_detector[2*p +: 2]}));
-        end
-
         for (genvar k = 0; k < 2*BUFFERS; k++) begin : g_ram
             ring_ram u_ring_ram (
                 .clk        (clk),
@@ -804,6 +799,30 @@ module symbol_ring (
             busy = busy | (role[b] == BUFFER_WAITING) | (role[b] == BUFFER_STREAMING);
         end
     end
+
+    // ASSERTIONS
+`ifndef SYNTHESIS
+    // From a random start the first ring edges can come before the core reset synchronizer acts.
+    bit reset_acted = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    // The slot mappers' proof compares mapped_symbol only on a valid beat.
+    for (genvar n = 0; n < LANES; n++) begin : g_lane
+        symbol_with_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+            place_valid[n] | place_late[n]
+            |-> $past(mapped_valid[n], 2) && place_row[n] == $past(mapped_symbol[n][WINDOW_BITS-1:0], 2));
+    end
+
+    for (genvar p = 0; p < BUFFERS; p++) begin : g_pair
+        one_role: assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+            $onehot0({|ram_write[2*p +: 2], |ram_stream[2*p +: 2], |ram_detector[2*p +: 2]}));
+    end
+`endif
 
     // FUNCTIONS
 

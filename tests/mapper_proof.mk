@@ -9,7 +9,7 @@ MAPPER_UNRESET = $(MAPPER_PROOF_DIR)/slot_mapper_unreset.sv
 MAPPER_INVERTED = $(MAPPER_PROOF_DIR)/slot_mapper_inverted.sv
 MAPPER_PROOF = scripts/mapper_proof.sh
 
-.PHONY: mapper_proof mapper_proof_bad
+.PHONY: mapper_proof mapper_proof_bad mapper_read_bad
 
 define mapper_unreset
 	@mkdir -p $(MAPPER_PROOF_DIR)
@@ -20,7 +20,8 @@ endef
 
 # A reset asserted and released between two rising edges clears product_symbol in the RTL only, so the
 # unreset version's mapped_symbol differs for one cycle, while mapped_valid is low. The symbol ring reads
-# mapped_symbol only with mapped_valid. The proof that must pass therefore compares mapped_symbol
+# mapped_symbol only with mapped_valid, which its symbol_with_valid assertion checks in every simulation
+# of the RTL (bad case in mapper_read_bad). The proof that must pass therefore compares mapped_symbol
 # whenever mapped_valid is high and every other output at every step. The run that compares
 # mapped_symbol at every step is reported, and need only end decided.
 mapper_proof:
@@ -39,3 +40,13 @@ mapper_proof_bad:
 	@tail -n 1 $(MAPPER_PROOF_DIR)/inverted/read.verdict | awk '$$4 != 1 || $$5 == $$6 { exit 1 }' \
 	  || { echo "the bad case's counterexample does not end on a read symbol that differs"; exit 1; }
 	@echo "MAPPER PROOF BAD CASE FAILED AS IT MUST"
+
+# SYMBOL READ WITH VALID
+# The bad case lets the ring's event entry ignore mapped_valid, so that the window places the symbols
+# of beats that were never valid. The ring's assertion must fail on it in the workload run.
+MAPPER_READ_RING = $(MAPPER_PROOF_DIR)/without_valid/symbol_ring.sv
+
+mapper_read_bad:
+	$(call ring_bad_copy,ring_symbol_without_valid,$(MAPPER_READ_RING))
+	$(call simulate_bad,$(MAPPER_PROOF_DIR)/without_valid/workload.log,$(RING_SYMBOL_ASSERTION),$(call ring_read_run,$(subst rtl/symbol_ring.sv,$(MAPPER_READ_RING),$(DESIGN_FILES)),workload))
+	@echo "MAPPER READ BAD CASE FAILED AS IT MUST"

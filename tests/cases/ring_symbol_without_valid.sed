@@ -1,0 +1,1 @@
+s/^\( *event_valid\[n\] <= \)mapped_valid\[n\] & \(~mapped_slot\[n\]\[4\];\)$/\1\2/
