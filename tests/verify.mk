@@ -23,11 +23,11 @@ CLOCK_SWITCH_SEEDS = 1 2 3
         clock_switch_bad scan_shift scan_shift_bad rate_change rate_change_rtl rate_change_netlist rate_change_final \
         rate_change_timed rate_change_bad dropout_gates dropout_gates_bad reset_release_bad
 
-verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan_out_quiet mapper_proof ring_read \
-        detector_wait core_ticks bench_grade
+verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan_out_quiet scan_out_trace mapper_proof ring_read \
+        detector_wait core_ticks core_ticks_cases bench_grade
 verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad \
-                  scan_out_quiet_bad mapper_proof_bad throughput_bad ring_read_bad \
-                  detector_wait_bad core_ticks_bad bench_grade_bad
+                  scan_out_quiet_bad scan_out_trace_bad mapper_proof_bad mapper_read_bad throughput_bad ring_read_bad \
+                  detector_wait_bad core_ticks_bad core_ticks_cases_bad bench_grade_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -111,11 +111,21 @@ clock_switch_bad:
 # RATE CHANGE UNDER TRAFFIC
 # The bench's rate_switch run, high to low to high with every lane offered an event in every tdc_clk
 # cycle, watched at the switch output and the core clock, with the events counted into and out of each
-# lane. The final netlist runs once without delays and once with the SDF of each corner.
+# lane. The final netlist runs once without delays and once with the SDF of each corner. Every run is
+# made at release 1.0's clk_hi and at the 125 MHz grade's, each against its own shortest stop.
 RATE_CHANGE_DIR = $(VERIFY_DIR)/rate_change
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 RATE_CHANGE_SEEDS = 1 2 3
 rate_change_run = $(BENCH_FILES) tests/rate_change_tb.sv --top rate_change_tb +test=rate_switch +seed=$(1)
+
+# clk_hi period and shortest core clock stop by grade
+RATE_CHANGE_GRADES = 111 125
+RATE_CHANGE_PERIOD_111 = 9.009
+RATE_CHANGE_STOP_111 = 26.0
+RATE_CHANGE_PERIOD_125 = 8.0
+RATE_CHANGE_STOP_125 = 24.5
+rate_change_clock = +period_ns=$(RATE_CHANGE_PERIOD_$(1)) +stop_min_ns=$(RATE_CHANGE_STOP_$(1))
+
 RATE_CHANGE_SCOPE = rate_change_tb.bench.dut
 SDF_DIR = $(VERIFY_DIR)/sdf
 SDF_CORNERS = slow fast
@@ -136,13 +146,15 @@ rate_change: rate_change_rtl rate_change_netlist
 rate_change_netlist: rate_change_final rate_change_timed
 
 # Each seed shifts the clocks' phases. The timed runs and the bad cases take the first seed.
+rate_change_logs = $(foreach grade,$(RATE_CHANGE_GRADES),$(foreach seed,$(RATE_CHANGE_SEEDS),$(RATE_CHANGE_DIR)/$(1)_$(grade)_$(seed).log))
+
 rate_change_rtl:
-	$(foreach seed,$(RATE_CHANGE_SEEDS),$(call simulate,$(RATE_CHANGE_DIR)/rtl_$(seed).log,RATE CHANGE PASS,$(KIT_MODELS) $(DESIGN_FILES) $(call rate_change_run,$(seed))))
-	@grep -H "^RATE CHANGE" $(foreach seed,$(RATE_CHANGE_SEEDS),$(RATE_CHANGE_DIR)/rtl_$(seed).log)
+	$(foreach grade,$(RATE_CHANGE_GRADES),$(foreach seed,$(RATE_CHANGE_SEEDS),$(call simulate,$(RATE_CHANGE_DIR)/rtl_$(grade)_$(seed).log,RATE CHANGE PASS,$(KIT_MODELS) $(DESIGN_FILES) $(call rate_change_run,$(seed)) $(call rate_change_clock,$(grade)))))
+	@grep -H "^RATE CHANGE \(stops\|PASS\)" $(call rate_change_logs,rtl)
 
 rate_change_final: $(FINAL_NETLIST)
-	$(foreach seed,$(RATE_CHANGE_SEEDS),$(call simulate,$(RATE_CHANGE_DIR)/final_$(seed).log,RATE CHANGE PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) $(call rate_change_run,$(seed))))
-	@grep -H "^RATE CHANGE" $(foreach seed,$(RATE_CHANGE_SEEDS),$(RATE_CHANGE_DIR)/final_$(seed).log)
+	$(foreach grade,$(RATE_CHANGE_GRADES),$(foreach seed,$(RATE_CHANGE_SEEDS),$(call simulate,$(RATE_CHANGE_DIR)/final_$(grade)_$(seed).log,RATE CHANGE PASS,$(NETLIST_SIMULATION) $(FINAL_NETLIST) $(call rate_change_run,$(seed)) $(call rate_change_clock,$(grade)))))
+	@grep -H "^RATE CHANGE \(stops\|PASS\)" $(call rate_change_logs,final)
 
 # A corner's SDF is rewritten when the parasitics that it takes change.
 .SECONDEXPANSION:
@@ -159,22 +171,25 @@ $(SDF_DIR)/%.sdf: $(FINAL_DB) $$(SDF_SPEF_$$*) scripts/write_sdf.tcl $(SIMULATIO
 # clock (3.6 ns at the slow corner) and within every port budget at both corners.
 PORT_DELAY_NS = 4.0
 
+# $(call timed_arguments,GRADE,CORNER)
 timed_arguments = +define+PORT_DELAY_NS=$(PORT_DELAY_NS) $(NETLIST_SIMULATION) $(FINAL_NETLIST) \
-  $(call rate_change_run,$(firstword $(RATE_CHANGE_SEEDS))) \
-  $(call sdf_annotation,$(1),$(RATE_CHANGE_SCOPE),$(SDF_DIR)/$(1).sdf) \
-  $(call timing_check_report,$(RATE_CHANGE_DIR)/timing_checks_$(1).txt)
+  $(call rate_change_run,$(firstword $(RATE_CHANGE_SEEDS))) $(call rate_change_clock,$(1)) \
+  $(call sdf_annotation,$(2),$(RATE_CHANGE_SCOPE),$(SDF_DIR)/$(2).sdf) \
+  $(call timing_check_report,$(RATE_CHANGE_DIR)/timing_checks_$(1)_$(2).txt)
 
 define timed_summary
-	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/timed_$(1).log | sed "s/^/$(1) /"
-	$(call timing_check_summary,$(RATE_CHANGE_DIR)/timing_checks_$(1).txt,$(TIMING_CHECKS_FROM_PS))
+	@grep "^RATE CHANGE" $(RATE_CHANGE_DIR)/timed_$(1)_$(2).log | sed "s/^/$(1) $(2) /"
+	$(call timing_check_summary,$(RATE_CHANGE_DIR)/timing_checks_$(1)_$(2).txt,$(TIMING_CHECKS_FROM_PS))
 endef
 
 rate_change_timed: $(FINAL_NETLIST) $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner).sdf)
-	$(foreach corner,$(SDF_CORNERS),$(call simulate,$(RATE_CHANGE_DIR)/timed_$(corner).log,RATE CHANGE PASS,$(call timed_arguments,$(corner)),$(SIMULATE_TIMED)))
-	$(foreach corner,$(SDF_CORNERS),$(call timed_summary,$(corner)))
+	$(foreach grade,$(RATE_CHANGE_GRADES),$(foreach corner,$(SDF_CORNERS),$(call simulate,$(RATE_CHANGE_DIR)/timed_$(grade)_$(corner).log,RATE CHANGE PASS,$(call timed_arguments,$(grade),$(corner)),$(SIMULATE_TIMED))))
+	$(foreach grade,$(RATE_CHANGE_GRADES),$(foreach corner,$(SDF_CORNERS),$(call timed_summary,$(grade),$(corner))))
 
-# Each bad case must fail: the switch that cuts its clock at any phase, and ingress FIFOs that take an
-# event when full.
+# Each bad case must fail: the switch that cuts its clock at any phase, ingress FIFOs that take an
+# event when full, and a 5.0 ns clk_hi held to the 125 MHz grade's shortest stop. Half a clk_lo period
+# and one and a half clk_hi periods then come to 20.0 ns, and the bench takes the first +period_ns that
+# it is given.
 rate_change_bad:
 	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_runt.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/clock_switch.sv,tests/cases/clock_switch_runt.sv,$(DESIGN_FILES)) $(call rate_change_run,1))
 	@grep -q "RATE CHANGE ERROR .* pulse of" $(RATE_CHANGE_DIR)/bad_runt.log || { echo "no runt reported for the bad switch"; exit 1; }
@@ -183,6 +198,8 @@ rate_change_bad:
 	@! cmp -s rtl/event_fifo.sv $(VERIFY_DIR)/bad/event_fifo.sv || { echo "tests/cases/fifo_overrun.sed changed nothing"; exit 1; }
 	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_fifo_overrun.log,RATE CHANGE FAIL,$(KIT_MODELS) $(subst rtl/event_fifo.sv,$(VERIFY_DIR)/bad/event_fifo.sv,$(DESIGN_FILES)) $(call rate_change_run,1))
 	@grep -q "RATE CHANGE ERROR lane [0-3]: .* lost" $(RATE_CHANGE_DIR)/bad_fifo_overrun.log || { echo "no lost event reported for the bad FIFO"; exit 1; }
+	$(call simulate_bad,$(RATE_CHANGE_DIR)/bad_short_stop.log,RATE CHANGE FAIL,$(KIT_MODELS) $(DESIGN_FILES) $(call rate_change_run,1) +period_ns=5.0 $(call rate_change_clock,125))
+	@grep -q "RATE CHANGE ERROR core clock stopped .* outside 24.5" $(RATE_CHANGE_DIR)/bad_short_stop.log || { echo "no stop under 24.5 ns was seen at the core clock with clk_hi at 5.0 ns"; exit 1; }
 	@echo "RATE CHANGE BAD CASES FAILED AS THEY MUST"
 
 # SCAN SHIFT
