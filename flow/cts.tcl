@@ -38,6 +38,164 @@ report_clock_skew > $::env(FLOW_DIR)/reports/cts_skew.rpt
 source flow/scenes.tcl
 estimate_parasitics -placement
 
+# SRAM CLOCK LEAD
+# The tree builder meets the lead above unevenly, and placement estimates misjudge the trunks by
+# over 0.2 ns, so each SRAM is measured on global routes against the registers that capture its read
+# data, in the rate modes at both corners. An SRAM that leads them by less than CTS_MACRO_MARGIN
+# percent of its own latency takes its clock from the next net up its tree with the same polarity.
+# That drops one or two of its own stages and no other sink moves.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    set arrival ""
+    foreach {- rise fall} [regexp -all -inline {\(\S+ \^\) r \S+:(\S+) f \S+:(\S+)} $text] {
+        foreach value [list $rise $fall] {
+            if {[string is double -strict $value] && ($arrival eq "" || $value < $arrival)} {
+                set arrival $value
+            }
+        }
+    }
+    return $arrival
+}
+
+proc macro_leads {macro_pins scenes} {
+    set leads {}
+    foreach pin $macro_pins {
+        set captures [dict create]
+        foreach path [find_timing_paths -from $pin -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+            set register [get_cells -of_objects [get_property $path endpoint]]
+            foreach clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock==1"] {
+                dict set captures [get_full_name $clock_pin] $clock_pin
+            }
+        }
+        if {[dict size $captures] == 0} {
+            continue
+        }
+        foreach scene $scenes {
+            set own [clock_arrival $pin $scene]
+            set earliest ""
+            dict for {name capture} $captures {
+                set value [clock_arrival $capture $scene]
+                if {$value ne "" && ($earliest eq "" || $value < [lindex $earliest 0])} {
+                    set earliest [list $value $name]
+                }
+            }
+            if {$own eq "" || $earliest eq ""} {
+                error "no clock arrival at [get_full_name $pin] or its capture registers in $scene"
+            }
+            set lead [expr {[lindex $earliest 0] - $own}]
+            set short [expr {$lead < $::env(CTS_MACRO_MARGIN) / 100.0 * $own}]
+            lappend leads [list [get_full_name $pin] $scene $own {*}$earliest $lead $short]
+        }
+    }
+    return $leads
+}
+
+proc tree_stage_input {stage} {
+    foreach term [$stage getITerms] {
+        if {[$term isInputSignal]} {
+            return [$term getNet]
+        }
+    }
+}
+
+proc tree_net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+proc move_clock_tap {pin_name} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set leaf [$iterm getNet]
+    set net $leaf
+    set inverted 0
+    while {1} {
+        set stage [tree_net_driver $net]
+        if {$stage eq ""} {
+            return ""
+        }
+        set library_cell [lindex [get_lib_cells */[[$stage getMaster] getName]] 0]
+        if {[get_property $library_cell is_inverter]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![get_property $library_cell is_buffer]} {
+            return ""
+        }
+        set net [tree_stage_input $stage]
+        if {!$inverted} {
+            break
+        }
+    }
+    $iterm disconnect
+    $iterm connect $net
+
+    # Stages left without a load
+    set loose $leaf
+    while {[llength [$loose getITerms]] == 1} {
+        set stage [tree_net_driver $loose]
+        set next [tree_stage_input $stage]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $loose
+        set loose $next
+    }
+    return [$net getName]
+}
+
+# Global routes for the measurement alone; the routing stage routes again from the start.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+estimate_parasitics -global_routing
+
+set lead_scenes {}
+foreach mode $::env(CLOCK_LIMIT_MODES) {
+    lappend lead_scenes ${mode}_slow ${mode}_fast
+}
+set macro_pins [get_pins -of_objects [get_cells -filter "is_memory==1||is_macro==1" *] -filter "is_register_clock==1"]
+set leads [macro_leads $macro_pins $lead_scenes]
+set moves {}
+for {set level 0} {$level < $::env(CTS_MACRO_LEVELS)} {incr level} {
+    set short {}
+    foreach lead $leads {
+        if {[lindex $lead 6]} {
+            lappend short [lindex $lead 0]
+        }
+    }
+    if {[llength $short] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach pin_name [lsort -unique $short] {
+        set tap [move_clock_tap $pin_name]
+        if {$tap ne ""} {
+            lappend moves [list $pin_name $tap]
+        }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set leads [macro_leads $macro_pins $lead_scenes]
+}
+
+# Lead report
+set lead_report [open $::env(FLOW_DIR)/reports/cts_macro_lead.rpt w]
+puts $lead_report [format "%-52s %-15s %8s %8s %8s  %s" "macro clock pin" scene latency capture lead "earliest capture register"]
+foreach lead $leads {
+    lassign $lead pin_name scene own capture capture_pin value short
+    puts $lead_report [format "%-52s %-15s %8.3f %8.3f %8.3f  %s%s" $pin_name $scene $own $capture $value \
+        $capture_pin [expr {$short ? "  SHORT" : ""}]]
+}
+puts $lead_report ""
+foreach move $moves {
+    puts $lead_report "moved [lindex $move 0] to [lindex $move 1]"
+}
+close $lead_report
+
+# The repairs below keep to placement estimates.
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -92,8 +92,14 @@ export CTS_MAX_SKEW = 0.3
 # The SRAM clock pins are built this far ahead of the registers. The tree builder answers the lead
 # unevenly (make cts_trial, runs/09): 0.25 ns padded every branch of core_clk and clk_hi by about
 # 1.1 ns (insertion 3.5 ns), 0.15 ns by 0.7 ns, and 0.1 ns left one SRAM 0.005 ns behind its capture
-# register once routed. 0.2 ns holds every SRAM 0.17 ns or more ahead, with an insertion of 2.65 ns.
+# register once routed. 0.2 ns gave an insertion of 2.65 ns, but still left one SRAM 0.013 ns behind.
 export CTS_MACRO_LEAD = 0.2
+# After the tree, an SRAM that leads its capture registers by less than this share of its own
+# latency, in percent, is moved up its tree, at most this many times. Routing took up to 4% of the
+# SRAM latency off the leads measured on global routes at the slow corner, and 5% at the fast one.
+# 6% also moved ring SRAM 1, which raised the core_clk skew to 0.53 ns.
+export CTS_MACRO_MARGIN = 5
+export CTS_MACRO_LEVELS = 2
 export SCAN_PERIOD = 40.0
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.1
