@@ -50,6 +50,8 @@ core_ticks_bad:
 # a free run has a target of its own.
 # restart: the tdc_rst_n comes 1 us after TDC time first becomes valid, inside a dropout entered
 #   before it, so the free run takes the nominal clk_hi period.
+# late_nominal: as restart, with CORE_TICKS_HI at its reset value until just after the anchor and
+#   written then, so the free run must take the written period.
 # unmeasured: the first switch to clk_lo after reset, or the first to clk_hi after the core went to
 #   low rate before TDC time was valid, inside a dropout and followed at once by the tdc_rst_n.
 # window: the RATE write is timed so that a 4,096-cycle window, or the early estimate at cycle
@@ -60,17 +62,17 @@ core_ticks_bad:
 #   words on either side of them.
 CORE_TICKS_CASE_DIR = $(VERIFY_DIR)/core_ticks_cases
 CORE_TICKS_CASE_BENCH = $(CORE_TICKS_BENCH) +period_ns=8
-CORE_TICKS_FIGURES = FREE RUN [0-9]\|WINDOW\|kept\|codewords received
+CORE_TICKS_FIGURES = FREE RUN [0-9]\|WINDOW\|kept\|NOMINAL WRITE\|codewords received
 
 # $(call core_ticks_case,NAME,ARGUMENTS)
 core_ticks_case = $(call simulate,$(CORE_TICKS_CASE_DIR)/$(1).log,CORE TICKS PASS,$(CORE_TICKS_CASE_BENCH) $(2))
 core_ticks_figures = @grep -H "$(CORE_TICKS_FIGURES)" $(foreach run,$(1),$(CORE_TICKS_CASE_DIR)/$(run).log)
 
-.PHONY: core_ticks_cases core_ticks_registers core_ticks_restart core_ticks_unmeasured core_ticks_window \
-        core_ticks_free_run_switch core_ticks_free_run_switch_held core_ticks_cases_bad
+.PHONY: core_ticks_cases core_ticks_registers core_ticks_restart core_ticks_late_nominal core_ticks_unmeasured \
+        core_ticks_window core_ticks_free_run_switch core_ticks_free_run_switch_held core_ticks_cases_bad
 
-core_ticks_cases: core_ticks_registers core_ticks_restart core_ticks_unmeasured core_ticks_window \
-                  core_ticks_free_run_switch core_ticks_free_run_switch_held
+core_ticks_cases: core_ticks_registers core_ticks_restart core_ticks_late_nominal core_ticks_unmeasured \
+                  core_ticks_window core_ticks_free_run_switch core_ticks_free_run_switch_held
 
 core_ticks_registers:
 	$(call core_ticks_case,registers,+run=registers +seed=1)
@@ -81,6 +83,10 @@ core_ticks_restart:
 	$(call core_ticks_case,restart_5500,+run=restart +seed=3 +delay_ns=1000 +hold_ns=5500)
 	$(call core_ticks_figures,restart_1 restart_2 restart_5500)
 	$(call core_ticks_case,restart_held,+run=restart +seed=1 +delay_ns=1000 +hold_ns=20000)
+
+core_ticks_late_nominal:
+	$(call core_ticks_case,late_nominal_held,+run=late_nominal +seed=1 +delay_ns=1000 +hold_ns=20000)
+	$(call core_ticks_figures,late_nominal_held)
 
 core_ticks_unmeasured:
 	$(call core_ticks_case,unmeasured_low_1,+run=unmeasured_low +seed=1 +delay_ns=5000)
@@ -104,9 +110,10 @@ core_ticks_free_run_switch_held:
 
 # Each bad case must fail its check: an estimate that drops the carry into its upper part, the
 # built-in nominal period after every rate change, a nominal clk_lo period 25% long, a rebase that
-# always keeps the symbol 14 periods ahead of the base, CORE_TICKS_HI left at its reset value of
-# 9.009 ns, which is 12.6% long at 8.0 ns, and an address decode that also serves the two unlisted
-# words beside the nominal period registers.
+# always keeps the symbol 14 periods ahead of the base, a clk_hi period taken as measured from the
+# start of the first window, so that a write of CORE_TICKS_HI after the anchor is ignored,
+# CORE_TICKS_HI left at its reset value of 9.009 ns, which is 12.6% long at 8.0 ns, and an address
+# decode that also serves the two unlisted words beside the nominal period registers.
 CORE_TICKS_BAD_DIR = $(CORE_TICKS_CASE_DIR)/bad
 CORE_TICKS_DECODE = $(CORE_TICKS_BAD_DIR)/core_ticks_wide_decode/ahb_slave.sv
 
@@ -125,6 +132,7 @@ core_ticks_cases_bad:
 	$(call core_ticks_bad_case,core_ticks_nominal_seed,window_nominal_seed,ERROR the NCO anchored anew,+run=window +window_count=0 +seed=1 +hold_ns=20000)
 	$(call core_ticks_bad_case,core_ticks_lo_long,unmeasured_low_long,ERROR the NCO anchored anew,+run=unmeasured_low +seed=2 +delay_ns=5000 +hold_ns=20000)
 	$(call core_ticks_bad_case,core_ticks_rebase_14,seeded_rebase_14,ERROR .* kept its start,+seed=1)
+	$(call core_ticks_bad_case,core_ticks_measured_early,late_nominal_measured_early,ERROR codeword .* symbols lack their photon,+run=late_nominal +seed=1 +delay_ns=1000 +hold_ns=20000)
 	$(call simulate_bad,$(CORE_TICKS_BAD_DIR)/restart_unwritten.log,CORE TICKS FAIL,$(CORE_TICKS_CASE_BENCH) +run=restart +seed=1 +delay_ns=1000 +hold_ns=20000 +write_nominal=0)
 	@grep -q "ERROR the NCO anchored anew" $(CORE_TICKS_BAD_DIR)/restart_unwritten.log \
 	  || { echo "the reset value of CORE_TICKS_HI kept the NCO's anchor"; exit 1; }

@@ -59,6 +59,7 @@ module core_ticks_tb;
   real   switch_after_ns = 1000.0;                       // from tdc_rst_n to a switch in the free run
   int    window_count = 0;                               // measure_count at the edge aimed at
   bit    write_nominal = 1;                              // CORE_TICKS_HI and CORE_TICKS_LO at bring-up
+  bit    hi_after_anchor = 0;                            // CORE_TICKS_HI once TDC time is valid instead
   string run = "seeded";
   int    seed = 1;
 
@@ -708,11 +709,28 @@ module core_ticks_tb;
     write_reg(REG_PERIOD_LO, LOW_PERIOD);
     write_reg(REG_RECIP_LO, LOW_RECIP);
     if (write_nominal) begin
-      write_reg(REG_CORE_TICKS_HI, nominal_ticks_hi);
+      if (!hi_after_anchor) write_reg(REG_CORE_TICKS_HI, nominal_ticks_hi);
       write_reg(REG_CORE_TICKS_LO, nominal_ticks_lo);
     end
     note($sformatf("nominal core periods %0d and %0d quarter ticks, %0s", nominal_ticks_hi, nominal_ticks_lo,
-                   write_nominal ? "written at bring-up" : "left at reset"));
+                   !write_nominal ? "left at reset" : hi_after_anchor ? "CORE_TICKS_HI written after the anchor"
+                                                                      : "written at bring-up"));
+  endtask
+
+  // The write lands after the first measurement window has started and before the early estimate
+  // at 256 cycles. clk_hi is not yet measured, so the NCO must take the new value at once.
+  task automatic write_hi_after_anchor();
+    int count;
+    write_reg(REG_CORE_TICKS_HI, nominal_ticks_hi);
+    repeat (4) @(posedge hclk);
+    count = dut.u_symbol_nco.measure_count;
+    note($sformatf("NOMINAL WRITE: CORE_TICKS_HI %0d written %0.0f ns after the anchor, %0d core cycles into the first measurement, the NCO counts %0d quarter ticks a core cycle",
+                   nominal_ticks_hi, $realtime - anchor_time, count, dut.u_symbol_nco.core_ticks));
+    if (dut.u_symbol_nco.now_valid !== 1'b1 || dut.u_symbol_nco.measure_valid !== 1'b1 || count >= 256)
+      fail($sformatf("CORE_TICKS_HI written outside the first measurement before the early estimate, at count %0d", count));
+    if (dut.u_symbol_nco.core_ticks !== 16'(nominal_ticks_hi))
+      fail($sformatf("CORE_TICKS_HI written after the anchor: the NCO counts %0d quarter ticks a core cycle, expected %0d",
+                     dut.u_symbol_nco.core_ticks, nominal_ticks_hi));
   endtask
 
   task automatic clear_histograms();
@@ -1059,7 +1077,9 @@ module core_ticks_tb;
   // NOMINAL PERIOD AFTER A CORE RESET
   // The dropout is in effect before the front end starts, so that TDC time first becomes valid
   // inside it and the tdc_rst_n comes delay_ns after the anchor, before the early estimate at 256
-  // core cycles. The stream starts after the dropout on the grid laid at the anchor.
+  // core cycles. The stream starts after the dropout on the grid laid at the anchor. With
+  // hi_after_anchor, CORE_TICKS_HI still holds its reset value at the anchor and is written just
+  // after it, so the free run must count on the written period.
   task automatic restart_case();
     longint count_before;
     longint base_before;
@@ -1071,6 +1091,7 @@ module core_ticks_tb;
     enter_dropout("dropout before TDC time");
     front_end_on = 1;
     wait (anchor_time > 0.0);
+    if (hi_after_anchor) write_hi_after_anchor();
     #(200.0);
     read_grid();
     stream_on = 1;
@@ -1224,6 +1245,10 @@ module core_ticks_tb;
     case (run)
       "seeded": seeded_cases();
       "restart": restart_case();
+      "late_nominal": begin
+        hi_after_anchor = 1;
+        restart_case();
+      end
       "unmeasured_high": unmeasured_case(0);
       "unmeasured_low": begin
         time_limit = 1.5e6 + 4.0 * hold_ns;
