@@ -240,7 +240,8 @@ BAD_DIR = $(VERIFY_DIR)/bad
 GATE_CASES = inverted_test_enable:slot_sync:u_gate_ingress \
              inverted_histogram_test_enable:slot_sync:u_gate_histogram \
              write_quiet_stuck:ingress_gate_control:u_gate_ingress_write \
-             decoder_gate_stuck:decoder_gate_control:u_gate_decoder
+             decoder_gate_stuck:decoder_gate_control:u_gate_decoder \
+             decoder_gate_reset_inverted:decoder_gate_control:u_gate_decoder
 
 dropout_gates:
 	$(call simulate,$(VERIFY_DIR)/dropout_gates/rtl.log,BENCH PASS,$(BENCH_SIMULATION) tests/dropout_gates_tb.sv --top dropout_gates_tb $(DROPOUT_RUN))
