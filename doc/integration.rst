@@ -160,6 +160,101 @@ scan_clk input with the mode's 16 ns budget, like scan_in, and its buffer tree i
 is timed from the pin to every scan enable and clock gate test enable in scan_shift, so the
 tester needs no extra setup time for the change between shift and capture.
 
+Spare cells
+-----------
+
+The block carries spare cells for metal-only ECOs, in 67 clusters of 16 spares and 4 tie cells.
+They are added after global placement, before the repairs and legalization of the placement
+stage. We cut the core into tiles of about 260 um. Every tile whose rows cover at least 30% of it
+gets one cluster, at the free place nearest its centre and clear of the SRAMs and their halos.
+Each cluster is packed into a block of rows about as wide as it is high, and lies within about
+30 by 40 um once legalized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In the block
+   * - nand2
+     - sg13g2_nand2_1
+     - 2
+     - 134
+   * - nor2
+     - sg13g2_nor2_1
+     - 2
+     - 134
+   * - and2
+     - sg13g2_and2_1
+     - 2
+     - 134
+   * - or2
+     - sg13g2_or2_1
+     - 1
+     - 67
+   * - xor2
+     - sg13g2_xor2_1
+     - 1
+     - 67
+   * - mux2
+     - sg13g2_mux2_1
+     - 1
+     - 67
+   * - inv
+     - sg13g2_inv_1
+     - 2
+     - 134
+   * - buf
+     - sg13g2_buf_1
+     - 2
+     - 134
+   * - flop
+     - sg13g2_dfrbpq_1
+     - 3
+     - 201
+   * - tie
+     - sg13g2_tielo
+     - 4
+     - 268
+
+The 1,072 spares are 0.8% of the other standard cells. The west region holds 43 clusters. The
+channel along the south edge and the two channels between the SRAM rows hold 7 each, and three
+stand in the strips beside and between the histogram SRAMs. Every standard cell of the final
+layout lies within 436 um (Manhattan) of a cluster's centre. The farthest are in the narrow
+strip east of the histogram SRAMs, whose tiles are mostly macro. The placement stage lists each
+cluster's site in ``build/flow/reports/spares.txt``.
+
+* Every input is held low by a tie cell of its cluster, with at most eight pins on a tie, and every
+  output is open. The flops therefore sit in reset at 0, and they are on no scan chain.
+* Names give the cluster and the kind: ``spare_12_nand2_1`` is the second NAND2 of cluster 12, its
+  ties are ``spare_12_tie_0`` to ``spare_12_tie_3`` and their nets ``spare_12_low_0`` to
+  ``spare_12_low_3``.
+* The gates and ties are dont_touch, so the repairs of later stages leave them. The flops are
+  not, because the clock tree builder stops on a dont_touch register.
+* The flow's reports count the spares and their ties apart from the design's cells
+  (``spare_cells``, 1,340 in all, beside ``cells`` and ``placed_cells``). Their area, 0.3% of the
+  core, is in the utilization.
+* ``make check_floorplan`` holds the count, the mix of each cluster, the ties and the spread. It
+  also runs the placement with the spares removed and with all of them moved into the core's
+  south-west corner, and fails unless the check fails on each for that fault.
+
+A metal-only ECO takes the spares on the routed database, with every cell where it stands:
+
+#. Read the final database and the constraints, and pick the nearest cluster from
+   ``build/flow/reports/spares.txt``.
+#. Start an incremental route with ``global_route -start_incremental``.
+#. Disconnect each spare input that the change uses from its tie net, and connect the spare's
+   pins to the nets of the change. Disconnect the loads that move to the new logic.
+#. Destroy the wires of every net that was touched (``odb::dbWire_destroy``), the tie nets that
+   lost a pin among them.
+#. End the incremental route with ``global_route -end_incremental``, then run ``detailed_route``.
+#. Run the final stage's checks and timing on the result, and rerun the equivalence check against
+   the changed RTL.
+
+A tie that loses all its pins can stay in place with its net open. The base layers do not change,
+so only the metal and via masks are cut again.
+
 Power
 -----
 

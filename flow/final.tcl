@@ -41,6 +41,7 @@ report_clock_latency > $reports/final_latency.rpt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
+set spares 0
 set fillers 0
 set cell_area 0.0
 set macro_area 0.0
@@ -51,6 +52,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master isFiller]} {
         incr fillers
+    } elseif {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+        incr spares
+        set cell_area [expr {$cell_area + $area}]
     } else {
         incr cells
         set cell_area [expr {$cell_area + $area}]
@@ -67,6 +71,7 @@ foreach net [$block getNets] {
 
 set summary [open $reports/final.txt w]
 puts $summary "cells $cells"
+puts $summary "spare_cells $spares"
 puts $summary "fillers $fillers"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -390,6 +390,9 @@ puts $report "scan_enable_levels [expr {$level + 1}]"
 close $report
 global_connect
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # REPAIR AND LEGALIZATION
 # Every port that switches gets a buffer of its own, after stitching has given the scan outputs their
 # last drivers.

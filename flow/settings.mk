@@ -78,6 +78,23 @@ export REGION_DENSITY_LIMIT = 0.65
 export TIMING_DRIVEN = 1
 export PORT_BUFFER = sg13g2_buf_4
 
+# SPARE CELLS
+# A cluster in each tile of the core, of the kind:master:count entries of SPARE_MIX. The spares
+# are about 1% of the standard cells and are counted apart from them.
+export SPARE_PREFIX = spare
+export SPARE_MIX = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 and2:sg13g2_and2_1:2 or2:sg13g2_or2_1:1 \
+                   xor2:sg13g2_xor2_1:1 mux2:sg13g2_mux2_1:1 inv:sg13g2_inv_1:2 buf:sg13g2_buf_1:2 \
+                   flop:sg13g2_dfrbpq_1:3
+export SPARE_TIE_LOW = sg13g2_tielo L_LO
+export SPARE_TIE_FANOUT = 8
+export SPARE_PITCH = 260
+export SPARE_MIN_FREE = 0.3
+export SPARE_CELLS_MIN = 1000
+export SPARE_CELLS_MAX = 1300
+# Every standard cell lies within this Manhattan distance (um) of a cluster. The farthest are in
+# the narrow strips beside the histogram SRAMs, whose tiles are mostly macro and get no cluster.
+export SPARE_REACH = 500
+
 # TIMING
 export DERATE = 0.05
 export CONSTRAINTS_DIR = constraints

@@ -20,17 +20,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
+set spares 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
-        incr cells
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        continue
     }
+    if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+        incr spares
+    } else {
+        incr cells
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
 set summary [open $reports/timing.txt w]
 puts $summary "placed_cells $cells"
+puts $summary "spare_cells $spares"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "setup_wns_ns %.3f" [worst_slack -max]]
 puts $summary [format "setup_tns_ns %.3f" [total_negative_slack -max]]

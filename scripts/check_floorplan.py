@@ -10,6 +10,7 @@ ALLOWED_ORIENTATIONS = {"R0": "N", "MX": "FS"}
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
 WEST = re.compile(r"tdc_(valid|ready|data)\b")
 EAST = re.compile(r"dec_(symbol|extrinsic)_")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -277,6 +278,92 @@ def check_chains(report, layout, masters, settings):
                  + (f"; {'; '.join(faults[:3])}" if faults else ""))
 
 
+# SPARE CELLS
+def check_spares(report, layout, masters, settings, cells):
+    prefix = settings["SPARE_PREFIX"]
+    mix = {}
+    for entry in settings["SPARE_MIX"].split():
+        kind, master, count = entry.split(":")
+        mix[kind] = (master, int(count))
+    pattern = re.compile(rf"{re.escape(prefix)}_(\d+)_([a-z0-9]+)_(\d+)$")
+    clusters = {}
+    spares = []
+    ties = []
+    misnamed = []
+    for cell in cells:
+        if not cell["name"].startswith(prefix + "_"):
+            continue
+        match = pattern.match(cell["name"])
+        tie = match is not None and match.group(2) == "tie"
+        if match is None or (tie and not TIE.match(cell["master"])) or (not tie and mix.get(match.group(2), ("",))[0] != cell["master"]):
+            misnamed.append(cell["name"])
+            continue
+        kind = match.group(2)
+        (ties if kind == "tie" else spares).append(cell)
+        clusters.setdefault(int(match.group(1)), []).append(cell)
+
+    # Count and mix
+    by_kind = {kind: sum(1 for cell in spares if pattern.match(cell["name"]).group(2) == kind) for kind in mix}
+    incomplete = []
+    for index, members in sorted(clusters.items()):
+        kinds = [pattern.match(cell["name"]).group(2) for cell in members]
+        if any(kinds.count(kind) != count for kind, (_, count) in mix.items()):
+            incomplete.append(str(index))
+    low, high = int(settings["SPARE_CELLS_MIN"]), int(settings["SPARE_CELLS_MAX"])
+    others = len(cells) - len(spares) - len(ties)
+    report.check("spare cells", low <= len(spares) <= high and not incomplete and not misnamed,
+                 f"{len(spares)} spares (limits {low} to {high}, {100.0 * len(spares) / max(others, 1):.2f}% of {others} other cells) "
+                 f"and {len(ties)} ties in {len(clusters)} clusters: " + ", ".join(f"{by_kind[kind]} {kind}" for kind in mix)
+                 + (f"; incomplete clusters {' '.join(incomplete[:5])}" if incomplete else "")
+                 + (f"; names off the pattern {' '.join(misnamed[:3])}" if misnamed else ""))
+
+    # Ties and open outputs
+    netlist = Netlist(layout, masters)
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    faults = []
+    for cell in spares:
+        for pin, direction in masters[cell["master"]]["directions"].items():
+            net = netlist.net_of.get((cell["name"], pin))
+            if pin in ("VDD", "VSS"):
+                continue
+            if direction == "INPUT":
+                driver = netlist.driver.get(net)
+                if driver is None or not TIE.match(netlist.master[driver[0]]):
+                    faults.append(f"{cell['name']}/{pin} not tied")
+            elif net is not None and netlist.sinks.get(net):
+                faults.append(f"{cell['name']}/{pin} drives {len(netlist.sinks[net])} pins")
+    for cell in ties:
+        loads = sum(len(netlist.sinks.get(netlist.net_of.get((cell["name"], pin)), [])) for pin in masters[cell["master"]]["directions"])
+        if loads > fanout:
+            faults.append(f"{cell['name']} drives {loads} pins")
+    if not spares:
+        faults.append("no spare cells")
+    report.check("spare ties", not faults,
+                 f"every spare input on a tie of at most {fanout} pins, every output open" if not faults
+                 else f"{len(faults)} faults, such as {'; '.join(faults[:3])}")
+
+    # Spread
+    centres = []
+    for members in clusters.values():
+        placed = [cell for cell in members if cell["x"] is not None]
+        if placed:
+            centres.append((sum(cell["x"] for cell in placed) / len(placed), sum(cell["y"] for cell in placed) / len(placed)))
+    reach = float(settings["SPARE_REACH"])
+    points = {(round(cell["x"] / 10.0) * 10.0, round(cell["y"] / 10.0) * 10.0) for cell in cells
+              if cell["x"] is not None and not cell["name"].startswith(prefix + "_")}
+    farthest = (0.0, None)
+    for point in points:
+        distance = min((abs(point[0] - x) + abs(point[1] - y) for x, y in centres), default=float("inf"))
+        if distance > farthest[0]:
+            farthest = (distance, point)
+    if not centres:
+        report.check("spare spread", False, "no spare clusters")
+        return
+    where = f", the farthest at ({farthest[1][0]:.0f}, {farthest[1][1]:.0f})" if farthest[1] else ""
+    report.check("spare spread", farthest[0] <= reach,
+                 f"{len(centres)} clusters, every cell within {farthest[0]:.0f} um of one{where} (limit {reach:.0f})")
+
+
 # CHECKS
 class Report:
     def __init__(self):
@@ -439,10 +526,14 @@ def main():
         report.check(f"density {region_name}", density <= limit, f"{100 * density:.1f}% of {free / 1e6:.3f} mm2 of rows (limit {100 * limit:.0f}%)")
 
     # Scan flops
-    plain = [cell["name"] for cell in cells if re.match(r"sg13g2_dfrbp", cell["master"]) and not fnmatch.fnmatchcase(cell["name"].replace("\\", ""), settings["SCAN_EXCLUDE"])]
+    spare_prefix = settings["SPARE_PREFIX"] + "_"
+    plain = [cell["name"] for cell in cells if re.match(r"sg13g2_dfrbp", cell["master"]) and not cell["name"].startswith(spare_prefix)
+             and not fnmatch.fnmatchcase(cell["name"].replace("\\", ""), settings["SCAN_EXCLUDE"])]
     scan = sum(cell["master"].startswith("sg13g2_sdf") for cell in cells)
     report.check("scan flops", not plain and int(settings["SCAN_CHAINS"]) == 16,
                  f"{scan} scan flops, {len(plain)} plain flops outside the clock switch, {settings['SCAN_CHAINS']} chains set")
+
+    check_spares(report, layout, masters, settings, cells)
 
     if arguments.chains:
         check_chains(report, layout, masters, settings)
