@@ -40,6 +40,15 @@ check_floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FLOW_DIR)/place.def --chains
 	@if python3 scripts/check_floorplan.py --settings flow/settings.mk --def tests/cases/bad_floorplan.def > $(FLOW_DIR)/reports/bad_floorplan.txt; then \
 	  echo "the floorplan check passed tests/cases/bad_floorplan.def"; exit 1; fi
+	@for fault in removed bunched; do \
+	  python3 tests/cases/spare_faults.py $$fault $(FLOW_DIR)/place.def $(FLOW_DIR)/reports/spares_$$fault.def || exit 1; \
+	  if python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FLOW_DIR)/reports/spares_$$fault.def \
+	      > $(FLOW_DIR)/reports/spares_$$fault.txt; then echo "the floorplan check passed the spares $$fault"; exit 1; fi; \
+	done
+	@grep "^FAIL spare cells: 0 spares" $(FLOW_DIR)/reports/spares_removed.txt \
+	  || { echo "the removed spares failed for another fault"; exit 1; }
+	@grep "^FAIL" $(FLOW_DIR)/reports/spares_bunched.txt | grep -v "^FAIL spare spread" | grep . \
+	  && { echo "the bunched spares failed for another fault"; exit 1; } || grep "^FAIL spare spread" $(FLOW_DIR)/reports/spares_bunched.txt
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so a stage reruns on new content and
@@ -70,7 +79,7 @@ $(STAMPS)/pdn.sum: $(FLOW_DIR)/scan.odb FORCE
 	$(call stamp,$(STAMPS)/scan.sum flow/pdn.tcl)
 
 $(STAMPS)/place.sum: $(FLOW_DIR)/pdn.odb FORCE
-	$(call stamp,$(STAMPS)/pdn.sum flow/place.tcl)
+	$(call stamp,$(STAMPS)/pdn.sum flow/place.tcl flow/spares.tcl)
 
 $(STAMPS)/timing.sum: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(STAMPS)/place.sum flow/timing.tcl)
@@ -403,16 +412,20 @@ own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal c
 # Every result from the committed files, the project's own checks, then the whole sign-off of each
 # grade on the one layout, one after the other, since each run's DRC takes much of the memory.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a change that moves their figures.
+# SIGNOFF_RELEASE=--release applies the release bars, with the runs in release_111 and release_125.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 SIGNOFF_GRADE_CONFIG = signoff/slot_sync_125.toml
+SIGNOFF_OUT = $(BUILD)/signoff/$(if $(SIGNOFF_RELEASE),release_111,full)
+SIGNOFF_GRADE_OUT = $(BUILD)/signoff/$(if $(SIGNOFF_RELEASE),release_125,full_125)
 
 signoff:
 	$(MAKE) layout views check_floorplan check_final check_route
 	$(call listed_check,clock_report)
 	$(MAKE) own_checks
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
-	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full_125 || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT) || status=1; \
+	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_GRADE_OUT) || status=1; \
 	  exit $$status
 
 clean:
