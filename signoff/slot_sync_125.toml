@@ -30,9 +30,9 @@ vars = { CLK_HI_PERIOD = "8.0" }
 
 
 # THROUGHPUT AT THE GRADE'S SLOTS
-# The locked testbench offers 0.5 ns slots at any clk_hi period, so the grade's 0.45 ns slot stream
-# and its interface bounds have a bench of their own. Its sparse rate switch runs the FIFOs empty
-# through each switch, so that the NCO's move is seen while the ring's safe time follows the guard.
+# The grade's interface bounds and the stream's margin over long runs have a bench of their own. Its
+# sparse rate switch runs the FIFOs empty through each switch, so that the NCO's move is seen while
+# the ring's safe time follows the guard.
 [[extra_bench]]
 top = "throughput_tb"
 files = ["tests/throughput_tb.sv"]
