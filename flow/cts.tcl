@@ -107,10 +107,9 @@ proc tree_net_driver {net} {
     return ""
 }
 
-proc move_clock_tap {pin_name} {
+proc clock_tap {pin_name} {
     set iterm [[ord::get_db_block] findITerm $pin_name]
-    set leaf [$iterm getNet]
-    set net $leaf
+    set net [$iterm getNet]
     set inverted 0
     while {1} {
         set stage [tree_net_driver $net]
@@ -123,11 +122,22 @@ proc move_clock_tap {pin_name} {
         } elseif {![get_property $library_cell is_buffer]} {
             return ""
         }
-        set net [tree_stage_input $stage]
+        set input ""
+        foreach term [$stage getITerms] {
+            if {[$term isInputSignal]} {
+                set input $term
+            }
+        }
+        set net [$input getNet]
         if {!$inverted} {
-            break
+            return [list $net "[$stage getName]/[[$input getMTerm] getName]"]
         }
     }
+}
+
+proc move_clock_tap {pin_name net} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set leaf [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
 
@@ -141,6 +151,22 @@ proc move_clock_tap {pin_name} {
         set loose $next
     }
     return [$net getName]
+}
+
+# The latest register clock pin of each clock, over every scene, bounds how early an SRAM may be
+# clocked within the domain's skew.
+proc latest_register_arrivals {} {
+    set latest [dict create]
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock==1"] {
+        set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        foreach clock [get_property $pin clocks] {
+            set name [get_name $clock]
+            if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+                dict set latest $name $arrival
+            }
+        }
+    }
+    return $latest
 }
 
 # Global routes for the measurement alone; the routing stage routes again from the start.
@@ -157,6 +183,7 @@ foreach mode $::env(CLOCK_LIMIT_MODES) {
 set macro_pins [get_pins -of_objects [get_cells -filter "is_memory==1||is_macro==1" *] -filter "is_register_clock==1"]
 set leads [macro_leads $macro_pins $lead_scenes]
 set moves {}
+set held_back {}
 for {set level 0} {$level < $::env(CTS_MACRO_LEVELS)} {incr level} {
     set short {}
     foreach lead $leads {
@@ -167,12 +194,41 @@ for {set level 0} {$level < $::env(CTS_MACRO_LEVELS)} {incr level} {
     if {[llength $short] == 0} {
         break
     }
-    global_route -start_incremental
+    # A move that would take an SRAM further ahead than the skew budget less a guard is not made.
+    set latest [latest_register_arrivals]
+    set allowed {}
     foreach pin_name [lsort -unique $short] {
-        set tap [move_clock_tap $pin_name]
-        if {$tap ne ""} {
-            lappend moves [list $pin_name $tap]
+        set tap [clock_tap $pin_name]
+        if {$tap eq ""} {
+            continue
         }
+        set tap_arrival ""
+        foreach scene $lead_scenes {
+            set value [clock_arrival [get_pins [lindex $tap 1]] $scene]
+            if {$value ne "" && ($tap_arrival eq "" || $value > $tap_arrival)} {
+                set tap_arrival $value
+            }
+        }
+        set spread 0.0
+        foreach clock [get_property [get_pins $pin_name] clocks] {
+            set name [get_name $clock]
+            if {[dict exists $latest $name]} {
+                set spread [expr {max($spread, [dict get $latest $name] - $tap_arrival)}]
+            }
+        }
+        if {$tap_arrival eq "" || $spread > $::env(CLOCK_SKEW_LIMIT) - $::env(CTS_MACRO_SKEW_GUARD)} {
+            lappend held_back [format "kept %s: its tap would leave %.3f ns of skew" $pin_name $spread]
+            continue
+        }
+        lappend held_back [format "moved %s: its tap leaves %.3f ns of skew" $pin_name $spread]
+        lappend allowed [list $pin_name [lindex $tap 0]]
+    }
+    if {[llength $allowed] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach move $allowed {
+        lappend moves [list [lindex $move 0] [move_clock_tap {*}$move]]
     }
     global_route -end_incremental
     estimate_parasitics -global_routing
@@ -190,6 +246,9 @@ foreach lead $leads {
 puts $lead_report ""
 foreach move $moves {
     puts $lead_report "moved [lindex $move 0] to [lindex $move 1]"
+}
+foreach line [lsort -unique $held_back] {
+    puts $lead_report $line
 }
 close $lead_report
 

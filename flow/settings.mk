@@ -117,6 +117,11 @@ export CTS_MACRO_LEAD = 0.2
 # 6% also moved ring SRAM 1, which raised the core_clk skew to 0.53 ns.
 export CTS_MACRO_MARGIN = 5
 export CTS_MACRO_LEVELS = 2
+# A move is not made where it would clock the SRAM more than the skew limit less this guard (ns)
+# ahead of the latest register of its clock. One tap up took ring SRAM 1 0.415 ns ahead of its
+# capture register and core_clk's skew to 0.618 ns, and the latest registers came 0.1 ns later
+# once routed and repaired than at the tree stage.
+export CTS_MACRO_SKEW_GUARD = 0.2
 export SCAN_PERIOD = 40.0
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.1
