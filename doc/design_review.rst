@@ -3,7 +3,7 @@ Design Review
 
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
-plan. Rows L1 to L14 are faults found after the first full pass, D1 to D5 came from a
+plan. Rows L1 to L15 are faults found after the first full pass, D1 to D5 came from a
 reading of the plan's dropout power revision, and G1 to G5 from a reading of the plan for the
 125 MHz grade. Each row gives the failing case, its severity, the
 fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
@@ -309,6 +309,17 @@ checks on the final layout).
      - In a free run the switch time is the NCO's time estimate.
      - make core_ticks_cases (free_run_switch_2000, free_run_switch_held, seeded_rebase_14)
      - passed on the RTL (runs/17)
+   * - L15
+     - The tree stage judged each SRAM's clock lead from placement estimates, which were 0.26 ns
+       off on the path to ring SRAM 2's capture register, so that SRAM was clocked 0.013 ns after
+       it once routed. Moving a short SRAM one tap up its tree without a limit then took ring
+       SRAM 1 0.415 ns ahead and core_clk's skew to 0.618 ns.
+     - medium
+     - The tree stage measures every SRAM's lead on global routes at both corners in both rate
+       modes, and moves a short one up its tree only while its clock's skew stays 0.2 ns inside
+       the limit.
+     - make clock_report
+     - passed on the layout of 8c3ff34 (runs/17)
    * - D1
      - With tdc_valid capture behind the ingress write gate, an event captured in the last
        cycle before the gate shuts holds tdc_valid high, and the discard counter counts every
