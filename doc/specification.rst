@@ -199,7 +199,8 @@ second falling edge after it sees the old enable low. The core clock is thus sto
 between 26 ns (low to high) and 92 ns (high to low) at 111 MHz, and from 24.5 ns at 8.0 ns.
 ``make rate_change`` measures the stops under traffic at both clk_hi periods, on the RTL and the
 final netlist and with the delays of each corner. At 8.0 ns the shortest stop to clk_hi was
-27.709 ns on the RTL and 26.727 ns with the slow corner's delays, on the layout of c143906.
+27.709 ns on the RTL, and 25.731 ns with the slow corner's delays and 26.712 ns with the fast
+corner's on the layout of 8c3ff34.
 
 Across a switch the NCO keeps the symbol in progress at the switch time, with its number and
 its start, and the symbols after it follow at the new period. The switch time T_s is the TDC
