@@ -22,7 +22,7 @@ SDC_INPUTS = $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 STAMPS = $(BUILD)/stamps
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan check_final own_checks ci ci_layout check_route check_route_bad signoff clean FORCE
+.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan check_final own_checks ci ci_layout check_route check_route_bad signoff release clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/pdn.odb
@@ -412,20 +412,24 @@ own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal c
 # Every result from the committed files, the project's own checks, then the whole sign-off of each
 # grade on the one layout, one after the other, since each run's DRC takes much of the memory.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a change that moves their figures.
-# SIGNOFF_RELEASE=--release applies the release bars, with the runs in release_111 and release_125.
 SIGNOFF_RECORD ?=
-SIGNOFF_RELEASE ?=
 SIGNOFF_GRADE_CONFIG = signoff/slot_sync_125.toml
-SIGNOFF_OUT = $(BUILD)/signoff/$(if $(SIGNOFF_RELEASE),release_111,full)
-SIGNOFF_GRADE_OUT = $(BUILD)/signoff/$(if $(SIGNOFF_RELEASE),release_125,full_125)
 
 signoff:
 	$(MAKE) layout views check_floorplan check_final check_route
 	$(call listed_check,clock_report)
 	$(MAKE) own_checks
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT) || status=1; \
-	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_GRADE_OUT) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
+	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full_125 || status=1; \
+	  exit $$status
+
+# The release bars on the results of make signoff, whose figures the committed record must hold: the
+# sign-off compares them and refuses to write the record in a release run.
+release:
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j 10 --release --out $(BUILD)/signoff/release_111 || status=1; \
+	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 --release --out $(BUILD)/signoff/release_125 || status=1; \
 	  exit $$status
 
 clean:

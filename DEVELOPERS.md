@@ -46,7 +46,8 @@ release build.
 ## Release
 
 1. A clean checkout, with build/ linked to a fresh, empty folder.
-2. `make signoff SIGNOFF_RECORD=--record`, which builds everything and runs both grades' sign-off.
-3. `signoff run signoff/slot_sync.toml --release --out build/signoff/release_111`, then the same
-   for signoff/slot_sync_125.toml with `--out build/signoff/release_125`, one after the other.
+2. `make signoff SIGNOFF_RECORD=--record`, which builds everything, runs the own checks and both
+   grades' sign-off, and renews runs/signoff.csv. Commit the record.
+3. `make release` runs both grades' sign-off with the release bars, one after the other. A
+   release run compares its figures with the committed record and will not write it.
 4. Short excerpts of each run go to runs/excerpts, and the run record to runs/.
