@@ -2,34 +2,34 @@ name,figure,value
 slot_sync,bench_event_rate_meps,400
 slot_sync,bench_extrinsic_to_phase_ns,136.3
 slot_sync,bench_symbol_rate_msps,100.007
-slot_sync,cell_area_um2,2.23629e+06
+slot_sync,cell_area_um2,2.26136e+06
 slot_sync,core_area_um2,6.42048e+06
 slot_sync,die_area_um2,6.5331e+06
-slot_sync,excepted_endpoints,41214
+slot_sync,excepted_endpoints,41474
 slot_sync,exceptions,68
-slot_sync,hold_slack_ns,0.110056
+slot_sync,hold_slack_ns,0.112257
 slot_sync,max_delays_ns,104.009
 slot_sync,multicycles,3
 slot_sync,period_ns,9.009
-slot_sync,power_mw,125.694
-slot_sync,setup_slack_ns,1.26111
-slot_sync,synth_cells,108950
-slot_sync,timed_endpoints,181589
-slot_sync,wire_length_um,7.6156e+06
+slot_sync,power_mw,127.427
+slot_sync,setup_slack_ns,1.05511
+slot_sync,synth_cells,109060
+slot_sync,timed_endpoints,181929
+slot_sync,wire_length_um,7.72839e+06
 slot_sync_125,bench_event_rate_meps,400
 slot_sync_125,bench_extrinsic_to_phase_ns,126.5
-slot_sync_125,bench_symbol_rate_msps,100
-slot_sync_125,cell_area_um2,2.23629e+06
+slot_sync_125,bench_symbol_rate_msps,111.113
+slot_sync_125,cell_area_um2,2.26136e+06
 slot_sync_125,core_area_um2,6.42048e+06
 slot_sync_125,die_area_um2,6.5331e+06
-slot_sync_125,excepted_endpoints,41214
+slot_sync_125,excepted_endpoints,41474
 slot_sync_125,exceptions,68
-slot_sync_125,hold_slack_ns,0.110056
+slot_sync_125,hold_slack_ns,0.112257
 slot_sync_125,max_delays_ns,103
 slot_sync_125,multicycles,3
 slot_sync_125,period_ns,8
-slot_sync_125,power_mw,132.623
-slot_sync_125,setup_slack_ns,0.786878
-slot_sync_125,synth_cells,108950
-slot_sync_125,timed_endpoints,181589
-slot_sync_125,wire_length_um,7.6156e+06
+slot_sync_125,power_mw,143.582
+slot_sync_125,setup_slack_ns,0.580879
+slot_sync_125,synth_cells,109060
+slot_sync_125,timed_endpoints,181929
+slot_sync_125,wire_length_um,7.72839e+06
