@@ -28,6 +28,17 @@ define timing_check_summary
 
 endef
 
+# BENCH PROGRAM
+# A sweep of many runs builds the bench once into a program. Each run of it starts every register from
+# a value drawn from its seed, and stops at its first error unless the limit is raised.
+BUILD_BENCH = poppy verilate --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique -j 2
+
+# $(call build_bench,FOLDER,TOP,FILES) writes FOLDER/bench
+build_bench = $(BUILD_BENCH) -Mdir $(1) --top-module $(2) -o bench $(3)
+RANDOM_START_ARGUMENTS = +verilator+rand+reset+2 +verilator+seed+$(1)
+ERROR_LIMIT_ARGUMENTS = +verilator+error+limit+$(1)
+SIMULATION_ERROR = %Error
+
 # EQUIVALENCE
 EQUIVALENCE = tools/equivalence.sh
 EQUIVALENCE_TOOL_FILES = tools/equivalence.sh tools/verify.mk
