@@ -359,3 +359,51 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC
      - SIGNOFF OPEN (symbol rate goal), 29 checks passed
+   * - 17_release_1_2, lock with the revised testbench (function checks)
+     - 4c35203
+     - function
+     -
+     -
+     -
+     -
+     -
+     - bench 19 of 19 at both grades, 111.11 Msymbol/s at 125 MHz; make bench_revision and its
+       patch retired, since the lock holds the revision, and its bad cases kept in make
+       bench_grade_bad
+   * - 17_release_1_2, nominal core periods and free-run switch time (function checks)
+     - 47f6c5b
+     - function
+     -
+     -
+     -
+     -
+     -
+     - mutants 80.0% at both grades (24 of 30, bar 85%), listed in signoff/pending; coverage
+       98.4% / 97.3% and 98.5% / 97.3%
+   * - 17_release_1_2, layout with spare cells and the guarded SRAM lead
+     - 8c3ff34
+     - GDS
+     - +0.611
+     - 0
+     - +0.121 (fast)
+     -
+     - 0 router
+     - 128,756 cells and 1,340 spare and tie cells, 65.9% utilization; make clock_report passes
+   * - 17_release_1_2, recording runs of ce3439e, 111 MHz
+     - ce3439e
+     - sign-off, figure checks
+     - +1.055
+     - 0
+     - +0.112 (fast)
+     -
+     -
+     - SIGNOFF PARTIAL, 15 checks passed, 17 figures recorded
+   * - 17_release_1_2, recording runs of ce3439e, 125 MHz
+     - ce3439e
+     - sign-off, figure checks
+     - +0.581
+     - 0
+     - +0.112 (fast)
+     -
+     -
+     - SIGNOFF PARTIAL, 15 checks passed, 17 figures recorded
