@@ -167,3 +167,87 @@ final layout holds 128,756 cells besides the 1,340 spare and tie cells. The floo
 22 items, the spare cells' count, mix, ties and spread among them (every cell within 435 um of a
 cluster). The idle to full-load power ratio is 10.0% at 111 MHz (7.44 of 74.76 mW) and 9.8% at
 125 MHz (8.08 of 82.16 mW). make own_checks passed in the working tree of ce3439e.
+
+Mutants
+-------
+
+The RTL of 47f6c5b moved the mutant draw. The locked testbench alone catches 24 of 30 at both
+grades (80.0%, bar 85%), with 20 of 20 in control. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Stand-in
+   * - 8
+     - the NCO's measured flag set at the first window start, so a later write of CORE_TICKS_HI
+       is ignored until the measurement; the locked testbench never writes the register
+     - make core_ticks_cases (late_nominal_held) fails it
+   * - 13
+     - the decoder gate's reset term inverted; caught on c143906 only from the random start state
+     - make dropout_gates_bad fails it
+   * - 22, 23, 24
+     - a scan output gate's scan_mode stuck high, the histogram gate's test enable inverted, one
+       lane's write-quiet flag stuck low; power alone
+     - make scan_out_quiet, make dropout_gates_bad
+   * - 30
+     - the mapper's product_symbol unreset, proved equivalent on c143906 within the proof's limit
+       but not in these runs
+     - make mapper_proof
+
+The sign-off's benches may not reach inside the design, and at a release only the locked
+testbench counts, so the own checks cannot close the bar. Both grades list the item in
+signoff/pending.
+
+Release runs
+------------
+
+In a clean checkout of ce3439e with build/ linked to a fresh folder, ``make -j 2 signoff
+SIGNOFF_RECORD=--record SIGNOFF_RELEASE=--release`` built the layout (the same as in the working
+tree), the views of both grades, and passed the floorplan, final, route and clock checks and
+every own check with its bad cases. Its first sign-off run then stopped at once: the sign-off
+refuses to write the record in a release run. The record was written instead by runs of the
+checks that give figures (lock, design, bench, size, placement, routing, power, parasitics,
+corners, slack, clocks, sdc, constrained, exceptions, goals) with ``--record``, committed as
+4d65671, and ``make release`` ran in the same checkout at that commit. A first attempt of the
+release runs was stopped by a full disk after its equivalence check and was run again from the
+start. The Makefile now has ``make release`` apart from ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 111 MHz, release
+     - 125 MHz, release
+   * - Verdict
+     - SIGNOFF FAIL, 30 passed, failed: mutants
+     - SIGNOFF FAIL, 30 passed, failed: mutants
+   * - Setup, slow corner, high_rate / low_rate / scan_shift
+     - +1.801 / +1.957 / +1.055 ns
+     - +0.822 / +1.453 / +0.581 ns
+   * - Hold, slow / fast
+     - +0.359 / +0.112 ns
+     - +0.359 / +0.112 ns
+   * - IR drop, power
+     - 0.115%, 127.4 mW
+     - 0.129%, 143.6 mW
+   * - DRC, LVS, antenna
+     - 0 markers of 590 rules, clean, clean
+     - the same
+   * - Gate simulation
+     - 24 of 24
+     - 24 of 24
+   * - Coverage (lines, branches)
+     - 98.4%, 97.3%
+     - 98.5%, 97.3%
+   * - Mutants (all, control)
+     - 80.0% (24 of 30), 100%
+     - 80.0% (24 of 30), 100%
+   * - Record
+     - 19 of 19 within tolerance
+     - 19 of 19 within tolerance
+
+A release run does not run the kit's extra DRC rules for a design of over 10,000 cells, and
+leaves density out. Excerpts: runs/excerpts/signoff_release_111_4d65671.txt and
+signoff_release_125_4d65671.txt.

@@ -407,3 +407,21 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      -
      -
      - SIGNOFF PARTIAL, 15 checks passed, 17 figures recorded
+   * - 17_release_1_2, release run, 111 MHz
+     - 4d65671
+     - sign-off, release
+     - +1.055
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF FAIL, 30 checks passed, mutants 80.0% (listed)
+   * - 17_release_1_2, release run, 125 MHz
+     - 4d65671
+     - sign-off, release
+     - +0.581
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0 router, 0 kit DRC
+     - SIGNOFF FAIL, 30 checks passed, mutants 80.0% (listed)
