@@ -244,7 +244,8 @@ returns at 20 us, did not show it.
 
 The grade runs clk_hi, and the core clock in high-rate mode, at 8.0 ns for 0.45 ns slots. A
 symbol then lasts 9.0 ns (921.6 ticks) and a codeword 34.02 us. Software programs PERIOD_HI to
-60,397,978 (921.6 ticks), RECIP_HI to 72,818 and ACQ_BIN_TICKS to 184. The high-rate bounds that
+60,397,978 (921.6 ticks), RECIP_HI to 72,818, ACQ_BIN_TICKS to 184 and CORE_TICKS_HI to 3277
+(8.0 ns). The high-rate bounds that
 follow from the symbol period and clk_hi change as below. The low-rate bounds depend on clk_lo
 and the low-rate symbol alone, and stay as above.
 
