@@ -251,3 +251,10 @@ start. The Makefile now has ``make release`` apart from ``make signoff``.
 A release run does not run the kit's extra DRC rules for a design of over 10,000 cells, and
 leaves density out. Excerpts: runs/excerpts/signoff_release_111_4d65671.txt and
 signoff_release_125_4d65671.txt.
+
+``make ci`` from a clean checkout of 6726eb3 passed in 1,627 s (runs/excerpts/ci_6726eb3.txt).
+A whole sign-off run of the 111 MHz configuration without the release bars, started in the
+release checkout beside that CI run, was stopped by the system (exit 137) after its gate
+simulation. A run of the drc check alone, which without the release bars also runs the kit's
+extra rules, was still running when this record was written and gave no verdict, so the kit's
+extra DRC rules were not judged on this layout.
