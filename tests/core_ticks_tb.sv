@@ -83,9 +83,9 @@ module core_ticks_tb;
     void'($value$plusargs("write_nominal=%d", write_nominal));
     clk_hi_period = clk_hi_nominal * (1.0 + drift_ppm * 1.0e-6);
     symbol_ticks = symbol_ps / 10000.0 * 1024.0;
-    grade_period = 32'(longint'(symbol_ticks * 65536.0 + 0.5));
-    grade_recip = 32'(longint'(67108864.0 / symbol_ticks + 0.5));
-    grade_bin_ticks = 32'(longint'(symbol_ticks / 20.0 / 64.0 * 256.0 + 0.5));
+    grade_period = 32'($rtoi(symbol_ticks * 65536.0 + 0.5));
+    grade_recip = 32'($rtoi(67108864.0 / symbol_ticks + 0.5));
+    grade_bin_ticks = 32'($rtoi(symbol_ticks / 20.0 / 64.0 * 256.0 + 0.5));
     if (write_nominal) begin
       nominal_ticks_hi = quarter_ticks(clk_hi_nominal);
       nominal_ticks_lo = quarter_ticks(clk_lo_period);
