@@ -276,3 +276,4 @@ include tests/detector_wait.mk
 include tests/core_ticks.mk
 include tests/bench_grade.mk
 include tests/random_starts.mk
+include tests/bench_revision.mk
