@@ -77,7 +77,9 @@ bench_revision: $(BENCH_REVISION_BENCH)
 # The first sets the NCO's measured flag at the start of the first measurement window, so that a
 # correction of CORE_TICKS_HI inside that window is ignored. The dropout run of the revision must fail
 # it at both grades in the corrected free run, where the locked files pass it.
-# The second opens the decoder gate with the reset released instead of asserted. From a start in
+# The second resets CORE_TICKS_HI to the 8.0 ns period, which the register run of the revision must
+# fail at both grades, where the locked files do not read the register.
+# The third opens the decoder gate with the reset released instead of asserted. From a start in
 # which the decoder's reset synchronizer and gate enable flop are low, the port registers then keep
 # their start values for one more clk_hi edge. Only some random starts show it, so the register run
 # goes from many starts, and the new check must fire from at least one at each grade, while the RTL
@@ -86,11 +88,15 @@ BENCH_REVISION_BAD = $(BENCH_REVISION_DIR)/bad
 BENCH_REVISION_STARTS = 64
 BENCH_REVISION_START_RUN = +test=registers +seed=1
 BENCH_REVISION_NCO = $(BENCH_REVISION_BAD)/measured_early/symbol_nco.sv
+BENCH_REVISION_REGISTERS = $(BENCH_REVISION_BAD)/ticks_reset/register_file.sv
+BENCH_REVISION_REGISTERS_BENCH = $(BENCH_REVISION_BAD)/ticks_reset/bench/bench
 BENCH_REVISION_GATE = $(BENCH_REVISION_BAD)/gate_reset/decoder_gate_control.sv
 BENCH_REVISION_NCO_BENCH = $(BENCH_REVISION_BAD)/measured_early/bench/bench
 BENCH_REVISION_NCO_LOCKED_BENCH = $(BENCH_REVISION_BAD)/measured_early/locked/bench
 BENCH_REVISION_GATE_BENCH = $(BENCH_REVISION_BAD)/gate_reset/bench/bench
 BENCH_REVISION_CORRECTION_ERROR = ERROR CORE_TICKS_HI corrected
+BENCH_REVISION_REGISTERS_ERROR = ERROR reset value of CORE_TICKS_HI
+BENCH_REVISION_REGISTER_RUN = +test=registers +seed=1
 BENCH_REVISION_GATE_ERROR = ERROR dec_symbol_valid . and dec_extrinsic_ready . at clk_hi edge
 
 $(BENCH_REVISION_NCO): tests/cases/core_ticks_measured_early.sed rtl/symbol_nco.sv
@@ -98,6 +104,12 @@ $(BENCH_REVISION_NCO): tests/cases/core_ticks_measured_early.sed rtl/symbol_nco.
 	sed -f tests/cases/core_ticks_measured_early.sed rtl/symbol_nco.sv > $@
 	@test $$(diff rtl/symbol_nco.sv $@ | grep -c "^>") -eq 1 \
 	  || { echo "tests/cases/core_ticks_measured_early.sed did not add one line to the NCO"; exit 1; }
+
+$(BENCH_REVISION_REGISTERS): tests/cases/core_ticks_hi_reset.sed rtl/register_file.sv
+	@mkdir -p $(@D)
+	sed -f tests/cases/core_ticks_hi_reset.sed rtl/register_file.sv > $@
+	@test $$(diff rtl/register_file.sv $@ | grep -c "^>") -eq 1 \
+	  || { echo "tests/cases/core_ticks_hi_reset.sed did not change the reset value"; exit 1; }
 
 $(BENCH_REVISION_GATE): tests/cases/decoder_gate_reset_inverted.sed rtl/decoder_gate_control.sv
 	@mkdir -p $(@D)
@@ -111,10 +123,14 @@ $(BENCH_REVISION_NCO_BENCH): $(BENCH_REVISION_NCO) $(BENCH_REVISION_DIR)/source.
 $(BENCH_REVISION_NCO_LOCKED_BENCH): $(BENCH_REVISION_NCO) $(KIT_MODELS) $(DESIGN_FILES) $(BENCH_FILES) $(SIMULATION_TOOL_FILES)
 	$(call bench_revision_program,$(subst rtl/symbol_nco.sv,$(BENCH_REVISION_NCO),$(DESIGN_FILES)),$(BENCH_FILES))
 
+$(BENCH_REVISION_REGISTERS_BENCH): $(BENCH_REVISION_REGISTERS) $(BENCH_REVISION_DIR)/source.done $(KIT_MODELS) $(DESIGN_FILES) $(SIMULATION_TOOL_FILES)
+	$(call bench_revision_program,$(subst rtl/register_file.sv,$(BENCH_REVISION_REGISTERS),$(DESIGN_FILES)),$(BENCH_REVISION_FILES))
+
 $(BENCH_REVISION_GATE_BENCH): $(BENCH_REVISION_GATE) $(BENCH_REVISION_DIR)/source.done $(KIT_MODELS) $(DESIGN_FILES) $(SIMULATION_TOOL_FILES)
 	$(call bench_revision_program,$(subst rtl/decoder_gate_control.sv,$(BENCH_REVISION_GATE),$(DESIGN_FILES)),$(BENCH_REVISION_FILES))
 
-bench_revision_bad: $(BENCH_REVISION_BENCH) $(BENCH_REVISION_NCO_BENCH) $(BENCH_REVISION_NCO_LOCKED_BENCH) $(BENCH_REVISION_GATE_BENCH)
+bench_revision_bad: $(BENCH_REVISION_BENCH) $(BENCH_REVISION_NCO_BENCH) $(BENCH_REVISION_NCO_LOCKED_BENCH) \
+                    $(BENCH_REVISION_REGISTERS_BENCH) $(BENCH_REVISION_GATE_BENCH)
 	@status=0; for design in $(BENCH_REVISION_DESIGNS); do \
 	  period=$$(python3 -c "import json; print(json.load(open('$$design'))['clocks'][0]['period_ns'])"); \
 	  dropout=$$(python3 -c "import json; print(next(p for p in json.load(open('$$design'))['bench']['plusargs'] if p.startswith('+test=dropout')))"); \
@@ -128,6 +144,11 @@ bench_revision_bad: $(BENCH_REVISION_BENCH) $(BENCH_REVISION_NCO_BENCH) $(BENCH_
 	  $(call bench_revision_run,$(BENCH_REVISION_NCO_LOCKED_BENCH),$$log,$$dropout +period_ns=$$period); \
 	  if $(call bench_revision_passed,$$log); then echo "$$period ns, measured flag set early: the locked files pass it"; \
 	  else echo "$$period ns, measured flag set early: the locked files fail it too"; fi; \
+	  log=$$folder/ticks_reset.log; \
+	  $(call bench_revision_run,$(BENCH_REVISION_REGISTERS_BENCH),$$log,$(BENCH_REVISION_REGISTER_RUN) +period_ns=$$period); \
+	  if ! $(call bench_revision_passed,$$log) && grep -q "$(BENCH_REVISION_REGISTERS_ERROR)" $$log; then \
+	    echo "$$period ns, CORE_TICKS_HI reset to 3277: the revision fails $(BENCH_REVISION_REGISTER_RUN)"; grep -m 1 "$(BENCH_REVISION_REGISTERS_ERROR)" $$log; \
+	  else echo "$$period ns, CORE_TICKS_HI reset to 3277: the revision did not fail the register run"; status=1; fi; \
 	  fired=0; clean=0; \
 	  for number in $$(seq 1 $(BENCH_REVISION_STARTS)); do \
 	    log=$$folder/gate_reset_$$number.log; \
