@@ -425,3 +425,30 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC
      - SIGNOFF FAIL, 30 checks passed, mutants 80.0% (listed)
+   * - 18_bench_revision, testbench revision trial, 111 MHz (function checks)
+     - 7ca37f5 with the revision patch
+     - function
+     -
+     -
+     -
+     -
+     -
+     - mutants 83.3% (25 of 30, bar 85%), control 20 of 20; coverage 98.8% / 98.0%; bench 19 of 19
+   * - 18_bench_revision, testbench revision trial, 125 MHz (function checks)
+     - 7ca37f5 with the revision patch
+     - function
+     -
+     -
+     -
+     -
+     -
+     - mutants 83.3% (25 of 30, bar 85%), control 20 of 20; coverage 98.9% / 98.0%; bench 19 of 19
+   * - 18_bench_revision, whole sign-off of the release layout, 111 MHz
+     - abcb5e7
+     - sign-off
+     - +1.055
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 29 checks passed, open: mutants

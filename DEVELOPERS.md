@@ -42,6 +42,9 @@ release build.
 - `signoff run signoff/NAME.toml --only GROUPS --out build/signoff/NAME` runs some of the sign-off
   while working. A run empties its --out folder, so give each run its own.
 - A whole sign-off run takes about 70 minutes and much memory. Run one at a time.
+- `make bench_revision` and `make bench_revision_bad` run the next testbench revision, a patch on
+  the locked testbench and model, at both grades. When the lock takes it, the patch and the two
+  targets go.
 
 ## Release
 
