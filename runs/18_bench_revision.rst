@@ -55,6 +55,9 @@ against, in a copy of the RTL:
   locked files pass the same design.
 * CORE_TICKS_HI reset to 3277 in the register file (tests/cases/core_ticks_hi_reset.sed) fails
   the revised register run at both grades on the reset value that the model now lists.
+* The corrected free run's own guard, which fails a run whose free run starts after the 256-cycle
+  estimate could have replaced the period, fires with clk_hi at 3.0 ns, where the 256 cycles last
+  768 ns and the free run starts 860 ns after the first event.
 * The decoder gate opened with the reset released instead of asserted
   (tests/cases/decoder_gate_reset_inverted.sed, mutant 13's change) fails the new reset check from
   4 of 64 random starts of the register run at each grade. The RTL passes from all 64. A start

@@ -79,6 +79,8 @@ bench_revision: $(BENCH_REVISION_BENCH)
 # it at both grades in the corrected free run, where the locked files pass it.
 # The second resets CORE_TICKS_HI to the 8.0 ns period, which the register run of the revision must
 # fail at both grades, where the locked files do not read the register.
+# The corrected free run's own guard must fire where the 256 cycles pass before the free run starts,
+# as with clk_hi at 3.0 ns on the RTL.
 # The third opens the decoder gate with the reset released instead of asserted. From a start in
 # which the decoder's reset synchronizer and gate enable flop are low, the port registers then keep
 # their start values for one more clk_hi edge. Only some random starts show it, so the register run
@@ -97,6 +99,8 @@ BENCH_REVISION_GATE_BENCH = $(BENCH_REVISION_BAD)/gate_reset/bench/bench
 BENCH_REVISION_CORRECTION_ERROR = ERROR CORE_TICKS_HI corrected
 BENCH_REVISION_REGISTERS_ERROR = ERROR reset value of CORE_TICKS_HI
 BENCH_REVISION_REGISTER_RUN = +test=registers +seed=1
+BENCH_REVISION_GUARD_ERROR = past the 256-cycle estimate
+BENCH_REVISION_GUARD_PERIOD = 3.0
 BENCH_REVISION_GATE_ERROR = ERROR dec_symbol_valid . and dec_extrinsic_ready . at clk_hi edge
 
 $(BENCH_REVISION_NCO): tests/cases/core_ticks_measured_early.sed rtl/symbol_nco.sv
@@ -163,6 +167,11 @@ bench_revision_bad: $(BENCH_REVISION_BENCH) $(BENCH_REVISION_NCO_BENCH) $(BENCH_
 	  test $$fired -gt 0 || status=1; \
 	  test $$clean -eq $(BENCH_REVISION_STARTS) || status=2; \
 	done; \
+	log=$(BENCH_REVISION_BAD)/runs/guard.log; dropout="$$(python3 -c "import json; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] if p.startswith('+test=dropout')))")"; \
+	$(call bench_revision_run,$(BENCH_REVISION_BENCH),$$log,$$dropout +period_ns=$(BENCH_REVISION_GUARD_PERIOD)); \
+	if grep -q "$(BENCH_REVISION_GUARD_ERROR)" $$log; then \
+	  echo "$(BENCH_REVISION_GUARD_PERIOD) ns: the corrected free run's guard fires"; grep -m 1 "$(BENCH_REVISION_GUARD_ERROR)" $$log; \
+	else echo "$(BENCH_REVISION_GUARD_PERIOD) ns: the corrected free run's guard did not fire"; status=1; fi; \
 	if [ $$status -eq 2 ]; then echo "the revision fails the RTL from a random start"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "a bad case of the revision passed"; exit 1; fi; \
 	echo "BENCH REVISION BAD CASES FAILED AS THEY MUST"
