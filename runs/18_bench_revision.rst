@@ -174,12 +174,13 @@ Whole sign-off of the release layout
 ------------------------------------
 
 In a clean checkout of abcb5e7 with build/ linked to a fresh folder, ``make -j 2 signoff
-SIGNOFF_RECORD=--record`` ran as one command, with nothing else heavy beside it until the first
-grade's run had ended. It built the layout and the views of both grades, passed the floorplan,
-final, route and clock checks and every own check with its bad cases, ``make random_starts`` among
-them, and then ran each grade's whole sign-off without the release bars, one after the other,
-recording their figures. Without the release bars the drc check runs the kit's extra rules, 862
-rules in all against 590 in a release run.
+SIGNOFF_RECORD=--record`` ran as one command. It built the layout and the views of both grades,
+passed the floorplan, final, route and clock checks and every own check with its bad cases, ``make
+random_starts`` among them, and then ran each grade's whole sign-off without the release bars, one
+after the other, recording their figures. The revision's two trials and its gate simulation runs,
+four cores each, ran beside the 111 MHz run's DRC and the start of the 125 MHz run, and the
+machine's memory stayed under 25 of 47 GB in use. Without the release bars the drc check runs the
+kit's extra rules, 862 rules in all against 590 in a release run.
 
 .. list-table::
    :header-rows: 1
@@ -189,31 +190,33 @@ rules in all against 590 in a release run.
      - 125 MHz
    * - Verdict
      - SIGNOFF OPEN, 29 passed, open: mutants
-     - still running when this was written
+     - SIGNOFF OPEN, 29 passed, open: mutants
    * - Setup, slow corner, high_rate / low_rate / scan_shift
      - +1.801 / +1.957 / +1.055 ns
-     - still running when this was written
+     - +0.822 / +1.453 / +0.581 ns
    * - Hold, slow / fast
      - +0.359 / +0.112 ns
-     - still running when this was written
+     - +0.359 / +0.112 ns
    * - IR drop, power
      - 0.115%, 127.4 mW
-     - still running when this was written
+     - 0.129%, 143.6 mW
    * - DRC with the extra rules, LVS, antenna
      - 0 markers of 862 rules (3,953 s), clean, clean
-     - still running when this was written
+     - 0 markers of 862 rules (4,100 s), clean, clean
    * - Gate simulation
      - 24 of 24
-     - still running when this was written
+     - 24 of 24
    * - Coverage, lines and branches
      - 98.4%, 97.3%
-     - still running when this was written
+     - 98.5%, 97.3%
    * - Mutants, all and control
      - 24 of 30 (80.0%), 20 of 20
-     - still running when this was written
+     - 24 of 30 (80.0%), 20 of 20
 
-The figures equal release 1.2's, as the layout is the same. Both grades' rows of runs/signoff.csv
-were written by these runs. Excerpt: runs/excerpts/signoff_full_111_abcb5e7.txt.
+The figures equal release 1.2's, as the layout is the same. The runs rewrote both grades' rows of
+runs/signoff.csv with the same figures, so the committed record stands unchanged. The command took
+9,099 s from the empty build to the second verdict. Excerpts:
+runs/excerpts/signoff_full_111_abcb5e7.txt and signoff_full_125_abcb5e7.txt.
 
 Timed rate change timing checks
 -------------------------------

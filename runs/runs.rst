@@ -452,3 +452,12 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC of 862 rules
      - SIGNOFF OPEN, 29 checks passed, open: mutants
+   * - 18_bench_revision, whole sign-off of the release layout, 125 MHz
+     - abcb5e7
+     - sign-off
+     - +0.581
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 29 checks passed, open: mutants
