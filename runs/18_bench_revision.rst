@@ -50,7 +50,7 @@ sign-off's bench check measured 4.5 s at 9.009 ns (rtl_simulation_s).
 against, in a copy of the RTL:
 
 * The NCO's measured flag set at every window start (tests/cases/core_ticks_measured_early.sed,
-  mutant 8's change) fails the revised dropout run at both grades. After the free run the NCO
+  which has mutant 8's effect) fails the revised dropout run at both grades. After the free run the NCO
   stands 2,158,592 ticks from the anchor that it left, and the next codeword does not come. The
   locked files pass the same design.
 * CORE_TICKS_HI reset to 3277 in the register file (tests/cases/core_ticks_hi_reset.sed) fails
@@ -111,7 +111,8 @@ level too.
 Survivors
 ---------
 
-The rows are from the trial's mutants.csv at 9.009 ns. Each survivor's last run passed.
+The rows are the locked testbench's six survivors, with the changes as the trial's mutants.csv at
+9.009 ns gives them. Every run of the trial passed on each of the five that survive the revision.
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +140,16 @@ The rows are from the trial's mutants.csv at 9.009 ns. Each survivor's last run 
      - make scan_out_quiet
    * - 23
      - clock_gate.sv:9, test_enable inverted at the histogram gate's SCE pin
-     - The histogram gate is held open in function mode. The branch's registers take only idle
-       values in the extra cycles, and the input stage's sampled address is dropped with
-       stage1_valid low.
+     - The histogram gate is held open in function mode, so the branch runs as it would without
+       the gate. Its gate shuts only with no valid signal at its boundary, so the extra cycles
+       load idle values, such as the input stage's address, which is dropped with stage1_valid
+       low.
      - make dropout_gates_bad
    * - 24
      - ingress_gate_control.sv:15, one lane's write-quiet flag stuck low
-     - The ingress write gate is held open. FIFO writes are qualified by tdc_valid.
+     - The ingress write gate is held open, so the write side runs as it would without the gate.
+       The FIFO's storage and write pointer move only with write_enable, which needs an accepted
+       event outside a discard.
      - make dropout_gates_bad
    * - 30
      - slot_mapper.sv:164, u_slot_mapper1.product_symbol never reset
