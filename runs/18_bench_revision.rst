@@ -269,3 +269,9 @@ pointer (core_clk), with +5.3 ns of crossing slack and +4.0 ns of core setup sla
 the 8.0 ns slow run 37 bit changes came from writes into the head of an empty FIFO, 4.7 ns or more
 before the capture edge, with entry_valid low after it. A check of that kind would be the ingress
 FIFO crossing, but the earlier one stays untraced.
+
+CI
+--
+
+``make ci`` through .ci/run with an empty HOME passed from a clean checkout of 4fa76b2 in 1,126 s
+with nothing beside it (runs/excerpts/ci_4fa76b2.txt). The commits after it change documents only.
