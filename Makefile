@@ -439,3 +439,4 @@ FORCE:
 
 include tests/verify.mk
 include power.mk
+include eco/eco.mk
