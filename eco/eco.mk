@@ -18,3 +18,23 @@ $(ECO_DIR)/source.done: $(ECO_PATCH) $(DESIGN_FILES) eco/eco.mk
 
 .PHONY: eco_source
 eco_source: $(ECO_DIR)/source.done
+
+# SYNTHESIS OF THE PATCHED COPY
+# The sign-off's equivalence compares the changed layout with this netlist, register by register.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/slot_sync.v
+
+$(STAMPS)/eco_synth.sum: $(ECO_DIR)/source.done FORCE
+	$(call stamp,$(ECO_DESIGN_FILES) $(SDC_INPUTS) $(SYNTHESIS_TOOL_FILES) flow/settings.mk,HYPOTHESES=$(HYPOTHESES))
+
+$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sum
+	@rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/reports
+	@echo "synthesis of the patched RTL"
+	@start=$$(date +%s); DESIGN_FILES="$(ECO_DESIGN_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages \
+	  SYNTH_REPORTS=$(ECO_SYNTH_DIR)/reports $(SYNTHESIS) > $(ECO_SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(ECO_SYNTH_DIR)/synth.log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit $$status; fi
+	@cat $(ECO_SYNTH_DIR)/reports/results.rpt
+
+.PHONY: eco_synth
+eco_synth: $(ECO_SYNTH_NETLIST)
