@@ -27,7 +27,7 @@ verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan
         detector_wait core_ticks core_ticks_cases bench_grade random_starts
 verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad \
                   scan_out_quiet_bad scan_out_trace_bad mapper_proof_bad mapper_read_bad throughput_bad ring_read_bad \
-                  detector_wait_bad core_ticks_bad core_ticks_cases_bad bench_grade_bad random_starts_bad
+                  detector_wait_bad core_ticks_bad core_ticks_cases_bad bench_grade_bad random_starts_bad bench_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -276,4 +276,4 @@ include tests/detector_wait.mk
 include tests/core_ticks.mk
 include tests/bench_grade.mk
 include tests/random_starts.mk
-include tests/bench_revision.mk
+include tests/bench_bad.mk

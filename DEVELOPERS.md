@@ -42,9 +42,9 @@ release build.
 - `signoff run signoff/NAME.toml --only GROUPS --out build/signoff/NAME` runs some of the sign-off
   while working. A run empties its --out folder, so give each run its own.
 - A whole sign-off run takes about 70 minutes and much memory. Run one at a time.
-- `make bench_revision` and `make bench_revision_bad` run the next testbench revision, a patch on
-  the locked testbench and model, at both grades. When the lock takes it, the patch and the two
-  targets go.
+- `make bench_bad` meets the testbench's core period and decoder reset checks with copies of the RTL
+  that break them, at both grades, and sees the corrected free run's guard fire with clk_hi at
+  3.0 ns. The decoder gate case runs from 64 random starts, and the RTL must pass from every one.
 
 ## Release
 
