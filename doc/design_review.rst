@@ -4,8 +4,9 @@ Design Review
 The plan was reviewed against the requirements before design work started, by working
 concrete cases through it. A second set of cases (S1 to S6) came from a later reading of the
 plan. Rows L1 to L15 are faults found after the first full pass, D1 to D5 came from a
-reading of the plan's dropout power revision, and G1 to G5 from a reading of the plan for the
-125 MHz grade. Each row gives the failing case, its severity, the
+reading of the plan's dropout power revision, G1 to G5 from a reading of the plan for the
+125 MHz grade, and E1 from the timed rate change simulation of release 1.2, fixed by an ECO.
+Each row gives the failing case, its severity, the
 fix now in the Slot Synchronizer Specification or the reason for none, and the bench run
 (``+test=NAME``) or flow run that covers it. The Status column gives the outcome of that run on
 the revision's full sign-off run (the testbench and gate simulation in the sign-off, the own
@@ -414,3 +415,21 @@ checks on the final layout).
      - make throughput (decoder_bounds at the grade's bounds, rate_switch over three seeds)
      - passed: turnaround 18.79 us, input rate held at one beat per 18.0 ns, shortest stop
        24.77 ns
+   * - E1
+     - Each histogram input stage loaded stage1_address from the held register bus in every
+       core_clk cycle without an event, outside a synchronized request, and dropped the value. The
+       sampled address is never used, so no result was wrong, but the flops capture the bus outside
+       the qualified crossing that the crossing list claims. The timed rate change simulation
+       flagged them as setup checks at u_phase_histogram*.stage1_address (runs/18, Timed rate
+       change timing checks).
+     - low
+     - The input stage loads the bus only in the cycle that takes an access and holds its address
+       otherwise (eco/histogram_address.patch), applied by a metal-only change on the routed
+       database of release 1.2.
+     - make request_survey (every flop behind the request bus with its qualifier, on the released
+       RTL and with the change), make histogram_address and its bad case histogram_address_bad,
+       the ECO's sign-off configurations at both grades, and the ECO's run (runs/19)
+     - the survey lists the 32 stage1_address flops of 1,088 behind the bus on the released RTL and
+       none with the change; the assertion held in the workload run with the change over 2,018
+       cycles without an event or access in each histogram and failed on the released RTL; the
+       ECO's sign-off is open
