@@ -277,3 +277,4 @@ include tests/core_ticks.mk
 include tests/bench_grade.mk
 include tests/random_starts.mk
 include tests/bench_bad.mk
+include tests/request_survey.mk
