@@ -38,3 +38,92 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sum
 
 .PHONY: eco_synth
 eco_synth: $(ECO_SYNTH_NETLIST)
+
+# ECO ON THE ROUTED LAYOUT
+# The change is built from spare cells on the frozen layout's final database. Each entry of ECO_HOLD
+# names a register bus and the register whose D input lets it load, with % for the unit's number.
+# Spares whose boxes lie within ECO_CLUSTER_GAP um of each other form one cluster. Global routing of
+# the change keeps no capacity back, so that it needs no room from the wires around it.
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_FINAL_DIR = $(ECO_FLOW_DIR)/final
+export ECO_HOLD = u_phase_histogram%.stage1_address u_phase_histogram%.stage1_valid
+export ECO_CLUSTER_GAP = 15
+export ECO_TOP_LAYER ?= $(MAX_ROUTING_LAYER)
+export ECO_LAYER_ADJUSTMENTS ?= Metal2 0 Metal3 0 Metal4 0 Metal5 0
+ECO_SETTINGS = $(ECO_HOLD) $(ECO_CLUSTER_GAP) $(ECO_TOP_LAYER) $(ECO_LAYER_ADJUSTMENTS)
+
+define run_eco
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	@echo "eco stage $(1)"
+	@start=$$(date +%s); FLOW_DIR=$(ECO_FLOW_DIR) FINAL_DIR=$(ECO_FINAL_DIR) $(3) $(2) > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(ECO_FLOW_DIR)/logs/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -n 30 $(ECO_FLOW_DIR)/logs/$(1).log; exit $$status; fi
+endef
+
+$(STAMPS)/eco_route.sum: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(STAMPS)/final.sum eco/eco.tcl,$(ECO_SETTINGS))
+
+$(STAMPS)/eco_final.sum: $(ECO_FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(STAMPS)/eco_route.sum flow/final.tcl flow/scenes.tcl)
+
+$(STAMPS)/eco_gds.sum: $(ECO_FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(STAMPS)/eco_final.sum flow/gds.py)
+
+$(STAMPS)/eco_picture.sum: $(ECO_FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(STAMPS)/eco_final.sum flow/picture.tcl)
+
+$(ECO_FLOW_DIR)/route.odb: $(STAMPS)/eco_route.sum
+	$(call run_eco,route,eco/eco.tcl,ECO_START=$(FLOW_DIR)/final.odb $(LAYOUT))
+	@cat $(ECO_FLOW_DIR)/reports/eco_changes.txt | tail -n 5
+
+$(ECO_FLOW_DIR)/final.odb: $(STAMPS)/eco_final.sum
+	$(call run_eco,final,flow/final.tcl,$(LAYOUT))
+
+$(ECO_FINAL_DIR)/slot_sync.gds: $(STAMPS)/eco_gds.sum
+	$(call run_eco,gds,flow/gds.py,$(KLAYOUT_PYTHON))
+
+$(ECO_FLOW_DIR)/final.png: $(STAMPS)/eco_picture.sum
+	$(call run_eco,picture,flow/picture.tcl,$(PICTURE))
+
+.PHONY: eco_route eco_layout
+eco_route: $(ECO_FLOW_DIR)/route.odb
+eco_layout: $(ECO_FINAL_DIR)/slot_sync.gds $(ECO_FLOW_DIR)/final.png
+
+# DESIGN FILES OF THE CHANGE
+# The sign-off's configurations of the changed layout read the patched copy, with each grade's clocks
+# and bench runs as the released design files have them.
+ECO_DESIGNS = $(ECO_DIR)/design.json $(ECO_DIR)/design_125.json
+
+$(ECO_DIR)/design.json: design.json $(ECO_DIR)/source.done
+	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  design['files'] = ['$(ECO_SOURCE)/' + name for name in design['files']]; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=4)" $< $@
+
+$(ECO_DIR)/design_125.json: designs/slot_sync_125.json $(ECO_DIR)/source.done
+	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+	  design['files'] = ['$(ECO_SOURCE)/' + name for name in design['files']]; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=4)" $< $@
+
+.PHONY: eco_designs
+eco_designs: $(ECO_DESIGNS)
+
+# ECO TRIALS
+# The ECO stage with other routing settings, into build/eco/trials/NAME, with no stamp:
+#   make eco_trial ECO_TRIAL=upper ECO_TOP_LAYER=Metal3 TRIAL_THREADS=4
+ECO_TRIAL ?= trial
+.PHONY: eco_trial
+eco_trial: $(FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)/trials/$(ECO_TRIAL)/reports
+	FLOW_DIR=$(ECO_DIR)/trials/$(ECO_TRIAL) ECO_START=$(FLOW_DIR)/final.odb THREADS=$(TRIAL_THREADS) \
+	  $(LAYOUT) eco/eco.tcl > $(ECO_DIR)/trials/$(ECO_TRIAL)/route.log 2>&1 || { tail -n 20 $(ECO_DIR)/trials/$(ECO_TRIAL)/route.log; exit 1; }
+	@tail -n 5 $(ECO_DIR)/trials/$(ECO_TRIAL)/reports/eco_changes.txt
+
+# VIEWS OF THE CHANGED LAYOUT
+# make views and its own check, on the changed layout, into build/eco/views.
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_VIEW_ARGUMENTS = VIEW_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+  VIEW_LAYOUT_SUM=$(STAMPS)/eco_final.sum VIEW_STAMPS=$(STAMPS)/eco_views
+
+.PHONY: eco_views
+eco_views: $(ECO_FINAL_DIR)/slot_sync.gds
+	$(MAKE) --no-print-directory views check_views $(ECO_VIEW_ARGUMENTS)
