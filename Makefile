@@ -55,7 +55,7 @@ check_floorplan: $(FLOW_DIR)/place.odb
 # never on a new date alone. Each make writes its own temporary file, so that two makes side by side
 # can check the same stamp.
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
 	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
@@ -169,6 +169,9 @@ cts_trial: $(FLOW_DIR)/place.odb
 # under views/, and make update_views copies them there from a build. Their settings stand here, since
 # a change in flow/settings.mk reruns the whole flow.
 export VIEWS_DIR = $(BUILD)/views
+VIEW_FLOW_DIR = $(FLOW_DIR)
+VIEW_LAYOUT_SUM = $(STAMPS)/final.sum
+VIEW_STAMPS = $(STAMPS)
 export VIEW_MODES = high_rate low_rate
 export VIEW_CORNERS = slow typ fast
 
@@ -211,48 +214,48 @@ update_views: $(VIEWS_DIR)/slot_sync.lef $(VIEW_MODELS)
 define run_view
 	@mkdir -p $(VIEW_LOGS)
 	@echo "view $(2)"
-	@start=$$(date +%s); $(3) $(LAYOUT) $(1) > $(VIEW_LOGS)/$(2).log 2>&1; status=$$?; \
+	@start=$$(date +%s); FLOW_DIR=$(VIEW_FLOW_DIR) $(3) $(LAYOUT) $(1) > $(VIEW_LOGS)/$(2).log 2>&1; status=$$?; \
 	  echo "elapsed $$(( $$(date +%s) - start )) s" >> $(VIEW_LOGS)/$(2).log; \
 	  if [ $$status -ne 0 ]; then tail -n 30 $(VIEW_LOGS)/$(2).log; exit $$status; fi
 endef
 
-$(STAMPS)/view_sdc.sum: FORCE
+$(VIEW_STAMPS)/view_sdc.sum: FORCE
 	$(call stamp,$(SDC_INPUTS) flow/constraints.tcl)
 
-$(STAMPS)/abstract.sum: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(STAMPS)/final.sum flow/abstract.tcl)
+$(VIEW_STAMPS)/abstract.sum: $(VIEW_FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(VIEW_LAYOUT_SUM) flow/abstract.tcl)
 
-$(STAMPS)/netlist.sum: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(STAMPS)/final.sum flow/netlist.tcl)
+$(VIEW_STAMPS)/netlist.sum: $(VIEW_FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(VIEW_LAYOUT_SUM) flow/netlist.tcl)
 
-$(STAMPS)/parasitics.sum: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(STAMPS)/final.sum flow/parasitics.tcl $(RC_RULES),$(RC_MAX_CAP_SCALE) $(RC_MIN_CAP_SCALE))
+$(VIEW_STAMPS)/parasitics.sum: $(VIEW_FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(VIEW_LAYOUT_SUM) flow/parasitics.tcl $(RC_RULES),$(RC_MAX_CAP_SCALE) $(RC_MIN_CAP_SCALE))
 
-$(VIEWS_DIR)/slot_sync.gds: $(FINAL_DIR)/slot_sync.gds
+$(VIEWS_DIR)/slot_sync.gds: $(VIEW_FLOW_DIR)/final/slot_sync.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEW_SDCS) $(MODEL_SDCS) &: $(STAMPS)/view_sdc.sum
+$(VIEW_SDCS) $(MODEL_SDCS) &: $(VIEW_STAMPS)/view_sdc.sum
 	@echo "view constraints"
 	@$(TCL) flow/constraints.tcl
 
 # The tool's own header lines are dropped, so that the file says what made it.
-$(VIEWS_DIR)/slot_sync.lef: $(STAMPS)/abstract.sum
+$(VIEWS_DIR)/slot_sync.lef: $(VIEW_STAMPS)/abstract.sum
 	$(call run_view,flow/abstract.tcl,abstract)
 	@{ echo "# $(GENERATED)"; grep -v '^#' $(VIEW_WORK)/slot_sync.lef; } > $@
 
-$(VIEW_NETLISTS) &: $(STAMPS)/netlist.sum
+$(VIEW_NETLISTS) &: $(VIEW_STAMPS)/netlist.sum
 	$(call run_view,flow/netlist.tcl,netlist)
 
-$(VIEW_PARASITICS) $(VIEW_SPEF_typ) &: $(STAMPS)/parasitics.sum
+$(VIEW_PARASITICS) $(VIEW_SPEF_typ) &: $(VIEW_STAMPS)/parasitics.sum
 	$(call run_view,flow/parasitics.tcl,parasitics)
 
 # One session for each grade, mode and corner
 define timing_model
-$(STAMPS)/model_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
-	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc flow/timing_model.tcl)
+$(VIEW_STAMPS)/model_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
+	$$(call stamp,$(VIEW_LAYOUT_SUM) $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc flow/timing_model.tcl)
 
-$(VIEWS_DIR)/$(1)_$(2).lib: $(STAMPS)/model_$(1)_$(2).sum
+$(VIEWS_DIR)/$(1)_$(2).lib: $(VIEW_STAMPS)/model_$(1)_$(2).sum
 	$$(call run_view,flow/timing_model.tcl,model_$(1)_$(2),VIEW_NAME=$(1)_$(2) VIEW_SDC=$(VIEW_WORK)/$(1)_without_drivers.sdc \
 	  VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_SPEF_$(2)))
 	@{ echo "/* $$(GENERATED) */"; sed '1{/^\/\*.*\*\/$$$$/d}' $(VIEW_WORK)/$(1)_$(2).lib; } > $$@
@@ -278,10 +281,10 @@ VIEW_CHECK_MODELS = $(foreach model,$(VIEW_MODELS),--model $(model) $(patsubst $
 .PHONY: check_views check_views_bad
 
 define port_report
-$(STAMPS)/ports_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
-	$$(call stamp,$(STAMPS)/final.sum $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc scripts/port_timing.tcl)
+$(VIEW_STAMPS)/ports_$(1)_$(2).sum: $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc FORCE
+	$$(call stamp,$(VIEW_LAYOUT_SUM) $(VIEW_SPEF_$(2)) $(VIEW_WORK)/$(1)_without_drivers.sdc scripts/port_timing.tcl)
 
-$(VIEWS_DIR)/reports/ports_$(1)_$(2).txt: $(STAMPS)/ports_$(1)_$(2).sum
+$(VIEWS_DIR)/reports/ports_$(1)_$(2).txt: $(VIEW_STAMPS)/ports_$(1)_$(2).sum
 	@mkdir -p $(VIEWS_DIR)/reports
 	$$(call run_view,scripts/port_timing.tcl,ports_$(1)_$(2),PORT_CORNER=$(2) PORT_SPEF=$(VIEW_SPEF_$(2)) \
 	  PORT_SDC=$(VIEW_WORK)/$(1)_without_drivers.sdc PORT_REPORT=$$@)
@@ -403,34 +406,41 @@ define listed_check
 
 endef
 
-own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad
+own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad \
+            request_survey histogram_address histogram_address_bad
 	$(call listed_check,throughput)
 	$(call listed_check,power_ratio)
 	$(call listed_check,power_ratio_125)
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off of each
-# grade on the one layout, one after the other, since each run's DRC takes much of the memory.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a change that moves their figures.
+# grade on the released layout and on the changed one, one run after the other, since each run's DRC
+# takes much of the memory. SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a
+# change that moves their figures.
 SIGNOFF_RECORD ?=
 SIGNOFF_GRADE_CONFIG = signoff/slot_sync_125.toml
+ECO_CONFIGS = signoff/slot_sync_eco.toml signoff/slot_sync_125_eco.toml
 
 signoff:
 	$(MAKE) layout views check_floorplan check_final check_route
 	$(call listed_check,clock_report)
 	$(MAKE) own_checks
+	$(MAKE) eco_layout eco_synth eco_designs
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
 	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full_125 || status=1; \
+	  for config in $(ECO_CONFIGS); do \
+	    signoff run $$config -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
+	  done; \
 	  exit $$status
 
 # The release bars on the results of make signoff, whose figures the committed record must hold: the
-# sign-off compares them and refuses to write the record in a release run.
+# sign-off compares them and refuses to write the record in a release run. The release is the
+# changed layout.
 release:
-	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j 10 --release --out $(BUILD)/signoff/release_111 || status=1; \
-	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 --release --out $(BUILD)/signoff/release_125 || status=1; \
-	  exit $$status
+	@status=0; for config in $(ECO_CONFIGS); do \
+	  signoff run $$config -j 10 --release --out $(BUILD)/signoff/release_$$(basename $$config .toml) || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(STAMPS)

@@ -1,8 +1,3 @@
-[files]
-synth = "build/synth/slot_sync.v"
-def = "build/flow/final/slot_sync.def"
-gds = "build/flow/final/slot_sync.gds"
-
 # The platform's copy of the ring macro's Liberty limits A_DOUT to 6.4e-14 pF, which no load
 # meets, so both macros take the kit's own views.
 [[macro]]

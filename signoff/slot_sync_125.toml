@@ -2,6 +2,12 @@ include = ["signoff/slot_sync_125.limits.toml", "signoff/power_sources.toml", "s
 design = "designs/slot_sync_125.json"
 patience = 10
 
+# RELEASED LAYOUT
+[files]
+synth = "build/synth/slot_sync.v"
+def = "build/flow/final/slot_sync.def"
+gds = "build/flow/final/slot_sync.gds"
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models, against those that make views has just built.
 [[rebuilt]]
