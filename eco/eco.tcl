@@ -221,32 +221,35 @@ proc new_net {name} {
     return $net
 }
 
-# ENABLE CHAINS
-# A unit's enable reaches its clusters through their buffers in a chain, nearest cluster first, since
-# one gate of the unit cannot drive the wire to all of them within the slew limit.
+# ENABLE TREES
+# A unit's enable reaches its clusters through their buffers, each cluster joining the nearest point
+# already reached, since one gate of the unit cannot drive the wire to all of them within the slew
+# limit, and a chain through them all is too slow.
 set enable_nets [dict create]
 set units [lsort -unique [lmap change $changes { lindex $change 1 }]]
 foreach unit $units {
     set enable_register [lindex [lsearch -inline -index 1 $changes $unit] 2]
-    set source_net [dict get $enables $enable_register]
-    set point [centre [[$source_net getFirstOutput] getInst]]
+    set reached [list [list [centre [[[dict get $enables $enable_register] getFirstOutput] getInst]] \
+                           [dict get $enables $enable_register]]]
     set left [lmap key [dict keys $local_enable *,$unit] { lindex [split $key ,] 0 }]
-    set order {}
     while {[llength $left] > 0} {
-        set next [lindex [lsort -integer -index 0 [lmap cluster $left {
-            list [distance $point [dict get $cluster_centre $cluster]] $cluster
-        }]] 0 1]
-        lappend order $next
-        set left [lsearch -all -inline -not -exact $left $next]
-        set point [dict get $cluster_centre $next]
-    }
-    foreach cluster $order {
+        set best {}
+        foreach cluster $left {
+            foreach node $reached {
+                set length [distance [lindex $node 0] [dict get $cluster_centre $cluster]]
+                if {$best eq "" || $length < [lindex $best 0]} {
+                    set best [list $length $cluster [lindex $node 1]]
+                }
+            }
+        }
+        lassign $best length cluster source_net
         set buffer [dict get $local_enable $cluster,$unit]
         set net [new_net eco_enable_${unit}_$cluster]
         attach $buffer A $source_net
         attach $buffer X $net
         dict set enable_nets $cluster,$unit $net
-        set source_net $net
+        lappend reached [list [dict get $cluster_centre $cluster] $net]
+        set left [lsearch -all -inline -not -exact $left $cluster]
     }
 }
 
