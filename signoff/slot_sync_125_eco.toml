@@ -14,8 +14,8 @@ gds = "build/eco/flow/final/slot_sync.gds"
 [frozen]
 start = "build/flow/final/slot_sync.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "the register address change rewires spare cells of the released layout and reroutes the nets whose pins change"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the register address change rewires spare cells of the released layout and reroutes the nets whose pins change on Metal1 to Metal5 and Via1 to Via4; the top metals and every base layer stay"
 
 [[goal]]
 figure = "cells_added"
