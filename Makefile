@@ -352,9 +352,11 @@ sdc_bounds: $(SDC_INPUTS) scripts/sdc_bounds.tcl
 # CONTINUOUS INTEGRATION
 # CI runs the function checks beside the flow to detailed routing. The early sign-off reads the
 # placed design while the tree and routing are built, and the sign-off's macro, grid, routing and
-# slack checks read the routed one. A sign-off failure that signoff/pending lists leaves the run
+# slack checks read the routed one while the ECO stage changes it. The changed layout's frozen and
+# equivalence checks end the run. A sign-off failure that signoff/pending lists leaves the run
 # open and passing; any other fails it. The project's own checks run in make signoff.
 SIGNOFF_CONFIG = signoff/slot_sync.toml
+ECO_CONFIG = signoff/slot_sync_eco.toml
 SIGNOFF_CORES = 8
 FUNCTION_CORES = 5
 CI_LOGS = $(BUILD)/ci
@@ -378,7 +380,12 @@ ci_layout:
 	  test $$layout -eq 0 && test $$status -eq 0
 	$(call listed_check,check_route)
 	$(MAKE) equivalence_final
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
+	@echo "ECO stage beside the layout checks, log in $(CI_LOGS)/eco.log"
+	@$(MAKE) --no-print-directory eco_layout eco_synth eco_designs > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout; \
+	  layout=$$?; wait $$eco; status=$$?; cat $(CI_LOGS)/eco.log; \
+	  test $$layout -eq 0 && test $$status -eq 0
+	signoff run $(ECO_CONFIG) --only frozen,equiv -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_logic
 
 # The router's own markers and wiring faults on the final layout.
 ROUTE_COUNTS = awk '$$1 == "router_markers" || $$1 == "wiring_faults" { print; if ($$2 != 0) bad = 1; found++ } \
