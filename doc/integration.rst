@@ -239,21 +239,38 @@ cluster's site in ``build/flow/reports/spares.txt``.
   also runs the placement with the spares removed and with all of them moved into the core's
   south-west corner, and fails unless the check fails on each for that fault.
 
-A metal-only ECO takes the spares on the routed database, with every cell where it stands:
+A metal-only ECO takes the spares on the routed database, with every cell where it stands.
+``eco/eco.tcl`` does so for the register address change (``make eco_layout``), and is the pattern
+for the next one:
 
-#. Read the final database and the constraints, and pick the nearest cluster from
-   ``build/flow/reports/spares.txt``.
-#. Start an incremental route with ``global_route -start_incremental``.
-#. Disconnect each spare input that the change uses from its tie net, and connect the spare's
-   pins to the nets of the change. Disconnect the loads that move to the new logic.
-#. Destroy the wires of every net that was touched (``odb::dbWire_destroy``), the tie nets that
-   lost a pin among them.
-#. End the incremental route with ``global_route -end_incremental``, then run ``detailed_route``.
-#. Run the final stage's checks and timing on the result, and rerun the equivalence check against
-   the changed RTL.
+#. The RTL change is a patch in eco/, which make applies to a copy of the design files
+   (``make eco_source``). Synthesis of that copy (``make eco_synth``) gives the netlist that the
+   changed layout must equal.
+#. Read the final database and the constraints, and start an incremental route with
+   ``global_route -start_incremental``, with no capacity held back on any layer so that the new
+   wires need no room from the old ones.
+#. Find the changed registers, and the nets that drive the change, by name in the database.
+#. Find the free spares by query: the name prefix, the master, and an open output. Spares whose
+   boxes lie within 15 um of each other form a cluster. Join the nearest register and cluster
+   pairs first. A cluster gives one 2:1 multiplexer from its mux2 and one more from two AND gates,
+   an OR gate and an inverter.
+#. Clear dont_touch on each spare that takes part, take its inputs off their tie nets, and connect
+   it. A signal that many clusters need reaches them through a spare buffer in each, every cluster
+   joining the nearest point already reached. One gate driving all of them broke the slew limit
+   (3.6 ns), and a chain through them missed setup at 8.0 ns.
+#. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``), the tie nets that
+   lost a pin among them, end the incremental route with ``global_route -end_incremental``, and run
+   ``detailed_route``. The router reroutes only those nets, in seconds, and cures their antenna
+   violations with jumpers.
+#. Run the final stage (``flow/final.tcl``), the GDS merge and the picture on the result, then the
+   sign-off configuration of the change with its ``[frozen]`` table (``signoff/slot_sync_eco.toml``
+   and ``signoff/slot_sync_125_eco.toml``), whose equivalence compares the layout with the new
+   synthesis.
 
-A tie that loses all its pins can stay in place with its net open. The base layers do not change,
-so only the metal and via masks are cut again.
+A tie that loses all its pins stays in place with its net open. The new vias reach the cells'
+pins on Metal1, so Metal1 to Metal5 and Via1 to Via4 are cut again. The base layers and the top
+metals do not change. The router also moves some neighbouring nets by a jog beside a changed pin
+(22 in the first change), whatever their priority.
 
 Power
 -----

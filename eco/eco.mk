@@ -127,3 +127,27 @@ ECO_VIEW_ARGUMENTS = VIEW_FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 .PHONY: eco_views
 eco_views: $(ECO_FINAL_DIR)/slot_sync.gds
 	$(MAKE) --no-print-directory views check_views $(ECO_VIEW_ARGUMENTS)
+
+# TIMED RATE CHANGE ON THE CHANGED LAYOUT
+# make rate_change_timed on the changed netlist, with the SDF of its own parasitics. The histogram
+# input stages must show no timing check.
+ECO_VERIFY_ARGUMENTS = FINAL_DB=$(ECO_FLOW_DIR)/final.odb VERIFY_DIR=$(ECO_DIR)/verify VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+.PHONY: eco_rate_change_timed
+eco_rate_change_timed: $(ECO_FINAL_DIR)/slot_sync.gds
+	$(MAKE) --no-print-directory $(ECO_VIEWS_DIR)/slot_sync_max.spef $(ECO_VIEW_ARGUMENTS)
+	$(MAKE) --no-print-directory rate_change_timed $(ECO_VERIFY_ARGUMENTS)
+	@awk -F'\t' 'NR > 1 && $$1 >= $(TIMING_CHECKS_FROM_PS) && $$2 ~ /u_phase_histogram[0-9]+\.stage1_address/ { print; found = 1 } \
+	  END { exit found }' $(ECO_DIR)/verify/rate_change/timing_checks_*.txt \
+	  || { echo "timing checks at the histogram input stages"; exit 1; }
+	@echo "no timing check at the histogram input stages"
+
+# The same count on the released layout's timed runs must find them, or the count has gone blind.
+.PHONY: eco_rate_change_timed_bad
+eco_rate_change_timed_bad:
+	$(MAKE) --no-print-directory rate_change_timed
+	@! awk -F'\t' 'NR > 1 && $$1 >= $(TIMING_CHECKS_FROM_PS) && $$2 ~ /u_phase_histogram[0-9]+\.stage1_address/ { found = 1 } \
+	  END { exit found }' $(VERIFY_DIR)/rate_change/timing_checks_*.txt \
+	  || { echo "the released layout showed no timing check at the histogram input stages"; exit 1; }
+	@echo "the released layout's timed runs show timing checks at the histogram input stages"
+
