@@ -721,7 +721,11 @@ crossing. The path takes 14 cycles: the FIFO read and ring address, the SRAM rea
 its data register, the bank mux, the slot metrics, the maximum, the posterior weights, the early
 and late sums (two cycles), the normalization, the loop filter (two cycles) and the NCO update.
 The mappers see the new phase in the 15th cycle, which leaves 1 cycle of margin. The phase_sweep
-testbench run measures it as 136.3 ns, 15 core cycles.
+testbench run measures from the last extrinsic word at the decoder port, its crossing included, to
+the port time of the first probe photon that maps with the new phase. The probe photons come one a
+tdc_clk cycle, so the figure reads up to 10 ns late. It is 143.9 ns (16.0 cycles) at 111 MHz and
+126.5 ns (15.8 cycles) at 125 MHz, and the testbench fails it above 21 cycles, the 16 and the
+crossing.
 
 125 MHz grade
 -------------
