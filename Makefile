@@ -432,7 +432,7 @@ signoff:
 	$(MAKE) layout views check_floorplan check_final check_route
 	$(call listed_check,clock_report)
 	$(MAKE) own_checks
-	$(MAKE) eco_layout eco_synth eco_designs eco_views eco_rate_change_timed eco_rate_change_timed_bad
+	$(MAKE) eco_layout eco_synth eco_designs eco_views eco_views_bad eco_rate_change_timed eco_rate_change_timed_bad
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
 	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full_125 || status=1; \
