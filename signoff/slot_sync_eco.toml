@@ -10,6 +10,17 @@ synth = "build/eco/synth/slot_sync.v"
 def = "build/eco/flow/final/slot_sync.def"
 gds = "build/eco/flow/final/slot_sync.gds"
 
+# HAND-OFF VIEWS
+# The committed timing models of the changed layout, against those that make eco_views has just
+# built. Its abstract equals views/slot_sync.lef, which make eco_views checks.
+[[rebuilt]]
+committed = "views/eco/slot_sync_high_rate_*.lib"
+built = "build/eco/views/slot_sync_high_rate_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/slot_sync_low_rate_*.lib"
+built = "build/eco/views/slot_sync_low_rate_*.lib"
+
 # METAL-ONLY CHANGE
 [frozen]
 start = "build/flow/final/slot_sync.def"
