@@ -461,3 +461,57 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC of 862 rules
      - SIGNOFF OPEN, 29 checks passed, open: mutants
+   * - 19_eco, function checks of the released RTL with the locked testbench, 111 MHz
+     - a235b8e, clean checkout
+     - function
+     -
+     -
+     -
+     -
+     -
+     - mutants 83.3% (25 of 30, bar 85%), control 20 of 20; coverage 98.8% / 98.0%; bench 19 of 19; record renewed (143.9 ns)
+   * - 19_eco, function checks of the released RTL with the locked testbench, 125 MHz
+     - a235b8e, clean checkout
+     - function
+     -
+     -
+     -
+     -
+     -
+     - mutants 83.3% (25 of 30, bar 85%), control 20 of 20; coverage 98.9% / 98.0%; bench 19 of 19
+   * - 19_eco, enable chain, 125 MHz (frozen, slack, electrical and others)
+     - b67f06d, working tree
+     - ECO
+     - -0.066
+     -
+     -
+     -
+     - 0 router
+     - 32 hold multiplexers from 103 spares; setup missed from mapped_valid through seven enable buffers
+   * - 19_eco, enable tree, 125 MHz (frozen, goals, slack, electrical)
+     - a235b8e, working tree
+     - ECO
+     - +0.581
+     - 0
+     - +0.112 (fast)
+     -
+     - 0 router
+     - 225 nets rerouted (203 planned), no cell added or moved, top metals and base layers kept
+   * - 19_eco, whole sign-off of the changed layout, 111 MHz
+     - a235b8e, clean checkout
+     - sign-off
+     - +1.055
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 28 checks passed, open: mutants, goals (225 nets rerouted, 203 planned)
+   * - 19_eco, whole sign-off of the changed layout, 125 MHz
+     - a235b8e, clean checkout
+     - sign-off
+     - +0.581
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 28 checks passed, open: mutants, goals (225 nets rerouted, 203 planned)
