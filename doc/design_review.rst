@@ -432,4 +432,6 @@ checks on the final layout).
      - the survey lists the 32 stage1_address flops of 1,088 behind the bus on the released RTL and
        none with the change; the assertion held in the workload run with the change over 2,018
        cycles without an event or access in each histogram and failed on the released RTL; the
-       ECO's sign-off is open
+       timed rate change runs on the changed layout show no timing check at the input stages; the
+       whole sign-off of the changed layout ended SIGNOFF OPEN at both grades, open on the mutant
+       rows and on 22 neighbouring nets that the router moved beside the change
