@@ -148,7 +148,8 @@ drives the stage1_valid register: slew reached 3.65 ns against the limit of 2.51
 had 0.40 pF against 0.30. A chain through the buffers cured that, but put seven buffers on the
 enable of histogram 1 and missed setup at 8.0 ns by 0.066 ns, from mapped_valid to
 stage1_address[5]. With a tree, each cluster's buffer joining the nearest point already reached,
-the 125 MHz sign-off's setup and hold slack equal those of the released layout.
+the 125 MHz sign-off's setup slack equals that of the released layout in every mode, and hold is
+within 2 ps of it.
 
 Frozen check
 ------------
@@ -214,7 +215,9 @@ of its own parasitics, and fails on any timing check at the histogram input stag
      - none
      - none
 
-Every run passed its own checks (four switches, no runt, no event lost, RING_LATE 0). No timing
+The runs are from the working tree of e634466, whose changed layout is the same DEF as the clean
+checkout's below, and the released layout's from the same build. Every run passed its own checks
+(four switches, no runt, no event lost, RING_LATE 0). No timing
 check fell at u_slot_mapper3.entry_time in any of the eight runs, so there is nothing left to
 trace there. The checks before 1 us fall while the resets are asserted and the request bus flops,
 which have no reset, are unknown.
@@ -223,7 +226,8 @@ Equivalence
 -----------
 
 The sign-off's equivalence check proved the changed netlist equal to the synthesis of the patched
-copy (6 of 6 items, 49 s, with scan_en at 0).
+copy in both whole runs below (6 of 6 items, with scan_en at 0), and its RTL check matched the
+patched RTL (7 of 7). CI runs the same equivalence check, with the frozen check, on every commit.
 
 Whole sign-off
 --------------
