@@ -164,7 +164,7 @@ dont_touch on them kept their wires. A trial that gave every other net the FIXED
 the cause: the router then keeps those wires, and stops because 15 pins of the used spares, most of
 them outputs that were open when the layout was routed, have no way in left. A second trial, on the working tree of b651029, planned those nets with the change: every net
 with wire on Metal1 or Metal2 over one of the 135 cells whose pins change (230 nets, found from the
-released DEF), and gave every other net the FIXED wire type for the detailed route, then ROUTED
+released and changed DEFs), and gave every other net the FIXED wire type for the detailed route, then ROUTED
 again. The route ended with no violation and jumpers on 7 nets, and changed 222 nets: the 203 and
 19 of the 230, none outside the plan. The ECO stage does not do this yet, so the signed-off layout
 is the one above.
