@@ -352,11 +352,9 @@ sdc_bounds: $(SDC_INPUTS) scripts/sdc_bounds.tcl
 # CONTINUOUS INTEGRATION
 # CI runs the function checks beside the flow to detailed routing. The early sign-off reads the
 # placed design while the tree and routing are built, and the sign-off's macro, grid, routing and
-# slack checks read the routed one while the ECO stage changes it. The changed layout's frozen and
-# equivalence checks end the run. A sign-off failure that signoff/pending lists leaves the run
+# slack checks then read the routed one. A sign-off failure that signoff/pending lists leaves the run
 # open and passing; any other fails it. The project's own checks run in make signoff.
 SIGNOFF_CONFIG = signoff/slot_sync.toml
-ECO_CONFIG = signoff/slot_sync_eco.toml
 SIGNOFF_CORES = 8
 FUNCTION_CORES = 5
 CI_LOGS = $(BUILD)/ci
@@ -380,12 +378,7 @@ ci_layout:
 	  test $$layout -eq 0 && test $$status -eq 0
 	$(call listed_check,check_route)
 	$(MAKE) equivalence_final
-	@echo "ECO stage beside the layout checks, log in $(CI_LOGS)/eco.log"
-	@$(MAKE) --no-print-directory eco_layout eco_synth eco_designs > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
-	  signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout; \
-	  layout=$$?; wait $$eco; status=$$?; cat $(CI_LOGS)/eco.log; \
-	  test $$layout -eq 0 && test $$status -eq 0
-	signoff run $(ECO_CONFIG) --only frozen,equiv -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_logic
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
 
 # The router's own markers and wiring faults on the final layout.
 ROUTE_COUNTS = awk '$$1 == "router_markers" || $$1 == "wiring_faults" { print; if ($$2 != 0) bad = 1; found++ } \
@@ -414,38 +407,33 @@ define listed_check
 endef
 
 own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad \
-            request_survey histogram_address histogram_address_bad
+            request_survey request_survey_bad histogram_address histogram_address_bad
 	$(call listed_check,throughput)
 	$(call listed_check,power_ratio)
 	$(call listed_check,power_ratio_125)
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off of each
-# grade on the released layout and on the changed one, one run after the other, since each run's DRC
-# takes much of the memory. SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a
-# change that moves their figures.
+# grade, one run after the other, since each run's DRC takes much of the memory.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a change that moves their
+# figures.
 SIGNOFF_RECORD ?=
 SIGNOFF_GRADE_CONFIG = signoff/slot_sync_125.toml
-ECO_CONFIGS = signoff/slot_sync_eco.toml signoff/slot_sync_125_eco.toml
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(SIGNOFF_GRADE_CONFIG)
 
 signoff:
 	$(MAKE) layout views check_floorplan check_final check_route
 	$(call listed_check,clock_report)
 	$(MAKE) own_checks
-	$(MAKE) eco_layout eco_synth eco_designs eco_views eco_views_bad eco_rate_change_timed eco_rate_change_timed_bad
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
 	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full_125 || status=1; \
-	  for config in $(ECO_CONFIGS); do \
-	    signoff run $$config -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
-	  done; \
 	  exit $$status
 
 # The release bars on the results of make signoff, whose figures the committed record must hold: the
-# sign-off compares them and refuses to write the record in a release run. The release is the
-# changed layout.
+# sign-off compares them and refuses to write the record in a release run.
 release:
-	@status=0; for config in $(ECO_CONFIGS); do \
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config -j 10 --release --out $(BUILD)/signoff/release_$$(basename $$config .toml) || status=1; \
 	done; exit $$status
 
@@ -456,4 +444,3 @@ FORCE:
 
 include tests/verify.mk
 include power.mk
-include eco/eco.mk

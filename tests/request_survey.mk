@@ -2,28 +2,38 @@
 # Every flop whose next state depends on the held register request bus, with the condition under
 # which it takes the bus, proved with two copies of the logic that differ only in the bus. The
 # released RTL must show exactly the histogram input stages' address flops taking the bus outside a
-# synchronized request, and the RTL with the address change must show none.
-REQUEST_SURVEY_DIR = $(ECO_DIR)/survey
+# synchronized request. The RTL must show none, and a copy with the histogram input stage of release
+# 1.2, which loads the bus into the address in every cycle without an event, must show exactly the
+# histogram input stages' address flops.
+REQUEST_SURVEY_DIR = $(VERIFY_DIR)/request_survey
 REQUEST_SURVEY = scripts/request_survey.sh
 REQUEST_SURVEY_RELEASED = u_phase_histogram*.stage1_address=32
+RELEASED_ADDRESS_PATCH = tests/cases/histogram_address_released.patch
+RELEASED_ADDRESS_SOURCE = $(VERIFY_DIR)/released_address
+RELEASED_ADDRESS_FILES = $(addprefix $(RELEASED_ADDRESS_SOURCE)/,$(DESIGN_FILES))
 
-.PHONY: request_survey request_survey_released request_survey_patched
-.SECONDEXPANSION:
+$(RELEASED_ADDRESS_SOURCE)/source.done: $(RELEASED_ADDRESS_PATCH) $(DESIGN_FILES) tests/request_survey.mk
+	@rm -rf $(RELEASED_ADDRESS_SOURCE)
+	@mkdir -p $(sort $(dir $(RELEASED_ADDRESS_FILES)))
+	@for file in $(DESIGN_FILES); do cp $$file $(RELEASED_ADDRESS_SOURCE)/$$file; done
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(RELEASED_ADDRESS_SOURCE) < $(RELEASED_ADDRESS_PATCH) \
+	  || { echo "$(RELEASED_ADDRESS_PATCH) does not apply to the RTL"; exit 1; }
+	@touch $@
 
-request_survey: request_survey_released request_survey_patched
+.PHONY: request_survey request_survey_bad
 
-request_survey_released:
-	$(REQUEST_SURVEY) $(REQUEST_SURVEY_DIR)/released $(DESIGN) "$(SLOW_LIBS)" "$(DESIGN_FILES)" $(REQUEST_SURVEY_RELEASED)
+request_survey:
+	$(REQUEST_SURVEY) $(REQUEST_SURVEY_DIR)/rtl $(DESIGN) "$(SLOW_LIBS)" "$(DESIGN_FILES)"
 
-request_survey_patched: $$(ECO_DIR)/source.done
-	$(REQUEST_SURVEY) $(REQUEST_SURVEY_DIR)/patched $(DESIGN) "$(SLOW_LIBS)" "$(ECO_DESIGN_FILES)"
+request_survey_bad: $(RELEASED_ADDRESS_SOURCE)/source.done
+	$(REQUEST_SURVEY) $(REQUEST_SURVEY_DIR)/released $(DESIGN) "$(SLOW_LIBS)" "$(RELEASED_ADDRESS_FILES)" $(REQUEST_SURVEY_RELEASED)
 
 # HISTOGRAM ADDRESS HOLD
 # An assertion bound into every histogram requires stage1_address to hold in each cycle that takes
 # neither an event nor an access. The workload run reads and clears histogram words under full load,
 # so both kinds of cycle occur with events flowing. The RTL with the address change must pass, and
-# each histogram must report cycles in which the held bus carried another address. The released RTL
-# must fail the assertion.
+# each histogram must report cycles in which the held bus carried another address. The copy with the
+# release 1.2 input stage must fail the assertion.
 HISTOGRAM_ADDRESS_DIR = $(VERIFY_DIR)/histogram_address
 HISTOGRAM_ADDRESS_CHECK = tests/histogram_address_check.sv
 HISTOGRAM_ADDRESS_RUN = +test=workload +seed=1
@@ -41,14 +51,14 @@ endef
 
 .PHONY: histogram_address histogram_address_bad
 
-histogram_address: $$(ECO_DIR)/source.done
-	$(call simulate,$(HISTOGRAM_ADDRESS_DIR)/patched.log,BENCH PASS,$(call histogram_address_run,$(ECO_DESIGN_FILES)))
-	@! grep "$(HISTOGRAM_ADDRESS_ERROR)" $(HISTOGRAM_ADDRESS_DIR)/patched.log || { echo "the assertion failed"; exit 1; }
-	$(call histogram_address_counts,$(HISTOGRAM_ADDRESS_DIR)/patched.log)
+histogram_address:
+	$(call simulate,$(HISTOGRAM_ADDRESS_DIR)/rtl.log,BENCH PASS,$(call histogram_address_run,$(DESIGN_FILES)))
+	@! grep "$(HISTOGRAM_ADDRESS_ERROR)" $(HISTOGRAM_ADDRESS_DIR)/rtl.log || { echo "the assertion failed"; exit 1; }
+	$(call histogram_address_counts,$(HISTOGRAM_ADDRESS_DIR)/rtl.log)
 	@echo "HISTOGRAM ADDRESS PASS"
 
-histogram_address_bad:
-	$(call simulate_bad,$(HISTOGRAM_ADDRESS_DIR)/released.log,$(HISTOGRAM_ADDRESS_ERROR),$(call histogram_address_run,$(DESIGN_FILES)))
+histogram_address_bad: $(RELEASED_ADDRESS_SOURCE)/source.done
+	$(call simulate_bad,$(HISTOGRAM_ADDRESS_DIR)/released.log,$(HISTOGRAM_ADDRESS_ERROR),$(call histogram_address_run,$(RELEASED_ADDRESS_FILES)))
 	@grep -m 4 "$(HISTOGRAM_ADDRESS_ERROR)" $(HISTOGRAM_ADDRESS_DIR)/released.log
 	$(call histogram_address_counts,$(HISTOGRAM_ADDRESS_DIR)/released.log)
 	@echo "HISTOGRAM ADDRESS BAD CASE FAILED AS IT MUST"
