@@ -278,3 +278,16 @@ include tests/bench_grade.mk
 include tests/random_starts.mk
 include tests/bench_bad.mk
 include tests/request_survey.mk
+
+# ONE TESTBENCH RUN
+# make bench_test TEST=NAME [SEED=N] [PERIOD_NS=8] runs one test of the testbench on the RTL.
+TEST ?= workload
+SEED ?= 1
+PERIOD_NS ?=
+BENCH_TEST_LOG = $(VERIFY_DIR)/bench_test/$(subst $(comma),_,$(TEST))_$(SEED)$(if $(PERIOD_NS),_$(PERIOD_NS)).log
+comma := ,
+
+.PHONY: bench_test
+bench_test:
+	$(call simulate,$(BENCH_TEST_LOG),BENCH PASS,$(BENCH_SIMULATION) --top slot_sync_tb +test=$(TEST) +seed=$(SEED) $(if $(PERIOD_NS),+period_ns=$(PERIOD_NS)))
+	@grep -H "^FIGURE\|^BENCH" $(BENCH_TEST_LOG)
