@@ -25,7 +25,6 @@ a trial that must not touch it.
 | Global and detailed routing | `make route` | build/flow/route.odb |
 | Final repair, fill, reports | `make final` | build/flow/final.odb |
 | GDS merge and picture | `make gds picture` | build/flow/final/slot_sync.gds |
-| Register address ECO on the final database | `make eco_layout` | build/eco/flow/final.odb |
 
 Each stage is redone only when the content of its inputs changes, not their dates. The stamps in
 build/stamps hold the inputs' hashes, so `make -n` lists synthesis even when it will not run.
@@ -49,21 +48,15 @@ release build.
 
 ## ECO
 
-The released RTL, constraints and flow stay as they are, so make still rebuilds the frozen layout.
-A change is a patch in eco/, applied to a copy of the RTL (`make eco_source`) and synthesized from
-it (`make eco_synth`). `make eco_layout` builds it from spare cells on the final database
-(eco/eco.tcl, see the integration note's Spare cells). `make eco_trial ECO_TRIAL=NAME` runs the
-stage with other routing settings into build/eco/trials/NAME. `make eco_views` builds the changed
-layout's views into build/eco/views, and `make eco_rate_change_timed` its timed rate change runs.
-signoff/slot_sync_eco.toml and signoff/slot_sync_125_eco.toml judge the change at each grade, with
-a `[frozen]` table against the released layout.
+eco/ keeps the metal-only ECO that qualified the register address on the release 1.2 layout. The
+RTL now holds that change, so make no longer runs the stage. eco/README.rst names the commit at
+which it runs.
 
 ## Release
 
 1. A clean checkout, with build/ linked to a fresh, empty folder.
 2. `make signoff SIGNOFF_RECORD=--record`, which builds everything, runs the own checks and the
-   sign-off of both grades on the released layout and on the changed one, one after the other, and
-   renews runs/signoff.csv. Commit the record.
-3. `make release` runs the changed layout's sign-off at both grades with the release bars. A
-   release run compares its figures with the committed record and will not write it.
+   sign-off of both grades one after the other, and renews runs/signoff.csv. Commit the record.
+3. `make release` runs the sign-off of both grades with the release bars. A release run compares
+   its figures with the committed record and will not write it.
 4. Short excerpts of each run go to runs/excerpts, and the run record to runs/.
