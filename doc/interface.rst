@@ -731,8 +731,8 @@ Outcomes where requests meet
    * - Core-domain access just after core_rst_n
      - Ends with ERROR until the hclk side has seen the reset released (a few hclk cycles).
    * - Event before the NCO has anchored
-     - Dropped by the mapper and counted in LATE_COUNT (a few events a lane after each reset
-       of the tdc or core domain).
+     - Dropped by the mapper and counted in LATE_COUNT. An event that the mapper takes after
+       the anchor and whose symbol lies before the oldest open symbol counts in RING_LATE.
    * - Read of a write-only register
      - Returns 0.
    * - RATE write while a switch is in progress

@@ -437,7 +437,11 @@ The window holds 32 symbols in flops, from the oldest open symbol O. A mapped ev
 slot updates its 2-bit code: a first photon gives early or late by its half-slot, and a second
 photon in the same slot, in the same cycle or later, gives "several". An event for a symbol
 before O (modulo 2^16, as a signed difference) or at O + 32 or later is dropped and counted in
-RING_LATE.
+RING_LATE, also just after an anchor. LATE_COUNT counts only the mapper's own drops.
+
+When the safe symbol (see Closure) lies 64 or more symbols from O either way, as after an
+anchor, the window restarts empty with O one symbol before the safe symbol. After core_rst_n
+O starts at 0, the first base symbol of the anchor.
 
 The window size follows from the closure rule. In high-rate mode a symbol lasts about one
 tdc_clk cycle, so O trails TDC time by the guard (16 symbols), the closure delay (about 7) and
