@@ -559,7 +559,8 @@ Register map
      - RO
      - core
      - Events of lane n discarded during dropouts, 16 bits, saturating. Stable and exact
-       outside a dropout; a read during a dropout returns an undefined value.
+       outside a dropout; a read during a dropout returns an undefined value. Cleared by
+       tdc_rst_n and kept through core_rst_n, as the counter runs on tdc_clk.
    * - 0x0180 to 0x01CC
      - SLOT_COUNT0 to 19
      - RO

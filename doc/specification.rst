@@ -258,10 +258,12 @@ pin through a kit mux, so that shifting never resets a domain.
      - Clears the core. The core side of each FIFO clears. tdc_ready and dec_extrinsic_ready
        fall at once, and the tdc side of each ingress FIFO and the clk_hi side of each decoder
        FIFO clear through the handshake below. The decoder port completes any codeword in
-       flight with padding beats. The clock switch returns to clk_hi. hclk registers are kept.
+       flight with padding beats. The clock switch returns to clk_hi. hclk registers are kept,
+       and so is DISCARD_COUNT, which counts on the tdc side.
    * - tdc_rst_n
      - tdc_clk side of the ingress FIFOs, TDC time
-     - Clears the tdc side. The core side of each ingress FIFO clears through the handshake.
+     - Clears the tdc side, DISCARD_COUNT included. The core side of each ingress FIFO clears
+       through the handshake.
        TDC time becomes invalid until the next event. Outside a dropout the NCO then anchors
        anew. Inside one it runs on in core cycles and keeps its symbol count (see NCO).
    * - dec_rst_n
