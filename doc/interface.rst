@@ -676,9 +676,14 @@ figures do not vary.
      - 10 to 11
      - as above; 12 to 13 inside a dropout. hresetn returns RATE to 0, so the low-rate access
        runs during the switch back to clk_hi
-
-After core_rst_n the hclk side must first see the core's ready flag, and core-domain accesses
-end with ERROR until it has (see Outcomes where requests meet).
+   * - AHB-Lite address phase, core register
+     - core_rst_n
+     - 2
+     - 2
+     - hclk edge from which an address phase waits for the core's ready flag and completes.
+       The hclk side sees the release through a two-flop synchronizer, and an access that
+       still sees the reset ends with ERROR. At edge 1 that happens only when the release
+       reaches the synchronizer one edge late.
 
 Outcomes where requests meet
 ----------------------------
@@ -730,7 +735,8 @@ Outcomes where requests meet
    * - core_rst_n with RATE at 1
      - The switch returns to clk_hi during the reset and switches to clk_lo again after it.
    * - Core-domain access just after core_rst_n
-     - Ends with ERROR until the hclk side has seen the reset released (a few hclk cycles).
+     - An address phase at hclk edge 2 or later after the release waits for the core's ready
+       flag and completes, and an earlier one ends with ERROR (see Reset to first transfer).
    * - Event before the NCO has anchored
      - Dropped by the mapper and counted in LATE_COUNT. An event that the mapper takes after
        the anchor and whose symbol lies before the oldest open symbol counts in RING_LATE.
