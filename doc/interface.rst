@@ -217,8 +217,13 @@ Decoder latency
 ~~~~~~~~~~~~~~~
 
 A codeword's buffer stays readable by the detector from the time its last beat has left the
-ring until the ring writer reuses the buffer. With the decoder at the minimum input rate and
-ring writing continuous, that is at least one codeword period less the stream time:
+ring until the ring writer reuses the buffer, when it starts the third codeword after it, two
+codeword periods after the codeword's last symbol closed. In high-rate mode the longest
+turnaround is those two codeword periods less the stream time and the 3,780 clk_hi cycles of
+the return. A decoder that takes the stream at full speed, one beat every 1.25 core cycles,
+has 75.6 - 21.28 - 34.05 = 20.3 us. One at the minimum input rate streams for a whole
+codeword period and has 75.6 - 37.8 - 34.05 = 3.75 us. With three buffers and one word a
+clk_hi cycle nothing longer is possible at the minimum rate.
 
 .. list-table::
    :header-rows: 1
@@ -228,16 +233,13 @@ ring writing continuous, that is at least one codeword period less the stream ti
      - Latency from last symbol beat to first extrinsic word
    * - High rate
      - 37.8 us
-     - 0 to 20 us
+     - 0 to 20 us at a decoder that takes the stream at full speed, 0 to 3.7 us at the minimum
+       input rate
    * - Low rate
      - 151.2 us
      - 0 to 160 us, at a decoder that takes beats at 25 Mbeat/s or more
 
-Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted. The
-release 1.0 note gave 24 us in high-rate mode, which counts the stream at one beat a core cycle,
-where the ring streams 1.25 core cycles a beat and takes 4.3 us longer for a codeword (see below).
-A decoder at 24 us loses about 430 words of each codeword, and the testbench's latency run, which
-returns at 20 us, did not show it.
+Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted.
 
 125 MHz grade
 ~~~~~~~~~~~~~
@@ -256,9 +258,13 @@ and the low-rate symbol alone, and stay as above.
    * - Bound, high-rate mode
      - Release 1.0
      - 125 MHz grade
-   * - Longest turnaround from the last symbol beat to the first extrinsic word
+   * - Longest turnaround from the last symbol beat to the first extrinsic word, decoder at
+       full speed
      - 20 us
      - 18 us
+   * - The same at the lowest decoder input rate
+     - 3.7 us
+     - 3.7 us
    * - Lowest decoder input rate
      - 50 Mbeat/s
      - 55.6 Mbeat/s
@@ -266,13 +272,10 @@ and the low-rate symbol alone, and stay as above.
      - 26.0 ns
      - 24.5 ns
 
-A buffer is reused when the writer starts the third codeword after it, two codeword periods after
-its own last symbol closed. Within that time the ring streams the 1,890 beats, at 1.25 core cycles
-a beat (18.90 us at the grade), and the decoder returns 3,780 extrinsic words at one a clk_hi
-cycle (30.24 us). That leaves 68.04 - 18.90 - 30.24 = 18.9 us for the turnaround, and the
-testbench measured 18.80 us. The same count at the release 1.0 clocks gives 20.3 us, and the
-testbench measured 20.15 us there. A decoder at 24 us loses about 430 words of each codeword at
-release 1.0 and 650 at the grade.
+At the grade the turnaround of Decoder latency is 68.04 - 18.90 - 30.24 = 18.9 us at full speed,
+and the testbench measured 18.80 us (20.15 us at 111 MHz). At the lowest input rate it is
+68.04 - 34.02 - 30.24 = 3.78 us. A decoder at 24 us loses about 430 words of each codeword at
+111 MHz and 650 at the grade.
 
 The decoder must take one beat for every two symbol periods (18.0 ns). The shortest stop is half a
 clk_lo period and one and a half clk_hi periods, 12.5 + 12.0 = 24.5 ns.
