@@ -527,6 +527,10 @@ Register map
      - RW
      - core
      - Bits 7:0, tdc_clk cycles that an empty lane may still deliver an event for. Reset 16.
+       Legal from 7 to 26 in high-rate mode at 111 MHz and from 7 to 23 at the 125 MHz grade,
+       and from 2 to 111 in low-rate mode, for events up to 8 tdc_clk cycles late. A larger
+       guard leaves fresh events beyond the 32-symbol window, where the ring drops them, and a
+       smaller one closes symbols that late events still belong to.
    * - 0x0148
      - FRAME_SLIP
      - WO
