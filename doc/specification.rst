@@ -609,7 +609,11 @@ If CONTROL bit 2 is set, the result is applied at the end of the search: the NCO
 bin * ACQ_BIN_TICKS * 2^8 (in 2^-16 ticks) to B. The slot counters (20, 24 bits,
 saturating) count mapped events by slot during the dwell. Software uses them to find the four
 guard slots and steps the NCO by whole slots with NCO_ADJUST, and sets codeword alignment
-with FRAME_SLIP.
+with FRAME_SLIP. The two-bin metric puts the photons' centre at bin b + 1, so after the result
+is applied they sit one bin into the slot, at its early edge. In the same NCO_ADJUST write as
+the whole slots, software therefore subtracts half a slot less one bin (24.8 ticks at the
+high-rate reset values, 22.32 ticks at the 125 MHz grade, 99.2 ticks in low-rate mode), which
+moves the photons later and centres them in their slot.
 
 Link dropout
 ------------
