@@ -753,6 +753,10 @@ Outcomes where requests meet
      - The new value is taken when the running switch ends.
    * - RATE write asking for an absent clock
      - Refused, see RATE.
+   * - clk_lo stops in low-rate mode
+     - The core clock stops with it, and core-domain accesses end with ERROR. A RATE write of
+       0, or core_rst_n alone, waits until clk_lo runs again. hresetn, which returns RATE to
+       0, followed by core_rst_n brings the core up on clk_hi.
    * - Extrinsic for a buffer that the writer has reused
      - Dropped and counted in EXT_DROPPED.
    * - Extrinsic before the codeword's last beat has left the ring
