@@ -219,16 +219,9 @@ the cycle after the rate change. Until then the mappers take no event from their
 FIFOs, since an event after T_s belongs to the new grid. The ring's safe time goes on being
 mapped: before T_s with the old rate's copy, after it on the old grid, which from low to high lies
 behind the new grid. From high to low it lies ahead, but the window trails T_s by the guard and
-the closure delay, more than it can close at one symbol a cycle before the move ends. A first
-revision also stopped the ring's closure through the move; with the FIFOs empty at 8.0 ns the
-window then fell more than 32 symbols behind the first events after a switch to low rate, and the
-grade's sparse rate-switch runs counted 1 to 32 events in RING_LATE. Up to release 1.1's first record the base moved by a fixed
-16 old periods' worth at the rate change, which kept a symbol up to five away from the one in
-progress, since the stop leaves the base further behind and the old grid's advances went on for
-two cycles; a few events just after the switch then fell into closed symbols (RING_LATE 3 in the
-125 MHz grade's rate-switch run, and at 111 MHz too). Without any move, a switch to high rate
-left the base 64 high-rate symbols behind, and every current event fell outside the mapper's
-range for about 4 us. The loop's
+the closure delay, more than it can close at one symbol a cycle before the move ends. Without
+the move, a switch to high rate would leave the base 64 high-rate symbols behind, and every
+current event would fall outside the mapper's range for about 4 us. The loop's
 period correction is scaled by the ratio of the periods (shifted left by two from high to low,
 right by two from low to high). The core takes the rate one cycle after its synchronizer, and
 the loop branch opens in that cycle, so that the correction is scaled even in a dropout. Loop
