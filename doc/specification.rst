@@ -205,10 +205,10 @@ corner's on the layout of 8c3ff34.
 Across a switch the NCO keeps the symbol in progress at the switch time, with its number and
 its start, and the symbols after it follow at the new period. The switch time T_s is the TDC
 time, in tdc_clk cycles, of the first core cycle in which the core sees the new rate; events
-before it are mapped at the old rate (see Slot mapper). From that cycle the NCO keeps the old period, its thresholds and
-the old reciprocal, takes its lead from T_s in place of the current time, and advances the base
-on the old grid, one symbol a cycle, until it trails T_s by less than 16 old periods with no
-advance in flight. That takes one cycle for each old period that the clock's stop added. The
+before it are mapped at the old rate (see Slot mapper). From that cycle the NCO keeps the old
+period, its thresholds and the old reciprocal, takes its lead from T_s in place of the current
+time, and advances the base on the old grid, one symbol a cycle, until it trails T_s by less
+than 16 old periods with no advance in flight. That takes one cycle for each old period that the clock's stop added. The
 base then trails T_s by k whole old periods and a part of one, k being 15 (14 if loop steps had
 moved the base ahead), so the symbol in progress at T_s is S + k and starts at B + k old periods.
 B moves by k times the difference of PERIOD_LO and PERIOD_HI (46,080 ticks for k = 15 at their
