@@ -45,7 +45,8 @@ clk_hi must run whenever the decoder interface is in use, whatever the rate. clk
 absent in high-rate mode: the block watches both core clocks from hclk and refuses a switch to a
 clock that is absent. If clk_lo stops in low-rate mode, hresetn and then core_rst_n bring the
 core up on clk_hi (see Outcomes where requests meet in the Slot Synchronizer Interface).
-The port budgets of the Slot Synchronizer Interface count from the mean clock arrival at the port registers, which the timing models give as each clock pin's latency.
+The port budgets of the Slot Synchronizer Interface count from the mean clock arrival at the port
+registers, which the timing models give as each clock pin's latency.
 
 Modes
 -----

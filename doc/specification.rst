@@ -204,11 +204,11 @@ corner's on the layout of 8c3ff34.
 
 Across a switch the NCO keeps the symbol in progress at the switch time, with its number and
 its start, and the symbols after it follow at the new period. The switch time T_s is the TDC
-time, in tdc_clk cycles, of the first core cycle in which the core sees the new rate; events
-before it are mapped at the old rate (see Slot mapper). From that cycle the NCO keeps the old
-period, its thresholds and the old reciprocal, takes its lead from T_s in place of the current
-time, and advances the base on the old grid, one symbol a cycle, until it trails T_s by less
-than 16 old periods with no advance in flight. That takes one cycle for each old period that the clock's stop added. The
+time of the first core cycle in which the core sees the new rate; events before it are mapped at
+the old rate (see Slot mapper). From that cycle the NCO keeps the old period, its thresholds and
+the old reciprocal, takes its lead from T_s in place of the current time, and advances the base
+on the old grid, one symbol a cycle, until it trails T_s by less than 16 old periods with no
+advance in flight. That takes one cycle for each old period that the clock's stop added. The
 base then trails T_s by k whole old periods and a part of one, k being 15 (14 if loop steps had
 moved the base ahead), so the symbol in progress at T_s is S + k and starts at B + k old periods.
 B moves by k times the difference of PERIOD_LO and PERIOD_HI (46,080 ticks for k = 15 at their
@@ -343,10 +343,10 @@ part B_int, 28 bits) and base symbol S:
    top bit of the fraction is the half-slot, 1 for the late half.
 
 Events sent before a rate switch belong to symbols of the old rate. At the switch the NCO
-keeps a copy of its base time, base symbol and reciprocal, with the switch time T_s,
-for 1,024 core cycles. An event whose raw time E, before its pixel offset, is below
-T_s x 1,024 ticks (as a signed difference modulo 2^28) is mapped with that copy, and so is a
-ring safe time below T_s, so the FIFO backlog of a saturated low-rate lane (up to about
+keeps a copy of its base time, base symbol and reciprocal, with the switch time T_s in tdc_clk
+cycles (see Rate switch), for 1,024 core cycles. An event whose raw time E, before its pixel
+offset, is below T_s x 1,024 ticks (as a signed difference modulo 2^28) is mapped with that
+copy, and so is a ring safe time below T_s, so the FIFO backlog of a saturated low-rate lane (up to about
 500 ns old) lands in the symbols that are still open for it. The copy exists only if the NCO
 had anchored before the switch. After core_rst_n with RATE at 1 the switch back to clk_lo can
 come before the anchor, and events taken then map on the low-rate grid of the new anchor.
