@@ -743,7 +743,8 @@ Outcomes where requests meet
      - The switch returns to clk_hi during the reset and switches to clk_lo again after it.
    * - Core-domain access just after core_rst_n
      - An address phase at hclk edge 2 or later after the release waits for the core's ready
-       flag and completes, and an earlier one ends with ERROR (see Reset to first transfer).
+       flag and completes, and one that the hclk side still sees under the reset ends with
+       ERROR (see Reset to first transfer).
    * - Event before the NCO has anchored
      - Dropped by the mapper and counted in LATE_COUNT. An event that the mapper takes after
        the anchor and whose symbol lies before the oldest open symbol counts in RING_LATE.
