@@ -217,8 +217,13 @@ Decoder latency
 ~~~~~~~~~~~~~~~
 
 A codeword's buffer stays readable by the detector from the time its last beat has left the
-ring until the ring writer reuses the buffer. With the decoder at the minimum input rate and
-ring writing continuous, that is at least one codeword period less the stream time:
+ring until the ring writer reuses the buffer, when it starts the third codeword after it, two
+codeword periods after the codeword's last symbol closed. In high-rate mode the longest
+turnaround is those two codeword periods less the stream time and the 3,780 clk_hi cycles of
+the return. A decoder that takes the stream at full speed, one beat every 1.25 core cycles,
+has 75.6 - 21.28 - 34.05 = 20.3 us. One at the minimum input rate streams for a whole
+codeword period and has 75.6 - 37.8 - 34.05 = 3.75 us. With three buffers and one word a
+clk_hi cycle nothing longer is possible at the minimum rate.
 
 .. list-table::
    :header-rows: 1
@@ -228,16 +233,13 @@ ring writing continuous, that is at least one codeword period less the stream ti
      - Latency from last symbol beat to first extrinsic word
    * - High rate
      - 37.8 us
-     - 0 to 20 us
+     - 0 to 20 us at a decoder that takes the stream at full speed, 0 to 3.7 us at the minimum
+       input rate
    * - Low rate
      - 151.2 us
      - 0 to 160 us, at a decoder that takes beats at 25 Mbeat/s or more
 
-Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted. The
-release 1.0 note gave 24 us in high-rate mode, which counts the stream at one beat a core cycle,
-where the ring streams 1.25 core cycles a beat and takes 4.3 us longer for a codeword (see below).
-A decoder at 24 us loses about 430 words of each codeword, and the testbench's latency run, which
-returns at 20 us, did not show it.
+Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted.
 
 125 MHz grade
 ~~~~~~~~~~~~~
@@ -256,9 +258,13 @@ and the low-rate symbol alone, and stay as above.
    * - Bound, high-rate mode
      - Release 1.0
      - 125 MHz grade
-   * - Longest turnaround from the last symbol beat to the first extrinsic word
+   * - Longest turnaround from the last symbol beat to the first extrinsic word, decoder at
+       full speed
      - 20 us
      - 18 us
+   * - The same at the lowest decoder input rate
+     - 3.7 us
+     - 3.7 us
    * - Lowest decoder input rate
      - 50 Mbeat/s
      - 55.6 Mbeat/s
@@ -266,13 +272,10 @@ and the low-rate symbol alone, and stay as above.
      - 26.0 ns
      - 24.5 ns
 
-A buffer is reused when the writer starts the third codeword after it, two codeword periods after
-its own last symbol closed. Within that time the ring streams the 1,890 beats, at 1.25 core cycles
-a beat (18.90 us at the grade), and the decoder returns 3,780 extrinsic words at one a clk_hi
-cycle (30.24 us). That leaves 68.04 - 18.90 - 30.24 = 18.9 us for the turnaround, and the
-testbench measured 18.80 us. The same count at the release 1.0 clocks gives 20.3 us, and the
-testbench measured 20.15 us there. A decoder at 24 us loses about 430 words of each codeword at
-release 1.0 and 650 at the grade.
+At the grade the turnaround of Decoder latency is 68.04 - 18.90 - 30.24 = 18.9 us at full speed,
+and the testbench measured 18.80 us (20.15 us at 111 MHz). At the lowest input rate it is
+68.04 - 34.02 - 30.24 = 3.78 us. A decoder at 24 us loses about 430 words of each codeword at
+111 MHz and 650 at the grade.
 
 The decoder must take one beat for every two symbol periods (18.0 ns). The shortest stop is half a
 clk_lo period and one and a half clk_hi periods, 12.5 + 12.0 = 24.5 ns.
@@ -524,6 +527,10 @@ Register map
      - RW
      - core
      - Bits 7:0, tdc_clk cycles that an empty lane may still deliver an event for. Reset 16.
+       Legal from 7 to 26 in high-rate mode at 111 MHz and from 7 to 23 at the 125 MHz grade,
+       and from 2 to 111 in low-rate mode, for events up to 8 tdc_clk cycles late. A larger
+       guard leaves fresh events beyond the 32-symbol window, where the ring drops them, and a
+       smaller one closes symbols that late events still belong to.
    * - 0x0148
      - FRAME_SLIP
      - WO
@@ -559,7 +566,8 @@ Register map
      - RO
      - core
      - Events of lane n discarded during dropouts, 16 bits, saturating. Stable and exact
-       outside a dropout; a read during a dropout returns an undefined value.
+       outside a dropout; a read during a dropout returns an undefined value. Cleared by
+       tdc_rst_n and kept through core_rst_n, as the counter runs on tdc_clk.
    * - 0x0180 to 0x01CC
      - SLOT_COUNT0 to 19
      - RO
@@ -675,9 +683,14 @@ figures do not vary.
      - 10 to 11
      - as above; 12 to 13 inside a dropout. hresetn returns RATE to 0, so the low-rate access
        runs during the switch back to clk_hi
-
-After core_rst_n the hclk side must first see the core's ready flag, and core-domain accesses
-end with ERROR until it has (see Outcomes where requests meet).
+   * - AHB-Lite address phase, core register
+     - core_rst_n
+     - 2
+     - 2
+     - hclk edge from which an address phase waits for the core's ready flag and completes.
+       The hclk side sees the release through a two-flop synchronizer, and an access that
+       still sees the reset ends with ERROR. At edge 1 that happens only when the release
+       reaches the synchronizer one edge late.
 
 Outcomes where requests meet
 ----------------------------
@@ -729,16 +742,22 @@ Outcomes where requests meet
    * - core_rst_n with RATE at 1
      - The switch returns to clk_hi during the reset and switches to clk_lo again after it.
    * - Core-domain access just after core_rst_n
-     - Ends with ERROR until the hclk side has seen the reset released (a few hclk cycles).
+     - An address phase at hclk edge 2 or later after the release waits for the core's ready
+       flag and completes, and one that the hclk side still sees under the reset ends with
+       ERROR (see Reset to first transfer).
    * - Event before the NCO has anchored
-     - Dropped by the mapper and counted in LATE_COUNT (a few events a lane after each reset
-       of the tdc or core domain).
+     - Dropped by the mapper and counted in LATE_COUNT. An event that the mapper takes after
+       the anchor and whose symbol lies before the oldest open symbol counts in RING_LATE.
    * - Read of a write-only register
      - Returns 0.
    * - RATE write while a switch is in progress
      - The new value is taken when the running switch ends.
    * - RATE write asking for an absent clock
      - Refused, see RATE.
+   * - clk_lo stops in low-rate mode
+     - The core clock stops with it, and core-domain accesses end with ERROR. A RATE write of
+       0, or core_rst_n alone, waits until clk_lo runs again. hresetn, which returns RATE to
+       0, followed by core_rst_n brings the core up on clk_hi.
    * - Extrinsic for a buffer that the writer has reused
      - Dropped and counted in EXT_DROPPED.
    * - Extrinsic before the codeword's last beat has left the ring

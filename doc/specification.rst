@@ -219,16 +219,9 @@ the cycle after the rate change. Until then the mappers take no event from their
 FIFOs, since an event after T_s belongs to the new grid. The ring's safe time goes on being
 mapped: before T_s with the old rate's copy, after it on the old grid, which from low to high lies
 behind the new grid. From high to low it lies ahead, but the window trails T_s by the guard and
-the closure delay, more than it can close at one symbol a cycle before the move ends. A first
-revision also stopped the ring's closure through the move; with the FIFOs empty at 8.0 ns the
-window then fell more than 32 symbols behind the first events after a switch to low rate, and the
-grade's sparse rate-switch runs counted 1 to 32 events in RING_LATE. Up to release 1.1's first record the base moved by a fixed
-16 old periods' worth at the rate change, which kept a symbol up to five away from the one in
-progress, since the stop leaves the base further behind and the old grid's advances went on for
-two cycles; a few events just after the switch then fell into closed symbols (RING_LATE 3 in the
-125 MHz grade's rate-switch run, and at 111 MHz too). Without any move, a switch to high rate
-left the base 64 high-rate symbols behind, and every current event fell outside the mapper's
-range for about 4 us. The loop's
+the closure delay, more than it can close at one symbol a cycle before the move ends. Without
+the move, a switch to high rate would leave the base 64 high-rate symbols behind, and every
+current event would fall outside the mapper's range for about 4 us. The loop's
 period correction is scaled by the ratio of the periods (shifted left by two from high to low,
 right by two from low to high). The core takes the rate one cycle after its synchronizer, and
 the loop branch opens in that cycle, so that the correction is scaled even in a dropout. Loop
@@ -258,10 +251,12 @@ pin through a kit mux, so that shifting never resets a domain.
      - Clears the core. The core side of each FIFO clears. tdc_ready and dec_extrinsic_ready
        fall at once, and the tdc side of each ingress FIFO and the clk_hi side of each decoder
        FIFO clear through the handshake below. The decoder port completes any codeword in
-       flight with padding beats. The clock switch returns to clk_hi. hclk registers are kept.
+       flight with padding beats. The clock switch returns to clk_hi. hclk registers are kept,
+       and so is DISCARD_COUNT, which counts on the tdc side.
    * - tdc_rst_n
      - tdc_clk side of the ingress FIFOs, TDC time
-     - Clears the tdc side. The core side of each ingress FIFO clears through the handshake.
+     - Clears the tdc side, DISCARD_COUNT included. The core side of each ingress FIFO clears
+       through the handshake.
        TDC time becomes invalid until the next event. Outside a dropout the NCO then anchors
        anew. Inside one it runs on in core cycles and keeps its symbol count (see NCO).
    * - dec_rst_n
@@ -348,12 +343,14 @@ part B_int, 28 bits) and base symbol S:
    top bit of the fraction is the half-slot, 1 for the late half.
 
 Events sent before a rate switch belong to symbols of the old rate. At the switch the NCO
-keeps a copy of its base time, base symbol and reciprocal, with the TDC time of the switch,
-for 1,024 core cycles. An event whose time is before the switch is mapped with that copy, and
-so is the ring's safe time, so the FIFO backlog of a saturated low-rate lane (up to about
-500 ns old) lands in the symbols that are still open for it. Without the copy, 21 events of
-the bench's high-to-low-to-high run fell before the oldest open symbol and were counted late
-at the ring. The mapper computes the product
+keeps a copy of its base time, base symbol and reciprocal, with the switch time T_s in tdc_clk
+cycles (see Rate switch), for 1,024 core cycles. An event whose raw time E, before its pixel
+offset, is below T_s x 1,024 ticks (as a signed difference modulo 2^28) is mapped with that
+copy, and so is a ring safe time below T_s, so the FIFO backlog of a saturated low-rate lane (up to about
+500 ns old) lands in the symbols that are still open for it. The copy exists only if the NCO
+had anchored before the switch. After core_rst_n with RATE at 1 the switch back to clk_lo can
+come before the anchor, and events taken then map on the low-rate grid of the new anchor.
+The mapper computes the product
 of d + 65,536 and R, and subtracts 65,536 R, so that its multiplier stays unsigned.
 
 B_int and S are registered copies taken from the NCO in the same cycle as the event enters
@@ -435,7 +432,11 @@ The window holds 32 symbols in flops, from the oldest open symbol O. A mapped ev
 slot updates its 2-bit code: a first photon gives early or late by its half-slot, and a second
 photon in the same slot, in the same cycle or later, gives "several". An event for a symbol
 before O (modulo 2^16, as a signed difference) or at O + 32 or later is dropped and counted in
-RING_LATE.
+RING_LATE, also just after an anchor. LATE_COUNT counts only the mapper's own drops.
+
+When the safe symbol (see Closure) lies 64 or more symbols from O either way, as after an
+anchor, the window restarts empty with O one symbol before the safe symbol. After core_rst_n
+O starts at 0, the first base symbol of the anchor.
 
 The window size follows from the closure rule. In high-rate mode a symbol lasts about one
 tdc_clk cycle, so O trails TDC time by the guard (16 symbols), the closure delay (about 7) and
@@ -586,7 +587,11 @@ leaves empty in high-rate mode, where a bin (7.8 ps) is finer than a TDC step (9
 result is the largest metric, the lowest tile and then the lowest bin winning a tie.
 
 Events count from the cycle after ACQ_START through the cycle of the dwell's last base symbol
-advance. Each event is binned with the rate-step advances seen before its own cycle. ACQ_DWELL
+advance. Each event is binned in the cycle in which it reaches the tiles, the sixth core cycle
+after the one in which it leaves its FIFO head, with the base advances that the NCO made up to
+the third cycle before that one. In high-rate mode the FIFO head is one tdc_clk cycle and one or
+two core cycles behind the port, so an event taken at the port is binned with the advances of
+the next 55 to 64 ns at 111 MHz (50 to 58 ns at the 125 MHz grade). ACQ_DWELL
 and ACQ_RATE_STEP are captured at the start. A dwell of 0 runs the search at once on cleared
 counters. The search takes 64 + HYPOTHESES + 12 cycles after the dwell's last advance. The
 result registers hold the previous result until the new one is final, and ACQ_START during a
@@ -597,7 +602,11 @@ If CONTROL bit 2 is set, the result is applied at the end of the search: the NCO
 bin * ACQ_BIN_TICKS * 2^8 (in 2^-16 ticks) to B. The slot counters (20, 24 bits,
 saturating) count mapped events by slot during the dwell. Software uses them to find the four
 guard slots and steps the NCO by whole slots with NCO_ADJUST, and sets codeword alignment
-with FRAME_SLIP.
+with FRAME_SLIP. The two-bin metric puts the photons' centre at bin b + 1, so after the result
+is applied they sit one bin into the slot, at its early edge. In the same NCO_ADJUST write as
+the whole slots, software therefore subtracts half a slot less one bin (24.8 ticks at the
+high-rate reset values, 22.32 ticks at the 125 MHz grade, 99.2 ticks in low-rate mode), which
+moves the photons later and centres them in their slot.
 
 Link dropout
 ------------
