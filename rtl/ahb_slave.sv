@@ -22,6 +22,7 @@ module ahb_slave (
     input  logic        enable_hi,
     input  logic        enable_lo,
     output logic        rate_select,          // 1 selects clk_lo
+    input  logic        grid_low,             // core domain, the NCO's grid on the low rate
 
     // CORE REQUEST
     input  logic        core_rst_n,           // raw pin
@@ -129,9 +130,11 @@ module ahb_slave (
     assign lo_present = (presence_timer[1] != 6'd0);
 
     // SWITCH STATUS
+    // A switch runs until both chains have changed and the NCO's grid has settled on the new rate.
     logic [1:0] chain_seen;
     logic       on_hi;
     logic       on_lo;
+    logic       grid_seen;
     logic       switching;
 
     sync_cell #(
@@ -147,11 +150,19 @@ module ahb_slave (
     assign on_hi = chain_seen[0];
     assign on_lo = chain_seen[1];
 
+    sync_cell u_grid_sync (
+        .clk   (hclk),
+        .rst_n (rst_n),
+        .clear (1'b0),
+        .d     (grid_low),
+        .q     (grid_seen)
+    );
+
     always_comb begin
         if (rate_select) begin
-            switching = ~on_lo | on_hi;
+            switching = ~on_lo | on_hi | ~grid_seen;
         end else begin
-            switching = ~on_hi | on_lo;
+            switching = ~on_hi | on_lo | grid_seen;
         end
     end
 

@@ -38,6 +38,7 @@ module branch_control (
 
     // RATE
     input  logic       clock_on_lo,          // clock switch, clk_lo chain enable
+    input  logic       grid_low,             // the NCO's grid has settled on the low rate
     output logic       rate_low
 );
 
@@ -139,7 +140,8 @@ module branch_control (
 
     // RATE
     // The rate flag is taken one cycle after its synchronizer, so that the loop branch is open
-    // for the cycle in which the NCO rescales the period correction.
+    // for the cycle in which the NCO rescales the period correction. A new rate waits until the
+    // NCO's grid has settled on the last one.
     logic rate_seen;
     logic rate_pending;
 
@@ -154,7 +156,7 @@ module branch_control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rate_low <= 1'b0;
-        end else begin
+        end else if (grid_low == rate_low) begin
             rate_low <= rate_seen;
         end
     end

@@ -417,6 +417,7 @@ module slot_sync #(
     logic              symbol_advance;
     logic              flywheel;
     logic              switch_busy;        // the NCO's grid moves at a rate change
+    logic              grid_low;
     logic              error_valid;
     logic [15:0]       error_value;
     logic              loop_enable;
@@ -463,6 +464,7 @@ module slot_sync #(
         .symbol_advance   (symbol_advance),
         .flywheel         (flywheel),
         .switch_busy      (switch_busy),
+        .grid_low         (grid_low),
         .prior_valid      (prior_valid),
         .prior_until      (prior_until),
         .prior_base       (prior_base),
@@ -892,6 +894,7 @@ module slot_sync #(
         .enable_hi          (clock_enable_hi),
         .enable_lo          (clock_enable_lo),
         .rate_select        (rate_select),
+        .grid_low           (grid_low),
         .core_rst_n         (core_rst_n),
         .core_reset_n       (core_reset_n),
         .core_ready         (core_ready),
@@ -1003,6 +1006,7 @@ module slot_sync #(
         .registers_gate_enable   (registers_gate_enable),
         .registers_ready         (registers_ready),
         .clock_on_lo             (clock_enable_lo),
+        .grid_low                (grid_low),
         .rate_low                (rate_low)
     );
 

@@ -50,6 +50,7 @@ module symbol_nco (
     output logic                  symbol_advance,
     output logic                  flywheel,
     output logic                  switch_busy,     // the grid moves to the new rate: hold new mappings
+    output logic                  grid_low,        // the grid has settled on the low rate
 
     // MAPPING OF THE RATE BEFORE A SWITCH
     output logic                  prior_valid,
@@ -406,6 +407,17 @@ module symbol_nco (
             end else if (settle != 2'd0) begin
                 settle <= settle - 2'd1;
             end
+        end
+    end
+
+    // The switch ends for the core and the register port when the grid has settled on the new rate.
+    // A rate change during a rebase would restart it on the grid held at the old period, so the core
+    // takes no new rate and the register port starts no new switch before then.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grid_low <= 1'b0;
+        end else if (!rate_change && !switch_busy) begin
+            grid_low <= rate_low;
         end
     end
 
