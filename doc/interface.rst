@@ -432,7 +432,9 @@ Register map
      - RO, W1C
      - hclk
      - Bit 0 clk_hi present, bit 1 clk_lo present, bit 2 core clock on clk_hi, bit 3 core
-       clock on clk_lo, bit 4 switch in progress, bit 8 switch refused (write 1 to clear)
+       clock on clk_lo, bit 4 switch in progress, bit 8 switch refused (write 1 to clear). Bit 4
+       falls once the core clock runs on the new clock and the NCO has moved its grid to the
+       new rate.
    * - 0x0100
      - CONTROL
      - RW
@@ -736,7 +738,8 @@ Outcomes where requests meet
    * - Read of a write-only register
      - Returns 0.
    * - RATE write while a switch is in progress
-     - The new value is taken when the running switch ends.
+     - The new value is taken when the running switch ends, which is when the NCO has moved
+       its grid to the new rate and CLOCK_STATUS bit 4 falls.
    * - RATE write asking for an absent clock
      - Refused, see RATE.
    * - Extrinsic for a buffer that the writer has reused

@@ -204,7 +204,7 @@ corner's on the layout of 8c3ff34.
 
 Across a switch the NCO keeps the symbol in progress at the switch time, with its number and
 its start, and the symbols after it follow at the new period. The switch time T_s is the TDC
-time of the first core cycle in which the core sees the new rate; events before it are mapped at
+time of the first core cycle in which the core takes the new rate; events before it are mapped at
 the old rate (see Slot mapper). From that cycle the NCO keeps the old period, its thresholds and
 the old reciprocal, takes its lead from T_s in place of the current time, and advances the base
 on the old grid, one symbol a cycle, until it trails T_s by less than 16 old periods with no
@@ -235,6 +235,20 @@ the loop branch opens in that cycle, so that the correction is scaled even in a 
 updates are ignored from the first core cycle after the switch until 64 core cycles later.
 Events wait in the FIFOs while the clock is stopped, so none
 is lost.
+
+A switch ends when the NCO's grid has settled on the new rate, in the first cycle with the moved
+base and the new period in place (at once if the NCO has no base). The NCO then sets its grid
+flag to that rate, and the flag crosses to hclk through a two-flop synchronizer. CLOCK_STATUS bit 4
+stays high, and a later RATE value waits in its register, until both chains have changed and the
+flag matches the select. The core takes a new rate from its synchronizer only while the flag
+matches the rate that it has. Each switch therefore starts from the grid that the one before it
+left, since a rate change during a rebase would restart it on the grid held at the old period.
+The core's own hold matters after an hresetn, which clears RATE at once. A switch to low rate
+under traffic ends 480 to 560 ns after the RATE write at both clk_hi periods.
+``make rate_rewrite`` writes RATE 1 and then 0 under traffic, the second write 0 to 80 ns
+after the first or 0 to 300 ns after bit 4 falls, and also meets the switch with an hresetn. It
+checks the grid that the two kept symbols give, the NCO's rate change within six core clock edges
+of the clock's change, every photon in its symbol and RING_LATE 0.
 
 Resets
 ------
