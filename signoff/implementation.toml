@@ -40,8 +40,8 @@ from = ["u_tdc_time.time_valid", "u_event_fifo*.discard_flagged", "u_branch_cont
         "u_branch_control.extrinsic_drop", "u_branch_control.dropout_active", "u_event_fifo*.u_*_handshake.request", "u_event_fifo*.u_*_handshake.done",
         "u_decoder_port.u_*_handshake.request", "u_decoder_port.u_*_handshake.done", "u_ahb_slave.request_toggle",
         "u_register_file.acknowledge_toggle", "u_register_file.core_ready", "u_clock_switch.count_hi[3]",
-        "u_clock_switch.count_lo[3]"]
-reason = "single-bit levels and toggles into two-flop synchronizers: TDC time valid, discard request and acknowledge, extrinsic drop, dropout in effect for the decoder branch gate, FIFO reset requests and answers, register request and acknowledge toggles, core ready, and the divided switch clocks for presence"
+        "u_clock_switch.count_lo[3]", "u_symbol_nco.grid_low"]
+reason = "single-bit levels and toggles into two-flop synchronizers: TDC time valid, discard request and acknowledge, extrinsic drop, dropout in effect for the decoder branch gate, FIFO reset requests and answers, register request and acknowledge toggles, core ready, the divided switch clocks for presence, and the rate of the NCO's settled grid"
 
 # CROSSINGS: CLOCK SWITCH
 [[crossing]]
