@@ -64,7 +64,9 @@ module branch_control (
             flush_count <= 5'd0;
             ring_abandon <= 1'b0;
         end else begin
-            ring_abandon <= 1'b0;
+            // The abandon holds from the request until the dropout ends, so that no codeword
+            // starts while the stream reader finishes the complete ones.
+            ring_abandon <= dropout_request | (state != RUN);
             case (state)
                 RUN: begin
                     if (dropout_request) begin
@@ -97,7 +99,6 @@ module branch_control (
                     end
                 end
                 ABANDON: begin
-                    ring_abandon <= 1'b1;
                     if (dropout_request) begin
                         state <= STREAM;
                     end else begin
