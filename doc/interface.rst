@@ -345,8 +345,8 @@ about 10 symbols had been lost, 80 us into the stream. At exactly one symbol a c
 Link dropout
 ------------
 
-A dropout is started by CONTROL bit 0 and is in effect once STATUS bit 0 is high. From then
-until CONTROL bit 0 is cleared the ports behave as follows.
+A dropout is started by CONTROL bit 0, at the core's write of the bit, and is in effect once
+STATUS bit 0 is high. From then until CONTROL bit 0 is cleared the ports behave as follows.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,10 @@ until CONTROL bit 0 is cleared the ports behave as follows.
    * - dec_symbol_valid
      - Low once the decoder has taken the beats in flight. Codewords that were complete when
        the dropout started are streamed first, and STATUS bit 0 rises only after the last of
-       them has left the ring, so some of their beats may still wait in the symbol FIFO.
+       them has left the ring, so some of their beats may still wait in the symbol FIFO. No
+       codeword completed after the start is streamed. STATUS bit 0 rises within 5 us of the
+       write, plus the decoder's time for 1,890 beats of each of these codewords (at most
+       three).
    * - dec_symbol_ready
      - Ignored once the stream has drained.
    * - dec_extrinsic_ready
@@ -701,6 +704,9 @@ Outcomes where requests meet
      - Opens the registers gate, and the gate of the unit that it reads, and completes
        normally. A write takes effect, and a read returns the stored value or the unit's
        current count.
+   * - CONTROL bit 0 cleared before STATUS bit 0 has risen
+     - The codewords complete when the bit was set are streamed, and the one being written then
+       is lost. The writer starts again at the next codeword position 0 after the clear.
    * - Event captured in the last tdc_clk cycle before the ingress write gate shuts
      - The gate shuts only when every lane's input register holds an event flagged for
        discard or none. tdc_valid is captured on the always-on clock each cycle, so a held

@@ -471,7 +471,8 @@ after the last one it wrote, if that buffer is free or held for the detector. A 
 is thereby released. If the buffer is still waiting or streaming, the codeword is dropped
 (RING_OVERRUN) and the writer tries again at the next position 0. A codeword is abandoned,
 and its buffer freed, if a closing symbol's position is not the one expected (frame slip or
-NCO anchor), or when a dropout begins.
+NCO anchor), or when the core sees a dropout request. From that cycle until the dropout ends
+or the request is cleared, the writer starts no codeword and counts no overrun.
 
 The stream reader takes complete buffers in order, reads one word a cycle into the decoder
 port's symbol FIFO while it has room, and marks the last. When the last word has entered the
@@ -602,12 +603,14 @@ with FRAME_SLIP.
 Link dropout
 ------------
 
-CONTROL bit 0 starts a dropout. The always-on control first sends the discard request to the
-tdc side and waits for its acknowledge. The core then reads and discards every FIFO entry
-until all four FIFOs are empty, waits 16 cycles for the mapper, bank, histogram and ring
-pipelines to empty, abandons the codeword being written, and waits for the stream reader to
-finish any complete codewords. Only then do the gates of the ingress, ring, histogram,
-acquisition, detector, loop and registers branches close and STATUS bit 0 rise. No valid
+CONTROL bit 0 starts a dropout. In the cycle after the core sees the bit, the ring abandons
+the codeword being written and starts no other until the dropout ends, so the codewords that
+were complete at that cycle are the last to be streamed. The always-on control sends the
+discard request to the tdc side and waits for its acknowledge. The core then reads and
+discards every FIFO entry until all four FIFOs are empty, waits 16 cycles for the mapper,
+bank, histogram and ring pipelines to empty, and waits for the stream reader to finish the
+complete codewords. Only then do the gates of the ingress, ring, histogram, acquisition,
+detector, loop and registers branches close and STATUS bit 0 rise. No valid
 signal between branches is high when a gate closes, so a gate opened for a register access
 finds nothing to count.
 
@@ -628,8 +631,10 @@ into a decoder that holds dec_symbol_ready low keeps the gate open.
 
 Clearing the dropout bit opens the core gates, ends the discard on the tdc side, which opens
 the ingress write gate, and ends the extrinsic drop, which opens the decoder gate. The writer
-starts at the next codeword position 0. The NCO has followed TDC time throughout, and the FIFOs
-are empty, so no stale event is mapped.
+starts at the next codeword position 0. A dropout bit cleared before the dropout took effect
+ends the sequence at any step in the same way, and the codewords still waiting are streamed
+as outside a dropout. The NCO has followed TDC time throughout, and the FIFOs are empty, so
+no stale event is mapped.
 
 A register access during a dropout first wakes the registers branch, and the access to a
 unit also wakes that unit's branch (see Register port in the Slot Synchronizer Interface).
