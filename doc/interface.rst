@@ -748,7 +748,8 @@ Outcomes where requests meet
      - See the Slot Synchronizer Specification, Resets. A port never accepts a transfer
        while the logic behind it or across its crossing is in reset.
    * - Register access during core_rst_n
-     - Ends with ERROR.
+     - Ends with ERROR, unless the core had answered it before the reset. Such an access ends
+       OKAY, and a read returns the value that the core read before the reset.
    * - NCO_ADJUST or FRAME_SLIP write during loop updates
      - Both take effect in the same cycle, the register write added after the loop's step.
    * - ACQ_START while a dwell runs

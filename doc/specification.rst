@@ -259,6 +259,8 @@ pin through a kit mux, so that shifting never resets a domain.
        fall at once, and the tdc side of each ingress FIFO and the clk_hi side of each decoder
        FIFO clear through the handshake below. The decoder port completes any codeword in
        flight with padding beats. The clock switch returns to clk_hi. hclk registers are kept.
+       The register file's acknowledge toggle and read data are kept too, so the hclk side never
+       takes the reset for an answer.
    * - tdc_rst_n
      - tdc_clk side of the ingress FIFOs, TDC time
      - Clears the tdc side. The core side of each ingress FIFO clears through the handshake.

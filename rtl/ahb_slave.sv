@@ -156,8 +156,10 @@ module ahb_slave (
     end
 
     // CORE HANDSHAKE STATUS
-    // An access that meets core_rst_n ends with ERROR. One that starts after the reset pin is
-    // released waits for the core to report ready, so that it can follow the reset at once.
+    // An access that meets core_rst_n ends with ERROR, unless the core had answered it, since
+    // the reset clears neither the acknowledge toggle nor its data. One that starts after the
+    // reset pin is released waits for the core to report ready, so that it can follow the reset
+    // at once.
     logic acknowledge_seen;
     logic core_ready_seen;
     logic core_running;

@@ -109,10 +109,9 @@ module register_file (
     localparam int ACQUISITION = 3;
 
     // REQUEST DETECTION
-    // After reset the acknowledge is first set equal to the synchronized request without an
-    // access, so that a request left over from before the reset is never carried out.
     logic       request_seen;
     logic [1:0] settle_count;
+    logic       settle;
     logic       request_new;
 
     sync_cell u_request_sync (
@@ -185,17 +184,14 @@ module register_file (
             lane <= 2'd0;
             settle_count <= 2'd0;
             core_ready <= 1'b0;
-            acknowledge_toggle <= 1'b0;
-            acknowledge_data <= 32'd0;
             lane_stall <= 4'd0;
             access_request <= 4'd0;
         end else begin
             lane_stall <= 4'd0;
             if (!core_ready) begin
                 settle_count <= settle_count + 2'd1;
-                if (settle_count == 2'd2) begin
+                if (settle) begin
                     core_ready <= 1'b1;
-                    acknowledge_toggle <= request_seen;
                 end
             end
             case (state)
@@ -234,10 +230,6 @@ module register_file (
                     end
                 end
                 READ: begin
-                    acknowledge_toggle <= request_seen;
-                    if (!request_write) begin
-                        acknowledge_data <= read_value;
-                    end
                     branch <= 4'd0;
                     state <= IDLE;
                 end
@@ -245,6 +237,22 @@ module register_file (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // ANSWER
+    // No reset clears the acknowledge toggle or the read data, so that an answer stays true
+    // through core_rst_n and a cleared toggle never passes for one. After the reset the toggle is
+    // first set equal to the synchronized request without an access, so that a request left over
+    // from before the reset is never carried out.
+    assign settle = ~core_ready & (settle_count == 2'd2);
+
+    always_ff @(posedge clk) begin
+        if (settle || (state == READ)) begin
+            acknowledge_toggle <= request_seen;
+        end
+        if ((state == READ) && !request_write) begin
+            acknowledge_data <= read_value;
         end
     end
 

@@ -66,7 +66,7 @@ reason = "FIFO words, read only at entries below the synchronized write pointer"
 scheme = "qualified"
 from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_write_data",
         "u_register_file.acknowledge_data"]
-reason = "register address, write data and read data, held from before the toggle that announces them until the toggle's answer"
+reason = "register address, write data and read data, held from before the toggle that announces them until the toggle's answer, through either reset"
 
 [[crossing]]
 scheme = "static"
