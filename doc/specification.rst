@@ -266,7 +266,8 @@ pin through a kit mux, so that shifting never resets a domain.
        fall at once, and the tdc side of each ingress FIFO and the clk_hi side of each decoder
        FIFO clear through the handshake below. The decoder port completes any codeword in
        flight with padding beats. The clock switch returns to clk_hi. hclk registers are kept,
-       and so is DISCARD_COUNT, which counts on the tdc side.
+       and so is DISCARD_COUNT, which counts on the tdc side. The register file's acknowledge
+       toggle and read data are kept too, so the hclk side never takes the reset for an answer.
    * - tdc_rst_n
      - tdc_clk side of the ingress FIFOs, TDC time
      - Clears the tdc side, DISCARD_COUNT included. The core side of each ingress FIFO clears

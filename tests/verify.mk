@@ -293,3 +293,4 @@ bench_test:
 	@grep -H "^FIGURE\|^BENCH" $(BENCH_TEST_LOG)
 include tests/rate_rewrite.mk
 include tests/dropout_slow_reader.mk
+include tests/access_reset.mk
