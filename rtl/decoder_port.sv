@@ -305,22 +305,29 @@ module decoder_port (
     end
 
     // TAG TABLE
-    // The last four tags sent are consecutive, so tag bits 1:0 index the table.
-    logic [3:0]      table_valid;
-    logic [3:0][3:0] table_tag;
-    logic [3:0][1:0] table_buffer;
+    // Each ring buffer has one entry, the tag of the codeword last sent from it. Any beat of a
+    // codeword from the same buffer clears it, since the writer has then reused the buffer.
+    logic [2:0]      table_valid;
+    logic [2:0][3:0] table_tag;
+    logic [1:0]      entry_buffer;
+
+    assign entry_buffer = symbol_storage_buffer[symbol_read_binary[3:0]];
 
     always_ff @(posedge decoder_clk or negedge dec_rst_n) begin
         if (!dec_rst_n) begin
-            table_valid <= 4'd0;
+            table_valid <= 3'd0;
             table_tag <= '0;
-            table_buffer <= '0;
         end else if (symbol_dec_clear_pointer) begin
-            table_valid <= 4'd0;
-        end else if (enter_head && entry_last) begin
-            table_valid[tag[1:0]] <= 1'b1;
-            table_tag[tag[1:0]] <= tag;
-            table_buffer[tag[1:0]] <= symbol_storage_buffer[symbol_read_binary[3:0]];
+            table_valid <= 3'd0;
+        end else if (enter_head) begin
+            for (int b = 0; b < 3; b++) begin
+                if (entry_buffer == 2'(b)) begin
+                    table_valid[b] <= entry_last;
+                    if (entry_last) begin
+                        table_tag[b] <= tag;
+                    end
+                end
+            end
         end
     end
 
@@ -422,6 +429,8 @@ module decoder_port (
     logic [4:0]  extrinsic_occupancy;
     logic [11:0] position;
     logic        drop_seen;
+    logic [2:0]  tag_match;
+    logic [1:0]  tag_buffer;
     logic        tag_known;
     logic        extrinsic_push;
     logic        extrinsic_drop_word;
@@ -463,7 +472,16 @@ module decoder_port (
     );
 
     assign extrinsic_occupancy = extrinsic_write_binary - from_gray(extrinsic_read_gray_seen);
-    assign tag_known = table_valid[extrinsic_input_tag[1:0]] & (table_tag[extrinsic_input_tag[1:0]] == extrinsic_input_tag);
+
+    // The three entries hold distinct tags, so at most one matches.
+    always_comb begin
+        for (int b = 0; b < 3; b++) begin
+            tag_match[b] = table_valid[b] & (table_tag[b] == extrinsic_input_tag);
+        end
+    end
+
+    assign tag_known = |tag_match;
+    assign tag_buffer = {tag_match[2], tag_match[1]};
     assign extrinsic_push = extrinsic_transfer & ~drop_active & (position <= LAST_POSITION) & tag_known & (extrinsic_occupancy < 5'(DEPTH)) & ~extrinsic_dec_busy;
     assign extrinsic_drop_word = extrinsic_transfer & ~extrinsic_push;
     assign length_error = extrinsic_transfer & extrinsic_input_last & (position != LAST_POSITION);
@@ -513,7 +531,7 @@ module decoder_port (
         if (extrinsic_push) begin
             extrinsic_storage_data[extrinsic_write_binary[3:0]] <= extrinsic_input_data;
             extrinsic_storage_position[extrinsic_write_binary[3:0]] <= position;
-            extrinsic_storage_buffer[extrinsic_write_binary[3:0]] <= table_buffer[extrinsic_input_tag[1:0]];
+            extrinsic_storage_buffer[extrinsic_write_binary[3:0]] <= tag_buffer;
         end
     end
 
