@@ -17,6 +17,10 @@ module error_detector (
     output logic [10:0] detector_read_address,
     input  logic [63:0] detector_read_data,
     input  logic [2:0]  detector_held,
+    input  logic [1:0]  detector_write_buffer,
+    input  logic        detector_writing,
+    input  logic [10:0] detector_write_word,
+    input  logic [1:0]  detector_macro_busy,
 
     // ERROR
     output logic        error_valid,
@@ -30,6 +34,8 @@ module error_detector (
     localparam logic [1:0] CODE_LATE = 2'd2;
 
     logic               word_held;
+    logic               word_overwritten;     // the writer has reached the word in a buffer still read
+    logic               macro_busy;
     logic               word_used;
     logic               word_kept;            // same word as the last read, whose data the ring holds
     logic               read_kept;            // the last read's buffer is still held
@@ -95,15 +101,19 @@ module error_detector (
 
     // EXTRINSIC AND RING ADDRESS (1)
     // The ring holds the last word read, so the second symbol of a word reads nothing while its
-    // buffer stays held. A word whose SRAM was read in the cycle before waits a cycle, so that the
-    // SRAM keeps its idle cycle.
-    assign word_held = |(detector_held & (3'b001 << extrinsic_buffer));
+    // buffer stays held. A word whose SRAM was read in the cycle before, or whose SRAM the writer
+    // uses around the read, waits a cycle, so that the SRAM keeps its idle cycle.
+    assign word_overwritten = detector_writing & (detector_write_buffer == extrinsic_buffer)
+                            & (extrinsic_position[11:1] <= detector_write_word);
+    assign macro_busy = (detector_write_buffer == extrinsic_buffer) & detector_macro_busy[extrinsic_position[1]];
+    assign word_held = |(detector_held & (3'b001 << extrinsic_buffer)) & ~word_overwritten;
     assign word_used = extrinsic_valid & ~flywheel & word_held;
     assign word_kept = read_kept & (detector_read_buffer == extrinsic_buffer)
                      & (detector_read_address == extrinsic_position[11:1]);
-    assign extrinsic_stall = word_used & ~word_kept & detector_read_valid
-                           & (detector_read_buffer == extrinsic_buffer)
-                           & (detector_read_address[0] == extrinsic_position[1]);
+    assign extrinsic_stall = word_used & ~word_kept
+                           & ((detector_read_valid & (detector_read_buffer == extrinsic_buffer)
+                               & (detector_read_address[0] == extrinsic_position[1]))
+                              | macro_busy);
     assign read_next = word_used & ~word_kept & ~extrinsic_stall;
     assign read_held = |(detector_held & (3'b001 << detector_read_buffer));
 

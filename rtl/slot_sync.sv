@@ -622,6 +622,10 @@ module slot_sync #(
     logic [10:0] detector_read_address;
     logic [63:0] detector_read_data;
     logic [2:0]  detector_held;
+    logic [1:0]  detector_write_buffer;
+    logic        detector_writing;
+    logic [10:0] detector_write_word;
+    logic [1:0]  detector_macro_busy;
     logic [15:0] ring_late;
     logic [15:0] ring_overrun;
     logic        ring_writing;
@@ -667,6 +671,11 @@ module slot_sync #(
         .detector_read_address (detector_read_address),
         .detector_read_data    (detector_read_data),
         .detector_held         (detector_held),
+        .detector_write_buffer (detector_write_buffer),
+        .detector_writing      (detector_writing),
+        .detector_write_word   (detector_write_word),
+        .detector_macro_busy   (detector_macro_busy),
+        .rate_low              (rate_low),
         .late_count            (ring_late),
         .overrun_count         (ring_overrun),
         .writing               (ring_writing),
@@ -687,6 +696,10 @@ module slot_sync #(
         .detector_read_address (detector_read_address),
         .detector_read_data    (detector_read_data),
         .detector_held         (detector_held),
+        .detector_write_buffer (detector_write_buffer),
+        .detector_writing      (detector_writing),
+        .detector_write_word   (detector_write_word),
+        .detector_macro_busy   (detector_macro_busy),
         .error_valid           (error_valid),
         .error_value           (error_value),
         .dropped               (detector_dropped),

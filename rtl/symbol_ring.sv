@@ -40,6 +40,11 @@ module symbol_ring (
     input  logic [10:0]           detector_read_address,
     output logic [63:0]           detector_read_data,  // four cycles after the request, held until the next
     output logic [2:0]            detector_held,
+    output logic [1:0]            detector_write_buffer,
+    output logic                  detector_writing,
+    output logic [10:0]           detector_write_word,  // next word the writer overwrites
+    output logic [1:0]            detector_macro_busy,  // macros of the write buffer not to read next
+    input  logic                  rate_low,
 
     // STATUS
     output logic [15:0]           late_count,
@@ -582,11 +587,37 @@ module symbol_ring (
         end
     end
 
+    // DETECTOR LIMITS
+    // In low-rate mode a held buffer that the writer takes back stays readable ahead of the
+    // writer, so that the detector can finish its codeword while the third one after it is
+    // written. The detector keeps off the write buffer's words up to write_expected[11:1], and
+    // off a macro that the writer uses in the cycle before its read, in that cycle or in the one
+    // after, whose access would cut the read's two cycles short. A start writes word 0 next.
+    logic [BUFFERS-1:0]       buffer_held;
+    logic                     taken_held;
+    logic                     start_possible;
+
     always_comb begin
         for (int b = 0; b < BUFFERS; b++) begin
-            detector_held[b] = role[b] == BUFFER_HELD;
+            buffer_held[b] = role[b] == BUFFER_HELD;
+            detector_held[b] = buffer_held[b] | ((role[b] == BUFFER_WRITING) & taken_held);
         end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            taken_held <= 1'b0;
+        end else if (write_start) begin
+            taken_held <= rate_low & (|(buffer_held & (3'b001 << write_target)));
+        end
+    end
+
+    assign start_possible = position_valid & (closing_position == 12'd0);
+    assign detector_write_buffer = write_target;
+    assign detector_writing = writing;
+    assign detector_write_word = write_expected[11:1];
+    assign detector_macro_busy[0] = (writing & ~write_expected[1]) | start_possible | (write_valid & ~write_address[0]);
+    assign detector_macro_busy[1] = (writing & write_expected[1]) | (write_valid & write_address[0]);
 
     // STREAM READER
 
@@ -672,7 +703,8 @@ module symbol_ring (
     logic [2*BUFFERS-1:0]     detector_data_select;
     logic [63:0]              detector_mux_data;
 
-    // Each pair has one role at a time, so at most one of the three requests reaches a macro.
+    // Each pair has one role at a time, but for the detector reading ahead of the writer, which
+    // keeps off the writer's macro. So at most one of the three requests reaches a macro.
     // Word bit 0 selects the macro, so that a stream of one word a cycle leaves each macro idle in
     // every other cycle, as its two-cycle read needs.
     always_comb begin
@@ -680,7 +712,7 @@ module symbol_ring (
             ram_write[k] = write_valid & (write_buffer == 2'(k / 2)) & (write_address[0] == 1'(k % 2));
             ram_stream[k] = read_valid & (stream_pointer == 2'(k / 2)) & (read_address[0] == 1'(k % 2));
             ram_detector[k] = detector_read_valid & (detector_read_buffer == 2'(k / 2))
-                            & (detector_read_address[0] == 1'(k % 2)) & (role[k / 2] == BUFFER_HELD);
+                            & (detector_read_address[0] == 1'(k % 2)) & detector_held[k / 2];
             ram_select[k] = ram_write[k] | ram_stream[k] | ram_detector[k];
             ram_address[k] = ({10{ram_write[k]}} & write_address[10:1])
                            | ({10{ram_stream[k]}} & read_address[10:1])
@@ -818,9 +850,9 @@ module symbol_ring (
             |-> $past(mapped_valid[n], 2) && place_row[n] == $past(mapped_symbol[n][WINDOW_BITS-1:0], 2));
     end
 
-    for (genvar p = 0; p < BUFFERS; p++) begin : g_pair
-        one_role: assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
-            $onehot0({|ram_write[2*p +: 2], |ram_stream[2*p +: 2], |ram_detector[2*p +: 2]}));
+    for (genvar k = 0; k < 2*BUFFERS; k++) begin : g_macro
+        one_request: assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+            $onehot0({ram_write[k], ram_stream[k], ram_detector[k]}));
     end
 `endif
 
