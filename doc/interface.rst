@@ -202,7 +202,8 @@ counted in EXT_DROPPED, among them:
 
 * words whose tag was not issued since the last reset of the decoder interface, including
   every word of a codeword streamed before core_rst_n or dec_rst_n,
-* words arriving after the ring writer has reused the codeword's buffer,
+* words arriving after the ring writer has reused the codeword's buffer (in low-rate mode,
+  after the writer has reached the word's symbols),
 * words arriving during a link dropout,
 * words beyond the 3,780th of a codeword.
 
@@ -217,8 +218,9 @@ Decoder latency
 ~~~~~~~~~~~~~~~
 
 A codeword's buffer stays readable by the detector from the time its last beat has left the
-ring until the ring writer reuses the buffer. With the decoder at the minimum input rate and
-ring writing continuous, that is at least one codeword period less the stream time:
+ring until the ring writer reuses the buffer. In low-rate mode the writer then overwrites the
+buffer one symbol a symbol period, and the detector, at one word a core cycle, reads ahead of
+it. With the decoder at the minimum input rate and ring writing continuous, the bounds are:
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +234,12 @@ ring writing continuous, that is at least one codeword period less the stream ti
    * - Low rate
      - 151.2 us
      - 0 to 160 us, at a decoder that takes beats at 25 Mbeat/s or more
+
+At low rate the buffer of codeword c is reused 302.4 us after c closed, and the last of its
+1,890 beats leaves 75.6 us after that at 25 Mbeat/s. Word 0 must therefore arrive within
+226.8 us of the last beat. A bench of the ring, detector and decoder port alone returns two
+codewords whole at 225 us and loses 468 of their words at 230 us. At 160 us the detector has
+read 2,672 words of the codeword when the writer starts in its buffer.
 
 Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted. The
 release 1.0 note gave 24 us in high-rate mode, which counts the stream at one beat a core cycle,
@@ -740,7 +748,10 @@ Outcomes where requests meet
    * - RATE write asking for an absent clock
      - Refused, see RATE.
    * - Extrinsic for a buffer that the writer has reused
-     - Dropped and counted in EXT_DROPPED.
+     - Dropped and counted in EXT_DROPPED. In low-rate mode a word is dropped once the writer
+       has reached its symbols, and a word ahead of the writer is used with the older codeword.
+       A word tagged with a codeword whose buffer has since streamed a newer one is dropped
+       in both modes.
    * - Extrinsic before the codeword's last beat has left the ring
      - Cannot occur with a decoder that keeps to the protocol; such a word has no buffer in
        detector role and is dropped and counted.

@@ -467,8 +467,10 @@ consecutive words alternate between the two.
 
 A buffer is free, written, waiting to stream, streaming, or held for the detector. The writer
 starts a codeword at the first closing symbol whose codeword position is 0, in the buffer
-after the last one it wrote, if that buffer is free or held for the detector. A held buffer
-is thereby released. If the buffer is still waiting or streaming, the codeword is dropped
+after the last one it wrote, if that buffer is free or held for the detector. In high-rate
+mode a held buffer is thereby released. In low-rate mode it stays held for the detector ahead
+of the writer, which overwrites its words in order, so that the detector can finish the older
+codeword while the new one is written. If the buffer is still waiting or streaming, the codeword is dropped
 (RING_OVERRUN) and the writer tries again at the next position 0. A codeword is abandoned,
 and its buffer freed, if a closing symbol's position is not the one expected (frame slip or
 NCO anchor), or when a dropout begins.
@@ -485,7 +487,11 @@ register only in the cycle after the load of their own read, so a value that the
 any other edge is never read, and a register that loaded at every edge would change no output.
 The stream and the writer reach the two
 SRAMs of a pair in turn and so keep the rule at any rate. Each SRAM pair serves one role at a
-time, so no pair sees two accesses in a cycle.
+time, except that the detector reads a low-rate buffer that the writer fills. The detector then
+keeps off the SRAM that the writer may use in the cycle before its read, in that cycle or in the
+one after. That is the SRAM of word write_expected >> 1 (the next word written), the SRAM of a
+write just issued, and the first SRAM when a position 0 closes, so no SRAM sees two accesses
+within two cycles.
 
 Decoder port
 ------------
@@ -493,8 +499,11 @@ Decoder port
 ``decoder_port`` holds a symbol FIFO (core to clk_hi, 16 entries of 64 data bits, last and
 buffer number) and an extrinsic FIFO (clk_hi to core, 16 entries of 32 data bits, position
 and buffer number). On the clk_hi side it assigns the tag: a 4-bit count that steps after
-each last beat and restarts at 0 after dec_rst_n. A table of the last four tags sent holds
-each one's buffer number, and is cleared by either reset. An extrinsic word whose tag is in
+each last beat and restarts at 0 after dec_rst_n. A table with one entry for each of the
+three ring buffers holds the tag of the codeword last sent from it. The entry is set with the
+codeword's last beat and cleared by the first beat of the next codeword from that buffer, and
+the whole table is cleared by either reset. A tag of a codeword whose buffer has been written
+again, and has streamed, is therefore never in the table. An extrinsic word whose tag is in
 the table goes to the core with its buffer number and its position in the codeword, counted
 on the clk_hi side from the word after the last dec_extrinsic_last. Other words are dropped
 and counted. A word at position 3,780 or beyond is dropped, and a last at another position
@@ -511,7 +520,9 @@ Error detector and loop
 -----------------------
 
 ``error_detector`` takes an extrinsic word for position q of a buffer held for the detector,
-reads word q >> 1 of that buffer and takes half q & 1. Each word is read once for both of its
+reads word q >> 1 of that buffer and takes half q & 1. While the writer fills the buffer in
+low-rate mode, a word whose word q >> 1 is not above write_expected >> 1 is dropped and counted,
+and one that would read the writer's SRAM waits in the decoder port. Each word is read once for both of its
 symbols: the ring holds the data of the detector's last read, and a word for the same buffer
 and word takes it while the buffer stays held. A word that would read an SRAM that the detector
 read in the cycle before waits one cycle in the decoder port. With positions in order, and from
