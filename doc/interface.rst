@@ -202,7 +202,8 @@ counted in EXT_DROPPED, among them:
 
 * words whose tag was not issued since the last reset of the decoder interface, including
   every word of a codeword streamed before core_rst_n or dec_rst_n,
-* words arriving after the ring writer has reused the codeword's buffer,
+* words arriving after the ring writer has reused the codeword's buffer (in low-rate mode,
+  after the writer has reached the word's symbols),
 * words arriving during a link dropout,
 * words beyond the 3,780th of a codeword.
 
@@ -218,12 +219,13 @@ Decoder latency
 
 A codeword's buffer stays readable by the detector from the time its last beat has left the
 ring until the ring writer reuses the buffer, when it starts the third codeword after it, two
-codeword periods after the codeword's last symbol closed. In high-rate mode the longest
-turnaround is those two codeword periods less the stream time and the 3,780 clk_hi cycles of
-the return. A decoder that takes the stream at full speed, one beat every 1.25 core cycles,
-has 75.6 - 21.28 - 34.05 = 20.3 us. One at the minimum input rate streams for a whole
-codeword period and has 75.6 - 37.8 - 34.05 = 3.75 us. With three buffers and one word a
-clk_hi cycle nothing longer is possible at the minimum rate.
+codeword periods after the codeword's last symbol closed. In low-rate mode the writer then
+overwrites the buffer one symbol a symbol period, and the detector, at one word a core cycle,
+reads ahead of it. In high-rate mode the longest turnaround is those two codeword periods less
+the stream time and the 3,780 clk_hi cycles of the return. A decoder that takes the stream at
+full speed, one beat every 1.25 core cycles, has 75.6 - 21.28 - 34.05 = 20.3 us. One at the
+minimum input rate streams for a whole codeword period and has 75.6 - 37.8 - 34.05 = 3.75 us.
+With three buffers and one word a clk_hi cycle nothing longer is possible at the minimum rate.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +240,11 @@ clk_hi cycle nothing longer is possible at the minimum rate.
    * - Low rate
      - 151.2 us
      - 0 to 160 us, at a decoder that takes beats at 25 Mbeat/s or more
+
+At low rate the buffer of codeword c is reused 302.4 us after c closed, and the last of its
+1,890 beats leaves 75.6 us after that at 25 Mbeat/s. Word 0 must therefore arrive within
+226.8 us of the last beat. At 160 us the detector has read 2,672 words of the codeword when the
+writer starts in its buffer.
 
 Extrinsics for a codeword beyond these bounds are partly or wholly dropped and counted.
 
@@ -768,7 +775,10 @@ Outcomes where requests meet
        0, or core_rst_n alone, waits until clk_lo runs again. hresetn, which returns RATE to
        0, followed by core_rst_n brings the core up on clk_hi.
    * - Extrinsic for a buffer that the writer has reused
-     - Dropped and counted in EXT_DROPPED.
+     - Dropped and counted in EXT_DROPPED. In low-rate mode a word is dropped once the writer
+       has reached its symbols, and a word ahead of the writer is used with the older codeword.
+       A word tagged with a codeword whose buffer has since streamed a newer one is dropped
+       in both modes.
    * - Extrinsic before the codeword's last beat has left the ring
      - Cannot occur with a decoder that keeps to the protocol; such a word has no buffer in
        detector role and is dropped and counted.

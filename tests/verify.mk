@@ -294,3 +294,4 @@ bench_test:
 include tests/rate_rewrite.mk
 include tests/dropout_slow_reader.mk
 include tests/access_reset.mk
+include tests/extrinsic_reuse.mk
