@@ -1,4 +1,4 @@
-// TDC time count on tdc_clk, anchored to the first accepted event, and its Gray crossing to the core.
+// TDC time count on tdc_clk, kept abreast of the freshest accepted event, and its Gray crossing to the core.
 module tdc_time (
     input  logic            tdc_clk,
     input  logic            tdc_rst_n,
@@ -11,6 +11,8 @@ module tdc_time (
     output logic [17:0]     now,
     output logic            now_valid
 );
+
+    localparam logic [4:0] SETTLE_CYCLES = 5'd16;
 
     function automatic logic [17:0] to_gray(input logic [17:0] value);
         to_gray = value ^ (value >> 1);
@@ -26,18 +28,25 @@ module tdc_time (
     endfunction
 
     logic        loaded;
+    logic        settled;
+    logic [4:0]  settle_count;
     logic        time_valid;
     logic [17:0] count;
     logic [17:0] next_count;
     logic [17:0] first_coarse;
+    logic [17:0] reference;
+    logic [7:0]  owed;
+    logic [7:0]  wanted;
+    logic [7:0]  step;
     logic [17:0] count_gray;
     logic        pointer_rst_n;
 
-    // FIRST EVENT
-    // The coarse time of the first event is taken at the port by a register of its own, because
-    // the lanes' data registers stop in a dropout while the count must still load. The lowest
-    // lane wins when several lanes take their first event in one cycle.
-    logic [17:0] port_coarse;
+    // PORT COARSE TIMES
+    // The coarse times are taken at the port by registers of their own, because the lanes' data
+    // registers stop in a dropout while the count must still load and follow. The lowest lane
+    // gives the first load's reference when several lanes take their first event in one cycle.
+    logic [17:0]       port_coarse;
+    logic [3:0][17:0]  lane_coarse;
 
     always_comb begin
         port_coarse = offered_coarse[3];
@@ -54,25 +63,75 @@ module tdc_time (
         end
     end
 
-    // COUNT
+    for (genvar n = 0; n < 4; n++) begin : g_lane_coarse
+        always_ff @(posedge tdc_clk) begin
+            if (offered[n]) begin
+                lane_coarse[n] <= offered_coarse[n];
+            end
+        end
+    end
+
+    // LEAD OF EACH LANE
+    // An accepted event whose coarse time is ahead of the count shows how far the count trails
+    // the front end, because the count was loaded from an older event. Leads beyond 255 cycles
+    // saturate and are taken up by later events.
+    logic [3:0][17:0] lead;
+    logic [3:0][7:0]  lane_lead;
+
+    assign reference = loaded ? count : first_coarse;
+
     always_comb begin
-        if (loaded) begin
-            next_count = count + 18'd1;
-        end else if (accepted != 4'd0) begin
-            next_count = first_coarse + 18'd1;
+        for (int n = 0; n < 4; n++) begin
+            lead[n] = lane_coarse[n] - reference;
+            if (!accepted[n] || lead[n][17]) begin
+                lane_lead[n] = 8'd0;
+            end else if (lead[n][16:8] != 9'd0) begin
+                lane_lead[n] = 8'hff;
+            end else begin
+                lane_lead[n] = lead[n][7:0];
+            end
+        end
+    end
+
+    always_comb begin
+        wanted = owed;
+        for (int n = 0; n < 4; n++) begin
+            if (lane_lead[n] > wanted) begin
+                wanted = lane_lead[n];
+            end
+        end
+    end
+
+    // COUNT
+    // Until TDC time is valid the count moves by the whole lead at once. Once it is valid the
+    // count moves by one extra cycle a cycle, so that every step crosses to the core with at most
+    // two Gray bits changed and is read within one cycle of a true value.
+    assign step = settled ? {7'd0, wanted != 8'd0} : wanted;
+
+    always_comb begin
+        if (loaded || (accepted != 4'd0)) begin
+            next_count = reference + {10'd0, step} + 18'd1;
         end else begin
             next_count = count;
         end
     end
 
+    assign settled = (settle_count == SETTLE_CYCLES);
+
     always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
         if (!tdc_rst_n) begin
             loaded <= 1'b0;
+            settle_count <= 5'd0;
             time_valid <= 1'b0;
+            owed <= 8'd0;
             count <= 18'd0;
         end else begin
             loaded <= loaded | (accepted != 4'd0);
-            time_valid <= loaded;
+            if (loaded && !settled) begin
+                settle_count <= settle_count + 5'd1;
+            end
+            time_valid <= settled;
+            owed <= wanted - step;
             count <= next_count;
         end
     end
