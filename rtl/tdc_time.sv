@@ -12,7 +12,7 @@ module tdc_time (
     output logic            now_valid
 );
 
-    localparam logic [4:0] SETTLE_CYCLES = 5'd16;
+    localparam logic [3:0] SETTLE_CYCLES = 4'd8;
 
     function automatic logic [17:0] to_gray(input logic [17:0] value);
         to_gray = value ^ (value >> 1);
@@ -29,7 +29,7 @@ module tdc_time (
 
     logic        loaded;
     logic        settled;
-    logic [4:0]  settle_count;
+    logic [3:0]  settle_count;
     logic        time_valid;
     logic [17:0] count;
     logic [17:0] next_count;
@@ -103,9 +103,10 @@ module tdc_time (
     end
 
     // COUNT
-    // Until TDC time is valid the count moves by the whole lead at once. Once it is valid the
-    // count moves by one extra cycle a cycle, so that every step crosses to the core with at most
-    // two Gray bits changed and is read within one cycle of a true value.
+    // For 8 cycles after the load, the front end's latency bound, TDC time is still invalid and the
+    // count moves by the whole lead at once. After that it moves by one extra cycle a cycle, so that
+    // every step crosses to the core with at most two Gray bits changed and is read within one
+    // cycle of a true value.
     assign step = settled ? {7'd0, wanted != 8'd0} : wanted;
 
     always_comb begin
@@ -121,14 +122,14 @@ module tdc_time (
     always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
         if (!tdc_rst_n) begin
             loaded <= 1'b0;
-            settle_count <= 5'd0;
+            settle_count <= 4'd0;
             time_valid <= 1'b0;
             owed <= 8'd0;
             count <= 18'd0;
         end else begin
             loaded <= loaded | (accepted != 4'd0);
             if (loaded && !settled) begin
-                settle_count <= settle_count + 5'd1;
+                settle_count <= settle_count + 4'd1;
             end
             time_valid <= settled;
             owed <= wanted - step;
