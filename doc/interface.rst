@@ -358,8 +358,8 @@ until CONTROL bit 0 is cleared the ports behave as follows.
      - High from a few cycles after the dropout starts, also after a tdc_rst_n inside it once its
        handshake has ended. Every event offered is taken, dropped and counted in DISCARD_COUNT.
    * - tdc_data[127:0]
-     - Ignored. Only the coarse time of the first event after a tdc_rst_n is used, to restart
-       the TDC time.
+     - Ignored. Only the coarse times are used, to restart the TDC time after a tdc_rst_n and
+       keep it abreast of the freshest event.
    * - dec_symbol_valid
      - Low once the decoder has taken the beats in flight. Codewords that were complete when
        the dropout started are streamed first, and STATUS bit 0 rises only after the last of

@@ -21,13 +21,30 @@ TDC time
 The ingress keeps ``tdc_now``, an 18-bit count of tdc_clk cycles. After tdc_rst_n it waits
 for the first accepted event on any lane, loads that event's coarse time plus one, and from
 then counts up once a cycle. An accepted event counts even while the lane discards it in a
-dropout. Its coarse time is taken from the port by a register of the count's own, on the
-always-on tdc_clk branch, because the lanes' data registers stop in a dropout. A flag
-``tdc_time_valid`` rises the cycle after the load. The
-count crosses to the always-on core branch in Gray code through two-flop synchronizers. The
-core uses it only once the synchronized flag is high, which is at least two core cycles after
-the one multi-bit step of the load, so every sample it uses is a clean Gray value. The core's
-copy, ``now``, lags true TDC time by the crossing (one tdc_clk and two or three core cycles).
+dropout. The coarse times are taken from the port by registers of the count's own, on the
+always-on tdc_clk branch, because the lanes' data registers stop in a dropout.
+
+The first event taken can be old, since a lane holds its event while tdc_ready is low through
+the reset handshake (20 to 26 cycles after a 100 ns tdc_rst_n) and a fresh event may be up to 8
+cycles late. The count therefore follows the freshest event. In the cycle after an event is
+taken, its lead is its coarse time less the count, and the largest positive lead over the lanes
+(saturated at 255) is owed to the count. For 8 cycles after the load, the latency bound, the
+count takes what is owed at once. After that it takes one extra cycle a cycle until nothing is owed, so that it
+moves forward by two in those cycles and never back. A flag ``tdc_time_valid`` rises the cycle
+after these 8 cycles. The count crosses to the always-on core branch in Gray code through
+two-flop synchronizers. The core uses it only once the synchronized flag is high, which is at
+least two core cycles after the last multi-bit step of the settling cycles. A step of two
+changes two Gray bits, one of them bit 0, so a sample taken across it reads within one of a
+true value. The core's copy, ``now``, lags true TDC time by the crossing (one tdc_clk and two
+or three core cycles).
+
+Once a lane has taken an event with a latency of at most 8, later leads total at most that
+latency. A move while TDC time is valid adds to the NCO's core-period measurement in progress
+(16 quarter ticks per cycle moved in the early estimate, one per cycle in the full window), and
+the NCO's base trails by the move until its advances, one a core cycle, have caught up. A move
+of more than about 45 cycles after TDC time is valid makes the NCO anchor anew. Events older
+than the count's new value, which are those held through the reset, may be counted late at the
+mapper or in RING_LATE.
 
 The NCO runs from this count and not from core cycles, so neither a rate switch, which stops
 the core clock for up to 92 ns, nor a dropout, nor a difference between the clk_hi and tdc_clk
@@ -262,7 +279,7 @@ pin through a kit mux, so that shifting never resets a domain.
    * - tdc_rst_n
      - tdc_clk side of the ingress FIFOs, TDC time
      - Clears the tdc side. The core side of each ingress FIFO clears through the handshake.
-       TDC time becomes invalid until the next event. Outside a dropout the NCO then anchors
+       TDC time becomes invalid until 8 cycles after the next event. Outside a dropout the NCO then anchors
        anew. Inside one it runs on in core cycles and keeps its symbol count (see NCO).
    * - dec_rst_n
      - clk_hi side of the decoder FIFOs, tag counter
@@ -447,7 +464,11 @@ Closure
 
 A symbol may close once no lane can still deliver an event for it. The safe time is the least
 of, over the lanes, the head event's time (coarse time times 1,024) for a non-empty FIFO, or
-(now - WINDOW_GUARD) * 1,024 for an empty one. The safe symbol is the safe time mapped by the
+(now - WINDOW_GUARD) * 1,024 for an empty one. Because TDC time follows the freshest event taken
+(see TDC time), an empty lane's time never trails fresh events by more than the guard and the
+crossing. With the count left on an old first event, fresh events landed beyond the window for
+as long as the count ran, and the bench's held run counted 10,818 events in RING_LATE over two
+codewords. The safe symbol is the safe time mapped by the
 mapper's arithmetic without pixel offset. The safe symbol is delayed by 8 core cycles, longer
 than the path from a FIFO head to the window, so that any event still in flight was read when
 the delayed value was taken, and its time is no earlier.
