@@ -295,3 +295,4 @@ include tests/rate_rewrite.mk
 include tests/dropout_slow_reader.mk
 include tests/access_reset.mk
 include tests/extrinsic_reuse.mk
+include tests/tdc_restart.mk
