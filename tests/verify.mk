@@ -24,10 +24,12 @@ CLOCK_SWITCH_SEEDS = 1 2 3
         rate_change_timed rate_change_bad dropout_gates dropout_gates_bad reset_release_bad
 
 verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan_out_quiet scan_out_trace mapper_proof ring_read \
-        detector_wait core_ticks core_ticks_cases bench_grade random_starts
+        detector_wait core_ticks core_ticks_cases bench_grade random_starts access_reset rate_rewrite tdc_restart \
+        extrinsic_reuse dropout_slow_reader
 verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad \
                   scan_out_quiet_bad scan_out_trace_bad mapper_proof_bad mapper_read_bad throughput_bad ring_read_bad \
-                  detector_wait_bad core_ticks_bad core_ticks_cases_bad bench_grade_bad random_starts_bad bench_bad
+                  detector_wait_bad core_ticks_bad core_ticks_cases_bad bench_grade_bad random_starts_bad bench_bad \
+                  access_reset_bad rate_rewrite_bad tdc_restart_bad extrinsic_reuse_bad dropout_slow_reader_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
