@@ -8,18 +8,14 @@ module loop_filter (
     input  logic [4:0]  phase_shift,          // KP
     input  logic [4:0]  period_shift,         // KI
     output logic        step_valid,
-    output logic [31:0] phase_step,
-    output logic [23:0] period_step,
+    output logic [31:0] phase_step,           // signed, 2^-16 ticks
+    output logic [31:0] period_step,          // signed, 2^-32 ticks
     output logic        busy
 );
-
-    localparam logic signed [31:0] PERIOD_STEP_MAX = 32'sd8388607;
-    localparam logic signed [31:0] PERIOD_STEP_MIN = -32'sd8388608;
 
     logic               shift_valid;
     logic signed [31:0] shifted_phase;
     logic signed [31:0] shifted_period;
-    logic [23:0]        limited_period;
 
     logic [4:0]         phase_extra;
     logic [4:0]         period_extra;
@@ -53,17 +49,6 @@ module loop_filter (
         end
     end
 
-    // PERIOD STEP LIMIT
-    always_comb begin
-        if (shifted_period > PERIOD_STEP_MAX) begin
-            limited_period = PERIOD_STEP_MAX[23:0];
-        end else if (shifted_period < PERIOD_STEP_MIN) begin
-            limited_period = PERIOD_STEP_MIN[23:0];
-        end else begin
-            limited_period = shifted_period[23:0];
-        end
-    end
-
     assign busy = shift_valid | step_valid;
 
     // OUTPUT
@@ -71,11 +56,11 @@ module loop_filter (
         if (!rst_n) begin
             step_valid <= 1'b0;
             phase_step <= 32'd0;
-            period_step <= 24'd0;
+            period_step <= 32'd0;
         end else begin
             step_valid <= shift_valid & loop_enable;
             phase_step <= shifted_phase;
-            period_step <= limited_period;
+            period_step <= shifted_period;
         end
     end
 

@@ -387,7 +387,7 @@ module slot_sync #(
     logic [15:0]       core_ticks_lo;
     logic              step_valid;
     logic [31:0]       phase_step;
-    logic [23:0]       period_step;
+    logic [31:0]       period_step;
     logic              adjust_valid;
     logic [31:0]       adjust_value;
     logic              apply_valid;

@@ -23,7 +23,7 @@ module symbol_nco (
     // LOOP
     input  logic                  step_valid,
     input  logic [31:0]           phase_step,      // signed, 2^-16 ticks
-    input  logic [23:0]           period_step,     // signed, 2^-16 ticks
+    input  logic [31:0]           period_step,     // signed, 2^-32 ticks
 
     // ONE-OFF STEPS
     input  logic                  adjust_valid,
@@ -61,8 +61,8 @@ module symbol_nco (
 
     localparam logic [12:0] CODEWORD_SYMBOLS = 13'd3780;
     localparam logic [6:0]  FLYWHEEL_CYCLES = 7'd64;
-    localparam logic signed [24:0] PERIOD_ADJUST_MAX = 25'sd8388607;
-    localparam logic signed [24:0] PERIOD_ADJUST_MIN = -25'sd8388608;
+    localparam logic signed [40:0] PERIOD_ADJUST_MAX = 41'sd549755813887;
+    localparam logic signed [40:0] PERIOD_ADJUST_MIN = -41'sd549755813888;
     localparam logic [15:0] CORE_TICKS_HI = 16'd3690;        // 9.009 ns in 1/4 ticks
     localparam logic [15:0] CORE_TICKS_LO = 16'd10240;       // 25 ns in 1/4 ticks
 
@@ -104,9 +104,9 @@ module symbol_nco (
     logic [6:0]         flywheel_count;
     logic               step_apply;
 
-    logic [23:0]        period_adjust;
-    logic signed [24:0] period_adjust_sum;
-    logic [23:0]        period_adjust_next;
+    logic [39:0]        period_adjust;         // signed, 2^-32 ticks
+    logic signed [40:0] period_adjust_sum;
+    logic [39:0]        period_adjust_next;
     logic [28:0]        period_selected;
 
     logic [31:0]        pending_adjust;
@@ -134,7 +134,7 @@ module symbol_nco (
     // Across a rate switch the grid's period, its thresholds and the reciprocal keep the old rate
     // until the base has settled on the old grid (REBASE below). NCO_PERIOD shows the period of
     // the rate in use from the rate change on.
-    assign period_next = period_selected + {{5{period_adjust[23]}}, period_adjust};
+    assign period_next = period_selected + {{5{period_adjust[39]}}, period_adjust[39:16]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -178,31 +178,33 @@ module symbol_nco (
     end
 
     // PERIOD CORRECTION
-    assign period_adjust_sum = $signed({period_adjust[23], period_adjust})
-                             + $signed({period_step[23], period_step});
+    assign period_adjust_sum = $signed({period_adjust[39], period_adjust})
+                             + $signed({{9{period_step[31]}}, period_step});
 
     always_comb begin
         if (period_adjust_sum > PERIOD_ADJUST_MAX) begin
-            period_adjust_next = PERIOD_ADJUST_MAX[23:0];
+            period_adjust_next = PERIOD_ADJUST_MAX[39:0];
         end else if (period_adjust_sum < PERIOD_ADJUST_MIN) begin
-            period_adjust_next = PERIOD_ADJUST_MIN[23:0];
+            period_adjust_next = PERIOD_ADJUST_MIN[39:0];
         end else begin
-            period_adjust_next = period_adjust_sum[23:0];
+            period_adjust_next = period_adjust_sum[39:0];
         end
     end
 
-    // The correction is kept in 2^-16 ticks, so a change of rate scales it by the ratio of the periods.
+    // The correction is kept in 2^-32 ticks, so a change of rate scales it by the ratio of the periods.
+    // The period in use takes its whole 2^-16 ticks. The 16 bits below hold the integral steps,
+    // which are smaller than 2^-16 ticks at every stable KI.
     always_ff @(posedge loop_clk or negedge rst_n) begin
         if (!rst_n) begin
-            period_adjust <= 24'd0;
+            period_adjust <= 40'd0;
         end else if (rate_change & rate_low) begin
-            if (period_adjust[23:21] == 3'b000 || period_adjust[23:21] == 3'b111) begin
-                period_adjust <= {period_adjust[21:0], 2'd0};
+            if (period_adjust[39:37] == 3'b000 || period_adjust[39:37] == 3'b111) begin
+                period_adjust <= {period_adjust[37:0], 2'd0};
             end else begin
-                period_adjust <= {period_adjust[23], {23{~period_adjust[23]}}};
+                period_adjust <= {period_adjust[39], {39{~period_adjust[39]}}};
             end
         end else if (rate_change) begin
-            period_adjust <= {{2{period_adjust[23]}}, period_adjust[23:2]};
+            period_adjust <= {{2{period_adjust[39]}}, period_adjust[39:2]};
         end else if (step_apply) begin
             period_adjust <= period_adjust_next;
         end
