@@ -511,7 +511,8 @@ Register map
      - NCO_PERIOD
      - RO
      - core
-     - Bits 28:0, period of the rate in use in 2^-16 ticks, with the loop's correction. It
+     - Bits 28:0, period of the rate in use in 2^-16 ticks, with the whole 2^-16 ticks of the
+       loop's correction P_adj (its 16 fraction bits are not readable). It
        follows a rate change in the next core cycle, while the NCO's base settles for a few
        more cycles on the old period behind the switch time
    * - 0x0140
@@ -519,6 +520,11 @@ Register map
      - RW
      - core
      - Bits 4:0 proportional shift KP, bits 12:8 integral shift KI. Reset KP 20, KI 31.
+       Each word steps the phase by (e * 2^16) >>> KP in 2^-16 ticks and P_adj by
+       (e * 2^16) >>> KI in 2^-32 ticks, so KI 25 or more leaves the period alone. The
+       recommended setting is KP 18 and KI 17 in high-rate mode and KP 16 and KI 15 in
+       low-rate mode (see the Slot Synchronizer Specification, Loop gains). A rate switch
+       leaves the register unchanged.
    * - 0x0144
      - WINDOW_GUARD
      - RW

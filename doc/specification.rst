@@ -368,8 +368,9 @@ NCO
 
 ``symbol_nco`` holds the base time B (28 integer and 16 fraction bits of ticks), the base
 symbol S (16 bits), the codeword position Q of S (0 to 3,779) and the loop's period
-correction P_adj (signed, 24 bits, in 2^-16 ticks). The period in use is P = PERIOD_HI or
-PERIOD_LO plus P_adj.
+correction P_adj (signed, 40 bits, in 2^-32 ticks). The period in use is P = PERIOD_HI or
+PERIOD_LO plus the whole 2^-16 ticks of P_adj (P_adj >>> 16). The 16 bits below hold the
+integral steps, which are far smaller than 2^-16 ticks at every stable KI.
 
 * Anchor. When the synchronized tdc_time_valid first rises, or when abs(now - B_int) exceeds 64
   periods, B_int is set to (now * 1024 - 16 * P_int) with its low 12 bits cleared, its fraction
@@ -536,13 +537,113 @@ register (4), buffer mux (5), metrics (6), maximum (7), weights (8), sums (9, 10
 normalization (11), loop filter (12, 13), NCO update (14). The mappers see the new phase in
 cycle 15, inside the 16-cycle budget.
 
-``loop_filter`` forms, with e extended to 2^-16 ticks as e * 2^16, the phase step
-(e * 2^16) >>> KP and the period step (e * 2^16) >>> KI, both signed arithmetic shifts, and
-passes them to the NCO when CONTROL bit 1 is set. Where a shift exceeds 16, a negative error
-is first biased by one less than the weight that the shift drops, so both steps round toward
-zero. A plain arithmetic shift rounds negative errors away from zero, and at an integral shift
-near 31 every negative error then took one unit off the period. P_adj saturates at its 24-bit
-range.
+``loop_filter`` forms the phase step (e * 2^16) >>> KP in 2^-16 ticks and the period step
+(e * 2^16) >>> KI in 2^-32 ticks, both signed arithmetic shifts, and passes them to the NCO
+when CONTROL bit 1 is set. Where a shift exceeds 16, a negative error is first biased by one
+less than the weight that the shift drops, so both steps round toward zero. A plain arithmetic
+shift rounds negative errors away from zero, and at an integral shift near 31 every negative
+error then took one unit off the period. Since abs(e) is below 512, every period step is 0 at
+KI 25 or more, so KI 31 turns the rate path off. P_adj saturates at its 40-bit range (128
+ticks either way).
+
+Loop gains
+~~~~~~~~~~
+
+We take the loop one codeword at a time. Let theta be the mean phase error of a codeword in
+ticks, positive when the photons fall late. With a decoder sure of each symbol (LLRs of +127
+and -128), a word whose symbol holds a photon in the true slot gives e = +256 or -256 by the
+half-slot of the photon, and any other word gives 0. With a share p of symbols carrying a
+photon and a uniform jitter w ticks wide, the mean of e is K_d * theta for abs(theta) below w/2,
+with K_d = 512 p / w, and 256 p beyond. Over the N = 3,780 words of a codeword the loop then
+
+* moves the phase by g_p * theta, with g_p = N K_d 2^-KP,
+* moves the period by N K_d 2^-(KI + 16) * theta ticks, which changes the drift by
+  g_i * theta ticks a codeword, with g_i = N^2 K_d 2^-(KI + 16).
+
+The words of codeword n reach the NCO from about 0.46 to 1.36 codewords after its end (the
+closure, 1,890 beats to the decoder, then 3,780 words at one a clk_hi cycle), so the mean phase
+of codeword n + 2 is the first to carry them in full. With theta_n the phase error and nu_n the
+drift of codeword n, the loop in its linear range is
+
+* theta_(n+1) = theta_n + nu_n - g_p * theta_(n-1)
+* nu_(n+1) = nu_n - g_i * theta_(n-1)
+
+with the characteristic equation z (z - 1)^2 + g_p (z - 1) + g_i = 0. The table gives the
+largest root magnitude, the factor by which an error decays each codeword, for the stream of
+``make loop_rate`` in high-rate mode: 90% of symbols with a photon and 0.2 slot of jitter, so
+w = 10.24 ticks and K_d = 45 per tick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - KP (g_p)
+     - KI 15
+     - KI 16
+     - KI 17
+     - KI 18
+     - KI 19
+     - KI 20
+   * - 17 (1.30)
+     - 1.17
+     - 1.15
+     - 1.14
+     - 1.14
+     - 1.14
+     - 1.14
+   * - 18 (0.65)
+     - 1.06
+     - 0.88
+     - 0.86
+     - 0.94
+     - 0.97
+     - 0.99
+   * - 19 (0.32)
+     - 1.13
+     - 1.00
+     - 0.89
+     - 0.76
+     - 0.93
+     - 0.97
+   * - 20 (0.16)
+     - 1.17
+     - 1.07
+     - 1.00
+     - 0.95
+     - 0.92
+     - 0.91
+   * - 21 (0.08)
+     - 1.19
+     - 1.09
+     - 1.03
+     - 1.00
+     - 0.98
+     - 0.97
+
+g_i is 0.30 at KI 15 and halves with each step of KI. The loop is stable for KP 18 or more
+with KI at least 16 and at least KP - 2, and KP 17 or less is unstable at any KI. The
+recommended setting in high-rate mode is KP 18 and KI 17. Its error decays by 0.86 a codeword,
+and KI 16 and 18 are stable too. KP 18 is the lowest stable KP, which the pull-in below needs,
+so a stream with twice this K_d needs KP 19 and KI 18. Without the delay the damping would be
+g_p / (2 sqrt(g_i)) = 1.2. The delay lowers it: in the 1 ppm run below the error peaked at
+18.3 ticks and swung to -3.7 before it settled to within 0.3 ticks.
+
+Beyond w/2 the detector saturates. The phase then moves by at most N 256 p 2^-KP ticks a
+codeword (3.3 at KP 18), and the drift changes by at most N^2 256 p 2^-(KI + 16) ticks a
+codeword in each codeword (0.38 at KI 17). A rate offset drifts the phase by 3.9 ticks a
+codeword per ppm in high-rate mode, and the first corrections arrive about 1.5 codewords after
+the stream starts. The recommended setting takes up a step of 1 ppm with the photons 12 ticks
+off on the side that the drift widens, and the phase error peaked 2 ticks short of the point at
+which photons leave their slots. A larger offset must come no faster than about 0.08 ppm a
+codeword: 5 ppm reached over 64 codewords kept every photon. Software therefore sets PERIOD_HI
+or PERIOD_LO within 1 ppm of the stream before it sets CONTROL bit 1. ``make loop_rate`` runs
+these cases on the RTL, at both clk_hi periods.
+
+K_d, and with it both gains, scales with the photon share and inversely with the jitter width
+in ticks, so a stream of other statistics moves KP and KI by the base-2 logarithm of the ratio
+of its K_d to 45. In low-rate mode the slot is four times as many ticks, K_d is a quarter, and
+KP 16 with KI 15 gives the same loop. The 0.45 ns slots of the 125 MHz grade give K_d = 50,
+inside the stable range at KP 18 and KI 17. LOOP_GAINS is not changed by a rate switch, so
+software writes it after each switch.
 
 Histograms
 ----------
