@@ -636,7 +636,8 @@ off on the side that the drift widens, and the phase error peaked 2 ticks short 
 which photons leave their slots. A larger offset must come no faster than about 0.08 ppm a
 codeword: 5 ppm reached over 64 codewords kept every photon. Software therefore sets PERIOD_HI
 or PERIOD_LO within 1 ppm of the stream before it sets CONTROL bit 1. ``make loop_rate`` runs
-these cases on the RTL, at both clk_hi periods.
+these cases on the RTL at both clk_hi periods, and the 1 ppm step in low-rate mode at KP 16
+and KI 15 with the photons 48 ticks off.
 
 K_d, and with it both gains, scales with the photon share and inversely with the jitter width
 in ticks, so a stream of other statistics moves KP and KI by the base-2 logarithm of the ratio

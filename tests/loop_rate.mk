@@ -2,13 +2,14 @@
 # The stream has one photon in the data slot of 90% of symbols with 0.2 slot of uniform jitter, and
 # the decoder answers each codeword at once with the true slot's posterior. At the recommended KP 18
 # and KI 17 the rate offset is a step of 1 ppm from the start, the photons 12 ticks off on the side
-# that the drift widens, or 5 ppm reached over 64 codewords. Every photon must stay in its slot, and
-# the last four codewords must show no standing phase error.
+# that the drift widens, or 5 ppm reached over 64 codewords. One run takes the 1 ppm step in
+# low-rate mode at KP 16 and KI 15, 48 ticks off. Every photon must stay in its slot, and the last
+# four codewords must show no standing phase error.
 LOOP_RATE_DIR = $(VERIFY_DIR)/loop_rate
 LOOP_RATE_BENCH = $(KIT_MODELS) $(DESIGN_FILES) tests/loop_rate_tb.sv --top loop_rate_tb
 LOOP_RATE_STEP = +codewords=30
 LOOP_RATE_RAMP = +ramp_codewords=64 +codewords=88
-LOOP_RATE_LOGS = $(foreach run,step_plus_1 step_minus_1 step_plus_1_8ns ramp_plus_5 ramp_minus_5,$(LOOP_RATE_DIR)/$(run).log)
+LOOP_RATE_LOGS = $(foreach run,step_plus_1 step_minus_1 step_plus_1_8ns step_plus_1_low ramp_plus_5 ramp_minus_5,$(LOOP_RATE_DIR)/$(run).log)
 
 .PHONY: loop_rate loop_rate_bad
 
@@ -16,6 +17,7 @@ loop_rate:
 	$(call simulate,$(LOOP_RATE_DIR)/step_plus_1.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_STEP) +ppm=1 +offset_ticks=12 +seed=1)
 	$(call simulate,$(LOOP_RATE_DIR)/step_minus_1.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_STEP) +ppm=-1 +offset_ticks=-12 +seed=2)
 	$(call simulate,$(LOOP_RATE_DIR)/step_plus_1_8ns.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_STEP) +ppm=1 +offset_ticks=-7 +seed=3 +period_ns=8 +symbol_ps=9000)
+	$(call simulate,$(LOOP_RATE_DIR)/step_plus_1_low.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_STEP) +ppm=1 +offset_ticks=48 +seed=6 +low_rate=1 +kp=16 +ki=15)
 	$(call simulate,$(LOOP_RATE_DIR)/ramp_plus_5.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_RAMP) +ppm=5 +offset_ticks=-2 +seed=4)
 	$(call simulate,$(LOOP_RATE_DIR)/ramp_minus_5.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_RAMP) +ppm=-5 +offset_ticks=9 +seed=5)
 	@grep -H "STANDING PHASE ERROR\|P_ADJ" $(LOOP_RATE_LOGS)

@@ -10,6 +10,8 @@ module loop_rate_tb;
   localparam logic [3:0] STREAM_PIXEL = 15;
 
   // REGISTERS
+  localparam logic [15:0] REG_RATE = 16'h0004;
+  localparam logic [15:0] REG_CLOCK_STATUS = 16'h0008;
   localparam logic [15:0] REG_CONTROL = 16'h0100;
   localparam logic [15:0] REG_STATUS = 16'h0104;
   localparam logic [15:0] REG_ACQ_BIN_TICKS = 16'h0118;
@@ -49,6 +51,7 @@ module loop_rate_tb;
   int  kp = 18;
   int  ki = 17;
   int  seed = 1;
+  bit  low_rate = 0;                                   // clk_lo and 2 ns slots from bring-up
 
   initial begin
     real value;
@@ -62,6 +65,8 @@ module loop_rate_tb;
     void'($value$plusargs("kp=%d", kp));
     void'($value$plusargs("ki=%d", ki));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("low_rate=%d", low_rate));
+    if (low_rate) symbol_ps = 40000.0;
     clk_hi_period = clk_hi_nominal;
     symbol_ticks = symbol_ps / 10000.0 * 1024.0;
     slot_ticks = symbol_ticks / 20.0;
@@ -491,8 +496,11 @@ module loop_rate_tb;
     dec_rst_n = 1;
     hresetn = 1;
     repeat (8) @(posedge hclk);
-    write_reg(REG_PERIOD_HI, 32'($rtoi(symbol_ticks * 65536.0 + 0.5)));
-    write_reg(REG_RECIP_HI, 32'($rtoi(67108864.0 / symbol_ticks + 0.5)));
+    if (low_rate) begin
+      write_reg(REG_RATE, 1);
+      poll_reg(REG_CLOCK_STATUS, 32'h1C, 32'h08, 5000.0, "core clock on clk_lo");
+    end else write_reg(REG_PERIOD_HI, 32'($rtoi(symbol_ticks * 65536.0 + 0.5)));
+    if (!low_rate) write_reg(REG_RECIP_HI, 32'($rtoi(67108864.0 / symbol_ticks + 0.5)));
     write_reg(REG_ACQ_BIN_TICKS, 32'($rtoi(slot_ticks / 64.0 * 256.0 + 0.5)));
     write_reg(REG_CORE_TICKS_HI, 32'($rtoi(clk_hi_nominal * 4096.0 / 10.0 + 0.5)));
     write_reg(REG_LOOP_GAINS, 32'((ki << 8) | kp));
