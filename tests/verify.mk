@@ -25,11 +25,11 @@ CLOCK_SWITCH_SEEDS = 1 2 3
 
 verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan_out_quiet scan_out_trace mapper_proof ring_read \
         detector_wait core_ticks core_ticks_cases bench_grade random_starts access_reset rate_rewrite tdc_restart \
-        extrinsic_reuse dropout_slow_reader
+        extrinsic_reuse dropout_slow_reader loop_rate
 verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad \
                   scan_out_quiet_bad scan_out_trace_bad mapper_proof_bad mapper_read_bad throughput_bad ring_read_bad \
                   detector_wait_bad core_ticks_bad core_ticks_cases_bad bench_grade_bad random_starts_bad bench_bad \
-                  access_reset_bad rate_rewrite_bad tdc_restart_bad extrinsic_reuse_bad dropout_slow_reader_bad
+                  access_reset_bad rate_rewrite_bad tdc_restart_bad extrinsic_reuse_bad dropout_slow_reader_bad loop_rate_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -298,3 +298,4 @@ include tests/dropout_slow_reader.mk
 include tests/access_reset.mk
 include tests/extrinsic_reuse.mk
 include tests/tdc_restart.mk
+include tests/loop_rate.mk
