@@ -31,7 +31,7 @@ from = ["u_event_fifo*.write_gray", "u_event_fifo*.read_gray", "u_tdc_time.count
         "u_decoder_port.dec_dropped_gray", "u_decoder_port.dec_length_errors_gray"]
 gated_by = ["u_event_fifo*.u_*_handshake.request", "u_event_fifo*.u_*_handshake.u_request_sync.second_stage",
             "u_decoder_port.u_*_handshake.request", "u_decoder_port.u_*_handshake.u_request_sync.second_stage"]
-reason = "Gray-coded FIFO pointers, TDC time and decoder error counts, each bit into a two-flop synchronizer; the receiving side's reset handshake clears the synchronizer"
+reason = "Gray-coded FIFO pointers, TDC time and decoder error counts, each bit into a two-flop synchronizer; the receiving side's reset handshake clears the synchronizer. Once valid, TDC time steps by one or two a cycle, so at most two of its Gray bits change together and the core reads it within one count of a true value"
 
 # CROSSINGS: FLAGS, TOGGLES AND HANDSHAKES
 [[crossing]]
