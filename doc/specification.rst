@@ -457,6 +457,15 @@ one symbol closes in a cycle. Pixel offsets only delay an event, so an event's c
 is never earlier than its raw time, and the closure stays safe. Over-age events are dropped at
 the mapper or counted at the ring, never written back into a closed symbol.
 
+When the delayed safe symbol lies 64 or more symbols from O either way, as after the core reset
+or an NCO anchor, the window empties and O restarts one symbol before it. The ring branch's clock
+stops in a dropout and opens again at its end, for a ring access or for a symbol FIFO reset
+handshake. Across the stop
+the safe-symbol pipeline keeps values taken before it, so the first edge after the stop marks
+them invalid, and the first safe symbol taken after it restarts the window in the same way at
+any distance. Closing one symbol a cycle from where the window stopped would leave fresh events
+beyond O + 31 for hundreds of cycles.
+
 Codeword buffers
 ~~~~~~~~~~~~~~~~
 
@@ -629,7 +638,8 @@ into a decoder that holds dec_symbol_ready low keeps the gate open.
 Clearing the dropout bit opens the core gates, ends the discard on the tdc side, which opens
 the ingress write gate, and ends the extrinsic drop, which opens the decoder gate. The writer
 starts at the next codeword position 0. The NCO has followed TDC time throughout, and the FIFOs
-are empty, so no stale event is mapped.
+are empty, so no stale event is mapped. The ring restarts its window on the first safe symbol
+taken after its gate opens (see Closure), so every fresh event falls inside it.
 
 A register access during a dropout first wakes the registers branch, and the access to a
 unit also wakes that unit's branch (see Register port in the Slot Synchronizer Interface).

@@ -29,6 +29,7 @@ module branch_control (
     input  logic       core_ready,
     output logic       ingress_gate_enable,
     output logic       ring_gate_enable,
+    output logic       ring_restart,         // first ring edge after its gate was shut
     output logic       histogram_gate_enable,
     output logic       acquisition_gate_enable,
     output logic       detector_gate_enable,
@@ -204,6 +205,7 @@ module branch_control (
         if (!rst_n) begin
             ingress_gate_enable <= 1'b1;
             ring_gate_enable <= 1'b1;
+            ring_restart <= 1'b0;
             histogram_gate_enable <= 1'b1;
             acquisition_enable_held <= 1'b0;
             detector_gate_enable <= 1'b1;
@@ -212,6 +214,7 @@ module branch_control (
         end else begin
             ingress_gate_enable <= open_next[0];
             ring_gate_enable <= open_next[1];
+            ring_restart <= open_next[1] & ~ring_gate_enable;
             histogram_gate_enable <= open_next[2];
             acquisition_enable_held <= open_next[3];
             detector_gate_enable <= open_next[4];

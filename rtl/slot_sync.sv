@@ -80,6 +80,7 @@ module slot_sync #(
     logic rate_select;
     logic ingress_gate_enable;
     logic ring_gate_enable;
+    logic ring_restart;
     logic histogram_gate_enable;
     logic acquisition_gate_enable;
     logic detector_gate_enable;
@@ -651,6 +652,7 @@ module slot_sync #(
         .base_position         (base_position),
         .recip                 (recip),
         .base_valid            (base_valid),
+        .restart               (ring_restart),
         .prior_valid           (prior_valid),
         .prior_until           (prior_until),
         .prior_base            (prior_base),
@@ -996,6 +998,7 @@ module slot_sync #(
         .core_ready              (core_ready),
         .ingress_gate_enable     (ingress_gate_enable),
         .ring_gate_enable        (ring_gate_enable),
+        .ring_restart            (ring_restart),
         .histogram_gate_enable   (histogram_gate_enable),
         .acquisition_gate_enable (acquisition_gate_enable),
         .detector_gate_enable    (detector_gate_enable),

@@ -20,6 +20,7 @@ module symbol_ring (
     input  logic [11:0]           base_position,
     input  logic [17:0]           recip,
     input  logic                  base_valid,
+    input  logic                  restart,          // first edge after the branch clock stopped
     input  logic                  prior_valid,      // old-rate mapping for times before a switch
     input  logic [27:0]           prior_until,
     input  logic [27:0]           prior_base,
@@ -103,6 +104,10 @@ module symbol_ring (
     logic [15:0]              safe_symbol;
     logic [25:0]              unused_product_bits;
 
+    // Across a stop of the branch clock every stage after the head sample keeps values taken before
+    // it, which the safe stage would join with the live base. The first edge after the stop marks
+    // them invalid, so the first safe symbol after a restart is taken wholly after it.
+
     // HEAD SAMPLE
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -131,7 +136,7 @@ module symbol_ring (
             pair_valid <= 1'b0;
             pair_earliest <= '{default: '0};
         end else begin
-            pair_valid <= sample_valid;
+            pair_valid <= sample_valid & ~restart;
             pair_earliest[0] <= earlier(candidate[0], candidate[1]);
             pair_earliest[1] <= earlier(candidate[2], candidate[3]);
         end
@@ -154,7 +159,7 @@ module symbol_ring (
             safe_base_symbol <= 16'd0;
             safe_recip <= 18'd0;
         end else begin
-            safe_valid <= pair_valid & base_valid;
+            safe_valid <= pair_valid & base_valid & ~restart;
             safe_time <= safe_earliest;
             safe_base <= safe_use_prior ? prior_base : base_time;
             safe_base_symbol <= safe_use_prior ? prior_symbol : base_symbol;
@@ -183,7 +188,7 @@ module symbol_ring (
             distance_symbol <= 16'd0;
             distance_recip <= 18'd0;
         end else begin
-            distance_valid <= safe_valid;
+            distance_valid <= safe_valid & ~restart;
             safe_distance <= safe_lead_limited;
             distance_symbol <= safe_base_symbol;
             distance_recip <= safe_recip;
@@ -196,7 +201,7 @@ module symbol_ring (
             safe_partial <= '{default: '0};
             partial_symbol <= 16'd0;
         end else begin
-            partial_valid <= distance_valid;
+            partial_valid <= distance_valid & ~restart;
             for (int i = 0; i < 3; i++) begin
                 safe_partial[i] <= safe_distance * $signed({1'b0, distance_recip[6*i +: 6]});
             end
@@ -213,7 +218,7 @@ module symbol_ring (
             safe_offset <= 10'd0;
             offset_symbol <= 16'd0;
         end else begin
-            offset_valid <= partial_valid;
+            offset_valid <= partial_valid & ~restart;
             safe_offset <= safe_product[35:26];
             offset_symbol <= partial_symbol;
         end
@@ -224,7 +229,7 @@ module symbol_ring (
             symbol_valid <= 1'b0;
             safe_symbol <= 16'd0;
         end else begin
-            symbol_valid <= offset_valid & base_valid;
+            symbol_valid <= offset_valid & base_valid & ~restart;
             safe_symbol <= offset_symbol + {{6{safe_offset[9]}}, safe_offset};
         end
     end
@@ -319,21 +324,28 @@ module symbol_ring (
     // CLOSURE AND RESYNCHRONIZATION
     // The close and resync flops are the last of the eight stages after the head sample, so a closure
     // uses a safe symbol eight cycles old. The lag is that of the next cycle's oldest open symbol.
-    // A lag beyond 63 symbols either way (start-up, anchor, dropout) restarts the window just behind
-    // the safe symbol.
+    // A lag beyond 63 symbols either way (start-up, anchor) restarts the window just behind the safe
+    // symbol, and so does the first safe symbol after the branch clock has stopped. Closing one symbol
+    // a cycle from the place of the stop would leave fresh events beyond the window for hundreds of
+    // cycles.
+    logic restart_pending;
+
     assign lag_next = safe_symbol - window_oldest - {15'd0, close};
-    assign close_next = symbol_valid & ~resync & (lag_next >= 16'd2) & (lag_next < 16'd64);
-    assign resync_next = symbol_valid & ~resync & (lag_next[15:6] != 10'd0) & (lag_next[15:6] != 10'h3ff);
+    assign close_next = symbol_valid & ~resync & ~restart_pending & (lag_next >= 16'd2) & (lag_next < 16'd64);
+    assign resync_next = symbol_valid & ~resync
+                       & (restart_pending | ((lag_next[15:6] != 10'd0) & (lag_next[15:6] != 10'h3ff)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             close <= 1'b0;
             resync <= 1'b0;
             resync_symbol <= 16'd0;
+            restart_pending <= 1'b0;
         end else begin
             close <= close_next;
             resync <= resync_next;
             resync_symbol <= safe_symbol - 16'd1;
+            restart_pending <= restart | (restart_pending & ~resync_next);
         end
     end
 
