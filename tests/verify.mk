@@ -291,3 +291,4 @@ comma := ,
 bench_test:
 	$(call simulate,$(BENCH_TEST_LOG),BENCH PASS,$(BENCH_SIMULATION) --top slot_sync_tb +test=$(TEST) +seed=$(SEED) $(if $(PERIOD_NS),+period_ns=$(PERIOD_NS)))
 	@grep -H "^FIGURE\|^BENCH" $(BENCH_TEST_LOG)
+include tests/ring_restart.mk
