@@ -460,11 +460,12 @@ the mapper or counted at the ring, never written back into a closed symbol.
 When the delayed safe symbol lies 64 or more symbols from O either way, as after the core reset
 or an NCO anchor, the window empties and O restarts one symbol before it. The ring branch's clock
 stops in a dropout and opens again at its end, for a ring access or for a symbol FIFO reset
-handshake. Across the stop
-the safe-symbol pipeline keeps values taken before it, so the first edge after the stop marks
-them invalid, and the first safe symbol taken after it restarts the window in the same way at
-any distance. Closing one symbol a cycle from where the window stopped would leave fresh events
-beyond O + 31 for hundreds of cycles.
+handshake. Across the stop the safe-symbol pipeline keeps values taken before it, so the first
+edge after the stop marks them invalid, and the first safe symbol taken after it restarts the
+window in the same way at any distance. It does so in the cycle in which that safe symbol
+arrives, with no resync cycle, because at low rate the first fresh events after a dropout reach
+the window check one cycle later. Closing one symbol a cycle from where the window stopped would
+leave fresh events beyond O + 31 for hundreds of cycles.
 
 Codeword buffers
 ~~~~~~~~~~~~~~~~

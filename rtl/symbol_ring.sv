@@ -325,15 +325,22 @@ module symbol_ring (
     // The close and resync flops are the last of the eight stages after the head sample, so a closure
     // uses a safe symbol eight cycles old. The lag is that of the next cycle's oldest open symbol.
     // A lag beyond 63 symbols either way (start-up, anchor) restarts the window just behind the safe
-    // symbol, and so does the first safe symbol after the branch clock has stopped. Closing one symbol
-    // a cycle from the place of the stop would leave fresh events beyond the window for hundreds of
-    // cycles.
-    logic restart_pending;
+    // symbol, and so does the first safe symbol after the branch clock has stopped, at any lag.
+    // Closing one symbol a cycle from the place of the stop would leave fresh events beyond the
+    // window for hundreds of cycles.
+    // The restart after a stop moves the window at once, without the resync flop, because the
+    // first fresh events can reach the event stage one cycle later, and an event there in a resync
+    // cycle is lost.
+    logic        restart_pending;
+    logic        restart_window;
+    logic [15:0] behind_safe;
 
     assign lag_next = safe_symbol - window_oldest - {15'd0, close};
     assign close_next = symbol_valid & ~resync & ~restart_pending & (lag_next >= 16'd2) & (lag_next < 16'd64);
-    assign resync_next = symbol_valid & ~resync
-                       & (restart_pending | ((lag_next[15:6] != 10'd0) & (lag_next[15:6] != 10'h3ff)));
+    assign resync_next = symbol_valid & ~resync & ~restart_pending
+                       & (lag_next[15:6] != 10'd0) & (lag_next[15:6] != 10'h3ff);
+    assign restart_window = symbol_valid & restart_pending;
+    assign behind_safe = safe_symbol - 16'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -344,8 +351,8 @@ module symbol_ring (
         end else begin
             close <= close_next;
             resync <= resync_next;
-            resync_symbol <= safe_symbol - 16'd1;
-            restart_pending <= restart | (restart_pending & ~resync_next);
+            resync_symbol <= behind_safe;
+            restart_pending <= restart | (restart_pending & ~symbol_valid);
         end
     end
 
@@ -354,6 +361,8 @@ module symbol_ring (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window_oldest <= 16'd0;
+        end else if (restart_window) begin
+            window_oldest <= behind_safe;
         end else if (resync) begin
             window_oldest <= resync_symbol;
         end else if (close) begin
@@ -388,7 +397,7 @@ module symbol_ring (
             window_codes <= '0;
         end else begin
             for (int r = 0; r < WINDOW_SYMBOLS; r++) begin
-                if (resync || (close && oldest_row == WINDOW_BITS'(r))) begin
+                if (resync || restart_window || (close && oldest_row == WINDOW_BITS'(r))) begin
                     window_codes[r] <= '0;
                 end else begin
                     window_codes[r] <= window_next[r];

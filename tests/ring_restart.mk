@@ -26,8 +26,8 @@ ring_restart:
 ring_restart_bad:
 	@mkdir -p $(dir $(RING_RESTART_STALE))
 	sed -f tests/cases/ring_restart_stale.sed rtl/symbol_ring.sv > $(RING_RESTART_STALE)
-	@test $$(diff rtl/symbol_ring.sv $(RING_RESTART_STALE) | grep -c "^>") -eq 8 \
-	  || { echo "tests/cases/ring_restart_stale.sed did not restore the eight lines"; exit 1; }
+	@test $$(diff rtl/symbol_ring.sv $(RING_RESTART_STALE) | grep -c "^>") -eq 9 \
+	  || { echo "tests/cases/ring_restart_stale.sed did not restore the nine lines"; exit 1; }
 	$(foreach run,$(RING_RESTART_RUNS),$(call simulate_bad,$(call ring_restart_log,bad_,$(run)),ERROR RING_LATE,$(call ring_restart_arguments,$(subst rtl/symbol_ring.sv,$(RING_RESTART_STALE),$(DESIGN_FILES)),$(run))))
 	@grep -h "ERROR RING_LATE" $(foreach run,$(RING_RESTART_RUNS),$(call ring_restart_log,bad_,$(run)))
 	@for log in $(foreach run,$(RING_RESTART_RUNS),$(call ring_restart_log,bad_,$(run))); do \

@@ -428,6 +428,27 @@ module ring_restart_tb;
       ring_open_again = $realtime;
   end
 
+  // RING EVENT PROBE
+  // The window restarts on the first safe symbol after the stop, and an event that reached the
+  // ring before that would be judged against the window of before the stop. From the stream's start
+  // every event that enters the window check must be placed or counted late in the next cycle.
+  bit         watch_events = 0;
+  logic [3:0] checked_events = 0;
+  longint     events_unplaced = 0;
+
+  always @(posedge dut.u_symbol_ring.clk) begin
+    if (core_rst_n && watch_events) begin
+      if (dut.u_symbol_ring.restart_pending === 1'b1 && dut.u_symbol_ring.event_valid !== 4'd0)
+        fail("an event reached the ring before its window restarted");
+      for (int n = 0; n < LANES; n++)
+        if (checked_events[n] && dut.u_symbol_ring.place_valid[n] !== 1'b1 && dut.u_symbol_ring.place_late[n] !== 1'b1) begin
+          events_unplaced++;
+          fail($sformatf("lane %0d: an event was neither placed in the window nor counted late", n));
+        end
+    end
+    checked_events = dut.u_symbol_ring.event_valid;
+  end
+
   // STEPS
   task automatic bring_up();
     coarse_origin = longint'(mix(seed, 1, 2) % 200000);
@@ -599,6 +620,7 @@ module ring_restart_tb;
     front_end_on = 1;
     lay_grid();
     start_stream();
+    watch_events = 1;
     #(rate_is_low ? 20000.0 : 5000.0);
     read_reg(REG_RING_LATE, data);
     note($sformatf("RING_LATE %0d before the dropouts", data[15:0]));
