@@ -150,7 +150,7 @@ module extrinsic_reuse_tb;
     .head_valid (4'd0), .head_coarse ('0), .now (now), .now_valid (core_rst_n), .window_guard (8'd8),
     .base_time (base_time), .base_symbol (base_symbol), .base_position (base_position), .recip (recip),
     .base_valid (base_valid), .prior_valid (1'b0), .prior_until (28'd0), .prior_base (28'd0),
-    .prior_symbol (16'd0), .prior_recip (18'd0), .abandon (1'b0),
+    .prior_symbol (16'd0), .prior_recip (18'd0), .abandon (1'b0), .restart (1'b0),
     .stream_valid (stream_valid), .stream_ready (stream_ready), .stream_data (stream_data),
     .stream_last (stream_last), .stream_buffer (stream_buffer),
     .detector_read_valid (detector_read_valid), .detector_read_buffer (detector_read_buffer),
