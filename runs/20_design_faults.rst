@@ -1,0 +1,75 @@
+Design faults and the new layout
+================================
+
+Eight faults were found at the ports of release 1.2 with the register address change, each with
+inputs that the Slot Synchronizer Interface and Specification allow. All of them are mended in one
+change of the RTL, which also takes the register address change into the RTL itself, and the
+layout is built anew by the flow from that RTL. The metal-only ECO of runs/19 is no longer
+needed, and eco/ keeps it as it ran at e70d608.
+
+Each mend has a bench of its own that fails on the RTL as it stood (a sed or patch in
+tests/cases/ puts the old code back in a copy) and passes after the mend. The runs below are from
+the working tree of the merge commits, at clk_hi 9.009 ns unless stated.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Bench, before / after
+   * - A register access that meets core_rst_n ends OKAY, a read with 0
+     - The register file cleared the acknowledge toggle and read data with the core reset, and a
+       cleared toggle equal to the request passed as an answer.
+     - The toggle and read data have no reset. After each release the toggle is first set equal
+       to the synchronized request without an access.
+     - ``make access_reset``: 40 of 80 unanswered accesses ended OKAY and 82 of 84 answered reads
+       returned 0 / all 80 ERROR, every answered read OKAY with 2000 (9.009 and 8.0 ns)
+   * - A RATE write during a rate switch, or just after it, moves the NCO's grid
+     - CLOCK_STATUS bit 4 fell when the clock chains had changed, before the NCO's rebase ended,
+       and the core took a new rate during the rebase.
+     - The NCO reports the rate its grid has settled on. Bit 4 holds until that crosses to hclk,
+       and the core takes no new rate before it.
+     - ``make rate_rewrite``, 44 switch pairs: 14 off the grid by 36 to 5,104 cycles, RING_LATE
+       604 / none off the grid, RING_LATE 0 (9.009 and 8.0 ns)
+   * - After tdc_rst_n an old first event sets TDC time behind the photons for good
+     - TDC time was loaded from the first event taken and never moved, so it trailed by that
+       event's age.
+     - For 8 cycles after the load, while TDC time is still invalid, the count jumps to the latest
+       coarse time taken. After that it catches up one extra count a cycle and never moves back.
+     - ``make tdc_restart``: RING_LATE 10,818, every event lost (held run) / RING_LATE 3, no event
+       lost
+   * - Extrinsic words for a reused buffer steer the loop with another codeword
+     - The decoder port kept the last four tags while the ring has three buffers.
+     - One tag a buffer, set by the codeword's last beat and cleared by the next codeword's first.
+     - ``make extrinsic_reuse``: 40 of 40 words used / 40 dropped and counted
+   * - Low rate: the documented decoder turnaround loses extrinsics
+     - The detector could read a buffer only while it was held, and the writer took it back
+       before a 160 us turnaround had been read.
+     - In low-rate mode a held buffer that the writer takes back stays readable ahead of the
+       writer.
+     - ``make extrinsic_reuse``, two codewords at 25 Mbeat/s and 160 us: 2,236 of 7,560 words
+       dropped / none
+   * - After the ring branch's clock has stopped, the ring drops fresh photons
+     - The safe-symbol pipeline held values from before the stop, which placed the window up to
+       128 symbols behind, and a smaller lag was closed only one symbol at a time.
+     - The pipeline is marked invalid at the first edge after the stop, and the first fresh safe
+       symbol restarts the window at any distance.
+     - ``make ring_restart``: RING_LATE about 750 a dropout at full load, up to 183 photons
+       missing / RING_LATE 0, none missing
+   * - A dropout with a decoder at its lowest rate never takes effect
+     - The abandon lasted one cycle, so the writer started a codeword at every later position 0.
+     - The abandon holds from the core's dropout request until the dropout ends or is cleared.
+     - ``make dropout_slow_reader``: STATUS bit 0 still low at the bound, codewords written 73 to
+       450 us after the request streamed / bit 0 within the bound, only complete codewords
+       streamed (high and low rate)
+   * - The loop's rate path has no usable setting
+     - The period step was kept in 2^-16 ticks and applied for every word, so the smallest step
+       gave an integral gain about 50 times the proportional one, and larger KI gave none.
+     - P_adj has 16 more fraction bits (2^-32 ticks), and the step (e x 2^16) >>> KI is in those
+       units. KP 18 and KI 17 hold a 1 ppm step at high rate, KP 16 and KI 15 at low rate.
+     - ``make loop_rate``: at KI 17, 24 and 25 on the old path photons leave their slots / every
+       photon in its slot, standing phase error under 0.25 tick, P_adj within 4% of the offset
