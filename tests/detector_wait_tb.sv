@@ -9,7 +9,7 @@ module detector_wait_tb;
   localparam logic [3:0] TRAFFIC_PIXEL = 15;
   localparam int FRONT_END_LATENCY = 3;
   localparam int KP = 31;                  // no phase step for any error
-  localparam int KI = 16;                  // one period step of 2^-16 ticks per unit of error
+  localparam int KI = 0;                   // one period step of 2^-16 ticks per unit of error
 
   // SETTINGS
   real   clk_hi_period = 9.009;
@@ -277,7 +277,7 @@ module detector_wait_tb;
     if (int'(word.tag) == held_tag && position < CODEWORD_SYMBOLS) begin
       int error;
       error = detector_error(codeword_codes[held_tag][position], word.data);
-      period_expected += loop_period_step(error, KI);
+      period_expected += error;            // (error x 2^16) >>> KI in 2^-32 ticks
       words_used++;
       if (error != 0) errors_nonzero++;
     end else begin
