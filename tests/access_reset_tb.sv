@@ -103,7 +103,10 @@ module access_reset_tb;
 
   task automatic finish_bench();
     #(1.0);
-    if (errors == 0) $display("ACCESS RESET PASS");
+    if (errors == 0) begin
+      $display("ACCESS RESET PASS");
+      $display("BENCH PASS");
+    end
     else begin
       $display("%0d errors", errors);
       $error("ACCESS RESET FAIL");

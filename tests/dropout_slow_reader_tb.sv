@@ -128,7 +128,10 @@ module dropout_slow_reader_tb;
 
   task automatic finish_bench();
     #(1.0);
-    if (errors == 0) $display("DROPOUT SLOW READER PASS");
+    if (errors == 0) begin
+      $display("DROPOUT SLOW READER PASS");
+      $display("BENCH PASS");
+    end
     else begin
       $display("%0d errors", errors);
       $error("DROPOUT SLOW READER FAIL");

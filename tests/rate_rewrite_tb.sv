@@ -157,7 +157,10 @@ module rate_rewrite_tb;
 
   task automatic finish_bench();
     #(1.0);
-    if (errors == 0) $display("RATE REWRITE PASS");
+    if (errors == 0) begin
+      $display("RATE REWRITE PASS");
+      $display("BENCH PASS");
+    end
     else begin
       $display("%0d errors", errors);
       $error("RATE REWRITE FAIL");

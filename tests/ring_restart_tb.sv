@@ -156,7 +156,10 @@ module ring_restart_tb;
 
   task automatic finish_bench();
     #(1.0);
-    if (errors == 0) $display("RING RESTART PASS");
+    if (errors == 0) begin
+      $display("RING RESTART PASS");
+      $display("BENCH PASS");
+    end
     else begin
       $display("%0d errors", errors);
       $error("RING RESTART FAIL");
