@@ -25,6 +25,8 @@ module tdc_restart_tb;
   // SETTINGS
   // held: every lane offers an event in every cycle with a latency of 3 and keeps it offered
   //   through a tdc_rst_n of reset_ns in mid-traffic.
+  // long_hold: as held with a tdc_rst_n of 5 us, so that the first events taken are over 500
+  //   cycles old and the fresh ones after them lead the count by more than 255 cycles.
   // idle: the lanes are idle before the tdc_rst_n, one lane offers an event during its handshake
   //   that is idle_age cycles old when it is taken, and traffic follows.
   // spread: after power-up and after a tdc_rst_n the first event of every lane has a latency of 8,
@@ -51,6 +53,7 @@ module tdc_restart_tb;
     void'($value$plusargs("dropout=%d", in_dropout));
     void'($value$plusargs("share=%d", lane_share));
     if ($value$plusargs("period_ns=%f", value)) clk_hi_period = value;
+    if (run == "long_hold" && !$test$plusargs("reset_ns=")) reset_ns = 5000.0;
     symbol_ticks = symbol_ps / 10000.0 * 1024.0;
   end
 
@@ -138,10 +141,13 @@ module tdc_restart_tb;
 
   task automatic finish_bench();
     #(1.0);
-    if (errors == 0) $display("TDC RESTART PASS");
-    else begin
+    if (errors == 0) begin
+      $display("TDC RESTART PASS");
+      $display("BENCH PASS");
+    end else begin
       $display("%0d errors", errors);
-      $error("TDC RESTART FAIL");
+      $display("TDC RESTART FAIL");
+      $error("BENCH FAIL");
     end
     $finish;
   endtask
@@ -227,6 +233,85 @@ module tdc_restart_tb;
       fail($sformatf("%s: 0x%04h read 0x%08h within %0.0f ns", what, address, data, timeout_ns));
   endtask
 
+  // TDC TIME COUNT
+  // The bench follows the count from the events taken at the port and compares it with the
+  // ingress count in every cycle after the load. A lead above 255 cycles moves the count by
+  // exactly 256 in a settling cycle, and no port shows that step when later events close the rest
+  // of the lead before TDC time is valid.
+  logic [17:0] count_seen = 0;
+  bit          model_loaded = 0;
+  int          model_settle = 0;
+  logic [17:0] model_count = 0;
+  logic [7:0]  model_owed = 0;
+  bit          pending[LANES];
+  logic [17:0] pending_coarse[LANES];
+  longint      count_checks = 0;
+  int          saturated_leads = 0;
+  longint      count_misses = 0;
+
+  initial foreach (pending[n]) pending[n] = 0;
+
+  always @(negedge tdc_clk) count_seen = dut.u_tdc_time.count;
+
+  function automatic void follow_count();
+    logic [17:0] reference;
+    logic [7:0]  wanted;
+    logic [7:0]  step;
+    bit          any_taken;
+    bit          settled;
+    if (tdc_rst_n !== 1'b1) begin
+      model_loaded = 0;
+      model_settle = 0;
+      model_owed = 0;
+      foreach (pending[n]) pending[n] = 0;
+      return;
+    end
+
+    if (model_loaded) begin
+      count_checks++;
+      if (count_seen !== model_count) begin
+        count_misses++;
+        // Only the first misses are counted as errors, so that the reset's other errors still show.
+        if (count_misses <= 10) fail($sformatf("TDC time count %0d, the rule gives %0d (%0s)", count_seen, model_count,
+                  model_settle < 8 ? $sformatf("settling cycle %0d of 8", model_settle + 1) : "settled"));
+        model_count = count_seen;
+      end
+    end
+
+    any_taken = 0;
+    reference = model_count;
+    for (int n = LANES - 1; n >= 0; n--) begin
+      if (pending[n]) begin
+        any_taken = 1;
+        if (!model_loaded) reference = pending_coarse[n];
+      end
+    end
+    if (!model_loaded && !any_taken) return;
+
+    // leads of the events taken last cycle
+    wanted = model_owed;
+    foreach (pending[n]) begin
+      logic [17:0] lead;
+      logic [7:0]  lane_lead;
+      if (!pending[n]) continue;
+      lead = pending_coarse[n] - reference;
+      if (lead[17]) lane_lead = 0;
+      else if (lead > 18'd255) begin
+        lane_lead = 8'd255;
+        saturated_leads++;
+      end else lane_lead = lead[7:0];
+      if (lane_lead > wanted) wanted = lane_lead;
+      pending[n] = 0;
+    end
+
+    settled = model_settle == 8;
+    step = settled ? 8'(wanted != 0) : wanted;
+    model_count = reference + 18'(step) + 18'd1;
+    model_owed = wanted - step;
+    if (model_loaded && !settled) model_settle++;
+    model_loaded = 1;
+  endfunction
+
   // FRONT END
   // Each lane offers at most one event at a time and holds it, valid and data, while tdc_ready is
   // low. A new event gets a latency from the plan of the run, and is left out where its coarse time
@@ -288,10 +373,13 @@ module tdc_restart_tb;
   always @(posedge tdc_clk) begin
     tdc_cycle++;
     if (tdc_cycle == 1) cycle_zero_time = $realtime - tdc_period;
+    follow_count();
 
     for (int n = 0; n < LANES; n++) begin
       if (tdc_valid[n] === 1'b1 && tdc_ready[n] === 1'b1) begin
         taken_event_t item;
+        pending[n] = 1;
+        pending_coarse[n] = slot_data[n][27:10];
         if (!tdc_rst_n) fail($sformatf("event taken on lane %0d during tdc_rst_n", n));
         if (watch_first) begin
           int age;
@@ -532,6 +620,7 @@ module tdc_restart_tb;
     watch_first = 1;
     firsts_seen = 0;
     oldest_first = 0;
+    saturated_leads = 0;
     if (run == "spread") begin
       fork
         restart_front_end();
@@ -560,6 +649,10 @@ module tdc_restart_tb;
     end
     note($sformatf("tdc_rst_n: first events taken up to %0d cycles after their coarse time", oldest_first));
     judge(in_dropout ? "tdc_rst_n in a dropout" : "tdc_rst_n", ring_before, lane_before);
+    note($sformatf("TDC time count followed by the rule over %0d cycles, %0d leads above 255 cycles, %0d cycles off the rule",
+                   count_checks, saturated_leads, count_misses));
+    if (count_checks == 0) fail("TDC time count never compared");
+    if (run == "long_hold" && saturated_leads == 0) fail("long_hold: no lead above 255 cycles to check");
     finish_bench();
   end
 
