@@ -4,12 +4,15 @@
 # and KI 17 the rate offset is a step of 1 ppm from the start, the photons 12 ticks off on the side
 # that the drift widens, or 5 ppm reached over 64 codewords. One run takes the 1 ppm step in
 # low-rate mode at KP 16 and KI 15, 48 ticks off. Every photon must stay in its slot, and the last
-# four codewords must show no standing phase error.
+# four codewords must show no standing phase error. The limit runs drive P_adj at KI 0 to each of
+# its limits and across rate switches there, and NCO_PERIOD must read the exact words.
 LOOP_RATE_DIR = $(VERIFY_DIR)/loop_rate
 LOOP_RATE_BENCH = $(KIT_MODELS) $(DESIGN_FILES) tests/loop_rate_tb.sv --top loop_rate_tb
 LOOP_RATE_STEP = +codewords=30
 LOOP_RATE_RAMP = +ramp_codewords=64 +codewords=88
+LOOP_RATE_LIMIT = +test=limit +seed=1
 LOOP_RATE_LOGS = $(foreach run,step_plus_1 step_minus_1 step_plus_1_8ns step_plus_1_low ramp_plus_5 ramp_minus_5,$(LOOP_RATE_DIR)/$(run).log)
+LOOP_RATE_LIMIT_LOGS = $(LOOP_RATE_DIR)/limit.log $(LOOP_RATE_DIR)/limit_8ns.log
 
 .PHONY: loop_rate loop_rate_bad
 
@@ -20,12 +23,19 @@ loop_rate:
 	$(call simulate,$(LOOP_RATE_DIR)/step_plus_1_low.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_STEP) +ppm=1 +offset_ticks=48 +seed=6 +low_rate=1 +kp=16 +ki=15)
 	$(call simulate,$(LOOP_RATE_DIR)/ramp_plus_5.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_RAMP) +ppm=5 +offset_ticks=-2 +seed=4)
 	$(call simulate,$(LOOP_RATE_DIR)/ramp_minus_5.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_RAMP) +ppm=-5 +offset_ticks=9 +seed=5)
+	$(call simulate,$(LOOP_RATE_DIR)/limit.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_LIMIT))
+	$(call simulate,$(LOOP_RATE_DIR)/limit_8ns.log,LOOP RATE PASS,$(LOOP_RATE_BENCH) $(LOOP_RATE_LIMIT) +symbol_ps=9000 +period_ns=8)
 	@grep -H "STANDING PHASE ERROR\|P_ADJ" $(LOOP_RATE_LOGS)
+	@grep -H "NCO_PERIOD" $(LOOP_RATE_LIMIT_LOGS)
 
 # The bad case puts back the period correction in whole 2^-16 ticks, so that the same step is 2^16
 # times larger. At KI 24, the smallest step that is not zero, the rate runs away within a few
 # codewords; at KI 25 every step is zero and the first-order loop falls behind 1 ppm.
 LOOP_RATE_OLD = $(LOOP_RATE_DIR)/bad/symbol_nco.sv
+
+# The second bad case sets bit 33 of the negative limit as it is taken, 2 ticks short of it, so the
+# limit run must find NCO_PERIOD off the limit in low-rate mode.
+LOOP_RATE_MIN = $(LOOP_RATE_DIR)/bad_min/symbol_nco.sv
 
 loop_rate_bad:
 	@mkdir -p $(dir $(LOOP_RATE_OLD))
@@ -37,5 +47,12 @@ loop_rate_bad:
 	@for run in ki_17 ki_24 ki_25; do \
 	  grep -q "ERROR codeword .* have a code outside their slot" $(LOOP_RATE_DIR)/bad_$$run.log \
 	    || { echo "KI $$run on whole 2^-16 ticks kept every photon in its slot"; exit 1; }; done
-	@grep -H "STANDING PHASE ERROR\|P_ADJ" $(LOOP_RATE_DIR)/bad_*.log
+	@grep -H "STANDING PHASE ERROR\|P_ADJ" $(LOOP_RATE_DIR)/bad_ki_*.log
+	@mkdir -p $(dir $(LOOP_RATE_MIN))
+	sed -f tests/cases/loop_rate_adjust_min.sed rtl/symbol_nco.sv > $(LOOP_RATE_MIN)
+	@! cmp -s rtl/symbol_nco.sv $(LOOP_RATE_MIN) || { echo "tests/cases/loop_rate_adjust_min.sed changed nothing"; exit 1; }
+	$(call simulate_bad,$(LOOP_RATE_DIR)/bad_limit_min.log,LOOP RATE FAIL,$(subst rtl/symbol_nco.sv,$(LOOP_RATE_MIN),$(LOOP_RATE_BENCH)) $(LOOP_RATE_LIMIT))
+	@grep -q "ERROR NCO_PERIOD .* at -128 ticks, expected" $(LOOP_RATE_DIR)/bad_limit_min.log \
+	  || { echo "the negative limit with bit 33 set read as the limit"; exit 1; }
+	@grep -H "NCO_PERIOD" $(LOOP_RATE_DIR)/bad_limit_min.log
 	@echo "LOOP RATE BAD CASE FAILED AS IT MUST"

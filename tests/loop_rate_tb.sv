@@ -16,6 +16,7 @@ module loop_rate_tb;
   localparam logic [15:0] REG_STATUS = 16'h0104;
   localparam logic [15:0] REG_ACQ_BIN_TICKS = 16'h0118;
   localparam logic [15:0] REG_PERIOD_HI = 16'h0120;
+  localparam logic [15:0] REG_PERIOD_LO = 16'h0124;
   localparam logic [15:0] REG_RECIP_HI = 16'h0128;
   localparam logic [15:0] REG_NCO_TIME = 16'h0134;
   localparam logic [15:0] REG_NCO_SYMBOL = 16'h0138;
@@ -52,9 +53,19 @@ module loop_rate_tb;
   int  ki = 17;
   int  seed = 1;
   bit  low_rate = 0;                                   // clk_lo and 2 ns slots from bring-up
+  string test = "rate";                                // rate, or limit (LIMIT RUN below)
+  int  photons = 1;                                    // photons of a symbol that has any: 1, 2 or 4
 
   initial begin
     real value;
+    void'($value$plusargs("test=%s", test));
+    if (test == "limit") begin
+      kp = 31;
+      ki = 0;
+      photons = 4;
+      codewords = 70;
+    end
+    void'($value$plusargs("photons=%d", photons));
     if ($value$plusargs("period_ns=%f", value)) clk_hi_nominal = value;
     if ($value$plusargs("symbol_ps=%f", value)) symbol_ps = value;
     if ($value$plusargs("ppm=%f", value)) ppm = value;
@@ -161,10 +172,13 @@ module loop_rate_tb;
 
   task automatic finish_bench();
     #(1.0);
-    if (errors == 0) $display("LOOP RATE PASS");
-    else begin
+    if (errors == 0) begin
+      $display("LOOP RATE PASS");
+      $display("BENCH PASS");
+    end else begin
       $display("%0d errors", errors);
-      $error("LOOP RATE FAIL");
+      $display("LOOP RATE FAIL");
+      $error("BENCH FAIL");
     end
     $finish;
   endtask
@@ -269,6 +283,7 @@ module loop_rate_tb;
   bit     photon_sent[longint];
   longint photon_ticks[$];
   longint photons_offered = 0;
+  longint photons_dropped = 0;
 
   bit          slot_active[LANES];
   logic [31:0] slot_data[LANES];
@@ -294,10 +309,13 @@ module loop_rate_tb;
     return done >= 1.0 ? ppm : ppm * done;
   endfunction
 
-  function automatic real photon_time(longint symbol);
+  // With several photons a symbol, photon m lies in data slot value % (16 / photons) + m * (16 / photons).
+  function automatic real photon_time(longint symbol, int photon);
     real jitter;
-    jitter = (real'(mix(symbol, 29, 7) % 1000000) / 1000000.0 - 0.5) * JITTER_SLOTS * slot_ticks;
-    return symbol_start[symbol] + (real'(symbol_value(symbol)) + 0.5) * slot_ticks + offset_ticks + jitter;
+    int slot;
+    jitter = (real'(mix(symbol, 29 + photon, 7) % 1000000) / 1000000.0 - 0.5) * JITTER_SLOTS * slot_ticks;
+    slot = photons == 1 ? symbol_value(symbol) : symbol_value(symbol) % (16 / photons) + photon * (16 / photons);
+    return symbol_start[symbol] + (real'(slot) + 0.5) * slot_ticks + offset_ticks + jitter;
   endfunction
 
   always @(posedge tdc_clk) begin
@@ -312,9 +330,9 @@ module loop_rate_tb;
     while (stream_on && next_start < real'(cycle_start + 1024)) begin
       symbol_start[next_symbol] = next_start;
       if (mix(next_symbol, 11, 13) % 1000 < PHOTON_SHARE) begin
-        photon_ticks.push_back(longint'($floor(photon_time(next_symbol))));
+        for (int m = 0; m < photons; m++) photon_ticks.push_back(longint'($floor(photon_time(next_symbol, m))));
         photon_sent[next_symbol] = 1;
-        photons_offered++;
+        photons_offered += photons;
       end
       next_start += symbol_ticks * (1.0 + rate_offset(next_symbol) * 1.0e-6);
       next_symbol++;
@@ -328,7 +346,13 @@ module loop_rate_tb;
       slot_data[0] = {STREAM_PIXEL, 18'(ticks / 1024), 10'(ticks % 1024)};
     end
 
-    for (int n = 0; n < 2; n++) begin
+    // Several photons a symbol can exceed the lanes at short symbols, so a photon that missed its
+    // cycle is dropped rather than delayed.
+    while (photons > 1 && photon_ticks.size() > 0 && photon_ticks[0] < cycle_start) begin
+      void'(photon_ticks.pop_front());
+      photons_dropped++;
+    end
+    for (int n = 0; n < (photons > 2 ? photons : 2); n++) begin
       if (!slot_active[n] && front_end_on && photon_ticks.size() > 0 && photon_ticks[0] < cycle_start + 1024) begin
         longint ticks;
         ticks = photon_ticks.pop_front();
@@ -386,6 +410,7 @@ module loop_rate_tb;
   int     answer_codeword[$];
   int     answer_tag[$];
   int     answer_word = 0;
+  logic [31:0] answer_codes[$];                       // the codes of each word to answer, limit run
 
   function automatic longint stream_symbol_at(real ticks);
     longint symbol;
@@ -417,7 +442,7 @@ module loop_rate_tb;
     checked = 0;
     missing = 0;
     first_missing = -1;
-    if (index >= 0 && longint'(index) * CODEWORD_SYMBOLS >= first_symbol) begin
+    if (test != "limit" && index >= 0 && longint'(index) * CODEWORD_SYMBOLS >= first_symbol) begin
       for (int q = 0; q < CODEWORD_SYMBOLS; q++) begin
         longint number;
         logic [31:0] word;
@@ -442,7 +467,11 @@ module loop_rate_tb;
         fail($sformatf("codeword %0d (NCO codeword %0d): %0d of %0d symbols with photons have a code outside their slot, the first at position %0d",
                        codewords_received, index, missing, checked, first_missing));
     end
-    if (index >= 0) begin
+    if (test == "limit") begin
+      answer_codeword.push_back(index);
+      answer_tag.push_back(tag);
+      for (int q = 0; q < CODEWORD_SYMBOLS; q++) answer_codes.push_back(q % 2 ? beats[q / 2][63:32] : beats[q / 2][31:0]);
+    end else if (index >= 0) begin
       answer_codeword.push_back(index);
       answer_tag.push_back(tag);
     end
@@ -467,6 +496,7 @@ module loop_rate_tb;
   always @(posedge clk_hi) begin
     if (dec_extrinsic_valid === 1'b1 && dec_extrinsic_ready === 1'b1) begin
       answer_word++;
+      if (answer_codes.size() > 0) void'(answer_codes.pop_front());
       if (answer_word == CODEWORD_SYMBOLS) begin
         answer_word = 0;
         void'(answer_codeword.pop_front());
@@ -477,7 +507,8 @@ module loop_rate_tb;
       dec_extrinsic_valid <= 1;
       dec_extrinsic_tag <= 4'(answer_tag[0]);
       dec_extrinsic_last <= answer_word == CODEWORD_SYMBOLS - 1;
-      dec_extrinsic_data <= posterior(longint'(answer_codeword[0]) * CODEWORD_SYMBOLS + answer_word);
+      dec_extrinsic_data <= test == "limit" ? limit_posterior(answer_codes[0])
+                                            : posterior(longint'(answer_codeword[0]) * CODEWORD_SYMBOLS + answer_word);
     end else begin
       dec_extrinsic_valid <= 0;
       dec_extrinsic_last <= 0;
@@ -561,12 +592,197 @@ module loop_rate_tb;
     if (data[15:0] != 0) fail($sformatf("EXT_DROPPED %0d", data[15:0]));
   endtask
 
+  // LIMIT RUN
+  // At KP 31 and KI 0 each word steps P_adj by e 2^-16 ticks and leaves the phase alone. The
+  // decoder answers every word with the slot whose posterior gives the largest error of the sign
+  // wanted, worked out as the error detector does, so that no word steps P_adj back from a limit.
+  // A period 128 ticks short is below the core cycle at high rate, where the base could no longer
+  // keep up, so the limits are reached in low-rate mode. P_adj is driven beyond 32 ticks at high
+  // rate, saturates in the shift to low rate, takes further steps there, and is shifted back.
+  localparam logic [28:0] LIMIT_HIGH = 29'h007F_FFFF;  // PERIOD_ADJUST_MAX >>> 16
+  localparam logic [28:0] LIMIT_LOW = 29'h1F80_0000;   // PERIOD_ADJUST_MIN >>> 16
+  localparam logic [28:0] QUARTER_HIGH = 29'h001F_FFFF;
+  localparam logic [28:0] QUARTER_LOW = 29'h1FE0_0000;
+  localparam logic [28:0] ENTRY_HIGH = 29'h0021_0000;  // 33 ticks
+  localparam logic [28:0] ENTRY_LOW = 29'h1FDF_0000;
+  localparam int LIMIT_STEPS = 2048;                   // steps past the limit before it is read
+  localparam int LIMIT_READS = 16;
+
+  int     limit_sign = 1;
+  longint limit_words_against = 0;
+  longint steps_up = 0;
+  longint steps_down = 0;
+
+  always @(posedge dut.u_symbol_nco.loop_clk)
+    if (dut.u_symbol_nco.step_apply === 1'b1) begin
+      if ($signed(dut.u_symbol_nco.period_step) > 0) steps_up++;
+      if ($signed(dut.u_symbol_nco.period_step) < 0) steps_down++;
+    end
+
+  function automatic int detector_error(logic [31:0] llrs, logic [31:0] codes);
+    int metric[16];
+    int maximum;
+    int weight;
+    int early;
+    int late;
+    int total;
+    int difference;
+    maximum = -100000;
+    for (int j = 0; j < 16; j++) begin
+      metric[j] = 0;
+      for (int b = 0; b < 4; b++) if (j[b]) metric[j] += int'($signed(llrs[8*b +: 8]));
+      if (metric[j] > maximum) maximum = metric[j];
+    end
+    early = 0;
+    late = 0;
+    total = 0;
+    for (int j = 0; j < 16; j++) begin
+      weight = (maximum - metric[j]) / 16 < 8 ? 128 >> ((maximum - metric[j]) / 16) : 0;
+      total += weight;
+      if (codes[2 * j +: 2] == 2'd1) early += weight;
+      if (codes[2 * j +: 2] == 2'd2) late += weight;
+    end
+    difference = late - early;
+    if (total >= 2048) return difference >>> 3;
+    if (total >= 1024) return difference >>> 2;
+    if (total >= 512) return difference >>> 1;
+    if (total >= 256) return difference;
+    return difference * 2;
+  endfunction
+
+  function automatic logic [31:0] limit_posterior(logic [31:0] codes);
+    logic [31:0] word;
+    logic [31:0] best_word;
+    int best;
+    best = -100000;
+    best_word = 0;
+    for (int j = 0; j < 32; j++) begin
+      int error;
+      for (int b = 0; b < 4; b++) word[8*b +: 8] = !j[b] ? -8'sd128 : j[4] ? 8'sd0 : 8'sd127;
+      error = limit_sign * detector_error(word, codes);
+      if (error > best) begin
+        best = error;
+        best_word = word;
+      end
+    end
+    if (best < 0) limit_words_against++;
+    return best_word;
+  endfunction
+
+  task automatic check_period(logic [28:0] expected, string what);
+    logic [31:0] data;
+    read_reg(REG_NCO_PERIOD, data);
+    note($sformatf("NCO_PERIOD 0x%08h %s, expected 0x%08h", data, what, expected));
+    if (data[28:0] !== expected) fail($sformatf("NCO_PERIOD 0x%08h %s, expected 0x%08h", data, what, expected));
+  endtask
+
+  task automatic switch_rate(bit low);
+    write_reg(REG_RATE, 32'(low));
+    poll_reg(REG_CLOCK_STATUS, 32'h1C, low ? 32'h08 : 32'h04, 50000.0,
+             low ? "switch to low rate" : "switch to high rate");
+  endtask
+
+  // High rate: the loop runs until NCO_PERIOD lies beyond the entry, then stops.
+  task automatic drive_beyond(int sign, logic [28:0] entry, string what);
+    logic [31:0] data;
+    real limit;
+    real start;
+    int distance;
+    limit_sign = sign;
+    write_reg(REG_CONTROL, 32'h2);
+    start = $realtime;
+    limit = $realtime + 20.0 * real'(CODEWORD_SYMBOLS) * symbol_ps / 1000.0;
+    do begin
+      #(2000.0);
+      read_reg(REG_NCO_PERIOD, data);
+      distance = sign * (int'(data[28:0]) - int'(entry));
+    end while (distance < 0 && $realtime < limit);
+    write_reg(REG_CONTROL, 32'h0);
+    if (distance < 0) fail($sformatf("P_adj has not passed %s within %0.0f us: NCO_PERIOD 0x%08h", what,
+                                     (limit - start) / 1000.0, data));
+    else note($sformatf("NCO_PERIOD 0x%08h beyond %s after %0.0f us", data, what, ($realtime - start) / 1000.0));
+  endtask
+
+  // Low rate: the loop steps on past the limit, which NCO_PERIOD must then show at every read.
+  task automatic hold_limit(int sign, logic [28:0] expected, string what);
+    logic [31:0] data;
+    real limit;
+    longint steps;
+    longint steps_start;
+    longint against_start;
+    int wrong;
+    limit_sign = sign;
+    steps_start = sign > 0 ? steps_up : steps_down;
+    against_start = limit_words_against;
+    write_reg(REG_CONTROL, 32'h2);
+    limit = $realtime + 3.0 * real'(CODEWORD_SYMBOLS) * 40.0;
+    do begin
+      #(2000.0);
+      steps = (sign > 0 ? steps_up : steps_down) - steps_start;
+    end while (steps < LIMIT_STEPS && $realtime < limit);
+    wrong = 0;
+    repeat (LIMIT_READS) begin
+      read_reg(REG_NCO_PERIOD, data);
+      if (data[28:0] !== expected) begin
+        if (wrong == 0) fail($sformatf("NCO_PERIOD 0x%08h at %s, expected 0x%08h", data, what, expected));
+        wrong++;
+      end
+      #(1000.0);
+    end
+    write_reg(REG_CONTROL, 32'h0);
+    steps = (sign > 0 ? steps_up : steps_down) - steps_start;
+    note($sformatf("NCO_PERIOD 0x%08h at %s in %0d of %0d reads, %0d steps taken there, %0d words against the sign",
+                   expected, what, LIMIT_READS - wrong, LIMIT_READS, steps, limit_words_against - against_start));
+    if (steps < LIMIT_STEPS) fail($sformatf("%0d steps of the loop at %s, fewer than %0d", steps, what, LIMIT_STEPS));
+    if (limit_words_against != against_start)
+      fail($sformatf("%0d words answered against the sign at %s, so the reads do not show the limit alone",
+                     limit_words_against - against_start, what));
+  endtask
+
+  task automatic limit_run();
+    logic [31:0] data;
+    logic [28:0] period_hi;
+    logic [28:0] period_lo;
+    int overrun;
+    read_reg(REG_PERIOD_HI, data);
+    period_hi = data[28:0];
+    read_reg(REG_PERIOD_LO, data);
+    period_lo = data[28:0];
+
+    drive_beyond(1, period_hi + ENTRY_HIGH, "+33 ticks");
+    switch_rate(1);
+    check_period(period_lo + LIMIT_HIGH, "in low-rate mode from beyond +32 ticks");
+    hold_limit(1, period_lo + LIMIT_HIGH, "+128 ticks");
+    switch_rate(0);
+    check_period(period_hi + QUARTER_HIGH, "in high-rate mode from +128 ticks");
+
+    drive_beyond(-1, period_hi + ENTRY_LOW, "-33 ticks");
+    switch_rate(1);
+    check_period(period_lo + LIMIT_LOW, "in low-rate mode from beyond -32 ticks");
+    hold_limit(-1, period_lo + LIMIT_LOW, "-128 ticks");
+    switch_rate(0);
+    check_period(period_hi + QUARTER_LOW, "in high-rate mode from -128 ticks");
+
+    read_reg(REG_RING_OVERRUN, data);
+    overrun = data[15:0];
+    read_reg(REG_EXT_DROPPED, data);
+    note($sformatf("LIMIT RUN %0d codewords, %0d photons offered, %0d dropped at the lanes, %0d words answered against the sign, RING_OVERRUN %0d, EXT_DROPPED %0d",
+                   codewords_received, photons_offered, photons_dropped, limit_words_against, overrun, data[15:0]));
+  endtask
+
   initial begin
     #(0.01);
+    if (test != "rate" && test != "limit") begin
+      fail($sformatf("unknown test %s", test));
+      finish_bench();
+    end
     bring_up();
     start_stream();
-    while (codewords_judged < codewords) #(1000.0);
-    judge();
+    if (test == "limit") limit_run();
+    else begin
+      while (codewords_judged < codewords) #(1000.0);
+      judge();
+    end
     finish_bench();
   end
 
