@@ -240,10 +240,10 @@ the closure delay, more than it can close at one symbol a cycle before the move 
 the move, a switch to high rate would leave the base 64 high-rate symbols behind, and every
 current event would fall outside the mapper's range for about 4 us. The loop's
 period correction is scaled by the ratio of the periods (shifted left by two from high to low,
-right by two from low to high). The core takes the rate one cycle after its synchronizer, and
-the loop branch opens in that cycle, so that the correction is scaled even in a dropout. Loop
-updates are ignored from the first core cycle after the switch until 64 core cycles later.
-Events wait in the FIFOs while the clock is stopped, so none
+saturating at its limits, and right by two from low to high). The core takes the rate one cycle
+after its synchronizer, and the loop branch opens in that cycle, so that the correction is
+scaled even in a dropout. Loop updates are ignored from the first core cycle after the switch
+until 64 core cycles later. Events wait in the FIFOs while the clock is stopped, so none
 is lost.
 
 A switch ends when the NCO's grid has settled on the new rate, in the first cycle with the moved
@@ -603,7 +603,12 @@ less than the weight that the shift drops, so both steps round toward zero. A pl
 shift rounds negative errors away from zero, and at an integral shift near 31 every negative
 error then took one unit off the period. Since abs(e) is below 512, every period step is 0 at
 KI 25 or more, so KI 31 turns the rate path off. P_adj saturates at its 40-bit range (128
-ticks either way).
+ticks either way), where NCO_PERIOD reads the period plus 8,388,607 or less 8,388,608 units
+of 2^-16 ticks.
+
+At high rate a period more than about 101 ticks short (102 at the 125 MHz grade) is shorter
+than a core cycle, so the base falls behind TDC time. A run at KI 0 that drove P_adj there got
+no further codewords from the ring. No stable KI takes the correction that far.
 
 Loop gains
 ~~~~~~~~~~
@@ -696,7 +701,8 @@ which photons leave their slots. A larger offset must come no faster than about 
 codeword: 5 ppm reached over 64 codewords kept every photon. Software therefore sets PERIOD_HI
 or PERIOD_LO within 1 ppm of the stream before it sets CONTROL bit 1. ``make loop_rate`` runs
 these cases on the RTL at both clk_hi periods, and the 1 ppm step in low-rate mode at KP 16
-and KI 15 with the photons 48 ticks off.
+and KI 15 with the photons 48 ticks off. Its limit runs drive P_adj at KI 0 beyond 32 ticks at
+high rate and on to each limit in low-rate mode, and check NCO_PERIOD there and after each switch.
 
 K_d, and with it both gains, scales with the photon share and inversely with the jitter width
 in ticks, so a stream of other statistics moves KP and KI by the base-2 logarithm of the ratio
