@@ -61,3 +61,9 @@ plusargs = ["+run=access +seed=1", "+run=idle +seed=1"]
 top = "dropout_slow_reader_tb"
 files = ["tests/dropout_slow_reader_tb.sv"]
 plusargs = ["+low=0 +seed=1"]
+
+[[extra_bench]]
+top = "loop_rate_tb"
+files = ["tests/loop_rate_tb.sv"]
+plusargs = ["+codewords=30 +ppm=1 +offset_ticks=-7 +seed=3 +symbol_ps=9000",
+            "+test=limit +seed=1 +symbol_ps=9000"]

@@ -50,3 +50,11 @@ plusargs = ["+run=access +seed=1", "+run=held +seed=1", "+run=idle +seed=1"]
 top = "dropout_slow_reader_tb"
 files = ["tests/dropout_slow_reader_tb.sv"]
 plusargs = ["+low=0 +seed=1", "+low=1 +seed=2"]
+
+[[extra_bench]]
+top = "loop_rate_tb"
+files = ["tests/loop_rate_tb.sv"]
+plusargs = ["+codewords=30 +ppm=1 +offset_ticks=12 +seed=1",
+            "+codewords=30 +ppm=-1 +offset_ticks=-12 +seed=2",
+            "+codewords=30 +ppm=1 +offset_ticks=48 +seed=6 +low_rate=1 +kp=16 +ki=15",
+            "+test=limit +seed=1"]
