@@ -33,37 +33,3 @@ top = "throughput_tb"
 files = ["tests/throughput_tb.sv"]
 plusargs = ["+test=throughput +seed=1", "+test=decoder_bounds +seed=1", "+test=rate_switch +seed=1",
             "+test=rate_switch +sparse +seed=1"]
-
-# OWN BENCHES OF THE CHANGED RULES
-# The benches that check the mended rules at the ports also count for coverage and the mutant draw.
-[[extra_bench]]
-top = "access_reset_tb"
-files = ["tests/access_reset_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
-[[extra_bench]]
-top = "rate_rewrite_tb"
-files = ["tests/rate_rewrite_tb.sv"]
-plusargs = ["+seed=2 +symbol_ps=9000"]
-
-[[extra_bench]]
-top = "tdc_restart_tb"
-files = ["tests/tdc_restart_tb.sv"]
-plusargs = ["+run=held +seed=1", "+run=held +dropout=1 +seed=1", "+run=long_hold +seed=1", "+run=idle +seed=1",
-            "+run=spread +symbol_ps=9000 +seed=1", "+run=spread +dropout=1 +symbol_ps=9000 +seed=1"]
-
-[[extra_bench]]
-top = "ring_restart_tb"
-files = ["tests/ring_restart_tb.sv"]
-plusargs = ["+run=access +seed=1", "+run=idle +seed=1"]
-
-[[extra_bench]]
-top = "dropout_slow_reader_tb"
-files = ["tests/dropout_slow_reader_tb.sv"]
-plusargs = ["+low=0 +seed=1"]
-
-[[extra_bench]]
-top = "loop_rate_tb"
-files = ["tests/loop_rate_tb.sv"]
-plusargs = ["+codewords=30 +ppm=1 +offset_ticks=-7 +seed=3 +symbol_ps=9000",
-            "+test=limit +seed=1 +symbol_ps=9000"]

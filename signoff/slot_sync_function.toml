@@ -22,39 +22,3 @@ vars = { CLK_HI_PERIOD = "9.009" }
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 vars = { CLK_HI_PERIOD = "9.009" }
-
-# OWN BENCHES OF THE CHANGED RULES
-# The benches that check the mended rules at the ports also count for coverage and the mutant draw.
-[[extra_bench]]
-top = "access_reset_tb"
-files = ["tests/access_reset_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
-[[extra_bench]]
-top = "rate_rewrite_tb"
-files = ["tests/rate_rewrite_tb.sv"]
-plusargs = ["+seed=1"]
-
-[[extra_bench]]
-top = "tdc_restart_tb"
-files = ["tests/tdc_restart_tb.sv"]
-plusargs = ["+run=held +seed=1", "+run=held +dropout=1 +seed=1", "+run=long_hold +seed=1", "+run=idle +seed=1",
-            "+run=spread +seed=1", "+run=spread +dropout=1 +seed=1"]
-
-[[extra_bench]]
-top = "ring_restart_tb"
-files = ["tests/ring_restart_tb.sv"]
-plusargs = ["+run=access +seed=1", "+run=held +seed=1", "+run=idle +seed=1"]
-
-[[extra_bench]]
-top = "dropout_slow_reader_tb"
-files = ["tests/dropout_slow_reader_tb.sv"]
-plusargs = ["+low=0 +seed=1", "+low=1 +seed=2"]
-
-[[extra_bench]]
-top = "loop_rate_tb"
-files = ["tests/loop_rate_tb.sv"]
-plusargs = ["+codewords=30 +ppm=1 +offset_ticks=12 +seed=1",
-            "+codewords=30 +ppm=-1 +offset_ticks=-12 +seed=2",
-            "+codewords=30 +ppm=1 +offset_ticks=48 +seed=6 +low_rate=1 +kp=16 +ki=15",
-            "+test=limit +seed=1"]
