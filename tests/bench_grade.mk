@@ -59,8 +59,8 @@ BENCH_GRADE_LOW_BITS = $(subst rtl/slot_mapper.sv,$(BENCH_GRADE_BAD)/slot_mapper
 $(BENCH_GRADE_BAD)/branch_control.sv: tests/cases/dropout_status_only.sed rtl/branch_control.sv bench_grade_always
 	@mkdir -p $(@D)
 	sed -f tests/cases/dropout_status_only.sed rtl/branch_control.sv > $@
-	@test $$(diff rtl/branch_control.sv $@ | grep -c "^>") -eq 2 \
-	  || { echo "tests/cases/dropout_status_only.sed did not change the request's RUN branch and STATUS bit 0"; exit 1; }
+	@test $$(diff rtl/branch_control.sv $@ | grep -c "^>") -eq 3 \
+	  || { echo "tests/cases/dropout_status_only.sed did not change the request's RUN branch, ring abandon and STATUS bit 0"; exit 1; }
 
 $(BENCH_GRADE_BAD)/slot_mapper.sv: tests/cases/mapper_recip_low_bits.sed rtl/slot_mapper.sv bench_grade_always
 	@mkdir -p $(@D)
