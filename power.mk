@@ -18,13 +18,12 @@ POWER_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 # Each window is a test of the testbench, then its start and end in ns. Full load is taken while the
 # symbol stream and the extrinsic return both run beside full ingress. Idle is taken inside the first
-# dropout, after its gates have closed and before the histogram reads that open one again, with the
-# photons and the extrinsic return held off from 200 ns before it (a lost link).
+# dropout, with the photons and the extrinsic return held off from 200 ns before it (a lost link). Its
+# start and end count from the STATUS read that shows the dropout in effect, after the EXT_DROPPED read
+# that ends 220 ns later and before the histogram reads that open a gate again from 1,240 ns, at both
+# grades.
 POWER_WINDOW_workload = workload 85000 89000
-POWER_WINDOW_idle = dropout 60000 60800
-# At 8.0 ns the first dropout is in effect from 38.0 us, and the histogram reads that open a gate again
-# start at 39.2 us.
-POWER_WINDOW_idle_125 = dropout 38300 39100
+POWER_WINDOW_idle = dropout 300 1100
 
 $(POWER_DIR)/%/activity.vcd: $(FLOW_DIR)/final.odb tests/power_tb.sv $(DESIGN) $(wildcard tb/*.sv model/*.sv) \
                              power.mk $(POWER_TOOL_FILES)
@@ -63,8 +62,7 @@ power_ratio: $(POWER_DIR)/workload/activity.vcd $(POWER_DIR)/idle/activity.vcd
 	$(POWER_JUDGE) --workload $(POWER_DIR)/workload --idle $(POWER_DIR)/idle --report $(POWER_DIR)/power_ratio.txt
 
 power_ratio_125:
-	$(MAKE) --no-print-directory power_ratio POWER_PERIOD=8.0 POWER_DIR=$(BUILD)/power_125 \
-	  POWER_WINDOW_idle="$(POWER_WINDOW_idle_125)"
+	$(MAKE) --no-print-directory power_ratio POWER_PERIOD=8.0 POWER_DIR=$(BUILD)/power_125
 
 # Each bad case must fail, or the ratio has gone blind: the full-load activity given as idle, the
 # idle dump read under a scope that names none of the block's nets, and a full-load report that lost the

@@ -12,6 +12,9 @@ module power_tb;
   string dump_file;
   real   from_ns;
   real   to_ns;
+  real   window_from_ns;
+  real   window_to_ns;
+  real   dropout_ns;
   bit    in_window = 0;
   int    errors = 0;
 
@@ -61,6 +64,10 @@ module power_tb;
     end
   end
 
+  // An access whose data phase runs into the window opens its gates inside it.
+  always @(posedge in_window)
+    if (data_phase && opens_gate(data_address)) gate_accesses++;
+
   task automatic fail(string message);
     errors++;
     $display("POWER WINDOW ERROR %s", message);
@@ -76,14 +83,24 @@ module power_tb;
 
     // A dropout means the link is lost, so the idle window has no photons and no extrinsic return.
     // The testbench keeps offering both through its dropout run, so they are held off from 200 ns
-    // ahead of the window, once the dropout is in effect.
+    // ahead of the window, once the dropout is in effect. The idle window is timed from the STATUS
+    // read that first shows the dropout in effect, since the time the dropout takes to enter moves
+    // with the bring-up and with the codewords that it has to stream first.
     if (window == "idle") begin
+      if (from_ns < QUIET_LEAD_NS) $fatal(1, "the idle window starts less than %0.0f ns into the dropout", QUIET_LEAD_NS);
+      wait (dropout_seen);
+      dropout_ns = $realtime;
+      window_from_ns = dropout_ns + from_ns;
+      window_to_ns = dropout_ns + to_ns;
+      $display("POWER WINDOW %s: the dropout in effect at %0.1f ns", window, dropout_ns);
       #(from_ns - QUIET_LEAD_NS);
       if (!dropout_seen) fail("the dropout was not in effect when the link went quiet");
       force bench.tdc_valid = '0;
       force bench.dec_extrinsic_valid = 1'b0;
       #(QUIET_LEAD_NS);
     end else begin
+      window_from_ns = from_ns;
+      window_to_ns = to_ns;
       #(from_ns);
     end
     if (window == "idle" && !dropout_seen) fail("the dropout was not in effect at the window's start");
@@ -96,7 +113,7 @@ module power_tb;
     in_window = 0;
     $dumpflush;
     $display("POWER WINDOW %s from %0.1f ns to %0.1f ns: %0d events in %0d tdc_clk cycles, %0d symbol beats, %0d extrinsic words, %0d accesses to gated branches",
-             window, from_ns, to_ns, events, tdc_cycles, beats, words, gate_accesses);
+             window, window_from_ns, window_to_ns, events, tdc_cycles, beats, words, gate_accesses);
 
     // Full load takes an event on every lane in every tdc_clk cycle while the stream and the extrinsics
     // both run. Idle keeps every gate shut for the whole window.
