@@ -255,10 +255,6 @@ matches the rate that it has. Each switch therefore starts from the grid that th
 left, since a rate change during a rebase would restart it on the grid held at the old period.
 The core's own hold matters after an hresetn, which clears RATE at once. A switch to low rate
 under traffic ends 480 to 560 ns after the RATE write at both clk_hi periods.
-``make rate_rewrite`` writes RATE 1 and then 0 under traffic, the second write 0 to 80 ns
-after the first or 0 to 300 ns after bit 4 falls, and also meets the switch with an hresetn. It
-checks the grid that the two kept symbols give, the NCO's rate change within six core clock edges
-of the clock's change, every photon in its symbol and RING_LATE 0.
 
 Resets
 ------
@@ -483,10 +479,7 @@ A symbol may close once no lane can still deliver an event for it. The safe time
 of, over the lanes, the head event's time (coarse time times 1,024) for a non-empty FIFO, or
 (now - WINDOW_GUARD) * 1,024 for an empty one. Because TDC time follows the freshest event taken
 (see TDC time), an empty lane's time never trails fresh events by more than the guard and the
-crossing. With the count left on an old first event, fresh events landed beyond the window for
-as long as the count ran, and the bench's held run counted 10,818 events in RING_LATE over two
-codewords. The safe symbol is the safe time mapped by the
-mapper's arithmetic without pixel offset. The safe symbol is delayed by 8 core cycles, longer
+crossing. The safe symbol is the safe time mapped by the mapper's arithmetic without pixel offset. The safe symbol is delayed by 8 core cycles, longer
 than the path from a FIFO head to the window, so that any event still in flight was read when
 the delayed value was taken, and its time is no earlier.
 
@@ -633,9 +626,8 @@ drift of codeword n, the loop in its linear range is
 * nu_(n+1) = nu_n - g_i * theta_(n-1)
 
 with the characteristic equation z (z - 1)^2 + g_p (z - 1) + g_i = 0. The table gives the
-largest root magnitude, the factor by which an error decays each codeword, for the stream of
-``make loop_rate`` in high-rate mode: 90% of symbols with a photon and 0.2 slot of jitter, so
-w = 10.24 ticks and K_d = 45 per tick.
+largest root magnitude, the factor by which an error decays each codeword, for a high-rate
+stream with a photon in 90% of symbols and 0.2 slot of jitter, so w = 10.24 ticks and K_d = 45 per tick.
 
 .. list-table::
    :header-rows: 1
@@ -699,10 +691,7 @@ the stream starts. The recommended setting takes up a step of 1 ppm with the pho
 off on the side that the drift widens, and the phase error peaked 2 ticks short of the point at
 which photons leave their slots. A larger offset must come no faster than about 0.08 ppm a
 codeword: 5 ppm reached over 64 codewords kept every photon. Software therefore sets PERIOD_HI
-or PERIOD_LO within 1 ppm of the stream before it sets CONTROL bit 1. ``make loop_rate`` runs
-these cases on the RTL at both clk_hi periods, and the 1 ppm step in low-rate mode at KP 16
-and KI 15 with the photons 48 ticks off. Its limit runs drive P_adj at KI 0 beyond 32 ticks at
-high rate and on to each limit in low-rate mode, and check NCO_PERIOD there and after each switch.
+or PERIOD_LO within 1 ppm of the stream before it sets CONTROL bit 1.
 
 K_d, and with it both gains, scales with the photon share and inversely with the jitter width
 in ticks, so a stream of other statistics moves KP and KI by the base-2 logarithm of the ratio

@@ -73,3 +73,54 @@ Faults and mends
        units. KP 18 and KI 17 hold a 1 ppm step at high rate, KP 16 and KI 15 at low rate.
      - ``make loop_rate``: at KI 17, 24 and 25 on the old path photons leave their slots / every
        photon in its slot, standing phase error under 0.25 tick, P_adj within 4% of the offset
+
+The specification and the interface now state each mended rule. The register address change of
+runs/19 is part of the RTL, and the survey and assertion of runs/19 read the RTL with a patch that
+puts the release 1.2 input stage back as their bad case.
+
+Changed rules in the testbench
+------------------------------
+
+Two runs of the locked testbench check a rule that a mend has changed, and fail by design at both
+grades. signoff/pending lists both, with the rule that replaces the old one:
+
+* resets_domains checks that the NCO anchors within 16 tdc_clk cycles of the first event after
+  tdc_rst_n. Its first event is held through the reset handshake, and TDC time now follows the
+  freshest event of the settling cycles, so the anchor lies 3 cycles beyond what the run allows.
+* loop checks that NCO_PERIOD reaches the correction limit after two words at KI 0. The period
+  step is now in 2^-32 ticks, and two words move NCO_PERIOD by about 500 units of 2^-16 tick.
+
+Both runs fail on both netlists too, and the sign-off's coverage and mutant checks stop at the
+first run that fails without a mutant. ``make function_stand_in`` runs those two checks on a copy of
+each grade's design file without the two runs (scripts/function_design.py), so that coverage and
+the mutant draw are still measured. The project's benches of the changed rules cannot serve there
+as extra benches, since each reads signals inside the design, which the sign-off's builds of the
+RTL do not keep.
+
+Own checks under the new rules
+------------------------------
+
+Five own checks assumed the old rules and were brought into line, each with its bad case failing
+again:
+
+* ``make detector_wait`` compares the loop's period correction with the model's errors at KI 0,
+  where one unit of error is one 2^-16 tick, as KI 16 was before.
+* ``make ring_read_bad`` and ``make random_starts_bad`` look for the ring's one-request assertion,
+  which replaced the one-role assertion when the detector began reading ahead of the writer.
+* ``make random_starts`` passes a start whose only error is the listed anchor check of
+  resets_domains, which ran to its end with no assertion fired: 80 of 80 at each grade.
+* ``make bench_grade_bad`` also cuts the dropout request from the ring's abandon, so that the copy
+  that takes the request into STATUS alone streams codewords in a dropout again.
+* ``make power_ratio`` times its idle window from the STATUS read that first shows the dropout in
+  effect (300 to 1,100 ns after it), since the dropout now waits for the complete codeword, and
+  counts an access whose data phase reaches into the window.
+
+Two survivors of the stand-in mutant draw lie in mended logic, and own bench runs now answer them:
+
+* P_adj's negative limit (a constant bit of PERIOD_ADJUST_MIN inverted): ``make loop_rate`` drives
+  P_adj to both limits in low-rate mode and checks NCO_PERIOD word by word. At high rate the
+  negative limit is out of reach, since a symbol 128 ticks short is shorter than a core cycle.
+* The saturated lead of TDC time (8'hff read as 8'hfe): ``make tdc_restart`` holds tdc_rst_n 5 us
+  with events offered, and follows the TDC time count cycle by cycle against the rule.
+
+The sign-off's draw does not count either, since both benches read signals inside the design.
