@@ -479,8 +479,9 @@ A symbol may close once no lane can still deliver an event for it. The safe time
 of, over the lanes, the head event's time (coarse time times 1,024) for a non-empty FIFO, or
 (now - WINDOW_GUARD) * 1,024 for an empty one. Because TDC time follows the freshest event taken
 (see TDC time), an empty lane's time never trails fresh events by more than the guard and the
-crossing. The safe symbol is the safe time mapped by the mapper's arithmetic without pixel offset. The safe symbol is delayed by 8 core cycles, longer
-than the path from a FIFO head to the window, so that any event still in flight was read when
+crossing. The safe symbol is the safe time mapped by the mapper's arithmetic without pixel
+offset. The safe symbol is delayed by 8 core cycles, longer than the path from a FIFO head to the
+window, so that any event still in flight was read when
 the delayed value was taken, and its time is no earlier.
 
 Symbol O closes when it is at least two symbols older than the delayed safe symbol. At most
