@@ -321,7 +321,7 @@ $(FUNCTION_DIR)/design_125.json: designs/slot_sync_125.json scripts/function_des
 .PHONY: function_stand_in
 function_stand_in: $(FUNCTION_DIR)/design.json $(FUNCTION_DIR)/design_125.json
 	@status=0; for config in $(FUNCTION_CONFIGS); do \
-	  signoff run $$config --only mutants,coverage -j $(FUNCTION_CORES) $(SIGNOFF_RECORD) \
+	  signoff run $$config --only mutants,coverage -j $(FUNCTION_CORES) \
 	    --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
 	done; exit $$status
 
