@@ -350,11 +350,11 @@ sdc_bounds: $(SDC_INPUTS) scripts/sdc_bounds.tcl
 	@echo "constraint bounds: 9.009 ns as released, $$(diff tests/cases/sdc_bounds_released.txt $(BOUNDS_DIR)/bounds_8.0.txt | grep -c '^>') bounds follow the 8.0 ns period"
 
 # CONTINUOUS INTEGRATION
-# CI runs the function checks beside the flow to detailed routing, with the stand-in coverage and
-# mutant checks at 111 MHz. The early sign-off reads the placed design while the tree and routing
-# are built, and the sign-off's macro, grid, routing and slack checks then read the routed one. A
-# sign-off failure that signoff/pending lists leaves the run
-# open and passing; any other fails it. The project's own checks run in make signoff.
+# CI runs the function checks beside the flow to detailed routing. The early sign-off reads the
+# placed design while the tree and routing are built, and the sign-off's macro, grid, routing and
+# slack checks then read the routed one. A sign-off failure that signoff/pending lists leaves the
+# run open and passing; any other fails it. The project's own checks and the stand-in coverage and
+# mutant checks run in make signoff.
 SIGNOFF_CONFIG = signoff/slot_sync.toml
 SIGNOFF_CORES = 8
 FUNCTION_CORES = 5
@@ -363,11 +363,8 @@ CI_LOGS = $(BUILD)/ci
 ci:
 	@mkdir -p $(CI_LOGS)
 	@echo "function checks, log in $(CI_LOGS)/function.log"
-	@$(MAKE) --no-print-directory $(FUNCTION_DIR)/design.json > $(CI_LOGS)/function.log 2>&1
-	@{ signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_CORES) \
-	     --out $(BUILD)/signoff/function && \
-	   signoff run signoff/slot_sync_function.toml --only mutants,coverage -j $(FUNCTION_CORES) \
-	     --out $(BUILD)/signoff/function_stand_in; } >> $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_CORES) \
+	  --out $(BUILD)/signoff/function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
 	  $(MAKE) --no-print-directory ci_layout; layout=$$?; \
 	  wait $$function; status=$$?; cat $(CI_LOGS)/function.log; \
 	  test $$layout -eq 0 && test $$status -eq 0
