@@ -124,3 +124,96 @@ Two survivors of the stand-in mutant draw lie in mended logic, and own bench run
   with events offered, and follows the TDC time count cycle by cycle against the rule.
 
 The sign-off's draw does not count either, since both benches read signals inside the design.
+
+Layout
+------
+
+The flow built the layout from the mended RTL in an empty build folder (``make layout``, 1,183 s
+on 8 threads beside other runs). Nothing in the floorplan, constraints or flow settings changed.
+The sign-off counts 110,720 synthesized cells, against 109,060 at release 1.2. Both layouts below
+were built this way on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL of 9416147 (release 1.2 with the register address change)
+     - Mended RTL (967e5cc)
+   * - Placed cells, utilization routed
+     - 129,038, 65.8%
+     - 129,839, 66.0%
+   * - Flow's final slack at 8.0 ns, slow corner, setup / hold
+     - +0.723 / +0.321 ns
+     - +0.934 / +0.340 ns
+   * - Hold at the fast corner
+     - +0.123 ns
+     - +0.121 ns
+   * - Router markers, wiring faults
+     - 0, 0
+     - 0, 0
+
+On the new layout ``make clock_report`` passes at every mode and corner: core_clk insertion 2.348 ns
+and skew 0.360 ns at the slow corner (2.685 and 0.482 ns on release 1.2), and every SRAM's clock
+pin leads its capture registers by 0.104 to 0.261 ns slow and 0.042 to 0.096 ns fast.
+
+The views of both grades were built anew and committed (``make update_views``); the views check
+passes within 3.9 ps of the layout's own timing.
+
+Sign-off
+--------
+
+The whole sign-off of each grade ran in the working tree on this layout, beside the stand-in and
+own checks, with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 111 MHz (d6a6aba)
+     - 125 MHz (2301c6e)
+   * - Verdict
+     - SIGNOFF OPEN, 26 passed, open: bench, coverage, mutants, gatesim (listed)
+     - still running
+   * - Setup, slow corner, high_rate / low_rate / scan_shift
+     - +1.548 / +1.548 / +1.380 ns
+     - +1.038 / +1.548 / +0.906 ns
+   * - Hold, slow / fast
+     - +0.358 / +0.110 ns
+     - +0.358 / +0.110 ns
+   * - Testbench runs
+     - 17 of 19, resets_domains and loop listed
+     - 17 of 19, the same
+   * - Phase correction, symbol rate
+     - 143.7 ns, 99.995 Msymbol/s
+     - 122.5 ns, 111.11 Msymbol/s
+   * - Gate simulation
+     - 20 of 24, the two listed runs on both netlists
+     - still running
+   * - Equivalence, RTL check
+     - 6 of 6; 7 of 7, 220 of 61,404 compare points on random cycles
+     - 6 of 6; the RTL check still running
+   * - DRC with the kit's extra rules, LVS, antenna
+     - 0 markers of 862 rules (9,375 s), clean, clean
+     - still running (the same GDS as at 111 MHz)
+   * - IR drop, power on the workload
+     - 0.080%, 124.9 mW
+     - still running, 140.8 mW
+   * - Stand-in coverage, lines / branches
+     - 98.3% / 97.4%
+     - 98.4% / 97.2%
+   * - Stand-in mutants, all / control
+     - 23 of 30 (76.7%) / 90%
+     - 23 of 30 (76.7%) / 90%
+
+The timed rate change runs on the final netlist report setup checks at synchronizer first stages
+alone at 111 MHz (166 at the slow corner, 56 at the fast one) and none at 125 MHz. The histogram
+input stages and u_slot_mapper3.entry_time appear in none of them.
+
+Not run or unchecked
+--------------------
+
+* ``make signoff`` as one command from a clean checkout, and ``make release``. The layout, views and
+  own checks were built in the working tree from an empty build folder, and the own checks that
+  failed first under the new rules were run again after their repair.
+* The 125 MHz sign-off's DRC reads the same GDS as the 111 MHz one. Its DRC had not finished when this record was written.
+* The rules that the two listed testbench runs check stay in the lock until it takes the new ones.

@@ -515,3 +515,39 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC of 862 rules
      - SIGNOFF OPEN, 28 checks passed, open: mutants, goals (225 nets rerouted, 203 planned)
+   * - 20_design_faults, RTL of release 1.2 with the register address change, 8.0 ns
+     - 9416147, empty build folder
+     - final
+     - +0.723
+     - 0
+     - +0.123 (fast)
+     - 0
+     - 0 router
+     - 65.8% utilization, 129,038 placed cells
+   * - 20_design_faults, mended RTL, 8.0 ns
+     - 967e5cc, empty build folder
+     - final
+     - +0.934
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0 router
+     - 66.0% utilization, 129,839 placed cells
+   * - 20_design_faults, whole sign-off, 111 MHz
+     - d6a6aba, working tree
+     - sign-off
+     - +1.380
+     - 0
+     - +0.110 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 26 checks passed, open: bench, coverage, mutants, gatesim (listed)
+   * - 20_design_faults, whole sign-off, 125 MHz
+     - 2301c6e, working tree
+     - sign-off
+     - +0.906
+     - 0
+     - +0.110 (fast)
+     - 0
+     - 0 router, kit DRC still running
+     - still running
