@@ -173,7 +173,7 @@ own checks, with ``--record``:
      - 125 MHz (2301c6e)
    * - Verdict
      - SIGNOFF OPEN, 26 passed, open: bench, coverage, mutants, gatesim (listed)
-     - still running
+     - not finished: 25 passed, the same four open and listed, DRC and RTL check running
    * - Setup, slow corner, high_rate / low_rate / scan_shift
      - +1.548 / +1.548 / +1.380 ns
      - +1.038 / +1.548 / +0.906 ns
@@ -188,16 +188,16 @@ own checks, with ``--record``:
      - 122.5 ns, 111.11 Msymbol/s
    * - Gate simulation
      - 20 of 24, the two listed runs on both netlists
-     - still running
+     - 20 of 24, the same
    * - Equivalence, RTL check
      - 6 of 6; 7 of 7, 220 of 61,404 compare points on random cycles
-     - 6 of 6; the RTL check still running
+     - 6 of 6; RTL check running
    * - DRC with the kit's extra rules, LVS, antenna
      - 0 markers of 862 rules (9,375 s), clean, clean
-     - still running (the same GDS as at 111 MHz)
+     - running (the same GDS as at 111 MHz), clean, clean
    * - IR drop, power on the workload
      - 0.080%, 124.9 mW
-     - still running, 140.8 mW
+     - 0.090%, 140.8 mW
    * - Stand-in coverage, lines / branches
      - 98.3% / 97.4%
      - 98.4% / 97.2%
@@ -215,5 +215,8 @@ Not run or unchecked
 * ``make signoff`` as one command from a clean checkout, and ``make release``. The layout, views and
   own checks were built in the working tree from an empty build folder, and the own checks that
   failed first under the new rules were run again after their repair.
-* The 125 MHz sign-off's DRC reads the same GDS as the 111 MHz one. Its DRC had not finished when this record was written.
+* The 125 MHz sign-off's DRC reads the same GDS as the 111 MHz one. Its DRC and RTL check had not
+  finished when this record was written, and that run's verdict and record were not written. The
+  figures in the 125 MHz column come from its finished checks' reports. CI passed from a clean
+  checkout of c313bfe in 3,329 s beside it.
 * The rules that the two listed testbench runs check stay in the lock until it takes the new ones.

@@ -549,5 +549,5 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - +0.110 (fast)
      - 0
-     - 0 router, kit DRC still running
-     - still running
+     - 0 router, kit DRC not finished
+     - not finished: 25 checks passed, bench, coverage, mutants, gatesim open and listed
