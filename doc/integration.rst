@@ -242,8 +242,8 @@ cluster's site in ``build/flow/reports/spares.txt``.
   south-west corner, and fails unless the check fails on each for that fault.
 
 A metal-only ECO takes the spares on the routed database, with every cell where it stands.
-``eco/eco.tcl`` does so for the register address change (``make eco_layout``), and is the pattern
-for the next one:
+``eco/eco.tcl`` did so for the register address change on the release 1.2 layout, and eco/README.rst
+gives the commit at which its make rules run. It is the pattern for the next one:
 
 #. The RTL change is a patch in eco/, which make applies to a copy of the design files
    (``make eco_source``). Synthesis of that copy (``make eco_synth``) gives the netlist that the
@@ -265,8 +265,8 @@ for the next one:
    ``detailed_route``. The router reroutes only those nets, in seconds, and cures their antenna
    violations with jumpers.
 #. Run the final stage (``flow/final.tcl``), the GDS merge and the picture on the result, then the
-   sign-off configuration of the change with its ``[frozen]`` table (``signoff/slot_sync_eco.toml``
-   and ``signoff/slot_sync_125_eco.toml``), whose equivalence compares the layout with the new
+   sign-off configuration of the change with its ``[frozen]`` table (``eco/slot_sync_eco.toml``
+   and ``eco/slot_sync_125_eco.toml``), whose equivalence compares the layout with the new
    synthesis.
 
 A tie that loses all its pins stays in place with its net open. The new vias reach the cells'
