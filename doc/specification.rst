@@ -893,9 +893,9 @@ and late sums (two cycles), the normalization, the loop filter (two cycles) and 
 The mappers see the new phase in the 15th cycle, which leaves 1 cycle of margin. The phase_sweep
 testbench run measures from the last extrinsic word at the decoder port, its crossing included, to
 the port time of the first probe photon that maps with the new phase. The probe photons come one a
-tdc_clk cycle, so the figure reads up to 10 ns late. It is 143.9 ns (16.0 cycles) at 111 MHz and
-126.5 ns (15.8 cycles) at 125 MHz, and the testbench fails it above 21 cycles, the 16 and the
-crossing.
+tdc_clk cycle, so the figure reads up to 10 ns late. In the whole sign-off of the present layout
+(runs/20) it is 143.7 ns (16.0 cycles) at 111 MHz and 122.5 ns (15.3 cycles) at 125 MHz, and the
+testbench fails it above 21 cycles, the 16 and the crossing.
 
 125 MHz grade
 -------------

@@ -162,18 +162,23 @@ passes within 3.9 ps of the layout's own timing.
 Sign-off
 --------
 
-The whole sign-off of each grade ran in the working tree on this layout, beside the stand-in and
-own checks, with ``--record``:
+The whole sign-off of each grade ran on this layout with ``--record``: at 111 MHz in the working
+tree of d6a6aba, beside the stand-in and own checks; at 125 MHz first in the working tree of
+2301c6e, where it had not finished when the rest of this record was written, and then in a clean
+tree at 132480a, with the layout and views built there from an empty build folder (the flow's final
+slack, cell count and views came out the same as before). The 125 MHz column is that last run
+(runs/excerpts/signoff_full_125_132480a.txt, 5,575 s); it renewed the grade's rows of
+runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - 111 MHz (d6a6aba)
-     - 125 MHz (2301c6e)
+     - 125 MHz (132480a)
    * - Verdict
      - SIGNOFF OPEN, 26 passed, open: bench, coverage, mutants, gatesim (listed)
-     - not finished: 25 passed, the same four open and listed, DRC and RTL check running
+     - SIGNOFF OPEN, 26 passed, the same four open and listed
    * - Setup, slow corner, high_rate / low_rate / scan_shift
      - +1.548 / +1.548 / +1.380 ns
      - +1.038 / +1.548 / +0.906 ns
@@ -191,10 +196,10 @@ own checks, with ``--record``:
      - 20 of 24, the same
    * - Equivalence, RTL check
      - 6 of 6; 7 of 7, 220 of 61,404 compare points on random cycles
-     - 6 of 6; RTL check running
+     - 6 of 6; 7 of 7, 222 of 61,425 compare points on random cycles
    * - DRC with the kit's extra rules, LVS, antenna
      - 0 markers of 862 rules (9,375 s), clean, clean
-     - running (the same GDS as at 111 MHz), clean, clean
+     - 0 markers of 862 rules (the same GDS as at 111 MHz), clean, clean
    * - IR drop, power on the workload
      - 0.080%, 124.9 mW
      - 0.090%, 140.8 mW
@@ -215,8 +220,9 @@ Not run or unchecked
 * ``make signoff`` as one command from a clean checkout, and ``make release``. The layout, views and
   own checks were built in the working tree from an empty build folder, and the own checks that
   failed first under the new rules were run again after their repair.
-* The 125 MHz sign-off's DRC reads the same GDS as the 111 MHz one. Its DRC and RTL check had not
-  finished when this record was written, and that run's verdict and record were not written. The
-  figures in the 125 MHz column come from its finished checks' reports. CI passed from a clean
-  checkout of c313bfe in 3,329 s beside it.
+* The first 125 MHz sign-off, in the working tree of 2301c6e, was stopped before its DRC and RTL
+  check had finished; CI passed from a clean checkout of c313bfe in 3,329 s beside it. The run at
+  132480a replaced it. A 111 MHz whole run started beside that one was stopped after 1,304 s by the
+  machine's memory limit (two whole runs at once need more than its 47 GB); the checks that it had
+  finished (slack, power, bench, equivalence, crossings, antenna) gave the figures of the d6a6aba run.
 * The rules that the two listed testbench runs check stay in the lock until it takes the new ones.
