@@ -225,4 +225,6 @@ Not run or unchecked
   132480a replaced it. A 111 MHz whole run started beside that one was stopped after 1,304 s by the
   machine's memory limit (two whole runs at once need more than its 47 GB); the checks that it had
   finished (slack, power, bench, equivalence, crossings, antenna) gave the figures of the d6a6aba run.
+* CI passed from a clean checkout of 132480a in 1,631 s, beside the end of that 125 MHz run
+  (runs/excerpts/ci_132480a.txt); later commits change records and documents only.
 * The rules that the two listed testbench runs check stay in the lock until it takes the new ones.
