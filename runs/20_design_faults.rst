@@ -125,6 +125,18 @@ Two survivors of the stand-in mutant draw lie in mended logic, and own bench run
 
 The sign-off's draw does not count either, since both benches read signals inside the design.
 
+The control draw catches 18 of 20 (90%, bar 70%). Its two survivors are answered as follows:
+
+* Survivor 95, buffer 1's held flag stuck at 0 where the error detector's reads select the ring's
+  SRAMs, so that a third of the codewords give the loop stale words: the third case of ``make
+  loop_rate_bad`` (tests/cases/loop_rate_detector_buffer.sed) fails the 1 ppm step run with a
+  standing phase error of 51.8 ticks and 73,670 wrong symbols. Its bench reads the NCO inside the
+  design, so the sign-off's draw does not count it.
+* Survivor 110, symbol_advance without reset: it keeps its old value only while the core reset is
+  asserted and for the first cycle after the release, and its one reader, the acquisition bank,
+  counts it only while dwelling, which the reset clears and only a register write starts again. So
+  it reaches no port. This rests on reading the RTL; no test shows it.
+
 Layout
 ------
 

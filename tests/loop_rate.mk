@@ -37,6 +37,11 @@ LOOP_RATE_OLD = $(LOOP_RATE_DIR)/bad/symbol_nco.sv
 # limit run must find NCO_PERIOD off the limit in low-rate mode.
 LOOP_RATE_MIN = $(LOOP_RATE_DIR)/bad_min/symbol_nco.sv
 
+# The third bad case keeps the error detector's reads of ring buffer 1 off its SRAMs, as when that
+# buffer's held flag is stuck at 0 there, so that a third of the codewords steer the loop with stale
+# words: the step run must lose its photons' slots or keep a standing phase error.
+LOOP_RATE_DETECTOR = $(LOOP_RATE_DIR)/bad_detector/symbol_ring.sv
+
 loop_rate_bad:
 	@mkdir -p $(dir $(LOOP_RATE_OLD))
 	sed -f tests/cases/loop_rate_whole_units.sed rtl/symbol_nco.sv > $(LOOP_RATE_OLD)
@@ -55,4 +60,11 @@ loop_rate_bad:
 	@grep -q "ERROR NCO_PERIOD .* at -128 ticks, expected" $(LOOP_RATE_DIR)/bad_limit_min.log \
 	  || { echo "the negative limit with bit 33 set read as the limit"; exit 1; }
 	@grep -H "NCO_PERIOD" $(LOOP_RATE_DIR)/bad_limit_min.log
+	@mkdir -p $(dir $(LOOP_RATE_DETECTOR))
+	sed -f tests/cases/loop_rate_detector_buffer.sed rtl/symbol_ring.sv > $(LOOP_RATE_DETECTOR)
+	@! cmp -s rtl/symbol_ring.sv $(LOOP_RATE_DETECTOR) || { echo "tests/cases/loop_rate_detector_buffer.sed changed nothing"; exit 1; }
+	$(call simulate_bad,$(LOOP_RATE_DIR)/bad_detector.log,LOOP RATE FAIL,$(subst rtl/symbol_ring.sv,$(LOOP_RATE_DETECTOR),$(LOOP_RATE_BENCH)) $(LOOP_RATE_STEP) +ppm=1 +offset_ticks=12 +seed=1)
+	@grep -q "ERROR standing phase error\|ERROR codeword .* have a code outside their slot" $(LOOP_RATE_DIR)/bad_detector.log \
+	  || { echo "the detector without buffer 1's SRAM reads held the phase"; exit 1; }
+	@grep -H "STANDING PHASE ERROR" $(LOOP_RATE_DIR)/bad_detector.log
 	@echo "LOOP RATE BAD CASE FAILED AS IT MUST"
