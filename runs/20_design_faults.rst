@@ -180,7 +180,11 @@ tree of d6a6aba, beside the stand-in and own checks; at 125 MHz first in the wor
 tree at 132480a, with the layout and views built there from an empty build folder (the flow's final
 slack, cell count and views came out the same as before). The 125 MHz column is that last run
 (runs/excerpts/signoff_full_125_132480a.txt, 5,575 s); it renewed the grade's rows of
-runs/signoff.csv.
+runs/signoff.csv. On the same build the 111 MHz whole sign-off ran again at 8e72521, beside
+``make -j 2 own_checks`` (877 s, passed), the clock report and ``make function_stand_in`` (1,505 s):
+SIGNOFF OPEN with 26 checks passed and the same listed items, every figure as in the d6a6aba column
+and the record unchanged (runs/excerpts/signoff_full_111_8e72521.txt, 5,678 s). The stand-in gave
+the figures below again, with the same survivors.
 
 .. list-table::
    :header-rows: 1

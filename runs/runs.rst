@@ -551,6 +551,15 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, kit DRC not finished
      - not finished: 25 checks passed, bench, coverage, mutants, gatesim open and listed
+   * - 20_design_faults, whole sign-off, 111 MHz, again
+     - 8e72521
+     - sign-off
+     - +1.380
+     - 0
+     - +0.110 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 26 checks passed, open: bench, coverage, mutants, gatesim (listed)
    * - 20_design_faults, whole sign-off, 125 MHz, again
      - 132480a
      - sign-off
