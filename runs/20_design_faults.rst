@@ -242,5 +242,6 @@ Not run or unchecked
   machine's memory limit (two whole runs at once need more than its 47 GB); the checks that it had
   finished (slack, power, bench, equivalence, crossings, antenna) gave the figures of the d6a6aba run.
 * CI passed from a clean checkout of 132480a in 1,631 s, beside the end of that 125 MHz run
-  (runs/excerpts/ci_132480a.txt); later commits change records and documents only.
+  (runs/excerpts/ci_132480a.txt), and from a clean checkout of eb046d9 in 1,504 s, alone
+  (runs/excerpts/ci_eb046d9.txt). Later commits change records and documents only.
 * The rules that the two listed testbench runs check stay in the lock until it takes the new ones.
