@@ -222,10 +222,12 @@ ring until the ring writer reuses the buffer, when it starts the third codeword 
 codeword periods after the codeword's last symbol closed. In low-rate mode the writer then
 overwrites the buffer one symbol a symbol period, and the detector, at one word a core cycle,
 reads ahead of it. In high-rate mode the longest turnaround is those two codeword periods less
-the stream time and the 3,780 clk_hi cycles of the return. A decoder that takes the stream at
-full speed, one beat every 1.25 core cycles, has 75.6 - 21.28 - 34.05 = 20.3 us. One at the
-minimum input rate streams for a whole codeword period and has 75.6 - 37.8 - 34.05 = 3.75 us.
-With three buffers and one word a clk_hi cycle nothing longer is possible at the minimum rate.
+the stream time, the 3,780 clk_hi cycles of the return and about 0.1 us of pipeline from the
+close of the last symbol through the stream to the detector. A decoder that takes the stream at
+full speed, one beat every 1.25 core cycles, has 75.6 - 21.28 - 34.05 - 0.1 = 20.2 us. One at the
+minimum input rate streams for a whole codeword period and has 75.6 - 37.8 - 34.05 - 0.1 =
+3.65 us, which is stated as 3.6 us at both grades. With three buffers and one word a clk_hi cycle
+nothing longer is possible at the minimum rate.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,7 @@ With three buffers and one word a clk_hi cycle nothing longer is possible at the
      - Latency from last symbol beat to first extrinsic word
    * - High rate
      - 37.8 us
-     - 0 to 20 us at a decoder that takes the stream at full speed, 0 to 3.7 us at the minimum
+     - 0 to 20 us at a decoder that takes the stream at full speed, 0 to 3.6 us at the minimum
        input rate
    * - Low rate
      - 151.2 us
@@ -270,8 +272,8 @@ and the low-rate symbol alone, and stay as above.
      - 20 us
      - 18 us
    * - The same at the lowest decoder input rate
-     - 3.7 us
-     - 3.7 us
+     - 3.6 us
+     - 3.6 us
    * - Lowest decoder input rate
      - 50 Mbeat/s
      - 55.6 Mbeat/s
@@ -279,9 +281,9 @@ and the low-rate symbol alone, and stay as above.
      - 26.0 ns
      - 24.5 ns
 
-At the grade the turnaround of Decoder latency is 68.04 - 18.90 - 30.24 = 18.9 us at full speed,
-and the testbench measured 18.80 us (20.15 us at 111 MHz). At the lowest input rate it is
-68.04 - 34.02 - 30.24 = 3.78 us. A decoder at 24 us loses about 430 words of each codeword at
+At the grade the turnaround of Decoder latency is 68.04 - 18.90 - 30.24 - 0.1 = 18.8 us at full
+speed, and the testbench measured 18.80 us (20.15 us at 111 MHz). At the lowest input rate it is
+68.04 - 34.02 - 30.24 - 0.1 = 3.68 us, stated as 3.6 us. A decoder at 24 us loses about 430 words of each codeword at
 111 MHz and 650 at the grade.
 
 The decoder must take one beat for every two symbol periods (18.0 ns). The shortest stop is half a
@@ -545,7 +547,7 @@ Register map
      - RW
      - core
      - Bits 7:0, tdc_clk cycles that an empty lane may still deliver an event for. Reset 16.
-       Legal from 7 to 26 in high-rate mode at 111 MHz and from 7 to 23 at the 125 MHz grade,
+       Legal from 7 to 26 in high-rate mode at 111 MHz and from 7 to 22 at the 125 MHz grade,
        and from 2 to 111 in low-rate mode, for events up to 8 tdc_clk cycles late. A larger
        guard leaves fresh events beyond the 32-symbol window, where the ring drops them, and a
        smaller one closes symbols that late events still belong to.

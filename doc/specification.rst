@@ -743,11 +743,11 @@ leaves empty in high-rate mode, where a bin (7.8 ps) is finer than a TDC step (9
 result is the largest metric, the lowest tile and then the lowest bin winning a tie.
 
 Events count from the cycle after ACQ_START through the cycle of the dwell's last base symbol
-advance. Each event is binned in the cycle in which it reaches the tiles, the sixth core cycle
-after the one in which it leaves its FIFO head, with the base advances that the NCO made up to
-the third cycle before that one. In high-rate mode the FIFO head is one tdc_clk cycle and one or
-two core cycles behind the port, so an event taken at the port is binned with the advances of
-the next 55 to 64 ns at 111 MHz (50 to 58 ns at the 125 MHz grade). ACQ_DWELL
+advance. Each event reaches the bank in the sixth core cycle after the one in which it leaves its
+FIFO head, and is binned with the base advances that the NCO made up to the cycle before that
+one. In high-rate mode the FIFO head is one tdc_clk cycle and one or two core cycles behind the
+port, so an event taken at the port reaches the bank 73 to 82 ns later (67 to 74 ns at the
+125 MHz grade) and is binned with the advances of the next 64 to 73 ns (59 to 66 ns). ACQ_DWELL
 and ACQ_RATE_STEP are captured at the start. A dwell of 0 runs the search at once on cleared
 counters. The search takes 64 + HYPOTHESES + 12 cycles after the dwell's last advance. The
 result registers hold the previous result until the new one is final, and ACQ_START during a
