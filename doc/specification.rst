@@ -39,12 +39,11 @@ true value. The core's copy, ``now``, lags true TDC time by the crossing (one td
 or three core cycles).
 
 Once a lane has taken an event with a latency of at most 8, later leads total at most that
-latency. A move while TDC time is valid adds to the NCO's core-period measurement in progress
-(16 quarter ticks per cycle moved in the early estimate, one per cycle in the full window), and
-the NCO's base trails by the move until its advances, one a core cycle, have caught up. A move
-of more than about 45 cycles after TDC time is valid makes the NCO anchor anew. Events older
-than the count's new value, which are those held through the reset, may be counted late at the
-mapper or in RING_LATE.
+latency. A move while TDC time is valid leaves the NCO's core-period measurement alone, since that
+counts tdc_clk cycles of its own (see NCO), and the NCO's base trails by the move until its
+advances, one a core cycle, have caught up. A move of more than about 45 cycles after TDC time is
+valid makes the NCO anchor anew. Events older than the count's new value, which are those held
+through the reset, may be counted late at the mapper or in RING_LATE.
 
 The NCO runs from this count and not from core cycles, so neither a rate switch, which stops
 the core clock for up to 92 ns, nor a dropout, nor a difference between the clk_hi and tdc_clk
@@ -407,18 +406,20 @@ integral steps, which are far smaller than 2^-16 ticks at every stable KI.
   NCO_ADJUST or acquisition result, and P_adj takes the loop's period step. The register is
   copied once for each mapper.
 * FRAME_SLIP adds its value to Q modulo 3,780.
-* Free run. When the synchronized tdc_time_valid falls while the dropout sequence runs and B
-  is valid, a tdc_rst_n has restarted the count. The NCO then takes its time from core cycles:
-  an estimate starts at the last valid ``now`` and adds the core period in quarter ticks every
-  core cycle, and the advance test runs on it. When tdc_time_valid rises again the NCO goes
-  back to ``now`` without an anchor, so B stays on its grid and S and Q keep counting. The
-  normal advance and the re-anchor test then absorb the estimate's error. The core period comes
-  from the TDC time advance over 4,096 core cycles. After reset it starts at the nominal 3,690
+* Free run. When the synchronized tdc_time_valid falls while the dropout sequence runs and B is
+  valid, a tdc_rst_n has restarted the count. The NCO then takes its time from core cycles: an
+  estimate starts at the last valid ``now`` and adds the core period in quarter ticks every core
+  cycle, and the advance test runs on it. When tdc_time_valid rises again the NCO goes back to
+  ``now`` without an anchor, so B stays on its grid and S and Q keep counting. The normal advance
+  and the re-anchor test then absorb the estimate's error. The core period comes from the tdc_clk
+  cycles counted over 4,096 core cycles. The ingress keeps that count apart from ``tdc_now``,
+  free-running through tdc_rst_n, and it crosses to the core in Gray code beside ``now``, so the
+  moves of TDC time never enter the measurement. After reset it starts at the nominal 3,690
   (clk_hi) or 10,240 (clk_lo) quarter ticks, and at a rate change the NCO takes the new clock's
   last measured period, or its nominal one if that clock has not been measured yet. 256 cycles
-  into each measurement the advance over those cycles replaces the period in use if the two
-  differ by 64 quarter ticks or more. That happens at clk_hi 8.0 ns, where the nominal period is
-  12.6% long, and never at the nominal clocks.
+  into each measurement the count over those cycles replaces the period in use if the two differ
+  by 64 quarter ticks or more. That happens at clk_hi 8.0 ns, where the nominal period is 12.6%
+  long, and never at the nominal clocks.
 * Free run bounds. A free run leaves B beside its grid only while the estimate stays within
   about 80 periods ahead of TDC time or 45 behind, past which the NCO anchors anew. After the
   first full measurement (0.03%) that takes about 2 ms. The 256-cycle estimate resolves one

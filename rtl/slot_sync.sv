@@ -260,6 +260,7 @@ module slot_sync #(
     logic              discard_request;
     logic [17:0]       now;
     logic              now_valid;
+    logic [15:0]       now_cycles;
 
     event_fifo u_event_fifo0 (
         .tdc_clk             (tdc_root_clk),
@@ -375,7 +376,8 @@ module slot_sync #(
         .core_clk        (core_clk),
         .core_rst_n      (core_reset_n),
         .now             (now),
-        .now_valid       (now_valid)
+        .now_valid       (now_valid),
+        .now_cycles      (now_cycles)
     );
 
     // NCO AND LOOP
@@ -434,6 +436,7 @@ module slot_sync #(
         .rst_n            (core_reset_n),
         .now              (now),
         .now_valid        (now_valid),
+        .now_cycles       (now_cycles),
         .dropout          (discard_request),
         .rate_low         (rate_low),
         .period_hi        (period_hi),

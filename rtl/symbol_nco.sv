@@ -9,6 +9,7 @@ module symbol_nco (
     // TDC TIME
     input  logic [17:0]           now,
     input  logic                  now_valid,
+    input  logic [15:0]           now_cycles,      // tdc_clk cycles
     input  logic                  dropout,         // dropout sequence running
 
     // SETTINGS
@@ -212,7 +213,7 @@ module symbol_nco (
     end
 
     // CORE CYCLE RATE
-    // The TDC time advance over 4,096 core cycles gives the core period in 1/4 ticks. A rate
+    // The tdc_clk cycles counted over 4,096 core cycles give the core period in 1/4 ticks. A rate
     // change restarts the measurement and swaps in the last period of the new clock, its nominal
     // one (CORE_TICKS_HI or CORE_TICKS_LO) until that clock has been measured.
     // A nominal period 12.6% long, 9.009 ns at 8.0 ns, passed the re-anchor limit after a free run
@@ -221,7 +222,7 @@ module symbol_nco (
     localparam logic [11:0] EARLY_CYCLES = 12'd256;
 
     logic [11:0]        measure_count;
-    logic [17:0]        measure_start;
+    logic [15:0]        measure_start;
     logic               measure_valid;
     logic [15:0]        measure_advance;
     logic [15:0]        core_ticks;
@@ -234,7 +235,7 @@ module symbol_nco (
     logic               measured_other;
     logic [15:0]        nominal_ticks;
 
-    assign measure_advance = 16'(now - measure_start);
+    assign measure_advance = now_cycles - measure_start;
     assign early_ticks = {measure_advance[11:0], 4'd0};
     assign early_difference = early_ticks - core_ticks;
     assign early_off = (early_difference[15:6] != 10'd0) & (early_difference[15:6] != 10'h3ff);
@@ -244,7 +245,7 @@ module symbol_nco (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             measure_count <= 12'd0;
-            measure_start <= 18'd0;
+            measure_start <= 16'd0;
             measure_valid <= 1'b0;
             core_ticks <= CORE_TICKS_HI;
             core_ticks_other <= CORE_TICKS_LO;
@@ -266,7 +267,7 @@ module symbol_nco (
         end else begin
             measure_count <= measure_count + 12'd1;
             if (measure_count == 12'd0) begin
-                measure_start <= now;
+                measure_start <= now_cycles;
                 if (measure_valid) begin
                     core_ticks <= measure_advance;
                     measured <= 1'b1;

@@ -9,7 +9,8 @@ module tdc_time (
     input  logic            core_clk,          // always-on branch
     input  logic            core_rst_n,
     output logic [17:0]     now,
-    output logic            now_valid
+    output logic            now_valid,
+    output logic [15:0]     now_cycles         // tdc_clk cycles, for the core period
 );
 
     localparam logic [3:0] SETTLE_CYCLES = 4'd8;
@@ -150,9 +151,27 @@ module tdc_time (
         end
     end
 
+    // CYCLE COUNT
+    // The core period is measured against a count of tdc_clk cycles of its own, because the moves
+    // of the TDC time count are no elapsed time. It runs through tdc_rst_n, so that its Gray copy
+    // never jumps.
+    logic [15:0] cycles;
+    logic [15:0] cycles_gray;
+
+    always_ff @(posedge tdc_clk or negedge pointer_rst_n) begin
+        if (!pointer_rst_n) begin
+            cycles <= 16'd0;
+            cycles_gray <= 16'd0;
+        end else begin
+            cycles <= cycles + 16'd1;
+            cycles_gray <= 16'(to_gray({2'd0, cycles}));
+        end
+    end
+
     // CORE COPY
     logic [17:0] gray_seen;
     logic        valid_seen;
+    logic [15:0] cycles_seen;
 
     sync_cell #(
         .WIDTH (18)
@@ -162,6 +181,16 @@ module tdc_time (
         .clear (1'b0),
         .d     (count_gray),
         .q     (gray_seen)
+    );
+
+    sync_cell #(
+        .WIDTH (16)
+    ) u_cycles_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .clear (1'b0),
+        .d     (cycles_gray),
+        .q     (cycles_seen)
     );
 
     sync_cell u_valid_sync (
@@ -176,9 +205,11 @@ module tdc_time (
         if (!core_rst_n) begin
             now <= 18'd0;
             now_valid <= 1'b0;
+            now_cycles <= 16'd0;
         end else begin
             now <= from_gray(gray_seen);
             now_valid <= valid_seen;
+            now_cycles <= 16'(from_gray({2'd0, cycles_seen}));
         end
     end
 

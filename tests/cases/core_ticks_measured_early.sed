@@ -1,1 +1,1 @@
-s/^\( *\)measure_start <= now;$/&\n\1measured <= 1'b1;/
+s/^\( *\)measure_start <= now_cycles;$/&\n\1measured <= 1'b1;/
