@@ -11,16 +11,21 @@ module tdc_restart_tb;
   localparam real EDGE_TICKS = 3.0;                      // photons this close to a slot edge are not judged
 
   // REGISTERS
+  localparam logic [15:0] REG_RATE = 16'h0004;
+  localparam logic [15:0] REG_CLOCK_STATUS = 16'h0008;
   localparam logic [15:0] REG_CONTROL = 16'h0100;
   localparam logic [15:0] REG_STATUS = 16'h0104;
   localparam logic [15:0] REG_ACQ_BIN_TICKS = 16'h0118;
   localparam logic [15:0] REG_PERIOD_HI = 16'h0120;
+  localparam logic [15:0] REG_PERIOD_LO = 16'h0124;
   localparam logic [15:0] REG_RECIP_HI = 16'h0128;
+  localparam logic [15:0] REG_RECIP_LO = 16'h012C;
   localparam logic [15:0] REG_NCO_TIME = 16'h0134;
   localparam logic [15:0] REG_NCO_SYMBOL = 16'h0138;
   localparam logic [15:0] REG_LATE_COUNT = 16'h0150;
   localparam logic [15:0] REG_RING_LATE = 16'h0160;
   localparam logic [15:0] REG_CORE_TICKS_HI = 16'h01E0;
+  localparam logic [15:0] REG_CORE_TICKS_LO = 16'h01E4;
 
   // SETTINGS
   // held: every lane offers an event in every cycle with a latency of 3 and keeps it offered
@@ -31,6 +36,11 @@ module tdc_restart_tb;
   //   that is idle_age cycles old when it is taken, and traffic follows.
   // spread: after power-up and after a tdc_rst_n the first event of every lane has a latency of 8,
   //   and later ones 0 to 8.
+  // catch_up: traffic until the core clock has been measured twice, then a tdc_rst_n through which
+  //   lane 0 holds one event and after which every lane stays idle past the settling cycles, so that
+  //   TDC time catches up while valid. A tdc_rst_n in a dropout follows some microseconds later, with
+  //   the lanes idle for free_ns. +first_late=L offers the first event after the first tdc_rst_n once
+  //   the lanes are ready, L cycles late, in place of the held one. +rate=low runs it on clk_lo.
   // +dropout=1 puts the tdc_rst_n inside a dropout.
   string run = "held";
   int    seed = 1;
@@ -41,6 +51,15 @@ module tdc_restart_tb;
   bit    in_dropout = 0;
   real   tdc_period = 10.0;
   int    lane_share = 250;                               // events offered per 1,000 cycles
+  string rate = "high";
+  bit    low_rate = 0;
+  real   clk_lo_period = 25.0;
+  real   core_period;
+  int    first_late = -1;
+  real   measure_ns = 80000.0;                           // traffic before the first tdc_rst_n
+  real   dropout_wait_ns = 3000.0;                       // traffic before the dropout write
+  real   free_ns = 30000.0;                              // idle lanes after the tdc_rst_n in a dropout
+  real   judge_limit_ns = 200000.0;
   real   symbol_ticks;
 
   initial begin
@@ -52,8 +71,22 @@ module tdc_restart_tb;
     void'($value$plusargs("idle_age=%d", idle_age));
     void'($value$plusargs("dropout=%d", in_dropout));
     void'($value$plusargs("share=%d", lane_share));
+    void'($value$plusargs("rate=%s", rate));
+    void'($value$plusargs("first_late=%d", first_late));
     if ($value$plusargs("period_ns=%f", value)) clk_hi_period = value;
+    if ($value$plusargs("measure_us=%f", value)) measure_ns = value * 1000.0;
+    if ($value$plusargs("free_us=%f", value)) free_ns = value * 1000.0;
     if (run == "long_hold" && !$test$plusargs("reset_ns=")) reset_ns = 5000.0;
+    low_rate = rate == "low";
+    core_period = low_rate ? clk_lo_period : clk_hi_period;
+    if (low_rate && !$test$plusargs("symbol_ps=")) symbol_ps = 40000.0;
+
+    // At clk_lo a measurement takes 102.4 us and the 256-cycle estimate 6.4 us, and a free run must
+    // last about 110 us before an estimate 4% long loses the grid.
+    if (low_rate && !$test$plusargs("measure_us=")) measure_ns = 215000.0;
+    if (low_rate) dropout_wait_ns = 10000.0;
+    if (low_rate && !$test$plusargs("free_us=")) free_ns = 120000.0;
+    if (low_rate) judge_limit_ns = 800000.0;
     symbol_ticks = symbol_ps / 10000.0 * 1024.0;
   end
 
@@ -78,7 +111,7 @@ module tdc_restart_tb;
     #0.001;
     fork
       run_clock(clk_hi, clk_hi_period, 0.3 + (seed % 7) * 0.57);
-      run_clock(clk_lo, 25.0, 1.1 + (seed % 5) * 2.3);
+      run_clock(clk_lo, clk_lo_period, 1.1 + (seed % 5) * 2.3);
       run_clock(tdc_clk, tdc_period, 0.7 + (seed % 3) * 1.41);
       run_clock(hclk, 20.0, 2.9 + (seed % 11) * 0.73);
       run_clock(scan_clk, 40.0, 3.3);
@@ -164,8 +197,11 @@ module tdc_restart_tb;
 
   // WATCHDOG
   initial begin
-    #(800000.0);
-    fail("watchdog: still running at 800 us");
+    real limit;
+    #(1.0);
+    limit = low_rate ? 2000000.0 : 800000.0;
+    #(limit);
+    fail($sformatf("watchdog: still running at %0.0f us", limit / 1000.0));
     finish_bench();
   end
 
@@ -354,8 +390,13 @@ module tdc_restart_tb;
 
   function automatic int next_latency(int n);
     if (run == "spread" && first_event_due[n]) return LATENCY_MAX;
-    if (run == "spread" || run == "idle") return int'(mix(tdc_cycle, n, 9) % (LATENCY_MAX + 1));
+    if (run == "spread" || run == "idle" || run == "catch_up") return int'(mix(tdc_cycle, n, 9) % (LATENCY_MAX + 1));
     return 3;
+  endfunction
+
+  // The catch_up run loads the lanes from 0.3 to 0.9 events a cycle.
+  function automatic int share_of(int n);
+    return run == "catch_up" ? 300 + 200 * n : lane_share;
   endfunction
 
   task automatic offer(int n, int latency);
@@ -386,7 +427,7 @@ module tdc_restart_tb;
           age = int'(tdc_cycle - 1 + coarse_origin - slot_ticks[n] / 1024);
           if (age > oldest_first) oldest_first = age;
           firsts_seen++;
-          if (firsts_seen == LANES || run == "idle") watch_first = 0;
+          if (firsts_seen == LANES || run == "idle" || run == "catch_up") watch_first = 0;
         end
         item.ticks = slot_ticks[n];
         item.taken = $realtime;
@@ -396,7 +437,7 @@ module tdc_restart_tb;
     end
 
     for (int n = 0; n < LANES; n++) begin
-      if (!slot_active[n] && traffic_on && (mix(tdc_cycle, n, 1) % 1000) < lane_share) begin
+      if (!slot_active[n] && traffic_on && (mix(tdc_cycle, n, 1) % 1000) < share_of(n)) begin
         int latency;
         latency = next_latency(n);
         if (tdc_cycle + coarse_origin - latency >= last_coarse[n]) offer(n, latency);
@@ -418,6 +459,12 @@ module tdc_restart_tb;
     wait (tdc_rst_n === 1'b1);
     while (tdc_ready !== 4'hF) @(posedge tdc_clk);
     traffic_on = 1;
+  endtask
+
+  task automatic idle_lanes();
+    traffic_on = 0;
+    do @(posedge tdc_clk);
+    while (slot_active[0] || slot_active[1] || slot_active[2] || slot_active[3]);
   endtask
 
   // STREAM GRID
@@ -446,6 +493,47 @@ module tdc_restart_tb;
     grid_valid = 1;
     note($sformatf("NCO symbol %0d at base %0d, symbol 0 at tick %0d, %0d ticks behind the front end", symbol[15:0],
                    base[27:0], start_tick, now_ticks() - start_tick));
+  endtask
+
+  // NCO AGAINST THE GRID
+  // NCO_TIME must lie on the grid read last, and NCO_SYMBOL must give the number and codeword
+  // position of its symbol there. The base must also trail the front end by 15 to 16 periods and the
+  // crossing, within slack periods. The capture falls somewhere inside the access, so the trail is
+  // bounded by the front end times at its start and at its end.
+  real nco_trail = 0.0;                       // middle of the last bounds, periods
+
+  task automatic check_nco(string what, int slack);
+    logic [31:0] base;
+    logic [31:0] symbol;
+    longint first_tick;
+    longint last_tick;
+    longint base_tick;
+    longint count;
+    longint position;
+    longint off_grid;
+    real    crossing;
+    real    trail_first;
+    real    trail_last;
+    first_tick = now_ticks();
+    read_reg(REG_NCO_TIME, base);
+    last_tick = now_ticks();
+    read_reg(REG_NCO_SYMBOL, symbol);
+    base_tick = last_tick + ((longint'(base[27:0]) - last_tick) % (1 << 28) + (1 << 28) + (1 << 27)) % (1 << 28) - (1 << 27);
+    count = longint'($floor((real'(base_tick) - grid_start) / symbol_ticks + 0.5));
+    position = (count % CODEWORD_SYMBOLS + CODEWORD_SYMBOLS) % CODEWORD_SYMBOLS;
+    off_grid = base_tick - longint'(grid_start + real'(count) * symbol_ticks);
+    trail_first = real'(first_tick - base_tick) / symbol_ticks;
+    trail_last = real'(last_tick - base_tick) / symbol_ticks;
+    nco_trail = (trail_first + trail_last) / 2.0;
+    crossing = (tdc_period + 4.0 * core_period) / tdc_period * 1024.0 / symbol_ticks;
+    note($sformatf("%s: NCO symbol %0d at position %0d, grid symbol %0d at position %0d, base %0.1f to %0.1f periods behind the front end",
+                   what, symbol[15:0], symbol[27:16], count, position, trail_first, trail_last));
+    if (symbol[15:0] != 16'(count) || symbol[27:16] != 12'(position) || off_grid != 0)
+      fail($sformatf("%s: NCO_SYMBOL %0d at position %0d with NCO_TIME %0d, where the grid gives symbol %0d at position %0d and %0d ticks",
+                     what, symbol[15:0], symbol[27:16], base[27:0], count, position, off_grid));
+    if (trail_last < 15.0 - real'(slack) || trail_first > 16.0 + crossing + real'(slack))
+      fail($sformatf("%s: NCO_TIME %0.1f to %0.1f periods behind the front end, outside 15 to %0.1f within %0d",
+                     what, trail_first, trail_last, 16.0 + crossing, slack));
   endtask
 
   // DECODER
@@ -521,10 +609,16 @@ module tdc_restart_tb;
     dec_rst_n = 1;
     hresetn = 1;
     repeat (8) @(posedge hclk);
-    write_reg(REG_PERIOD_HI, 32'($rtoi(symbol_ticks * 65536.0 + 0.5)));
-    write_reg(REG_RECIP_HI, 32'($rtoi(67108864.0 / symbol_ticks + 0.5)));
+    write_reg(low_rate ? REG_PERIOD_LO : REG_PERIOD_HI, 32'($rtoi(symbol_ticks * 65536.0 + 0.5)));
+    write_reg(low_rate ? REG_RECIP_LO : REG_RECIP_HI, 32'($rtoi(67108864.0 / symbol_ticks + 0.5)));
     write_reg(REG_ACQ_BIN_TICKS, 32'($rtoi(symbol_ticks / 20.0 / 64.0 * 256.0 + 0.5)));
-    write_reg(REG_CORE_TICKS_HI, 32'($rtoi(clk_hi_period * 4096.0 / 10.0 + 0.5)));
+    write_reg(low_rate ? REG_CORE_TICKS_LO : REG_CORE_TICKS_HI, 32'($rtoi(core_period * 4096.0 / 10.0 + 0.5)));
+
+    if (low_rate) begin
+      poll_reg(REG_CLOCK_STATUS, 32'h2, 32'h2, 5000.0, "clk_lo present");
+      write_reg(REG_RATE, 32'h1);
+      poll_reg(REG_CLOCK_STATUS, 32'h18, 32'h8, 5000.0, "switch to clk_lo");
+    end
   endtask
 
   task automatic read_late(output longint ring_late, output longint lane_late);
@@ -553,10 +647,11 @@ module tdc_restart_tb;
     int judged_before;
     real limit;
     judged_before = codewords_judged;
-    limit = $realtime + 200000.0;
+    limit = $realtime + judge_limit_ns;
     while (codewords_judged < judged_before + 2 && $realtime < limit) #(1000.0);
     if (codewords_judged < judged_before + 2)
-      fail($sformatf("%s: %0d codewords judged within 200 us", what, codewords_judged - judged_before));
+      fail($sformatf("%s: %0d codewords judged within %0.0f us", what, codewords_judged - judged_before,
+                     judge_limit_ns / 1000.0));
     read_late(ring_late, lane_late);
     note($sformatf("%s: RING_LATE %0d and LATE_COUNT %0d over the lanes since just before it, %0d events judged, %0d without their code",
                    what, ring_late - ring_before, lane_late - lane_before, events_judged, events_missing));
@@ -589,6 +684,94 @@ module tdc_restart_tb;
     tdc_rst_n = 1;
   endtask
 
+  task automatic wait_until(real at);
+    if (at > $realtime) #(at - $realtime);
+  endtask
+
+  // CATCH-UP BEFORE A FREE RUN
+  // The catch-up after the first tdc_rst_n must not reach the core period that the free run counts
+  // on, so the base must keep its grid, count and position through the second one.
+  task automatic catch_up_case();
+    longint ring_before;
+    longint lane_before;
+    real    first_reset;
+    real    resumed;
+    real    free_end;
+    real    trail_start;
+    real    drift;
+
+    // Codewords are judged only after the dropout, because the first tdc_rst_n anchors the NCO anew.
+    judge_from = 1.0e12;
+    while (tdc_ready !== 4'hF) @(posedge tdc_clk);
+    traffic_on = 1;
+    poll_reg(REG_STATUS, 32'h8, 32'h8, 5000.0, "power-up, TDC time valid");
+    #(measure_ns);
+
+    // The reset follows the end of a codeword's stream, so that the dropout takes effect within
+    // a few microseconds of it.
+    do @(posedge clk_hi);
+    while (!(dec_symbol_valid === 1'b1 && dec_symbol_last === 1'b1));
+    taken.delete();
+
+    // Lane 0 alone, held through the reset or late after it. The reset starts just after a tdc_clk
+    // edge, so that the held event is 19 to 20 cycles old when taken.
+    idle_lanes();
+    watch_first = 1;
+    firsts_seen = 0;
+    oldest_first = 0;
+    #(1.0);
+    first_reset = $realtime;
+    if (first_late < 0) offer(0, 0);
+    reset_tdc_side("tdc_rst_n");
+    wait (tdc_ready === 4'hF);
+
+    // An offer from this process reaches the port a cycle after one from the front end's own
+    // process, so the event is taken a cycle older than its latency.
+    if (first_late >= 0) begin
+      @(posedge tdc_clk);
+      offer(0, first_late - 1);
+    end
+    wait (!slot_active[0]);
+    repeat (12) @(posedge tdc_clk);
+    traffic_on = 1;
+    resumed = $realtime;
+    poll_reg(REG_STATUS, 32'h8, 32'h8, 5000.0, "tdc_rst_n, TDC time valid");
+    read_grid();
+    note($sformatf("tdc_rst_n: first events taken up to %0d cycles after their coarse time", oldest_first));
+
+    // tdc_rst_n in a dropout
+    wait_until(resumed + dropout_wait_ns);
+    enter_dropout();
+    idle_lanes();
+    read_late(ring_before, lane_before);
+    reset_tdc_side("tdc_rst_n in a dropout");
+    note($sformatf("tdc_rst_n in a dropout %0.1f us after the first", ($realtime - first_reset) / 1000.0));
+    free_end = $realtime + free_ns;
+
+    // Both reads inside the free run take the same path through the dropout's wake, so their trails
+    // differ only by the drift of the estimate and a cycle or two of each clock.
+    #(2000.0);
+    check_nco("start of the free run", 4);
+    trail_start = nco_trail;
+    wait_until(free_end - 2000.0);
+    check_nco("end of the free run", 4);
+    drift = trail_start - nco_trail;
+    note($sformatf("free run: base moved %0.1f periods against the front end in %0.1f us", drift,
+                   (free_ns - 4000.0) / 1000.0));
+    if (drift > 3.0 || drift < -3.0)
+      fail($sformatf("free run: base moved %0.1f periods against the front end in %0.1f us, more than 3", drift,
+                     (free_ns - 4000.0) / 1000.0));
+
+    // traffic after the free run
+    wait_until(free_end);
+    traffic_on = 1;
+    poll_reg(REG_STATUS, 32'h8, 32'h8, 5000.0, "after the free run, TDC time valid");
+    leave_dropout();
+    wait_until(free_end + 2000.0);
+    check_nco("after the free run", 2);
+    judge("free run", ring_before, lane_before);
+  endtask
+
   initial begin
     longint ring_before;
     longint lane_before;
@@ -596,6 +779,12 @@ module tdc_restart_tb;
     note($sformatf("run %0s, seed %0d, clk_hi %0.3f ns, symbol %0.0f ps, tdc_rst_n %0.0f ns%0s", run, seed,
                    clk_hi_period, symbol_ps, reset_ns, in_dropout ? " inside a dropout" : ""));
     bring_up();
+    if (run == "catch_up") begin
+      catch_up_case();
+      note($sformatf("TDC time count followed by the rule over %0d cycles, %0d cycles off the rule", count_checks,
+                     count_misses));
+      finish_bench();
+    end
 
     while (tdc_ready !== 4'hF) @(posedge tdc_clk);
     if (run == "idle") begin
