@@ -415,8 +415,7 @@ own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal c
 
 # SIGN-OFF
 # Every result from the committed files, the project's own checks, then the whole sign-off of each
-# grade, one run after the other, since each run's DRC takes much of the memory, and the stand-in
-# coverage and mutant checks.
+# grade, one run after the other, since each run's DRC takes much of the memory.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs, after a change that moves their
 # figures.
 SIGNOFF_RECORD ?=
@@ -430,7 +429,6 @@ signoff:
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
 	  signoff run $(SIGNOFF_GRADE_CONFIG) -j 10 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full_125 || status=1; \
-	  $(MAKE) --no-print-directory function_stand_in || status=1; \
 	  exit $$status
 
 # The release bars on the results of make signoff, whose figures the committed record must hold: the

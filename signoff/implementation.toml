@@ -25,13 +25,13 @@ reason = "scan flops and chains are added by the layout flow; scan_out is tied l
 # CROSSINGS: POINTERS AND COUNTS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_event_fifo*.write_gray", "u_event_fifo*.read_gray", "u_tdc_time.count_gray",
+from = ["u_event_fifo*.write_gray", "u_event_fifo*.read_gray", "u_tdc_time.count_gray", "u_tdc_time.cycles_gray",
         "u_decoder_port.symbol_write_gray", "u_decoder_port.symbol_read_gray",
         "u_decoder_port.extrinsic_write_gray", "u_decoder_port.extrinsic_read_gray",
         "u_decoder_port.dec_dropped_gray", "u_decoder_port.dec_length_errors_gray"]
 gated_by = ["u_event_fifo*.u_*_handshake.request", "u_event_fifo*.u_*_handshake.u_request_sync.second_stage",
             "u_decoder_port.u_*_handshake.request", "u_decoder_port.u_*_handshake.u_request_sync.second_stage"]
-reason = "Gray-coded FIFO pointers, TDC time and decoder error counts, each bit into a two-flop synchronizer; the receiving side's reset handshake clears the synchronizer. Once valid, TDC time steps by one or two a cycle, so at most two of its Gray bits change together and the core reads it within one count of a true value"
+reason = "Gray-coded FIFO pointers, TDC time, the tdc_clk cycle count and decoder error counts, each bit into a two-flop synchronizer; the receiving side's reset handshake clears the synchronizer. Once valid, TDC time steps by one or two a cycle, so at most two of its Gray bits change together and the core reads it within one count of a true value. The cycle count steps by one every tdc_clk cycle and never resets while the core runs"
 
 # CROSSINGS: FLAGS, TOGGLES AND HANDSHAKES
 [[crossing]]

@@ -29,8 +29,7 @@ verify: equivalence xprop clock_switch scan_shift rate_change dropout_gates scan
 verify_bad_cases: equivalence_bad xprop_bad clock_switch_bad scan_shift_bad rate_change_bad dropout_gates_bad reset_release_bad \
                   scan_out_quiet_bad scan_out_trace_bad mapper_proof_bad mapper_read_bad throughput_bad ring_read_bad \
                   detector_wait_bad core_ticks_bad core_ticks_cases_bad bench_grade_bad random_starts_bad bench_bad \
-                  access_reset_bad rate_rewrite_bad tdc_restart_bad extrinsic_reuse_bad dropout_slow_reader_bad loop_rate_bad ring_restart_bad \
-                  function_design_bad
+                  access_reset_bad rate_rewrite_bad tdc_restart_bad extrinsic_reuse_bad dropout_slow_reader_bad loop_rate_bad ring_restart_bad
 
 $(FINAL_NETLIST): $(FINAL_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -301,34 +300,3 @@ include tests/extrinsic_reuse.mk
 include tests/tdc_restart.mk
 include tests/loop_rate.mk
 include tests/ring_restart.mk
-
-# FUNCTION CHECKS WITHOUT THE LISTED RUNS
-# The sign-off's coverage and mutant checks stop when a run fails without a mutant. These runs of
-# both checks leave out the testbench runs that signoff/pending lists as checking a rule that the
-# RTL has changed, and stand in for the two checks until the lock takes the new rules.
-FUNCTION_DROPPED = resets_domains loop
-FUNCTION_DIR = $(BUILD)/function
-FUNCTION_CONFIGS = signoff/slot_sync_function.toml signoff/slot_sync_125_function.toml
-
-$(FUNCTION_DIR)/design.json: design.json scripts/function_design.py
-	@mkdir -p $(@D)
-	python3 scripts/function_design.py $< $@ $(addprefix --drop ,$(FUNCTION_DROPPED))
-
-$(FUNCTION_DIR)/design_125.json: designs/slot_sync_125.json scripts/function_design.py
-	@mkdir -p $(@D)
-	python3 scripts/function_design.py $< $@ $(addprefix --drop ,$(FUNCTION_DROPPED))
-
-.PHONY: function_stand_in
-function_stand_in: $(FUNCTION_DIR)/design.json $(FUNCTION_DIR)/design_125.json
-	@status=0; for config in $(FUNCTION_CONFIGS); do \
-	  signoff run $$config --only mutants,coverage -j $(FUNCTION_CORES) \
-	    --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
-	done; exit $$status
-
-# A test name that no run has alone must stop the copy, so that a renamed run is never kept by mistake.
-.PHONY: function_design_bad
-function_design_bad:
-	@mkdir -p $(FUNCTION_DIR)/bad
-	@if python3 scripts/function_design.py design.json $(FUNCTION_DIR)/bad/design.json --drop resets_domain; then \
-	  echo "the copy took a test name that no run has"; exit 1; fi
-	@echo "FUNCTION DESIGN BAD CASE FAILED AS IT MUST"
