@@ -391,8 +391,14 @@ check_route: $(FINAL_DIR)/slot_sync.gds
 check_route_bad:
 	@if $(ROUTE_COUNTS) tests/cases/bad_final.txt; then echo "the route check passed tests/cases/bad_final.txt"; exit 1; fi
 
+# An item that signoff/pending lists as own:check_final:ITEM is a listed miss. The bad floorplan must
+# still fail with the same list, and a listed item must not turn a failure elsewhere into a pass.
 check_final: $(FINAL_DIR)/slot_sync.gds
-	python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FINAL_DIR)/slot_sync.def --chains
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --def $(FINAL_DIR)/slot_sync.def --chains \
+	  --listed check_final --pending $(PENDING)
+	@if python3 scripts/check_floorplan.py --settings flow/settings.mk --def tests/cases/bad_floorplan.def \
+	    --listed check_final --pending $(PENDING) > $(FLOW_DIR)/reports/bad_final_listed.txt; then \
+	  echo "the final check passed tests/cases/bad_floorplan.def with the listed items"; exit 1; fi
 
 # An own check that fails while signoff/pending lists it as own:NAME is a listed miss, and the build
 # goes on. A listed check that passes fails the build, so that its row is removed.

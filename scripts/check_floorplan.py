@@ -366,16 +366,46 @@ def check_spares(report, layout, masters, settings, cells):
 
 # CHECKS
 class Report:
-    def __init__(self):
+    def __init__(self, listed=None):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
+        self.listed = listed or {}
+        self.seen = set()
 
     def check(self, name, good, detail):
-        print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
-        if good:
-            self.passed += 1
-        else:
+        self.seen.add(name)
+        if name in self.listed and good:
+            print(f"FAIL {name}: {detail}, and it passes while the pending list lists it")
             self.failed += 1
+        elif name in self.listed:
+            print(f"LISTED MISS {name}: {detail} ({self.listed[name]})")
+            self.missed += 1
+        else:
+            print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
+            if good:
+                self.passed += 1
+            else:
+                self.failed += 1
+
+    def finish(self):
+        for name in sorted(set(self.listed) - self.seen):
+            print(f"FAIL {name}: listed in the pending list, but no such item was checked")
+            self.failed += 1
+        print(f"{self.passed} passed, {self.missed} listed misses, {self.failed} failed")
+        return 1 if self.failed else 0
+
+
+# Pending rows own:NAME:ITEM REASON turn a failing item of check NAME into a listed miss.
+def read_listed(path, name):
+    listed = {}
+    prefix = f"own:{name}:"
+    with open(path) as rows:
+        for row in rows:
+            if row.startswith(prefix):
+                item, _, reason = row[len(prefix):].partition("  ")
+                listed[item.strip()] = reason.strip()
+    return listed
 
 
 def main():
@@ -383,6 +413,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
+    parser.add_argument("--listed", metavar="NAME", help="take the items that the pending list gives as own:NAME:ITEM as listed misses")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -394,7 +426,7 @@ def main():
         return 1
     masters = read_lef(lefs)
     layout = read_def(arguments.def_file)
-    report = Report()
+    report = Report(read_listed(arguments.pending, arguments.listed) if arguments.listed else None)
 
     die = layout["die"]
     margin_x, margin_y = float(settings["CORE_MARGIN_X"]), float(settings["CORE_MARGIN_Y"])
@@ -538,8 +570,7 @@ def main():
     if arguments.chains:
         check_chains(report, layout, masters, settings)
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    return 1 if report.failed else 0
+    return report.finish()
 
 
 if __name__ == "__main__":
