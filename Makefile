@@ -22,7 +22,7 @@ SDC_INPUTS = $(sort $(SDC) $(wildcard constraints/*.sdc constraints/*.tcl))
 STAMPS = $(BUILD)/stamps
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan check_final own_checks ci ci_layout check_route check_route_bad signoff release clean FORCE
+.PHONY: synth floorplan place timing cts route final gds picture layout clock_report check_floorplan check_final own_checks ci ci_layout check_route check_route_bad check_net_parasitics check_net_parasitics_bad signoff release clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/pdn.odb
@@ -353,8 +353,7 @@ sdc_bounds: $(SDC_INPUTS) scripts/sdc_bounds.tcl
 # CI runs the function checks beside the flow to detailed routing. The early sign-off reads the
 # placed design while the tree and routing are built, and the sign-off's macro, grid, routing and
 # slack checks then read the routed one. A sign-off failure that signoff/pending lists leaves the
-# run open and passing; any other fails it. The project's own checks and the stand-in coverage and
-# mutant checks run in make signoff.
+# run open and passing; any other fails it. The project's own checks run in make signoff.
 SIGNOFF_CONFIG = signoff/slot_sync.toml
 SIGNOFF_CORES = 8
 FUNCTION_CORES = 5
@@ -400,6 +399,24 @@ check_final: $(FINAL_DIR)/slot_sync.gds
 	    --listed check_final --pending $(PENDING) > $(FLOW_DIR)/reports/bad_final_listed.txt; then \
 	  echo "the final check passed tests/cases/bad_floorplan.def with the listed items"; exit 1; fi
 
+# The sign-off's extraction reads the final DEF and leaves these nets in parts, while LVS finds them
+# whole (signoff/pending). The flow's own extraction of the final database must join every pin of
+# each. The bad case drops the first resistor of each net from a copy.
+PARASITICS_NETS = spare_36_low_2
+CHECK_NET_PARASITICS = python3 scripts/check_net_parasitics.py
+
+check_net_parasitics: $(VIEW_SPEF_slow)
+	$(CHECK_NET_PARASITICS) --spef $< $(PARASITICS_NETS)
+
+check_net_parasitics_bad: $(VIEW_SPEF_slow)
+	@mkdir -p $(VIEWS_DIR)/bad
+	awk 'NR == FNR { if ($$1 == "*NAME_MAP") map = 1; else if ($$1 == "*D_NET") map = 0; \
+	       if (map && split("$(PARASITICS_NETS)", nets, " ")) for (n in nets) if ($$2 == nets[n]) id[$$1] = 1; next } \
+	     $$1 == "*D_NET" { net = ($$2 in id) } net && $$1 == "*RES" { drop = 1; print; next } \
+	     drop && net { drop = 0; next } { print }' $< $< > $(VIEWS_DIR)/bad/split_nets.spef
+	@if $(CHECK_NET_PARASITICS) --spef $(VIEWS_DIR)/bad/split_nets.spef $(PARASITICS_NETS); then \
+	  echo "the net parasitics check passed nets without their first resistor"; exit 1; fi
+
 # An own check that fails while signoff/pending lists it as own:NAME is a listed miss, and the build
 # goes on. A listed check that passes fails the build, so that its row is removed.
 PENDING = signoff/pending
@@ -414,7 +431,7 @@ define listed_check
 endef
 
 own_checks: sdc_bounds verify verify_bad_cases check_route_bad check_top_metal check_top_metal_bad power_ratio_bad check_views check_views_bad \
-            request_survey request_survey_bad histogram_address histogram_address_bad
+            request_survey request_survey_bad histogram_address histogram_address_bad check_net_parasitics check_net_parasitics_bad
 	$(call listed_check,throughput)
 	$(call listed_check,power_ratio)
 	$(call listed_check,power_ratio_125)
