@@ -138,8 +138,8 @@ no second level of gating and every branch of a clock has the same insertion dep
      - in a dropout, except while a register access is seen or runs, and during a core reset
    * - tdc_clk
      - none
-     - reset synchronizer, TDC time count, per lane the tdc_valid capture flop, discard flags
-       and counter, tdc_ready and the reset handshake
+     - reset synchronizer, TDC time count and cycle count, per lane the tdc_valid capture flop,
+       discard flags and counter, tdc_ready and the reset handshake
      - never
    * - tdc_clk
      - u_gate_ingress_write
