@@ -2,20 +2,20 @@ name,figure,value
 slot_sync,bench_event_rate_meps,400
 slot_sync,bench_extrinsic_to_phase_ns,143.7
 slot_sync,bench_symbol_rate_msps,99.995
-slot_sync,cell_area_um2,2.26834e+06
+slot_sync,cell_area_um2,2.28743e+06
 slot_sync,core_area_um2,6.42048e+06
 slot_sync,die_area_um2,6.5331e+06
-slot_sync,excepted_endpoints,41444
+slot_sync,excepted_endpoints,41860
 slot_sync,exceptions,68
-slot_sync,hold_slack_ns,0.109575
+slot_sync,hold_slack_ns,0.109353
 slot_sync,max_delays_ns,104.009
 slot_sync,multicycles,3
 slot_sync,period_ns,9.009
-slot_sync,power_mw,124.876
-slot_sync,setup_slack_ns,1.38013
-slot_sync,synth_cells,110720
-slot_sync,timed_endpoints,182624
-slot_sync,wire_length_um,7.65593e+06
+slot_sync,power_mw,128.856
+slot_sync,setup_slack_ns,1.27679
+slot_sync,synth_cells,110965
+slot_sync,timed_endpoints,183424
+slot_sync,wire_length_um,7.78272e+06
 slot_sync_125,bench_event_rate_meps,400
 slot_sync_125,bench_extrinsic_to_phase_ns,122.5
 slot_sync_125,bench_symbol_rate_msps,111.113
