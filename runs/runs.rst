@@ -569,3 +569,41 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC of 862 rules
      - SIGNOFF OPEN, 26 checks passed, open: bench, coverage, mutants, gatesim (listed)
+   * - 21_core_period, function checks of the mended RTL with the locked testbench
+     - 78d5c29, working tree
+     - function
+     -
+     -
+     -
+     -
+     -
+     - coverage 98.5% / 97.8% and 98.7% / 97.7%, mutants 76.7% at both grades (23 of 30, listed),
+       control 95%
+   * - 21_core_period, mended RTL, 8.0 ns
+     - 78d5c29, working tree
+     - final
+     - +0.828
+     - 0
+     - +0.118 (fast)
+     - 0
+     - 0 router
+     - 66.3% utilization (listed), 130,553 placed cells
+   * - 21_core_period, whole sign-off, 111 MHz, stopped
+     - 7228853
+     - sign-off, DRC
+     - +1.277
+     - 0
+     - +0.109 (fast)
+     - 0
+     - not finished
+     - stopped at 1,700 s: parasitics failed on one net that the DEF reading splits (now a tool
+       row), LVS clean
+   * - 21_core_period, whole sign-off, 111 MHz
+     - bd1ed31
+     - sign-off
+     - +1.277
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 28 checks passed, open: mutants, parasitics (listed)

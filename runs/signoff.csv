@@ -19,20 +19,20 @@ slot_sync,wire_length_um,7.78272e+06
 slot_sync_125,bench_event_rate_meps,400
 slot_sync_125,bench_extrinsic_to_phase_ns,122.5
 slot_sync_125,bench_symbol_rate_msps,111.113
-slot_sync_125,cell_area_um2,2.26834e+06
+slot_sync_125,cell_area_um2,2.28743e+06
 slot_sync_125,core_area_um2,6.42048e+06
 slot_sync_125,die_area_um2,6.5331e+06
-slot_sync_125,excepted_endpoints,41444
+slot_sync_125,excepted_endpoints,41860
 slot_sync_125,exceptions,68
-slot_sync_125,hold_slack_ns,0.109575
+slot_sync_125,hold_slack_ns,0.109353
 slot_sync_125,max_delays_ns,103
 slot_sync_125,multicycles,3
 slot_sync_125,period_ns,8
-slot_sync_125,power_mw,140.839
-slot_sync_125,setup_slack_ns,0.905901
-slot_sync_125,synth_cells,110720
-slot_sync_125,timed_endpoints,182624
-slot_sync_125,wire_length_um,7.65593e+06
+slot_sync_125,power_mw,145.108
+slot_sync_125,setup_slack_ns,0.77813
+slot_sync_125,synth_cells,110965
+slot_sync_125,timed_endpoints,183424
+slot_sync_125,wire_length_um,7.78272e+06
 slot_sync_125_eco,bench_event_rate_meps,400
 slot_sync_125_eco,bench_extrinsic_to_phase_ns,126.5
 slot_sync_125_eco,bench_symbol_rate_msps,111.113
