@@ -163,9 +163,11 @@ Sign-off
 
 The whole sign-off of each grade ran on this layout with ``--record``: at 111 MHz at bd1ed31
 (runs/excerpts/signoff_full_111_bd1ed31.txt, 6,207 s, beside the CI run for its first 1,850 s)
-and at 125 MHz at 9989e86 (runs/excerpts/signoff_full_125_9989e86.txt, RUN125_TIME), with no
+and at 125 MHz at 9989e86 (runs/excerpts/signoff_full_125_9989e86.txt, 5,692 s, alone), with no
 change to the design, constraints or layout between them. Each renewed its grade's rows of
-runs/signoff.csv.
+runs/signoff.csv. Setup stays met in every mode but is 0.10 to 0.26 ns smaller than on the layout of
+runs/20, and at 125 MHz the low_rate mode now shows the high_rate figure (0.77 ns less). The worst
+paths of this layout were not read.
 
 .. list-table::
    :header-rows: 1
@@ -175,34 +177,34 @@ runs/signoff.csv.
      - 125 MHz (9989e86)
    * - Verdict
      - SIGNOFF OPEN, 28 passed, open: mutants, parasitics (listed)
-     - RUN125_VERDICT
+     - SIGNOFF OPEN, 28 passed, the same two open and listed
    * - Setup, slow corner, high_rate / low_rate / scan_shift
      - +1.310 / +1.310 / +1.277 ns (+1.548 / +1.548 / +1.380 before)
-     - RUN125_SETUP
+     - +0.778 / +0.778 / +0.803 ns (+1.038 / +1.548 / +0.906 before)
    * - Hold, slow / fast
      - +0.353 / +0.109 ns
-     - RUN125_HOLD
+     - +0.353 / +0.109 ns
    * - Testbench runs, gate simulation
      - 19 of 19 items; 24 of 24 from every start
-     - RUN125_BENCH
+     - 19 of 19 items; 24 of 24 from every start
    * - Coverage, lines / branches
      - 98.5% / 97.8%
-     - RUN125_COVERAGE
+     - 98.7% / 97.7%
    * - Mutants, all / control
      - 23 of 30 (76.7%) / 95%
-     - RUN125_MUTANTS
+     - 23 of 30 (76.7%) / 95%
    * - Phase correction, symbol rate
      - 143.7 ns, 99.995 Msymbol/s
-     - RUN125_PHASE
+     - 122.5 ns, 111.11 Msymbol/s
    * - Equivalence, RTL check
      - 6 of 6; 7 of 7, 216 of 61,644 compare points on random cycles
-     - RUN125_RTL
+     - 6 of 6; 7 of 7, the same 216 compare points
    * - DRC with the kit's extra rules, LVS, antenna
      - 0 markers of 862 rules, clean, clean
-     - RUN125_DRC
+     - 0 markers of 862 rules, clean, clean
    * - IR drop, power on the workload
      - 0.151%, 128.9 mW (0.080%, 124.9 mW before)
-     - RUN125_POWER
+     - 0.171%, 145.1 mW (0.090%, 140.8 mW before)
 
 Not run or unchecked
 --------------------

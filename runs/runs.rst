@@ -607,3 +607,12 @@ derates and the locked uncertainty. Records of the runs are beside this table.
      - 0
      - 0 router, 0 kit DRC of 862 rules
      - SIGNOFF OPEN, 28 checks passed, open: mutants, parasitics (listed)
+   * - 21_core_period, whole sign-off, 125 MHz
+     - 9989e86
+     - sign-off
+     - +0.778
+     - 0
+     - +0.109 (fast)
+     - 0
+     - 0 router, 0 kit DRC of 862 rules
+     - SIGNOFF OPEN, 28 checks passed, open: mutants, parasitics (listed)
