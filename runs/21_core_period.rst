@@ -212,6 +212,7 @@ Not run or unchecked
 * ``make signoff`` as one command from a clean checkout, and ``make release``. The layout, views
   and own checks were built in the working tree.
 * CI passed from a clean checkout of bd1ed31 in 1,850 s, beside the 111 MHz whole sign-off
-  (runs/excerpts/ci_bd1ed31.txt). Later commits change records and documents only.
+  (runs/excerpts/ci_bd1ed31.txt), and of 68f7738 in 1,031 s, alone (runs/excerpts/ci_68f7738.txt).
+  Later commits change records and documents only.
 * The catch_up runs use ideal clocks with no ppm offset between clk_hi and tdc_clk, and their
   fine check does not cover the first 2 us of a free run.
